@@ -31,109 +31,127 @@ module ovf_gen
   output logic          idle
 );
 
-  logic [1:0] channel_idle;
+  // channel state
+  // The head of a channel always lies in that channel's chunks, so it is
+  // kept as a chunk pair and a burst within the chunk.
+  logic [1:0][18:0] pair;
+  logic [1:0][2:0]  burst, bursts_m1;
+  logic [1:0][1:0]  settle;
+  logic [1:0]       fits, issue, granted, channel_idle;
+
+  // size requests for the two channels in turn
+  // One sizing pipeline of three stages serves both channels on alternate
+  // cycles, so the channel in the third stage is the one in the first.
+  logic turn;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      turn <= 1'b0;
+    end else begin
+      turn <= !turn;
+    end
+  end
+
+  // measure the range and the window from the head
+  // The head never runs more than 264 bursts ahead of the read burst and
+  // never falls behind it. The reader flags an end burst that lies behind
+  // the read burst or 1024 bursts or more past it, so between the two the
+  // distance from the head to the end fits in 11 bits and the window in 10.
+  // The distance is registered as its sign, its low bits and two ORed
+  // groups, then clamped to a chunk in the next stage.
+  logic [10:0] head, to_end;
+  logic [9:0]  past_read;
+  logic [1:0]  end_far;
+  logic [2:0]  end_low;
+  logic        end_short, end_partial;
+  logic [9:0]  past_held;
+  logic [3:0]  range_left, window_left, chunk_left;
+
+  assign head      = turn ? {pair[1][6:0], 1'b1, burst[1]} : {pair[0][6:0], 1'b0, burst[0]};
+  assign to_end    = end_burst - head;
+  assign past_read = head[9:0] - read_burst;
+
+  always_ff @(posedge clk) begin
+    end_short   <= to_end[10];
+    end_partial <= end_round;
+    end_low     <= to_end[2:0];
+    end_far     <= {|to_end[9:6], |to_end[5:3]};
+    past_held   <= past_read;
+  end
+
+  always_ff @(posedge clk) begin
+    range_left <= end_behind ? 4'd0
+                : end_distant != '0 ? 4'd8
+                : end_short ? 4'd0
+                : end_far != '0 ? 4'd8
+                : {1'b0, end_low} + 4'(end_partial);
+
+    // The window ends 256 bursts past the read burst.
+    window_left <= past_held[9] ? 4'd8
+                 : past_held[8] ? 4'd0
+                 : past_held[7:3] == 5'b11111 ? 4'd8 - {1'b0, past_held[2:0]}
+                 : 4'd8;
+
+    chunk_left <= 4'd8 - {1'b0, turn ? burst[0] : burst[1]};
+  end
+
+  // size the request to the chunk end and the range end
+  logic [3:0] size;
+
+  assign size = range_left < chunk_left ? range_left : chunk_left;
 
   for (genvar channel = 0; channel < 2; channel++) begin : g_channel
-    // The head of a channel always lies in that channel's chunks, so it is
-    // kept as a chunk pair and a burst within the chunk.
-    logic [18:0] pair, pair_base;
-    logic [2:0]  burst;
-    logic        pair_step;
-    logic [22:0] head;
-    logic [10:0] to_end;
-    logic [9:0]  past_read;
-    logic [3:0]  range_left, window_left, to_chunk, bursts;
-    logic [1:0]  settle;
-    logic        issue, wrap, fits;
-
-    assign head = {pair, 1'(channel), burst};
-
-    // measure the range and the window from the head
-    // The head never runs more than 264 bursts ahead of the read burst and
-    // never falls behind it. The reader flags an end burst that lies behind
-    // the read burst or 1024 bursts or more past it, so between the two the
-    // distance from the head to the end fits in 11 bits and the window in 10.
-    // The distance is registered as its sign, its low bits and two ORed
-    // groups, then clamped to a chunk in the next stage.
-    logic [1:0] end_far;
-    logic [2:0] end_low;
-    logic       end_short, end_partial;
-
-    assign to_end    = end_burst - head[10:0];
-    assign past_read = head[9:0] - read_burst;
-
+    // store the size in the channel's turn
+    // The size is held while a request waits, because the request shows it.
     always_ff @(posedge clk) begin
-      end_short   <= to_end[10];
-      end_partial <= end_round;
-      end_low     <= to_end[2:0];
-      end_far     <= {|to_end[9:6], |to_end[5:3]};
+      if (turn == 1'(channel)) begin
+        if (!req_valid[channel] && !issue[channel]) begin
+          bursts_m1[channel] <= 3'(size - 4'd1);
+        end
+        fits[channel] <= size != 4'd0 && window_left >= size;
+      end
     end
 
-    logic [9:0] past_held;
-
-    always_ff @(posedge clk) begin
-      past_held <= past_read;
-    end
-
-    always_ff @(posedge clk) begin
-      range_left <= end_behind ? 4'd0
-                  : end_distant != '0 ? 4'd8
-                  : end_short ? 4'd0
-                  : end_far != '0 ? 4'd8
-                  : {1'b0, end_low} + 4'(end_partial);
-
-      // The window ends 256 bursts past the read burst.
-      window_left <= past_held[9] ? 4'd8
-                   : past_held[8] ? 4'd0
-                   : past_held[7:3] == 5'b11111 ? 4'd8 - {1'b0, past_held[2:0]}
-                   : 4'd8;
-    end
-
-    // size the request to the chunk end and the range end
-    logic [3:0] size;
-
-    assign to_chunk = 4'd8 - {1'b0, burst};
-    assign size     = range_left < to_chunk ? range_left : to_chunk;
-
-    always_ff @(posedge clk) begin
-      bursts <= size;
-      fits   <= size != 4'd0 && window_left >= size;
-    end
-
-    assign wrap = bursts == to_chunk;
-
-    // The request size lags the head, the range end and the read position
-    // by three cycles. Wait that long after a start or an issue, so a request
-    // is never sized from a stale head. A stale end or window only shortens
-    // or delays a request, because both only grow during a scan. Nothing is
-    // issued until the reader has seen a word in the range, which keeps an
-    // empty range at an unaligned start from reading its first burst.
-    assign issue = running && opened && settle == 2'd0 && !chan_rst[channel] && !req_valid[channel] && fits;
+    // A size is stored for the channel every other cycle, from a head up to
+    // three cycles old. The first size stored after a start or a grant may
+    // come from the old head, so the channel waits for the second. A stale
+    // end or window only shortens or delays a request, because both only
+    // grow during a scan. Nothing is issued until the reader has seen a word
+    // in the range, which keeps an empty range at an unaligned start from
+    // reading its first burst.
+    assign issue[channel]   = running && opened && settle[channel] == 2'd0 && !chan_rst[channel]
+                           && !req_valid[channel] && fits[channel];
+    assign granted[channel] = req_valid[channel] && req_ready[channel];
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        settle <= 2'd0;
-      end else if (start || issue) begin
-        settle <= 2'd3;
-      end else if (settle != 2'd0) begin
-        settle <= settle - 2'd1;
+        settle[channel] <= 2'd0;
+      end else if (start || granted[channel]) begin
+        settle[channel] <= 2'd2;
+      end else if (turn == 1'(channel) && settle[channel] != 2'd0) begin
+        settle[channel] <= settle[channel] - 2'd1;
       end
     end
 
-    // step the head, starting at the first burst of the channel
+    // step the head past each granted request
     // Channel 0 starts in the next pair when the scan starts in channel 1.
-    assign pair_base = start ? start_burst[22:4] : pair;
-    assign pair_step = start ? channel == 0 && start_burst[3] : wrap;
+    logic [18:0] pair_base;
+    logic [3:0]  next_burst;
+    logic        pair_step;
+
+    assign next_burst = {1'b0, burst[channel]} + {1'b0, bursts_m1[channel]} + 4'd1;
+    assign pair_base  = start ? start_burst[22:4] : pair[channel];
+    assign pair_step  = start ? channel == 0 && start_burst[3] : next_burst[3];
 
     always_ff @(posedge clk) begin
-      if (start || issue) begin
-        pair <= pair_base + 19'(pair_step);
+      if (start || granted[channel]) begin
+        pair[channel] <= pair_base + 19'(pair_step);
       end
 
       if (start) begin
-        burst <= start_burst[3] == 1'(channel) ? start_burst[2:0] : 3'd0;
-      end else if (issue) begin
-        burst <= burst + bursts[2:0];
+        burst[channel] <= start_burst[3] == 1'(channel) ? start_burst[2:0] : 3'd0;
+      end else if (granted[channel]) begin
+        burst[channel] <= next_burst[2:0];
       end
     end
 
@@ -141,39 +159,31 @@ module ovf_gen
     // The arbiter grants from a snapshot of the valid requests and never
     // looks again, so a request stays up after an abort and is counted when
     // granted. Only a channel reset, which resets the arbiter, withdraws it.
-    logic granted;
-
-    assign granted = req_valid[channel] && req_ready[channel];
-
+    // The head and the epoch stand still until then, because a scan starts
+    // only when every reader is idle.
     always_ff @(posedge clk) begin
       if (rst || chan_rst[channel]) begin
         req_valid[channel] <= 1'b0;
-      end else if (issue) begin
+      end else if (issue[channel]) begin
         req_valid[channel] <= 1'b1;
-      end else if (granted) begin
+      end else if (granted[channel]) begin
         req_valid[channel] <= 1'b0;
       end
-
-      if (issue) begin
-        req[channel].addr      <= head;
-        req[channel].bursts_m1 <= 3'(bursts - 4'd1);
-        req[channel].req_id    <= REQ_ID;
-        req[channel].epoch     <= epoch;
-      end
     end
+
+    assign req[channel].addr      = {pair[channel], 1'(channel), burst[channel]};
+    assign req[channel].bursts_m1 = bursts_m1[channel];
+    assign req[channel].req_id    = REQ_ID;
+    assign req[channel].epoch     = epoch;
 
     // count entries granted and not yet returned, whatever their epoch
     logic        returned;
     logic [10:0] outstanding, change;
 
     assign returned = ret_valid[channel] && ret[channel].req_id == REQ_ID;
-
-    logic [2:0] granted_m1;
-
-    assign granted_m1 = req[channel].bursts_m1;
-    assign change = granted && returned ? {6'd0, granted_m1, 2'b11}
-                  : granted ? {5'd0, 4'(granted_m1) + 4'd1, 2'b00}
-                  : {11{returned}};
+    assign change   = granted[channel] && returned ? {6'd0, bursts_m1[channel], 2'b11}
+                    : granted[channel] ? {5'd0, 4'(bursts_m1[channel]) + 4'd1, 2'b00}
+                    : {11{returned}};
 
     always_ff @(posedge clk) begin
       if (rst || chan_rst[channel]) begin
@@ -186,13 +196,17 @@ module ovf_gen
     assign channel_idle[channel] = !req_valid[channel] && outstanding == '0;
 
 `ifndef SYNTHESIS
+    logic [9:0] ahead_of_read;
+
+    assign ahead_of_read = {pair[channel][5:0], 1'(channel), burst[channel]} - read_burst;
+
     always @(posedge clk) begin
       if (!rst && !chan_rst[channel]) begin
-        if (returned && !granted && outstanding == '0)
+        if (returned && !granted[channel] && outstanding == '0)
           $error("ovf_gen %0d: return on channel %0d with no read outstanding", REQ_ID, channel);
-        if (running && past_read > 10'd264)
+        if (running && ahead_of_read > 10'd264)
           $error("ovf_gen %0d: head of channel %0d is %0d bursts from the read burst", REQ_ID, channel,
-                 $signed(past_read));
+                 $signed(ahead_of_read));
       end
     end
 `endif

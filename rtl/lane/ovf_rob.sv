@@ -50,28 +50,29 @@ module ovf_rob
   for (genvar half = 0; half < 2; half++) begin : g_half
     logic        write;
     logic [8:0]  write_index;
-    logic [71:0] write_data, entry;
+    logic [71:0] entry;
 
     // A write never meets a read of the same entry, because requests stay
     // inside the window and the reader waits for the entry to arrive. Tell
     // Yosys so, or it adds collision logic around the block RAM.
     (* no_rw_check *) logic [71:0] memory [512];
 
-    // register the return and its tag check
+    // write a return of this reader and scan straight into the block RAM
+    // The returns arrive from a register stage beside the block-RAM row.
+    assign write       = ret_valid[half] && ret[half].req_id == REQ_ID && ret[half].epoch == epoch
+                      && running && !start;
+    assign write_index = {ret[half].addr[12:9], ret[half].addr[7:3]};
+
     always_ff @(posedge clk) begin
-      if (rst) begin
-        write <= 1'b0;
-      end else begin
-        write <= ret_valid[half] && ret[half].req_id == REQ_ID && ret[half].epoch == epoch
-              && running && !start;
-      end
-      write_index <= {ret[half].addr[12:9], ret[half].addr[7:3]};
-      write_data  <= {ret[half].parity, ret[half].data};
+      if (write) memory[write_index] <= {ret[half].parity, ret[half].data};
     end
 
-    // write the entry while the scan runs
+    // count each write a cycle later, which keeps the tag check off the
+    // path through the counter
+    logic written;
+
     always_ff @(posedge clk) begin
-      if (write && running && !start) memory[write_index] <= write_data;
+      written <= write;
     end
 
     // count the entries that have arrived ahead of the reader
@@ -82,7 +83,7 @@ module ovf_rob
     logic [9:0] ahead;
     logic       up, down;
 
-    assign up   = write && running;
+    assign up   = written;
     assign down = take && position[5] == 1'(half);
 
     always_ff @(posedge clk) begin
@@ -120,10 +121,10 @@ module ovf_rob
       if (start) begin
         filled <= start_word[5] == 1'(half) ? {start_word[10:6], start_word[4:2], 2'b00}
                 : {start_word[10:6] + 5'(start_word[5]), 5'd0};
-      end else if (write && running) begin
+      end else if (write) begin
         filled <= filled + 10'd1;
       end
-      if (!rst && write && running && !start && write_index != filled[8:0])
+      if (!rst && write && write_index != filled[8:0])
         $error("ovf_rob %0d: half %0d written at %0h, fill pointer at %0h",
                REQ_ID, half, write_index, filled[8:0]);
       if (!rst && running && !start && ahead > 10'd515)
@@ -147,38 +148,40 @@ module ovf_rob
 
   // measure the words left before the end
   // The end is measured in bursts from the read burst, which the generator
-  // shares, and registered as its sign and ORed groups of its high bits.
-  // Within one burst of the end the words left are worked out from the low
-  // bits and registered too. The partial end word counts unless it is the
-  // first word and the end does not pass the start. The count lags the
-  // position by the word taken in the previous cycle and the end by one
-  // update. Subtracting that word keeps it exact for a fixed end and short
-  // for a growing one. The final flag is registered with it, so it is never
-  // seen against an older end.
+  // shares, and registered for it as its sign and ORed groups of its high
+  // bits. Within one burst of the end the words left are worked out from the
+  // low bits. The partial end word counts unless it is the first word and the
+  // end does not pass the start. The reader registers only whether at least
+  // one, two or three words are left. These flags lag the position by the
+  // word taken in the previous cycle and the end by one update. Subtracting
+  // that word keeps them exact for a fixed end and short for a growing one.
+  // The final flag is registered with them, so it is never seen against an
+  // older end.
   logic [24:0] distance;
   logic [4:0]  near;
-  logic        partial_here;
-  logic        end_near, left_final, at_first;
   logic [3:1]  near_left;
+  logic        partial_here, behind, beyond_near;
+  logic        left_final, at_first;
   logic        left_1, left_2, left_3, in_range, before_last;
 
   assign distance     = {1'b0, end_word[25:2]} - {1'b0, position[25:2]};
   assign near         = {2'b00, distance[0], end_word[1:0]} - {3'b000, position[1:0]};
   assign partial_here = end_partial && (end_beyond || !at_first);
 
-  always_ff @(posedge clk) begin
-    end_behind  <= !end_known || start || distance[24];
-    end_distant <= {|distance[23:17], |distance[16:10]};
-    end_near    <= |distance[9:1];
-    left_final  <= end_final && !start;
-    near_left[1] <= !near[4] && (near[3:0] != 4'd0 || partial_here);
-    near_left[2] <= !near[4] && (near[3:1] != 3'd0 || (near[0] && end_partial));
-    near_left[3] <= !near[4] && (near[3:2] != 2'd0 || near[1:0] == 2'd3 || (near[1] && end_partial));
-  end
+  assign behind       = !end_known || start || distance[24];
+  assign beyond_near  = |distance[23:1];
+  assign near_left[1] = !near[4] && (near[3:0] != 4'd0 || partial_here);
+  assign near_left[2] = !near[4] && (near[3:1] != 3'd0 || (near[0] && end_partial));
+  assign near_left[3] = !near[4] && (near[3:2] != 2'd0 || near[1:0] == 2'd3 || (near[1] && end_partial));
 
-  assign left_1 = !end_behind && (end_distant != '0 || end_near || near_left[1]);
-  assign left_2 = !end_behind && (end_distant != '0 || end_near || near_left[2]);
-  assign left_3 = !end_behind && (end_distant != '0 || end_near || near_left[3]);
+  always_ff @(posedge clk) begin
+    end_behind  <= behind;
+    end_distant <= {|distance[23:17], |distance[16:10]};
+    left_final  <= end_final && !start;
+    left_1      <= !behind && (beyond_near || near_left[1]);
+    left_2      <= !behind && (beyond_near || near_left[2]);
+    left_3      <= !behind && (beyond_near || near_left[3]);
+  end
 
   assign in_range    = took ? left_2 : left_1;
   assign before_last = took ? left_3 : left_2;
@@ -192,12 +195,11 @@ module ovf_rob
     end
   end
 
-  // read pipeline: block RAM, half registers, then an output register and a
-  // skid register
+  // read pipeline: block RAM, half registers, then a two-word output queue
   logic        ram_valid, ram_last, ram_half, stage_valid, stage_last, stage_half, stage_moves;
   logic [1:0]  count;
   logic        pop;
-  logic [72:0] stage_word, skid;
+  logic [71:0] stage_word;
 
   assign stage_moves = stage_valid && count != 2'd2;
   assign ram_moves   = ram_valid && (!stage_valid || stage_moves);
@@ -208,7 +210,7 @@ module ovf_rob
              && (!ram_valid || ram_moves);
   assign pop  = word_valid && word_ready;
 
-  assign stage_word = {stage_last, stage_half ? read_data[1] : read_data[0]};
+  assign stage_word = stage_half ? read_data[1] : read_data[0];
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -236,30 +238,39 @@ module ovf_rob
     end
   end
 
-  // output and skid registers
-  logic [72:0] out;
+  // output queue
+  // Two words in LUT RAM let a word leave the half registers before
+  // word_ready is known. The port reads the queue directly. The last flags
+  // sit in registers beside it, which saves a LUT RAM and keeps word_last
+  // defined after reset.
+  (* ram_style = "distributed" *) logic [71:0] queue [2];
+  logic [1:0]  queue_last;
+  logic        write_slot, read_slot;
+  logic [71:0] out;
 
   always_ff @(posedge clk) begin
     if (rst || start || !running) begin
-      count <= 2'd0;
+      count      <= 2'd0;
+      write_slot <= 1'b0;
+      read_slot  <= 1'b0;
     end else begin
-      count <= count + 2'(stage_moves) - 2'(pop);
+      count      <= count + 2'(stage_moves) - 2'(pop);
+      write_slot <= write_slot ^ stage_moves;
+      read_slot  <= read_slot ^ pop;
     end
 
     if (rst) begin
-      out[72] <= 1'b0;
-    end else if (stage_moves && (count == 2'd0 || (count == 2'd1 && pop))) begin
-      out <= stage_word;
-    end else if (pop && count == 2'd2) begin
-      out <= skid;
+      queue_last <= 2'b00;
+    end else if (stage_moves) begin
+      queue_last[write_slot] <= stage_last;
     end
-    if (stage_moves && count == 2'd1 && !pop) begin
-      skid <= stage_word;
-    end
+
+    if (stage_moves) queue[write_slot] <= stage_word;
   end
 
+  assign out        = queue[read_slot];
   assign word_valid = count != 2'd0;
-  assign word_last  = out[72];
+  assign word_last  = queue_last[read_slot];
   assign word_data  = out[63:0];
 
   // check even parity of every byte handed on
