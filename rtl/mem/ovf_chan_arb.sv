@@ -42,107 +42,116 @@ module ovf_chan_arb
 
   localparam int IDX_W   = $clog2(READERS);
   localparam int COUNT_W = $clog2(READ_LIMIT + 1);
+  localparam int CARRY_W = $bits(rd_req_t) - REQ_ID_W - 3;   // address and epoch
 
-  // Grant in four steps: a snapshot of the valid requests, the lowest one
-  // above the last grant, its number and size, and the handshake. A snapshot
-  // is only used when no grant was offered in the cycle it was taken. One
-  // grant per five cycles is far above the rate of the channel.
-  logic [READERS-1:0] snapshot, after_last, above, lowest_above, lowest_any;
-  logic               snapshot_fresh;
-  logic [READERS-1:0] lowest;
-  logic               lowest_valid;
+  // Grant in four steps, one register stage each: search for a request,
+  // read its size, check the room under the read cap, and offer the grant.
+  // The search passes a one-hot token around the requesters, one or two
+  // places a cycle, and stops at a valid request, which gives round-robin
+  // order.
+  typedef enum logic [1:0] {S_SEARCH, S_SIZE, S_ROOM, S_OFFER} step_e;
 
-  assign above        = snapshot & after_last;
-  assign lowest_above = above & (~above + READERS'(1));
-  assign lowest_any   = snapshot & (~snapshot + READERS'(1));
+  step_e              step;
+  logic [READERS-1:0] token, token_next;
+  logic               found;
+  logic [IDX_W-1:0]   chosen_index;
+  logic [2:0]         chosen_bursts_m1;
+  logic [COUNT_W-1:0] outstanding;
+  logic               room, offer, offer_next, grant, granted;
 
-  // number and size of the one-hot choice
-  logic [IDX_W-1:0] lowest_index;
-  logic [2:0]       lowest_bursts_m1;
-
+  // step to the next place, or over it when it has no request
   always_comb begin
-    lowest_index     = '0;
-    lowest_bursts_m1 = '0;
     for (int i = 0; i < READERS; i++) begin
-      if (lowest[i]) begin
-        lowest_index     = lowest_index | IDX_W'(i);
-        lowest_bursts_m1 = lowest_bursts_m1 | req[i].bursts_m1;
-      end
+      token_next[i] = (token[(i + READERS - 1) % READERS] & req_valid[i])
+                    | (token[(i + READERS - 2) % READERS] & ~req_valid[(i + READERS - 1) % READERS]);
     end
   end
 
-  logic               chosen, chosen_settled;
-  logic [READERS-1:0] chosen_onehot;
-  logic [IDX_W-1:0]   chosen_index;
-  logic [3:0]         chosen_entries;
-  logic [COUNT_W-1:0] outstanding;
-  logic               room, offer, grant;
-  logic               granted;
-  logic [3:0]         granted_entries;
-  rd_req_t            chosen_req;
+  assign found = |(token & req_valid);
 
-  // Offer the grant to the chosen requester. It is taken only if the request
-  // is still there, and a requester that dropped its request loses its turn.
-  assign chosen_req = req[chosen_index];
-  assign offer      = chosen & chosen_settled & room & (~rq_valid | rq_ready);
-  assign grant      = offer & |(req_valid & chosen_onehot);
-  assign req_ready  = offer ? chosen_onehot : '0;
+  // number, size and fields of the token holder, as AND-OR over the token
+  logic [IDX_W-1:0]   index;
+  logic [2:0]         bursts_m1;
+  logic [CARRY_W-1:0] fields;
+
+  always_comb begin
+    index     = '0;
+    bursts_m1 = '0;
+    fields    = '0;
+    for (int i = 0; i < READERS; i++) begin
+      index     = index | (token[i] ? IDX_W'(i) : '0);
+      bursts_m1 = bursts_m1 | ({3{token[i]}} & req[i].bursts_m1);
+      fields    = fields | ({CARRY_W{token[i]}} & {req[i].addr, req[i].epoch});
+    end
+  end
+
+  // Take the entries of a grant less a returned entry as one signed change,
+  // so that the count needs a single adder. Four entries a burst less one
+  // are {bursts_m1, 2'b11}.
+  logic signed [6:0]  change;
+  logic [COUNT_W-1:0] room_limit;
+
+  always_comb begin
+    if (granted) change = ret_valid ? 7'({chosen_bursts_m1, 2'b11}) : 7'({4'(chosen_bursts_m1) + 4'd1, 2'b00});
+    else         change = {7{ret_valid}};
+  end
+
+  // The count may reach READ_LIMIT - 4 * (bursts_m1 + 1) before a grant. With
+  // the cap a multiple of 32 entries that limit is READ_LIMIT - 32 with the
+  // inverted bursts_m1 in bits 4:2.
+  assign room_limit = COUNT_W'(READ_LIMIT - 32) | COUNT_W'({~chosen_bursts_m1, 2'b00});
+
+  if (READ_LIMIT % 32 != 0) begin : g_limit_check
+    $error("ovf_chan_arb: READ_LIMIT must be a multiple of 32 entries");
+  end
+
+  // Offer the grant to the token holder for one cycle, once the read cap has
+  // room and the request register is free. A requester that dropped its
+  // request in the meantime loses its turn. The ready lines are registers,
+  // decided a cycle ahead.
+  assign room       = outstanding <= room_limit;
+  assign offer_next = (step == S_ROOM || (step == S_OFFER && !offer)) && room && (!rq_valid || rq_ready);
+  assign grant      = offer & |(req_valid & token);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      snapshot        <= '0;
-      snapshot_fresh  <= 1'b0;
-      after_last      <= '0;
-      lowest          <= '0;
-      lowest_valid    <= 1'b0;
-      chosen          <= 1'b0;
-      chosen_settled  <= 1'b0;
-      room            <= 1'b0;
-      chosen_onehot   <= '0;
-      chosen_index    <= '0;
-      chosen_entries  <= '0;
-      granted         <= 1'b0;
-      granted_entries <= '0;
-      rq_valid        <= 1'b0;
-      outstanding     <= '0;
+      step        <= S_SEARCH;
+      token       <= READERS'(1);
+      offer       <= 1'b0;
+      req_ready   <= '0;
+      granted     <= 1'b0;
+      rq_valid    <= 1'b0;
+      outstanding <= '0;
     end else begin
-      snapshot       <= req_valid;
-      snapshot_fresh <= ~offer;
+      case (step)
+        S_SEARCH: if (found) step <= S_SIZE;
+        S_SIZE:   step <= S_ROOM;
+        S_ROOM:   step <= S_OFFER;
+        default:  if (offer) step <= S_SEARCH;
+      endcase
+      if ((step == S_SEARCH && !found) || offer) token <= token_next;
 
-      lowest_valid <= 1'b0;
-      if (!lowest_valid && !chosen && snapshot_fresh && |snapshot) begin
-        lowest       <= |above ? lowest_above : lowest_any;
-        lowest_valid <= 1'b1;
-      end
-
-      // The room check lags the count by two cycles. The count only grows
-      // after a grant, and the next grant is at least five cycles later.
-      room           <= 32'(outstanding) + 32'(chosen_entries) * 4 <= READ_LIMIT;
-      chosen_settled <= chosen & ~offer;
-
-      if (offer) begin
-        chosen <= 1'b0;
-        if (grant) after_last <= ~((chosen_onehot << 1) - READERS'(1));
-      end else if (lowest_valid) begin
-        chosen         <= 1'b1;
-        chosen_onehot  <= lowest;
-        chosen_index   <= lowest_index;
-        chosen_entries <= 4'(lowest_bursts_m1) + 4'd1;
-      end
+      // A grant reaches the count two cycles later, before the next room
+      // check, which comes at least three cycles after it.
+      offer     <= offer_next;
+      req_ready <= offer_next ? token : '0;
 
       if (grant)         rq_valid <= 1'b1;
       else if (rq_ready) rq_valid <= 1'b0;
 
       // count 8-byte entries granted and not yet returned
-      granted         <= grant;
-      granted_entries <= chosen_entries;
-      outstanding     <= outstanding + (granted ? COUNT_W'(granted_entries) * COUNT_W'(4) : '0)
-                                     - COUNT_W'(ret_valid);
+      granted     <= grant;
+      outstanding <= outstanding + COUNT_W'(change);
     end
   end
 
+  // size and request registers, without reset
   always_ff @(posedge clk) begin
-    if (grant) rq <= chosen_req;
+    if (step == S_SIZE) begin
+      chosen_index     <= index;
+      chosen_bursts_m1 <= bursts_m1;
+    end
+    if (offer) rq <= {fields[CARRY_W-1:EPOCH_W], chosen_bursts_m1, REQ_ID_W'(chosen_index), fields[EPOCH_W-1:0]};
   end
 
   // write packets, one writer at a time from header to last word

@@ -110,9 +110,9 @@ module ovf_mem_channel
   rd_req_t   ctrl_rq;
   logic      ctrl_packet_valid, ctrl_packet_take, ctrl_pop;
   wr_entry_t ctrl_wq_data;
-  logic      ctrl_ret_valid, ret_ready;
+  logic      ctrl_ret_valid;
   rd_ret_t   ctrl_ret;
-  logic      ctrl_done_valid, done_ready;
+  logic      ctrl_done_valid;
   logic [1:0] ctrl_done_writer;
 
   ovf_async_fifo #(
@@ -131,9 +131,11 @@ module ovf_mem_channel
     .rd_data  (ctrl_rq)
   );
 
+  // A packet takes at least two entries, so a 9-bit packet count is enough.
   ovf_wr_packet_fifo #(
     .WIDTH      ($bits(wr_entry_t)),
-    .DEPTH_LOG2 (9)
+    .DEPTH_LOG2 (9),
+    .COUNT_W    (9)
   ) write_packets (
     .wr_clk          (core_clk),
     .wr_rst          (core_rst),
@@ -149,39 +151,53 @@ module ovf_mem_channel
     .rd_data         (ctrl_wq_data)
   );
 
-  // The core side takes every return and completion at once, so these two
-  // FIFOs only fill while the core side is in reset, when entries are dropped.
+  // Write completions share the return crossing, marked by an extra bit, with
+  // the writer number in the low requester bits. Returns come at most every
+  // other cycle, so a completion that meets one goes in the next cycle.
+  logic       done_held, send_done, cross_valid, cross_ready;
+  logic [1:0] done_held_writer, send_writer;
+  rd_ret_t    cross_ret;
+
+  assign send_done   = done_held | (ctrl_done_valid & ~ctrl_ret_valid);
+  assign send_writer = done_held ? done_held_writer : ctrl_done_writer;
+  assign cross_valid = ctrl_ret_valid | send_done;
+
+  always_comb begin
+    cross_ret             = ctrl_ret;
+    cross_ret.req_id[1:0] = ctrl_ret_valid ? ctrl_ret.req_id[1:0] : send_writer;
+  end
+
+  always_ff @(posedge sdram_clk) begin
+    if (sdram_rst) done_held <= 1'b0;
+    else           done_held <= ctrl_done_valid & ctrl_ret_valid;
+    done_held_writer <= ctrl_done_writer;
+  end
+
+  // The core side takes every entry at once, so this FIFO only fills while
+  // the core side is in reset, when entries are dropped.
+  logic    out_valid, out_done;
+  rd_ret_t out_ret;
+
   ovf_async_fifo #(
-    .WIDTH      ($bits(rd_ret_t)),
+    .WIDTH      ($bits(rd_ret_t) + 1),
     .DEPTH_LOG2 (4)
   ) read_returns (
     .wr_clk   (sdram_clk),
     .wr_rst   (sdram_rst),
-    .wr_valid (ctrl_ret_valid),
-    .wr_ready (ret_ready),
-    .wr_data  (ctrl_ret),
+    .wr_valid (cross_valid),
+    .wr_ready (cross_ready),
+    .wr_data  ({~ctrl_ret_valid, cross_ret}),
     .rd_clk   (core_clk),
     .rd_rst   (core_rst),
-    .rd_valid (rd_ret_valid),
+    .rd_valid (out_valid),
     .rd_ready (1'b1),
-    .rd_data  (rd_ret)
+    .rd_data  ({out_done, out_ret})
   );
 
-  ovf_async_fifo #(
-    .WIDTH      (2),
-    .DEPTH_LOG2 (4)
-  ) completions (
-    .wr_clk   (sdram_clk),
-    .wr_rst   (sdram_rst),
-    .wr_valid (ctrl_done_valid),
-    .wr_ready (done_ready),
-    .wr_data  (ctrl_done_writer),
-    .rd_clk   (core_clk),
-    .rd_rst   (core_rst),
-    .rd_valid (done_core_valid),
-    .rd_ready (1'b1),
-    .rd_data  (done_core_writer)
-  );
+  assign rd_ret_valid     = out_valid & ~out_done;
+  assign rd_ret           = out_ret;
+  assign done_core_valid  = out_valid & out_done;
+  assign done_core_writer = out_ret.req_id[1:0];
 
   // controller, flushed while the core side is in reset
   logic        flush;
@@ -250,9 +266,9 @@ module ovf_mem_channel
 `ifndef SYNTHESIS
   // a return or completion may only be lost while either side is in reset
   always @(posedge sdram_clk) begin
-    if (ready && !flush && !sdram_rst && ctrl_ret_valid && !ret_ready)
+    if (ready && !flush && !sdram_rst && ctrl_ret_valid && !cross_ready)
       $error("ovf_mem_channel: read return dropped outside a reset");
-    if (ready && !flush && !sdram_rst && ctrl_done_valid && !done_ready)
+    if (ready && !flush && !sdram_rst && send_done && !cross_ready)
       $error("ovf_mem_channel: write completion dropped outside a reset");
   end
 `endif

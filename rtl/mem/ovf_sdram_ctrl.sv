@@ -67,6 +67,11 @@ module ovf_sdram_ctrl
   localparam int BURST = 8;
   localparam int CAS   = 3;
 
+  // ones in the low count bits
+  function automatic logic [15:0] ones(input int count);
+    return 16'((32'd1 << count) - 1);
+  endfunction
+
   // spacing between commands
   localparam int READ_TO_PRE   = BURST;
   localparam int WRITE_TO_PRE  = BURST - 1 + T_WR;
@@ -77,6 +82,8 @@ module ovf_sdram_ctrl
   // CAS latency 3, sequential, burst of 8, burst writes
   localparam logic [12:0] MODE = 13'h033;
 
+  // Fields of one kind only (writer and word positions for writes, tag for
+  // reads) are carried but never looked at for the other kind.
   typedef struct packed {
     logic        write;
     logic [1:0]  bank;
@@ -84,12 +91,12 @@ module ovf_sdram_ctrl
     logic [3:0]  col_high;
     logic [2:0]  burst;
     logic [2:0]  last_burst;
-    logic [4:0]  first_word;
-    logic [4:0]  last_word;
+    logic [1:0]  first_word;
+    logic [1:0]  last_word;
     logic [1:0]  writer;
     logic [4:0]  req_id;
     logic [1:0]  epoch;
-    logic [4:0]  addr_12_8;
+    logic        addr_8;
   } op_t;
 
   typedef enum logic [2:0] {
@@ -104,49 +111,32 @@ module ovf_sdram_ctrl
     R_IDLE, R_PRE, R_REF
   } refresh_e;
 
-  // decode queue entries
-  function automatic op_t read_op(input rd_req_t request);
-    op_t op;
-    op            = '0;
-    op.write      = 1'b0;
-    op.row        = request.addr[27:15];
-    op.col_high   = request.addr[14:11];
-    op.bank       = request.addr[10:9];
-    op.addr_12_8  = request.addr[12:8];
-    op.burst      = request.addr[7:5];
-    op.last_burst = request.addr[7:5] + request.bursts_m1;
+  // decode the queue head that goes next
+  function automatic op_t decode(input logic write, input rd_req_t request, input wr_hdr_t header);
+    op_t        op;
+    logic [4:0] last_word;
+    last_word     = header.addr[7:3] + header.words_m1;
+    op.write      = write;
+    op.row        = write ? header.addr[27:15] : request.addr[27:15];
+    op.col_high   = write ? header.addr[14:11] : request.addr[14:11];
+    op.bank       = write ? header.addr[10:9]  : request.addr[10:9];
+    op.burst      = write ? header.addr[7:5]   : request.addr[7:5];
+    op.last_burst = write ? last_word[4:2]     : request.addr[7:5] + request.bursts_m1;
+    op.first_word = header.addr[4:3];
+    op.last_word  = last_word[1:0];
+    op.writer     = header.writer;
     op.req_id     = request.req_id;
     op.epoch      = request.epoch;
+    op.addr_8     = request.addr[8];
     return op;
   endfunction
 
-  function automatic op_t write_op(input wr_hdr_t header);
-    op_t op;
-    op            = '0;
-    op.write      = 1'b1;
-    op.row        = header.addr[27:15];
-    op.col_high   = header.addr[14:11];
-    op.bank       = header.addr[10:9];
-    op.first_word = header.addr[7:3];
-    op.last_word  = header.addr[7:3] + header.words_m1;
-    op.burst      = header.addr[7:5];
-    op.last_burst = op.last_word[4:2];
-    op.writer     = header.writer;
-    return op;
-  endfunction
-
-  // keep the later of a running spacing and a new one
-  function automatic logic [3:0] hold(input logic [3:0] count, input int spacing);
-    logic [3:0] left;
-    left = (count == 4'd0) ? 4'd0 : count - 4'd1;
-    return (left > 4'(spacing - 1)) ? left : 4'(spacing - 1);
-  endfunction
-
-  // init sequence
+  // init sequence, then the refresh period on the same counter
   init_e       init_state;
   logic [14:0] init_count;
   logic [3:0]  init_cmd;
   logic [12:0] init_a;
+  logic        refresh_tick;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -155,9 +145,11 @@ module ovf_sdram_ctrl
       init_cmd   <= CMD_INHIBIT;
       init_a     <= '0;
       ready      <= 1'b0;
+      refresh_tick <= 1'b0;
     end else begin
-      init_cmd <= CMD_NOP;
-      init_a   <= '0;
+      init_cmd     <= CMD_NOP;
+      init_a       <= '0;
+      refresh_tick <= 1'b0;
       if (init_count != 15'd0) begin
         init_count <= init_count - 15'd1;
         if (init_state == I_WAIT) init_cmd <= CMD_INHIBIT;
@@ -188,11 +180,19 @@ module ovf_sdram_ctrl
             init_count <= 15'(T_MRD - 1);
             init_state <= I_DONE;
           end
+          // The first period is two cycles short for refresh_tick and
+          // refresh_due, so that the first request comes REFRESH_CYCLES
+          // after ready.
           I_DONE: begin
             init_state <= I_RUN;
+            init_count <= 15'(REFRESH_CYCLES - 3);
             ready      <= 1'b1;
           end
-          default: ;
+          // request refresh on a fixed period, independent of when it is served
+          default: begin
+            init_count   <= 15'(REFRESH_CYCLES - 1);
+            refresh_tick <= 1'b1;
+          end
         endcase
       end
     end
@@ -202,8 +202,8 @@ module ovf_sdram_ctrl
   rd_req_t    head_r;
   wr_hdr_t    head_w;
   logic       head_r_valid, head_w_valid;
-  logic       head_r_settled, head_w_settled;
-  logic [3:0] head_r_row_eq, head_w_row_eq;
+  logic       pick_settled;
+  logic [3:0] pick_row_eq;
 
   // next and current operation
   op_t  nxt, cur;
@@ -211,11 +211,15 @@ module ovf_sdram_ctrl
   logic cur_valid, cur_open, cur_conflict, cur_started;
 
   // bank table and spacing counters
+  localparam int ACT_W = T_RC - 1;
+  localparam int PRE_W = WRITE_TO_PRE - 1;
+  localparam int RCD_W = T_RCD - 1;
+
   logic [3:0]       bank_open;
   logic [12:0]      bank_row [4];
-  logic [3:0]       act_count [4];
-  logic [3:0]       pre_count [4];
-  logic [1:0]       rcd_count [4];
+  logic [ACT_W-1:0] act_left [4];
+  logic [PRE_W-1:0] pre_left [4];
+  logic [RCD_W-1:0] rcd_left [4];
   logic [3:0]       read_count, write_count;
   logic [3:0]       act_soon, pre_soon, rcd_soon;
   logic             read_soon, write_soon;
@@ -223,9 +227,8 @@ module ovf_sdram_ctrl
   assign read_soon  = read_count <= 4'd1;
   assign write_soon = write_count <= 4'd1;
 
-  // refresh timer
+  // refresh state
   refresh_e    refresh_state;
-  logic [10:0] refresh_timer;
   logic        refresh_due;
 
   // write data buffer
@@ -300,22 +303,25 @@ module ovf_sdram_ctrl
   logic        cand_is_cur_act, cand_is_nxt_act, cand_is_cur_pre, cand_is_nxt_pre;
   logic        cand_is_col, cand_is_preall, cand_is_refresh, cand_is_ref;
   logic        changed_last;
-  logic        issue;
+  logic        issue, col_issue;
   logic        nxt_load, cur_move, refresh_enter;
   logic        take_write;
   op_t         head_pick;
-  logic [3:0]  head_pick_row_eq;
+  logic [12:0] pick_row;
   logic        last_col;
 
   assign issue = cand_valid & ~changed_last
                & (cand_is_refresh | ((refresh_state == R_IDLE) & ~flush));
 
-  assign take_write       = head_w_valid;
-  assign head_pick        = take_write ? write_op(head_w) : read_op(head_r);
-  assign head_pick_row_eq = take_write ? head_w_row_eq : head_r_row_eq;
-  assign nxt_load = ready & ~flush & ~nxt_valid & ~issue & ~changed_last
-                  & (take_write ? head_w_settled : head_r_valid & head_r_settled);
-  assign cur_move = ready & ~flush & ~cur_valid & nxt_valid & ~issue & ~changed_last;
+  // A column candidate implies a valid one in R_IDLE, and the refresh state
+  // cannot move without setting changed_last, so this equals issue of K_COL.
+  assign col_issue = cand_is_col & ~changed_last & ~flush;
+
+  assign take_write = head_w_valid;
+  assign head_pick  = decode(take_write, head_r, head_w);
+  assign pick_row   = head_pick.row;
+  assign nxt_load   = ~flush & ~nxt_valid & ~issue & ~changed_last & pick_settled;
+  assign cur_move   = ready & ~flush & ~cur_valid & nxt_valid & ~issue & ~changed_last;
   assign refresh_enter = ready & (refresh_state == R_IDLE) & refresh_due
                        & ~(cur_valid & cur_started) & ~issue & ~changed_last;
   assign last_col = cur.burst == cur.last_burst;
@@ -333,14 +339,11 @@ module ovf_sdram_ctrl
       K_REF:     cand_cmd = CMD_REF;
       default:   cand_cmd = CMD_PRE;
     endcase
-    case (cand_kind)
-      K_COL:     cand_a = cur_col_addr;
-      K_CUR_ACT: cand_a = cur_row;
-      K_NXT_ACT: cand_a = nxt_row;
-      K_PREALL:  cand_a = 13'h0400;
-      default:   cand_a = 13'h0000;
-    endcase
   end
+
+  // The kind flags are exclusive, so the address is an AND-OR of its sources.
+  assign cand_a = ({13{cand_is_col}} & cur_col_addr) | ({13{cand_is_cur_act}} & cur_row)
+                | ({13{cand_is_nxt_act}} & nxt_row) | (cand_is_preall ? 13'h0400 : 13'h0000);
 
   // queue pops
   logic header_pop, word_load;
@@ -358,12 +361,12 @@ module ovf_sdram_ctrl
 
   // write burst sequencer
   logic       wseq_active, wseq_in_range, wseq_is_last, wseq_masked, wseq_final;
-  logic [2:0] wseq_col, wseq_burst;
-  logic [4:0] wseq_first, wseq_last;
+  logic [2:0] wseq_col;
+  logic [3:0] wseq_words, wseq_last_word;
   logic [1:0] wseq_writer;
-  logic [1:0] wseq_col_next_word;
 
-  assign wseq_col_next_word = 2'((wseq_col + 3'd1) >> 1);
+  assign wseq_in_range = wseq_words[0];
+  assign wseq_is_last  = wseq_last_word[0];
 
   // read tags on their way to the capture register
   typedef struct packed {
@@ -372,8 +375,19 @@ module ovf_sdram_ctrl
     logic [7:0] addr_12_5;
   } tag_t;
 
+  // Reads are at least a burst apart, and a read's tag is taken into the
+  // capture registers no later than the edge that stores the next one, so a
+  // single register carries the tag from issue to capture.
   logic [READ_CAPTURE-1:0] tag_valid;
-  tag_t                    tag_pipe [READ_CAPTURE];
+  tag_t                    read_tag;
+
+  if (READ_CAPTURE > BURST) begin : g_capture_check
+    $error("ovf_sdram_ctrl: READ_CAPTURE above one burst needs more than one tag register");
+  end
+  if (T_RAS + T_RP < T_RC || T_RFC > T_RC || READ_TO_PRE > WRITE_TO_PRE || T_RAS > WRITE_TO_PRE || T_RCD < 2)
+  begin : g_spacing_check
+    $error("ovf_sdram_ctrl: the bank spacing counters do not fit these timings");
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -393,8 +407,7 @@ module ovf_sdram_ctrl
       a_q            <= '0;
       head_r_valid   <= 1'b0;
       head_w_valid   <= 1'b0;
-      head_r_settled <= 1'b0;
-      head_w_settled <= 1'b0;
+      pick_settled   <= 1'b0;
       nxt_valid      <= 1'b0;
       nxt_open       <= 1'b0;
       nxt_conflict   <= 1'b0;
@@ -407,7 +420,6 @@ module ovf_sdram_ctrl
       read_count     <= '0;
       write_count    <= '0;
       refresh_state  <= R_IDLE;
-      refresh_timer  <= '0;
       refresh_due    <= 1'b0;
       wseq_active    <= 1'b0;
       wseq_col       <= '0;
@@ -426,16 +438,16 @@ module ovf_sdram_ctrl
       cand_is_preall  <= cand_next_kind == K_PREALL;
       cand_is_refresh <= cand_next_kind == K_PREALL || cand_next_kind == K_REF;
       cand_is_ref     <= cand_next_kind == K_REF;
-      changed_last    <= issue | nxt_load | cur_move | refresh_enter | flush;
+      // A flush is left out here, so that refresh keeps its period while the
+      // core side is held in reset. Every other candidate is already blocked
+      // by the flush itself.
+      changed_last    <= issue | nxt_load | cur_move | refresh_enter;
 
       // count down the spacing
       if (read_count != 4'd0)  read_count  <= read_count - 4'd1;
       if (write_count != 4'd0) write_count <= write_count - 4'd1;
 
-      // request refresh on a fixed period, independent of when it is served
-      if (!ready || refresh_timer == 11'(REFRESH_CYCLES - 1)) refresh_timer <= '0;
-      else                                                   refresh_timer <= refresh_timer + 11'd1;
-      if (ready && refresh_timer == 11'(REFRESH_CYCLES - 1)) refresh_due <= 1'b1;
+      if (refresh_tick) refresh_due <= 1'b1;
 
       // load the queue heads
       if (rq_valid && rq_ready) begin
@@ -446,28 +458,22 @@ module ovf_sdram_ctrl
         head_w       <= wr_hdr_t'(wq_data[$bits(wr_hdr_t)-1:0]);
         head_w_valid <= 1'b1;
       end
-      head_r_settled <= head_r_valid & ~(rq_valid & rq_ready);
-      head_w_settled <= head_w_valid & ~header_pop;
-      for (int b = 0; b < 4; b++) begin
-        head_r_row_eq[b] <= bank_row[b] == head_r.addr[27:15];
-        head_w_row_eq[b] <= bank_row[b] == head_w.addr[27:15];
-      end
+
+      // Compare the row of the head that goes next with every bank. The
+      // result holds in the next cycle only if that head stays the same.
+      pick_settled <= ~nxt_load & (head_w_valid | (~header_pop & head_r_valid & ~(rq_valid & rq_ready)));
+      for (int b = 0; b < 4; b++) pick_row_eq[b] <= bank_row[b] == pick_row;
 
       // next operation from a settled head, writes first
       if (nxt_load) begin
         nxt           <= head_pick;
         nxt_valid     <= 1'b1;
-        nxt_open      <= bank_open[head_pick.bank] & head_pick_row_eq[head_pick.bank];
-        nxt_conflict  <= bank_open[head_pick.bank] & ~head_pick_row_eq[head_pick.bank];
+        nxt_open      <= bank_open[head_pick.bank] & pick_row_eq[head_pick.bank];
+        nxt_conflict  <= bank_open[head_pick.bank] & ~pick_row_eq[head_pick.bank];
         nxt_same_bank <= cur_valid & (head_pick.bank == cur.bank);
         nxt_same_row  <= cur_valid & (head_pick.bank == cur.bank) & (head_pick.row == cur.row);
-        if (take_write) begin
-          head_w_valid   <= 1'b0;
-          head_w_settled <= 1'b0;
-        end else begin
-          head_r_valid   <= 1'b0;
-          head_r_settled <= 1'b0;
-        end
+        if (take_write) head_w_valid <= 1'b0;
+        else            head_r_valid <= 1'b0;
       end
 
       if (cur_move) begin
@@ -486,44 +492,11 @@ module ovf_sdram_ctrl
       ba_q  <= '0;
       a_q   <= ready ? cand_a : init_a;
       tag_valid <= {tag_valid[READ_CAPTURE-2:0], 1'b0};
-      for (int i = READ_CAPTURE - 1; i > 0; i--) tag_pipe[i] <= tag_pipe[i-1];
 
       if (issue) begin
         cmd_q <= cand_cmd;
         ba_q  <= cand_ba;
         case (cand_kind)
-          K_COL: begin
-            if (cur.write) begin
-              read_count          <= 4'(BURST - 1);
-              write_count         <= 4'(BURST - 1);
-              wseq_active         <= 1'b1;
-              wseq_col            <= 3'd0;
-              wseq_burst          <= cur.burst;
-              wseq_first          <= cur.first_word;
-              wseq_last           <= cur.last_word;
-              wseq_writer         <= cur.writer;
-              wseq_final          <= last_col;
-              wseq_masked         <= 1'b0;
-              wseq_in_range       <= {cur.burst, 2'b00} >= cur.first_word && {cur.burst, 2'b00} <= cur.last_word;
-              wseq_is_last        <= {cur.burst, 2'b00} == cur.last_word;
-            end else begin
-              read_count          <= 4'(BURST - 1);
-              write_count         <= 4'(READ_TO_WRITE - 1);
-              tag_valid[0]        <= 1'b1;
-              tag_pipe[0]         <= {cur.req_id, cur.epoch, cur.addr_12_8, cur.burst};
-            end
-            if (last_col) begin
-              cur          <= nxt;
-              cur_valid    <= nxt_valid;
-              cur_open     <= nxt_open;
-              cur_conflict <= nxt_conflict;
-              cur_started  <= 1'b0;
-              nxt_valid    <= 1'b0;
-            end else begin
-              cur.burst   <= cur.burst + 3'd1;
-              cur_started <= 1'b1;
-            end
-          end
           K_CUR_ACT, K_NXT_ACT: begin
             if (cand_kind == K_CUR_ACT) begin
               cur_open     <= 1'b1;
@@ -563,12 +536,49 @@ module ovf_sdram_ctrl
         endcase
       end
 
+      // A column command goes out exactly when its flag is set and nothing
+      // has changed or flushed since, a shorter path than through issue.
+      if (col_issue) begin
+        if (cur.write) begin
+          read_count          <= 4'(BURST - 1);
+          write_count         <= 4'(BURST - 1);
+          wseq_active         <= 1'b1;
+          wseq_col            <= 3'd0;
+          wseq_writer         <= cur.writer;
+          wseq_final          <= last_col;
+          wseq_masked         <= 1'b0;
+          // only the first and the last burst of a packet hold words outside it
+          for (int k = 0; k < 4; k++) begin
+            wseq_words[k]     <= (cur_started || 2'(k) >= cur.first_word)
+                               && (!last_col || 2'(k) <= cur.last_word);
+            wseq_last_word[k] <= last_col && 2'(k) == cur.last_word;
+          end
+        end else begin
+          read_count          <= 4'(BURST - 1);
+          write_count         <= 4'(READ_TO_WRITE - 1);
+          tag_valid[0]        <= 1'b1;
+          read_tag            <= {cur.req_id, cur.epoch, cur.col_high[1:0], cur.bank, cur.addr_8, cur.burst};
+        end
+        if (last_col) begin
+          cur          <= nxt;
+          cur_valid    <= nxt_valid;
+          cur_open     <= nxt_open;
+          cur_conflict <= nxt_conflict;
+          cur_started  <= 1'b0;
+          nxt_valid    <= 1'b0;
+        end else begin
+          cur.burst   <= cur.burst + 3'd1;
+          cur_started <= 1'b1;
+        end
+      end
+
       // step the write burst sequencer
-      if (wseq_active && !(issue && cand_kind == K_COL && cur.write)) begin
-        wseq_col      <= wseq_col + 3'd1;
-        wseq_in_range <= {wseq_burst, wseq_col_next_word} >= wseq_first
-                       && {wseq_burst, wseq_col_next_word} <= wseq_last;
-        wseq_is_last  <= {wseq_burst, wseq_col_next_word} == wseq_last;
+      if (wseq_active && !(col_issue && cur_write)) begin
+        wseq_col <= wseq_col + 3'd1;
+        if (wseq_col[0]) begin
+          wseq_words     <= wseq_words >> 1;
+          wseq_last_word <= wseq_last_word >> 1;
+        end
         if (wseq_col == 3'd7) wseq_active <= 1'b0;
       end
 
@@ -576,8 +586,7 @@ module ovf_sdram_ctrl
       if (flush) begin
         head_r_valid   <= 1'b0;
         head_w_valid   <= 1'b0;
-        head_r_settled <= 1'b0;
-        head_w_settled <= 1'b0;
+        pick_settled   <= 1'b0;
         nxt_valid      <= 1'b0;
         cur_valid      <= 1'b0;
         cur_started    <= 1'b0;
@@ -595,46 +604,25 @@ module ovf_sdram_ctrl
     for (int b = 0; b < 4; b++) begin
       issue_act[b] = issue & ((cand_is_cur_act & cur_hot[b]) | (cand_is_nxt_act & nxt_hot[b]));
       issue_pre[b] = issue & ((cand_is_cur_pre & cur_hot[b]) | (cand_is_nxt_pre & nxt_hot[b]) | cand_is_preall);
-      issue_col[b] = issue & cand_is_col & cur_hot[b];
+      issue_col[b] = col_issue & cur_hot[b];
     end
   end
 
   assign issue_ref = issue & cand_is_ref;
 
-  logic [3:0] act_next [4];
-  logic [3:0] pre_next [4];
-  logic [1:0] rcd_next [4];
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      if (issue_act[b])               act_next[b] = 4'(T_RC - 1);
-      else if (issue_ref)             act_next[b] = 4'(T_RFC - 1);
-      else if (issue_pre[b])          act_next[b] = hold(act_count[b], T_RP);
-      else if (act_count[b] != 4'd0)  act_next[b] = act_count[b] - 4'd1;
-      else                            act_next[b] = 4'd0;
-
-      if (issue_act[b])               pre_next[b] = 4'(T_RAS - 1);
-      else if (issue_col[b])          pre_next[b] = hold(pre_count[b], cur_write ? WRITE_TO_PRE : READ_TO_PRE);
-      else if (pre_count[b] != 4'd0)  pre_next[b] = pre_count[b] - 4'd1;
-      else                            pre_next[b] = 4'd0;
-
-      if (issue_act[b])               rcd_next[b] = 2'(T_RCD - 1);
-      else if (rcd_count[b] != 2'd0)  rcd_next[b] = rcd_count[b] - 2'd1;
-      else                            rcd_next[b] = 2'd0;
-    end
-  end
-
-  // keep the "allowed next cycle" flags as registers of the next count
+  // Count each spacing as a row of ones that shifts down a place a cycle, so
+  // a command is allowed in the next cycle once bit 1 is clear. A new spacing
+  // always outlasts the running one, so it simply replaces it: a precharge
+  // comes at least tRAS after its activate and tRAS + tRP covers tRC, and
+  // column commands are at least a burst apart, longer than any spacing left
+  // from the one before.
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_open <= '0;
-      act_soon  <= '1;
-      pre_soon  <= '1;
-      rcd_soon  <= '1;
       for (int b = 0; b < 4; b++) begin
-        act_count[b] <= '0;
-        pre_count[b] <= '0;
-        rcd_count[b] <= '0;
+        act_left[b] <= '0;
+        pre_left[b] <= '0;
+        rcd_left[b] <= '0;
       end
     end else begin
       for (int b = 0; b < 4; b++) begin
@@ -644,13 +632,27 @@ module ovf_sdram_ctrl
         end else if (issue_pre[b]) begin
           bank_open[b] <= 1'b0;
         end
-        act_count[b] <= act_next[b];
-        pre_count[b] <= pre_next[b];
-        rcd_count[b] <= rcd_next[b];
-        act_soon[b]  <= act_next[b] <= 4'd1;
-        pre_soon[b]  <= pre_next[b] <= 4'd1;
-        rcd_soon[b]  <= rcd_next[b] <= 2'd1;
+
+        if (issue_act[b])      act_left[b] <= ACT_W'(ones(T_RC - 1));
+        else if (issue_ref)    act_left[b] <= ACT_W'(ones(T_RFC - 1));
+        else if (issue_pre[b]) act_left[b] <= ACT_W'(ones(T_RP - 1));
+        else                   act_left[b] <= act_left[b] >> 1;
+
+        if (issue_act[b])      pre_left[b] <= PRE_W'(ones(T_RAS - 1));
+        else if (issue_col[b]) pre_left[b] <= cur_write ? PRE_W'(ones(WRITE_TO_PRE - 1)) : PRE_W'(ones(READ_TO_PRE - 1));
+        else                   pre_left[b] <= pre_left[b] >> 1;
+
+        if (issue_act[b])      rcd_left[b] <= RCD_W'(ones(T_RCD - 1));
+        else                   rcd_left[b] <= rcd_left[b] >> 1;
       end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      act_soon[b] = ~act_left[b][1];
+      pre_soon[b] = ~pre_left[b][1];
+      rcd_soon[b] = ~rcd_left[b][1];
     end
   end
 
@@ -736,44 +738,42 @@ module ovf_sdram_ctrl
   logic        capture_busy;
   logic [2:0]  capture_col;
   logic [63:0] entry;
-  logic [7:0]  entry_parity;
-  tag_t        tag_out;
+  logic [3:0]  capture_parity, low_parity;
 
-  assign entry   = {capture_q, low_half};
-  assign tag_out = tag_pipe[READ_CAPTURE-1];
+  assign entry = {capture_q, low_half};
 
-  // even parity of each byte
+  // Take the even parity of each byte as it is captured. The lower half keeps
+  // its parity next to it, so one set of trees serves both halves.
   always_comb begin
-    for (int i = 0; i < 8; i++) entry_parity[i] = ^entry[8*i +: 8];
+    for (int i = 0; i < 4; i++) capture_parity[i] = ^capture_q[8*i +: 8];
   end
+
+  // Hand each entry on in the cycle that its upper half is captured. The
+  // crossing FIFO registers it, so no return register is kept here.
+  assign ret_valid = capture_busy & capture_col[0] & ~flush;
+  assign ret       = {entry, capture_parity, low_parity, capture_req_id, capture_epoch, capture_addr_12_5,
+                      capture_col[2:1]};
 
   always_ff @(posedge clk) begin
     capture_q <= io_dq_in;
     if (rst || flush) begin
       capture_busy <= 1'b0;
       capture_col  <= '0;
-      ret_valid    <= 1'b0;
     end else begin
-      ret_valid <= 1'b0;
       if (tag_valid[READ_CAPTURE-1]) begin
-        capture_req_id    <= tag_out.req_id;
-        capture_epoch     <= tag_out.epoch;
-        capture_addr_12_5 <= tag_out.addr_12_5;
+        capture_req_id    <= read_tag.req_id;
+        capture_epoch     <= read_tag.epoch;
+        capture_addr_12_5 <= read_tag.addr_12_5;
         capture_busy <= 1'b1;
         capture_col  <= 3'd1;
         low_half     <= capture_q;
+        low_parity   <= capture_parity;
       end else if (capture_busy) begin
         capture_col <= capture_col + 3'd1;
         if (capture_col == 3'd7) capture_busy <= 1'b0;
-        if (capture_col[0]) begin
-          ret_valid   <= 1'b1;
-          ret.data    <= entry;
-          ret.parity  <= entry_parity;
-          ret.req_id  <= capture_req_id;
-          ret.epoch   <= capture_epoch;
-          ret.addr    <= {capture_addr_12_5, capture_col[2:1]};
-        end else begin
-          low_half <= capture_q;
+        if (!capture_col[0]) begin
+          low_half   <= capture_q;
+          low_parity <= capture_parity;
         end
       end
     end
@@ -782,6 +782,8 @@ module ovf_sdram_ctrl
 `ifndef SYNTHESIS
   // check the scheduling flags against the bank table
   always @(posedge clk) begin
+    if (!rst && col_issue != (issue && cand_kind == K_COL))
+      $error("ovf_sdram_ctrl: column flag and issued kind disagree");
     if (!rst && issue) begin
       if (cand_kind == K_COL && !(bank_open[cur.bank] && bank_row[cur.bank] == cur.row))
         $error("ovf_sdram_ctrl: column command to bank %0d without its row open", cur.bank);
@@ -792,7 +794,7 @@ module ovf_sdram_ctrl
     end
     if (!rst && !flush && wseq_active && wseq_in_range && !wseq_masked && !wbuf_valid)
       $error("ovf_sdram_ctrl: write data not ready for column %0d", wseq_col);
-    if (!rst && ready && refresh_due && refresh_timer == 11'(REFRESH_CYCLES - 1))
+    if (!rst && refresh_due && refresh_tick)
       $error("ovf_sdram_ctrl: refresh not served within one period");
   end
 `endif

@@ -82,8 +82,9 @@ module ovf_mem_channel_tb;
     .ba(mem_ba), .a(mem_a), .dqm(mem_dqm), .dq(mem_dq)
   );
 
-  // Ports are checked from the second cycle of chan_rst, so that a synchronous clear is allowed.
+  // Ports are checked from the second cycle of chan_rst or core_rst, so that a synchronous clear is allowed.
   logic chan_rst_seen = 1'b1;
+  logic core_rst_seen = 1'b1;
 
   // results
   int  errors = 0;
@@ -184,9 +185,10 @@ module ovf_mem_channel_tb;
       int id;
       id = active_ids[k];
 
-      // forget every outstanding read when the channel resets
-      if (chan_rst) begin
-        if (rd_req_ready[id] && chan_rst_seen) fail($sformatf("requester %0d ready during chan_rst", id));
+      // forget every outstanding read when the channel or the core side resets
+      if (chan_rst || core_rst) begin
+        if (rd_req_ready[id] && chan_rst && chan_rst_seen) fail($sformatf("requester %0d ready during chan_rst", id));
+        if (rd_req_ready[id] && core_rst && core_rst_seen) fail($sformatf("requester %0d ready during core_rst", id));
         forgotten += expect_tail[id] - expect_head[id];
         outstanding -= expect_tail[id] - expect_head[id];
         while (expect_head[id] != expect_tail[id]) begin
@@ -231,6 +233,7 @@ module ovf_mem_channel_tb;
 
   always @(posedge core_clk) begin
     chan_rst_seen <= chan_rst;
+    core_rst_seen <= core_rst;
     if (rd_ret_valid && (chan_rst_seen && chan_rst)) fail("read return during chan_rst");
     if (rd_ret_valid && !core_rst) begin
       int id;
@@ -388,9 +391,10 @@ module ovf_mem_channel_tb;
         end
       end
 
-      // forget writes in flight and restart the packet when the channel resets
-      if (chan_rst) begin
-        if (wr_ready[w] && chan_rst_seen) fail($sformatf("writer %0d ready during chan_rst", w));
+      // forget writes in flight and restart the packet when the channel or the core side resets
+      if (chan_rst || core_rst) begin
+        if (wr_ready[w] && chan_rst && chan_rst_seen) fail($sformatf("writer %0d ready during chan_rst", w));
+        if (wr_ready[w] && core_rst && core_rst_seen) fail($sformatf("writer %0d ready during core_rst", w));
         packets_forgotten += flight_tail[w] - flight_head[w];
         while (flight_head[w] != flight_tail[w]) begin
           in_flight.delete(key(w, flight_head[w]));
@@ -494,6 +498,73 @@ module ovf_mem_channel_tb;
     first_read = sdram.refresh_count;
     wait (sdram.refresh_count != first_read);
     sdram.refresh_check = 1'b1;
+  endtask
+
+  // Core-side reset alone, held over several refresh periods. The controller
+  // flushes its queues meanwhile and must keep refreshing on its own period,
+  // so the model's refresh check stays on throughout.
+  task automatic core_reset(input string phase, input real hold_ns);
+    real asserted, released, last_refresh, longest, period;
+    int  refreshes_before, seen, first_read, first_return, done_before;
+    int  sent_before[WRITERS];
+
+    // start at a random point of a refresh period
+    period = 1040.0 * 2.0 * SDRAM_HALF;
+    seen = sdram.refresh_count;
+    wait (sdram.refresh_count != seen);
+    seen = sdram.refresh_count;
+    refreshes_before = seen;
+    last_refresh = $realtime;
+    longest = 0.0;
+    #(real'($urandom_range(int'(period))));
+
+    // hold the reset and time every refresh meanwhile
+    @(negedge core_clk) core_rst = 1'b1;
+    asserted = $realtime;
+    while ($realtime < asserted + hold_ns) begin
+      @(negedge sdram_clk);
+      if (sdram.refresh_count != seen) begin
+        seen = sdram.refresh_count;
+        if ($realtime - last_refresh > longest) longest = $realtime - last_refresh;
+        last_refresh = $realtime;
+      end
+    end
+    first_read = requests;
+    first_return = returns;
+    for (int w = 0; w < WRITERS; w++) sent_before[w] = packets_sent[w];
+    done_before = packets_done[0] + packets_done[1] + packets_done[2];
+    @(negedge core_clk) core_rst = 1'b0;
+    released = $realtime;
+
+    // The drivers hold a request and a header through the reset, so both are
+    // on offer from the first cycle after release.
+    fork
+      begin
+        wait (requests > first_read);
+        $display("ovf_mem_channel_tb: %s: first read taken %0.1f ns after release", phase, $realtime - released);
+        wait (packets_sent[0] > sent_before[0] || packets_sent[1] > sent_before[1] ||
+              packets_sent[2] > sent_before[2]);
+        $display("ovf_mem_channel_tb: %s: first write packet taken %0.1f ns after release", phase,
+                 $realtime - released);
+        wait (returns > first_return && packets_done[0] + packets_done[1] + packets_done[2] > done_before);
+        $display("ovf_mem_channel_tb: %s: first return and completion %0.3f us after release", phase,
+                 ($realtime - released) / 1000.0);
+      end
+      begin
+        // include the first refresh after the release in the longest gap
+        wait (sdram.refresh_count != seen);
+        if ($realtime - last_refresh > longest) longest = $realtime - last_refresh;
+      end
+    join
+    $display("ovf_mem_channel_tb: %s: core_rst held %0.1f us, %0d refreshes meanwhile, longest gap %0.3f us",
+             phase, (released - asserted) / 1000.0, seen - refreshes_before, longest / 1000.0);
+    checks++;
+    if (seen - refreshes_before < $rtoi(hold_ns / period))
+      fail($sformatf("%s: %0d refreshes while core_rst was held for %0.1f us", phase, seen - refreshes_before,
+                     (released - asserted) / 1000.0));
+    checks++;
+    if (longest > 64.0e6 / 8192.0 + 500.0)
+      fail($sformatf("%s: refresh gap of %0.3f us around the core reset", phase, longest / 1000.0));
   endtask
 
   initial begin
@@ -609,6 +680,16 @@ module ovf_mem_channel_tb;
     sdram_reset("mid-read");
     #30us;
     drain("mid-read", 100000.0);
+
+    // core-side reset alone in mid-traffic, held for about 2.5 refresh periods
+    foreach (read_rate[i]) read_rate[i] = 100;
+    reader_on = 1'b1;
+    write_gap_ns = 200;
+    all_writers(1'b1);
+    wait (outstanding > 1000);
+    core_reset("core reset", 20000.0);
+    #30us;
+    drain("core reset", 100000.0);
 
     // totals
     $display("ovf_mem_channel_tb: %0d requests, %0d returns, %0d reads forgotten at resets, %0d write packets done, %0d forgotten",
