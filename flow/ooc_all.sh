@@ -11,7 +11,7 @@ mkdir -p "$out"
 PACKAGE=rtl/pkg/ovf_pkg.sv
 COMMON="rtl/common/ovf_reset_sync.sv rtl/common/ovf_sync_bit.sv rtl/common/ovf_async_fifo.sv rtl/common/ovf_fifo.sv"
 LANE="rtl/lane/ovf_xbar_bits.sv rtl/lane/ovf_xbar_queue.sv rtl/lane/ovf_xbar.sv rtl/lane/ovf_bit_realign.sv
-      rtl/lane/ovf_offsets.sv rtl/lane/ovf_splitter_fifo.sv rtl/lane/ovf_splitter.sv rtl/lane/ovf_pred_length.sv
+      rtl/lane/ovf_offsets.sv rtl/lane/ovf_splitter_fifo.sv rtl/lane/ovf_splitter.sv
       rtl/lane/ovf_pred.sv rtl/lane/ovf_lane.sv"
 MAC="rtl/net/ovf_crc32.sv rtl/net/ovf_clk_watch.sv rtl/net/ovf_rgmii_rx.sv rtl/net/ovf_rgmii_tx.sv
      rtl/net/ovf_rx_ring.sv rtl/net/ovf_mac.sv"

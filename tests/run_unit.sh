@@ -32,7 +32,7 @@ FILES[mac]="tb/prims/ecp5_prims.sv tb/models/ovf_host_pkg.sv tb/models/ovf_rgmii
 
 TOP[lane]=ovf_lane_tb
 FILES[lane]="rtl/lane/ovf_xbar_bits.sv rtl/lane/ovf_xbar_queue.sv rtl/lane/ovf_xbar.sv rtl/lane/ovf_bit_realign.sv
-             rtl/lane/ovf_splitter_fifo.sv rtl/lane/ovf_pred_length.sv rtl/lane/ovf_offsets.sv
+             rtl/lane/ovf_splitter_fifo.sv rtl/lane/ovf_offsets.sv
              rtl/lane/ovf_splitter.sv rtl/lane/ovf_pred.sv rtl/lane/ovf_lane.sv tb/lane/ovf_lane_tb.sv"
 # Lists with nullable elements are not built yet; the README lists this known miss.
 KNOWN_MISS[lane]="+known_miss=elem_nullable"

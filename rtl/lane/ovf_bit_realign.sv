@@ -32,19 +32,20 @@ module ovf_bit_realign (
   logic [5:0] position;
   logic       counted;
   logic [6:0] sum;
+  logic       crosses;
   logic [1:0] take_need, take_grant;
   logic       placed_valid;
   logic [5:0] placed_position;
-  logic       placed_retire;
+  logic       placed_retire, placed_high;
   logic [1:0] placed_need;
-  logic [7:0] placed_mask;
+  logic [3:0] placed_count;
   logic       advance;
 
   assign take_ready = active && !rst && (!placed_valid || advance);
   assign sum        = {1'b0, position} + {3'b000, take_count};
-  assign take_need  = (take_count == 4'd0) ? 2'd0 : (sum > 7'd64) ? 2'd2 : 2'd1;
-  assign take_grant = (take_valid && take_ready && take_count != 4'd0) ?
-                      {sum > 7'd64, !counted} : 2'd0;
+  assign crosses    = sum[6] && sum[5:0] != 6'd0;
+  assign take_need  = (take_count == 4'd0) ? 2'd0 : crosses ? 2'd2 : 2'd1;
+  assign take_grant = (take_valid && take_ready && take_count != 4'd0) ? {crosses, !counted} : 2'd0;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -62,17 +63,18 @@ module ovf_bit_realign (
     if (take_ready) begin
       placed_position <= position;
       placed_retire   <= sum[6];
+      placed_high     <= sum[5:4] == 2'b11;
       placed_need     <= take_need;
-      placed_mask     <= take_count[3] ? 8'hFF : 8'((9'd1 << take_count[2:0]) - 9'd1);
+      placed_count    <= take_count;
     end
   end
 
   // hold the take that fires next
   logic       entry_valid;
   logic [5:0] entry_position;
-  logic       entry_retire;
+  logic       entry_retire, entry_high;
   logic [1:0] entry_need;
-  logic [7:0] entry_mask;
+  logic [3:0] entry_count;
   logic       fire;
 
   assign advance = !entry_valid || fire;
@@ -86,34 +88,86 @@ module ovf_bit_realign (
     if (advance) begin
       entry_position <= placed_position;
       entry_retire   <= placed_retire;
+      entry_high     <= placed_high;
       entry_need     <= placed_need;
-      entry_mask     <= placed_mask;
+      entry_count    <= placed_count;
     end
   end
 
-  // realign the bit stream
-  logic       window_ready;
-  logic       bits_ok;
-  logic [7:0] bits;
+  // Keep one word and the top two bytes of the word before it. The next word is taken once the
+  // takes have reached the top two bytes of the current one, and the old bytes move to the tail,
+  // so a take that crosses into the next word finds both parts in place.
+  typedef enum logic [1:0] {EMPTY, HAVE, SHIFTED} window_t;
 
-  ovf_xbar_bits bit_window (
-    .clk           (clk),
-    .rst           (rst),
-    .clear         (start),
-    .grants        (take_grant),
-    .in_valid      (in_valid && in_ready),
-    .in_ready      (window_ready),
-    .in_data       (in_data),
-    .next_need     (advance ? placed_need : entry_need),
-    .take_ok       (bits_ok),
-    .take          (fire),
-    .take_retire   (entry_retire),
-    .take_position (entry_position),
-    .take_mask     (entry_mask),
-    .bits          (bits)
-  );
+  window_t     window, next_window;
+  logic [63:0] word;
+  logic [15:0] tail;
+  logic [1:0]  next_need;
+  logic [2:0]  granted, taken;
+  logic        top_bytes, bits_ok, load, retire;
 
-  assign in_ready = active && !rst && window_ready;
+  assign in_ready = active && !rst && granted != taken
+                 && (window == EMPTY || (window == HAVE && top_bytes));
+  assign load     = in_valid && in_ready;
+  assign retire   = fire && entry_retire;
+
+  always_comb begin
+    next_window = window;
+    case (window)
+      EMPTY:   if (load) next_window = HAVE;
+      HAVE:    if (load && !retire) next_window = SHIFTED;
+               else if (!load && retire) next_window = EMPTY;
+      default: if (retire) next_window = HAVE;
+    endcase
+  end
+
+  assign next_need = advance ? placed_need : entry_need;
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      window    <= EMPTY;
+      granted   <= 3'd0;
+      taken     <= 3'd0;
+      bits_ok   <= 1'b0;
+      top_bytes <= start_bit[5:4] == 2'b11;
+    end else begin
+      window  <= next_window;
+      granted <= granted + {2'b00, take_grant[0]} + {2'b00, take_grant[1]};
+      taken   <= taken + {2'b00, load};
+      bits_ok <= next_need == 2'd0 || (next_need == 2'd1 && next_window != EMPTY)
+              || next_window == SHIFTED;
+      if (fire) top_bytes <= entry_high;
+    end
+    if (load) begin
+      word <= in_data;
+      tail <= word[63:48];
+    end
+  end
+
+  // select the byte pair, the top two bytes from the tail while it holds them
+  logic [63:0] current;
+  logic [2:0]  upper;
+  logic [14:0] pair;
+  logic [2:0]  shift;
+  logic [7:0]  mask;
+
+  assign current = {window == SHIFTED ? tail : word[63:48], word[47:0]};
+  assign upper   = entry_position[5:3] + 3'd1;
+
+  always_ff @(posedge clk) begin
+    pair  <= 15'({current[8 * upper +: 8], current[8 * entry_position[5:3] +: 8]});
+    shift <= entry_position[2:0];
+    mask  <= entry_count[3] ? 8'hFF : 8'((9'd1 << entry_count[2:0]) - 9'd1);
+  end
+
+  // shift within the pair, one shift bit per step and only as wide as the bits still needed
+  logic [10:0] by_four;
+  logic [8:0]  by_two;
+  logic [7:0]  bits;
+
+  assign by_four = shift[2] ? pair[14:4] : pair[10:0];
+  assign by_two  = shift[1] ? by_four[10:2] : by_four[8:0];
+  assign bits    = (shift[0] ? by_two[8:1] : by_two[7:0]) & mask;
 
   // fire when bits and queue space are there
   logic       stage_valid;

@@ -86,15 +86,19 @@ module ovf_offsets
       first_pending <= 1'b0;
       split         <= first_pending && !first_odd;
       left          <= left_next;
-      left_one      <= left_small && left[1:0] == (take_pair ? 2'd2 : 2'd1);
-      left_two      <= left_small && left[1:0] == (take_pair ? 2'd3 : 2'd2);
+      // compare with constants, so that the tests are not merged into the count's subtractor
+      left_one      <= left_small && (take_pair ? left[1:0] == 2'd2 : left[1:0] == 2'd1);
+      left_two      <= left_small && (take_pair ? left[1:0] == 2'd3 : left[1:0] == 2'd2);
       if (take_pair ? left_two : left_one) active <= 1'b0;
     end
   end
 
   // register the group
+  // Offsets at or above 2^29 always end past memory, so only their low 29 bits are subtracted
+  // and multiplied. The high bits are kept apart for the order of the two offsets of a pair.
   logic        s1_valid, s1_start, s1_pair, s1_last;
-  logic [31:0] s1_a, s1_b;
+  logic [2:0]  s1_a_high, s1_b_high;
+  logic [28:0] s1_a, s1_b;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -106,28 +110,33 @@ module ovf_offsets
       s1_start <= first_pending;
       s1_pair  <= take_pair;
       s1_last  <= take_pair ? left_two : left_one;
-      s1_a     <= take_a;
-      s1_b     <= word_data[63:32];
+      s1_a      <= take_a[28:0];
+      s1_a_high <= take_a[31:29];
+      s1_b      <= word_data[60:32];
+      s1_b_high <= word_data[63:61];
     end
   end
 
   // subtract and start the multiply
-  // The borrow of each subtraction is the order check. Offsets at or above 2^29 always end past
-  // memory, so only their low 29 bits are multiplied and the rest is a range flag.
-  logic [31:0] previous;
-  logic [31:0] s1_max;
+  // The borrow of each subtraction is the order check. A large offset fails the range check on
+  // its own, and so does every group behind it, so only the offsets of a pair are compared in
+  // full.
+  logic [28:0] previous, s1_max;
+  logic        s1_a_big, s1_big;
   // The high bits of a difference only reach its borrow.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [32:0] s1_diff0, s1_diff1;
+  logic [29:0] s1_diff0;
+  logic [32:0] s1_diff1;
   /* verilator lint_on UNUSEDSIGNAL */
   assign s1_max   = s1_pair ? s1_b : s1_a;
+  assign s1_a_big = s1_a_high != 3'd0;
+  assign s1_big   = s1_pair ? s1_b_high != 3'd0 : s1_a_big;
   assign s1_diff0 = {1'b0, s1_a} - {1'b0, previous};
-  assign s1_diff1 = {1'b0, s1_b} - {1'b0, s1_a};
+  assign s1_diff1 = {1'b0, s1_b_high, s1_b} - {1'b0, s1_a_high, s1_a};
 
   logic        s2_valid, s2_start, s2_pair, s2_last, s2_order, s2_big;
   logic [27:0] s2_len0, s2_len1;
   logic [30:0] s2_low;
-  logic [31:0] s2_high;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -142,13 +151,17 @@ module ovf_offsets
       s2_last  <= s1_last;
       s2_len0  <= s1_diff0[27:0];
       s2_len1  <= s1_diff1[27:0];
-      s2_order <= (!s1_start && s1_diff0[32]) || (s1_pair && s1_diff1[32]);
-      s2_big   <= s1_max[31:29] != 3'd0;
-      s2_low   <= (width[0] ? {2'd0, s1_max[28:0]} : 31'd0) + (width[1] ? {1'd0, s1_max[28:0], 1'b0} : 31'd0);
-      // an element width of 1 to 8 never sets bits 2 and 3 together
-      s2_high  <= width[3] ? {s1_max[28:0], 3'b0} : width[2] ? {1'b0, s1_max[28:0], 2'b0} : 32'd0;
+      s2_order <= (!s1_start && !s1_a_big && s1_diff0[29])
+               || (s1_pair && s1_diff1[32]);
+      s2_big   <= s1_big;
+      s2_low   <= (width[0] ? {2'd0, s1_max} : 31'd0) + (width[1] ? {1'd0, s1_max, 1'b0} : 31'd0);
     end
   end
+
+  // The group maximum stays in previous until the next group moves up, so the high partial
+  // product is taken from there. An element width of 1 to 8 never sets bits 2 and 3 together.
+  logic [31:0] s2_high;
+  assign s2_high = width[3] ? {previous, 3'b0} : width[2] ? {1'b0, previous, 2'b0} : 32'd0;
 
   // classify lengths for the splitter and against the constants
   typedef struct packed {
@@ -162,25 +175,32 @@ module ovf_offsets
     logic [2:0]  flags1;
   } entry_t;
 
-  function automatic logic [3:0] row_class(input logic [27:0] length, input logic [1:0] shift,
-                                           input logic [2:0] half_rows);
-    logic [4:0] cap_rows;
-    logic       zero, fits, fits_two, short_row;
-    cap_rows  = 5'd1 << shift;
-    zero      = length == 28'd0;
-    fits      = length[27:4] == 24'd0 && {1'b0, length[3:0]} <= cap_rows;
-    fits_two  = length[27:5] == 23'd0 && length[4:0] <= {cap_rows[3:0], 1'b0};
-    short_row = !zero && length[27:3] == 25'd0 && length[2:0] <= half_rows;
-    return {fits_two, short_row, fits, zero};
+  // Hold the beat capacity in a register, as the element width only changes between scans.
+  logic [4:0] cap_rows;
+
+  always_ff @(posedge clk) begin
+    cap_rows <= 5'd1 << cap_shift;
+  end
+
+  // The classes share one zero test of the high length bits. A small row takes at most half a
+  // beat, and an empty row counts as small.
+  function automatic logic [3:0] row_class(input logic [27:0] length, input logic [2:0] half_rows);
+    logic high_zero, zero, fits, fits_two, small_row;
+    high_zero = length[27:5] == 23'd0;
+    zero      = high_zero && length[4:0] == 5'd0;
+    fits      = high_zero && (length[4:0] <= cap_rows);
+    fits_two  = high_zero && (length[4:0] <= {cap_rows[3:0], 1'b0});
+    small_row = high_zero && length[4:3] == 2'd0 && length[2:0] <= half_rows;
+    return {fits_two, small_row, fits, zero};
   endfunction
 
-  // Hold the constants saturated at 2^28, so that no wide constant logic or long route from
-  // the lane registers sits in front of a compare. Without by_length, A holds the string
-  // constant's length in its low six bits. The limits settle in the two cycles after start,
-  // long before the first length.
-  logic [28:0] limit_a, limit_b;
+  // Hold the constants in local registers, so that no long route from the lane registers sits
+  // in front of a compare. A constant of 2^28 or more is kept as a flag, because it is larger
+  // than every length. Without by_length, A holds the string constant's length in its low six
+  // bits. The lane constants are steady long before start, and the limits settle in the two
+  // cycles after it, long before the first length.
+  logic [27:0] limit_a, limit_b;
   logic        settle, a_large, b_large, a_short;
-  logic [27:0] a_low, b_low;
 
   always_ff @(posedge clk) begin
     settle <= start;
@@ -188,33 +208,34 @@ module ovf_offsets
       a_large <= by_length && const_a[63:28] != '0;
       b_large <= const_b[63:28] != '0;
       a_short <= !by_length;
-      a_low   <= const_a[27:0];
-      b_low   <= const_b[27:0];
     end
     if (settle) begin
-      limit_a <= a_large ? 29'h1000_0000 : {1'b0, a_low[27:6] & {22{!a_short}}, a_low[5:0]};
-      limit_b <= b_large ? 29'h1000_0000 : {1'b0, b_low};
+      limit_a <= {const_a[27:6] & {22{!a_short}}, const_a[5:0]};
+      limit_b <= const_b[27:0];
     end
   end
 
-  logic [2:0] s2_flags0, s2_flags1;
+  // Compare by subtraction, because a borrow maps to one carry chain. Equality is a zero test of
+  // the difference, which is split over the register behind, because the whole test does not
+  // fit behind the chain in one cycle.
+  function automatic logic [3:0] length_flags(input logic [27:0] length);
+    logic [28:0] to_a;
+    // Only the borrow of the second difference is read.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [28:0] to_b;
+    /* verilator lint_on UNUSEDSIGNAL */
+    to_a = {1'b0, length} - {1'b0, limit_a};
+    to_b = {1'b0, limit_b} - {1'b0, length};
+    return {!b_large && to_b[28], to_a[27:14] == 14'd0, to_a[13:0] == 14'd0, a_large || to_a[28]};
+  endfunction
 
-  ovf_pred_length classify0 (
-    .length (s2_len0),
-    .limit_a(limit_a),
-    .limit_b(limit_b),
-    .flags  (s2_flags0)
-  );
-
-  ovf_pred_length classify1 (
-    .length (s2_len1),
-    .limit_a(limit_a),
-    .limit_b(limit_b),
-    .flags  (s2_flags1)
-  );
+  logic [3:0] s2_flags0, s2_flags1;
+  assign s2_flags0 = length_flags(s2_len0);
+  assign s2_flags1 = length_flags(s2_len1);
 
   logic        s3_valid, s3_start, s3_order, s3_big;
   entry_t      s3_entry;
+  logic [1:0]  s3_zero0, s3_zero1;
   logic [31:0] s3_product;
 
   always_ff @(posedge clk) begin
@@ -231,20 +252,21 @@ module ovf_offsets
       s3_entry.last   <= s2_last;
       s3_entry.len0   <= s2_len0;
       s3_entry.len1   <= s2_len1;
-      s3_entry.class0 <= row_class(s2_len0, cap_shift, half);
-      s3_entry.class1 <= row_class(s2_len1, cap_shift, half);
-      s3_entry.flags0 <= s2_flags0;
-      s3_entry.flags1 <= s2_flags1;
+      s3_entry.class0 <= row_class(s2_len0, half);
+      s3_entry.class1 <= row_class(s2_len1, half);
+      s3_entry.flags0 <= {s2_flags0[3], 1'b0, s2_flags0[0]};
+      s3_entry.flags1 <= {s2_flags1[3], 1'b0, s2_flags1[0]};
+      s3_zero0   <= s2_flags0[2:1];
+      s3_zero1   <= s2_flags1[2:1];
       s3_product <= {1'b0, s2_low} + s2_high;
     end
   end
 
   // add the base and check the range, where an end of exactly 2^28 is allowed
-  logic        s4_valid, s4_start, s4_order, s4_range;
-  entry_t      s4_entry;
+  logic        s4_valid, s4_start, s4_order, s4_range, s4_last;
   logic [27:0] s4_addr;
-  logic [31:0] s3_end;
-  assign s3_end = s3_product + {4'd0, values_base};
+  logic [29:0] s3_end;
+  assign s3_end = {1'b0, s3_product[28:0]} + {2'd0, values_base};
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -255,35 +277,33 @@ module ovf_offsets
     if (s3_valid) begin
       s4_start <= s3_start;
       s4_order <= s3_order;
-      s4_entry <= s3_entry;
+      s4_last  <= s3_entry.last;
       s4_addr  <= s3_end[27:0];
-      s4_range <= s3_big || s3_end[31:29] != 3'd0 || (s3_end[28] && s3_end[27:0] != 28'd0);
+      s4_range <= s3_big || s3_product[31:29] != 3'd0 || s3_end[29]
+               || (s3_end[28] && s3_end[27:0] != 28'd0);
     end
   end
 
-  // push lengths and extend the range in the same cycle
+  // Commit lengths and extend the range in the same cycle. The lane registers these outputs.
   logic s4_good, push;
 
   assign s4_good = s4_valid && error == ERR_NONE && !s4_order && !s4_range;
   assign push    = s4_good && !s4_start;
 
+  assign values_start      = s4_good && s4_start;
+  assign values_start_addr = {s4_addr[27:3], 3'b000};
+  assign values_start_byte = s4_addr[2:0];
+  assign end_valid         = push;
+  assign end_addr          = s4_addr;
+  assign end_final         = s4_last;
+
   always_ff @(posedge clk) begin
     if (rst || start) begin
-      error        <= ERR_NONE;
-      values_start <= 1'b0;
-      end_valid    <= 1'b0;
-    end else begin
-      values_start <= s4_good && s4_start;
-      end_valid    <= push;
-      if (s4_valid && error == ERR_NONE) begin
-        if (s4_order) error <= ERR_OFFSET_ORDER;
-        else if (s4_range) error <= ERR_OFFSET_RANGE;
-      end
+      error <= ERR_NONE;
+    end else if (s4_valid && error == ERR_NONE) begin
+      if (s4_order) error <= ERR_OFFSET_ORDER;
+      else if (s4_range) error <= ERR_OFFSET_RANGE;
     end
-    values_start_addr <= {s4_addr[27:3], 3'b000};
-    values_start_byte <= s4_addr[2:0];
-    end_addr          <= s4_addr;
-    end_final         <= s4_entry.last;
   end
 
   // store lengths in two block RAMs
@@ -298,27 +318,38 @@ module ovf_offsets
   assign stored_up   = stored + 10'd1;
   assign stored_down = stored - 10'd1;
 
+  // Write each group a cycle ahead of its checks, and count it as stored only when it passes
+  // them. After a failed check nothing more is stored until the next start.
+  logic   write;
+  entry_t write_entry;
+
+  assign write = s3_valid && !s3_start;
+
+  always_comb begin
+    write_entry           = s3_entry;
+    write_entry.flags0[1] = !a_large && s3_zero0 == 2'b11;
+    write_entry.flags1[1] = !a_large && s3_zero1 == 2'b11;
+  end
 
   always_ff @(posedge clk) begin
-    if (push) memory[write_pointer] <= s4_entry;
+    if (write) memory[write_pointer] <= write_entry;
   end
 
   always_ff @(posedge clk) begin
     if (read) q <= memory[read_pointer];
   end
 
-  // Move entries through a held copy of the RAM output and two slots, reading only on registered
-  // occupancy, so that the RAM clock-to-output delay ends at a plain register. The splitter sees
-  // the head and the next entry and pops one cycle after it used the head, so its decision never
-  // reaches these enables. The RAM output keeps its entry while every place behind it is full,
-  // because no read is issued then.
-  entry_t     head, queued, held;
-  logic       queued_valid, held_valid;
-  logic       keep_head, move_held;
+  // Move entries from the RAM output through a held copy into the head, reading only on
+  // registered occupancy, so that the RAM clock-to-output delay ends at a plain register. The
+  // held copy is the next entry the splitter sees. The splitter pops one cycle after it used the
+  // head, so its decision never reaches these enables. The RAM output keeps its entry while
+  // both places behind it are full, because no read is issued then.
+  entry_t head, held;
+  logic   held_valid, move_head, move_held;
 
-  assign read      = stored_any && (!(len_valid && queued_valid && held_valid && q_valid) || len_pop);
-  assign keep_head = len_valid && !len_pop;
-  assign move_held = !(keep_head && queued_valid);
+  assign read      = stored_any && (!(len_valid && held_valid && q_valid) || len_pop);
+  assign move_head = !len_valid || len_pop;
+  assign move_held = !held_valid || move_head;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -329,35 +360,24 @@ module ovf_offsets
       q_valid       <= 1'b0;
       space         <= 1'b1;
       len_valid     <= 1'b0;
-      queued_valid  <= 1'b0;
       held_valid    <= 1'b0;
     end else begin
-      if (push) write_pointer <= write_pointer + 9'd1;
+      if (write) write_pointer <= write_pointer + 9'd1;
       if (read) read_pointer <= read_pointer + 9'd1;
       if (push && !read) stored <= stored_up;
       else if (read && !push) stored <= stored_down;
       stored_any <= push || (read ? stored_down != 10'd0 : stored != 10'd0);
       space      <= stored <= 10'(DEPTH - 8);
-      q_valid <= read || (q_valid && !(move_held || !held_valid));
-      if (!keep_head) begin
-        len_valid    <= queued_valid || held_valid;
-        queued_valid <= queued_valid && held_valid;
-      end else if (!queued_valid) begin
-        queued_valid <= held_valid;
-      end
-      if (move_held || !held_valid) held_valid <= q_valid;
+      q_valid    <= read || (q_valid && !move_held);
+      if (move_head) len_valid <= held_valid;
+      if (move_held) held_valid <= q_valid;
     end
-    if (!keep_head) begin
-      head <= queued_valid ? queued : held;
-      if (queued_valid) queued <= held;
-    end else if (!queued_valid) begin
-      queued <= held;
-    end
-    if (move_held || !held_valid) held <= q;
+    if (move_head) head <= held;
+    if (move_held) held <= q;
   end
 
   assign len_head       = head;
-  assign len_next_valid = queued_valid;
-  assign len_next       = queued;
+  assign len_next_valid = held_valid;
+  assign len_next       = held;
 
 endmodule

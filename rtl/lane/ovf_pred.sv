@@ -75,10 +75,13 @@ module ovf_pred
     return r;
   endfunction
 
-  // fix a sign-magnitude order for floats
+  // Fix a sign-magnitude order for floats. A magnitude equal to a zero constant means that both
+  // sides are zero, which makes -0 equal to +0.
   function automatic order_t float_order(input order_t magnitude, input logic x_sign, input logic c_sign,
-                                         input logic both_zero);
+                                         input logic c_zero);
     order_t r;
+    logic   both_zero;
+    both_zero = magnitude.eq && c_zero;
     case ({x_sign, c_sign})
       2'b00:   r = magnitude;
       2'b11:   r = {!magnitude.lt && !magnitude.eq, magnitude.eq};
@@ -93,9 +96,41 @@ module ovf_pred
     return value[30:23] == 8'hFF && value[22:0] != 23'd0;
   endfunction
 
-  // hold constants per byte lane
-  logic [63:0] a_lanes, b_lanes;
-  logic [7:0]  top_lane;
+  // lanes below a count of 0 to 8
+  function automatic logic [7:0] thermometer(input logic [3:0] amount);
+    case (amount)
+      4'd0:    return 8'h00;
+      4'd1:    return 8'h01;
+      4'd2:    return 8'h03;
+      4'd3:    return 8'h07;
+      4'd4:    return 8'h0F;
+      4'd5:    return 8'h1F;
+      4'd6:    return 8'h3F;
+      4'd7:    return 8'h7F;
+      default: return 8'hFF;
+    endcase
+  endfunction
+
+  // tell whether lane j holds the top byte of an element
+  function automatic logic top_byte(input int lane, input logic [3:0] w);
+    case (w)
+      4'd1:    return 1'b1;
+      4'd2:    return lane % 2 == 1;
+      4'd3:    return lane % 3 == 2;
+      4'd4:    return lane % 4 == 3;
+      4'd5:    return lane == 4;
+      4'd6:    return lane == 5;
+      4'd7:    return lane == 6;
+      default: return lane == 7;
+    endcase
+  endfunction
+
+  // hold the constant lanes and the scan settings
+  // The lane's width and capacity are copied locally, so that their decodes here stay apart from
+  // those of the other lane units.
+  logic [63:0] b_lanes;
+  logic [3:0]  element_width;
+  logic [1:0]  copy_shift;
   logic        is_signed, is_float, big_endian, float64;
   logic [3:0]  elem_code;
   logic        is_integer;
@@ -108,7 +143,7 @@ module ovf_pred
   // and the lane sends its first beat later than that.
   logic       walking, stepping, finish;
   logic [2:0] walk_byte, step_byte;
-  logic [7:0] walk_lanes, step_lanes;
+  logic [7:0] step_lanes;
   logic [7:0] byte_a, byte_b;
   logic       step_low, step_top;
 
@@ -125,31 +160,32 @@ module ovf_pred
     if (start) begin
       walk_byte <= 3'd0;
       case (width)
-        4'd1:    walk_lanes <= 8'hFF;
-        4'd2:    walk_lanes <= 8'h55;
-        4'd3:    walk_lanes <= 8'h49;
-        4'd4:    walk_lanes <= 8'h11;
-        4'd5:    walk_lanes <= 8'h21;
-        4'd6:    walk_lanes <= 8'h41;
-        4'd7:    walk_lanes <= 8'h81;
-        default: walk_lanes <= 8'h01;
+        4'd1:    step_lanes <= 8'hFF;
+        4'd2:    step_lanes <= 8'h55;
+        4'd3:    step_lanes <= 8'h49;
+        4'd4:    step_lanes <= 8'h11;
+        4'd5:    step_lanes <= 8'h21;
+        4'd6:    step_lanes <= 8'h41;
+        4'd7:    step_lanes <= 8'h81;
+        default: step_lanes <= 8'h01;
       endcase
-    end else if (walking) begin
-      walk_byte  <= walk_byte + 3'd1;
-      walk_lanes <= walk_lanes << 1;
+    end else begin
+      if (walking) walk_byte <= walk_byte + 3'd1;
+      if (stepping) step_lanes <= step_lanes << 1;
     end
+    // B of a string scan carries the first four constant bytes for a row at byte 4
     byte_a     <= const_a[8*walk_byte +: 8];
-    byte_b     <= const_b[8*walk_byte +: 8];
+    byte_b     <= string_mode ? string_const[8*walk_byte[1:0] +: 8] : const_b[8*walk_byte +: 8];
     step_byte  <= walk_byte;
-    step_lanes <= walk_lanes;
-    step_low   <= {1'b0, walk_byte} < width;
-    step_top   <= {1'b0, walk_byte} == width - 4'd1;
+    step_low   <= {1'b0, walk_byte} < element_width;
+    step_top   <= {1'b0, walk_byte} == element_width - 4'd1;
   end
 
   // Write each byte into the lanes that hold it. The top byte of a float loses its sign for the
   // magnitude compare, and the top byte of a signed integer has its sign flipped so that an
   // unsigned byte compare orders it.
   logic [7:0] insert_a, insert_b;
+  logic [7:0] write_a, write_b;
 
   always_comb begin
     insert_a = byte_a;
@@ -158,23 +194,25 @@ module ovf_pred
       insert_a[7] = is_signed && !byte_a[7];
       insert_b[7] = is_signed && !byte_b[7];
     end
+    for (int j = 0; j < 8; j++) begin
+      write_a[j] = stepping && step_low && step_lanes[j];
+      write_b[j] = stepping && (string_mode ? step_byte == 3'(j) : step_low && step_lanes[j]);
+    end
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
-      is_signed  <= num == NUM_SIGNED && !string_mode && !bool_mode;
-      is_float   <= num == NUM_FLOAT && !string_mode && !bool_mode;
-      big_endian <= num == NUM_BYTES && !string_mode;
-      float64    <= width == 4'd8;
-      elem_code  <= list_mode ? elem_op : op;
-      is_integer <= (num == NUM_SIGNED || num == NUM_UNSIGNED) && !string_mode && !bool_mode;
+      is_signed     <= num == NUM_SIGNED && !string_mode && !bool_mode;
+      is_float      <= num == NUM_FLOAT && !string_mode && !bool_mode;
+      big_endian    <= num == NUM_BYTES || string_mode;
+      float64       <= width == 4'd8;
+      element_width <= width;
+      copy_shift    <= cap_shift;
+      elem_code     <= list_mode ? elem_op : op;
+      is_integer    <= (num == NUM_SIGNED || num == NUM_UNSIGNED) && !string_mode && !bool_mode;
     end
     for (int j = 0; j < 8; j++) begin
-      if (stepping && step_low && step_lanes[j]) begin
-        a_lanes[8*j +: 8] <= insert_a;
-        b_lanes[8*j +: 8] <= insert_b;
-        top_lane[j]       <= step_top;
-      end
+      if (write_b[j]) b_lanes[8*j +: 8] <= insert_b;
     end
   end
 
@@ -283,56 +321,101 @@ module ovf_pred
   end
 
   // carry row bookkeeping along
+  // The pipeline never stalls, so each beat's bookkeeping waits in a LUT RAM that is written every
+  // cycle and read a fixed number of cycles later: the float flags for the element stage, the
+  // element counts for the row stage and the row fields for the stage after it.
   typedef struct packed {
-    logic [7:0] rows_valid;
     logic [3:0] count_a;
     logic [2:0] count_b;
     logic       first;
-    logic       r0;
     logic       r0_a;
-    logic       r1;
     logic       r1_a;
     logic       r1_b;
+  } count_tag_t;
+
+  typedef struct packed {
+    logic [3:0] rows;
+    logic       r0;
+    logic       r1;
     logic [2:0] flags0;
     logic [2:0] flags1;
     logic [1:0] present;
     logic       final_row;
-  } tag_t;
+  } row_tag_t;
 
-  tag_t beat_tag;
-  assign beat_tag = {beat_mask, beat_count_a, beat_count_b, beat_first, beat_r0, beat_r0_a, beat_r1, beat_r1_a,
-                     beat_r1_b, beat_flags0, beat_flags1, beat_present, beat_final};
+  count_tag_t count_ram [16];
+  row_tag_t   row_ram [16];
+  logic [7:0] valid_ram [16];
+  logic [3:0] float_ram [16];
+  logic [3:0] tag_write, float_write, float_read, count_read, row_read;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_write <= 4'd0;
+    end else begin
+      tag_write <= tag_write + 4'd1;
+    end
+    count_ram[tag_write] <= {beat_count_a, beat_count_b, beat_first, beat_r0_a, beat_r1_a, beat_r1_b};
+    valid_ram[tag_write] <= beat_mask;
+    row_ram[tag_write]   <= {beat_count_a, beat_r0, beat_r1, beat_flags0, beat_flags1, beat_present, beat_final};
+  end
+
+  assign float_read = tag_write - 4'd3;
+
+  assign count_read = tag_write - 4'd4;
+  assign row_read   = tag_write - 4'd5;
 
   // select the compared bytes in stage 0
-  // A 3-byte element at byte 4 is not in step with the constant lanes, which repeat from byte 0,
-  // so a shared beat of that width takes bytes 4 to 6 of both constants from lanes 0 to 2.
+  // A 3-byte element at byte 4 is moved to bytes 3 to 5, where the second element of a beat lies
+  // and the constant lanes hold bytes 0 to 2, so a shared beat of that width needs no second
+  // constant layout.
   logic        shift_three;
-  logic [63:0] select_const, select_b;
-  assign shift_three = width == 4'd3 && beat_count_b != 3'd0;
-  assign select_b    = shift_three ? {b_lanes[63:56], b_lanes[23:0], b_lanes[31:0]} : b_lanes;
+  logic [63:0] lane_data, string_word;
+  logic [3:0]  word_pick;
 
-  logic [7:0]  string_mask_a, string_mask_b;
+  assign shift_three = element_width == 4'd3 && beat_count_b != 3'd0;
 
   always_comb begin
+    lane_data = beat_data;
+    if (shift_three) lane_data[47:24] = beat_data[55:32];
     for (int j = 0; j < 8; j++) begin
-      if (!string_mode && shift_three && j >= 4 && j < 7) begin
-        select_const[8*j +: 8] = a_lanes[8*(j-4) +: 8];
-      end else if (!string_mode) begin
-        select_const[8*j +: 8] = a_lanes[8*j +: 8];
-      end else if (j >= 4 && beat_count_b != 3'd0) begin
-        select_const[8*j +: 8] = string_const[8*(j-4) +: 8];
-      end else begin
-        select_const[8*j +: 8] = string_const[64*index_now[1:0] + 8*j +: 8];
-      end
-      string_mask_a[j] = 4'(j) < beat_count_a && !index_now[2] && {1'b0, index_now[1:0], 3'(j)} < string_length;
-      string_mask_b[j] = j >= 4 && 3'(j - 4) < beat_count_b && 6'(j - 4) < string_length;
+      if ((is_float || is_signed) && top_byte(j, element_width)) lane_data[8*j+7] = is_signed && !lane_data[8*j+7];
+    end
+    for (int i = 0; i < 4; i++) word_pick[i] = index_now[1:0] == 2'(i);
+    string_word = ({64{word_pick[0]}} & string_const[63:0]) | ({64{word_pick[1]}} & string_const[127:64])
+                | ({64{word_pick[2]}} & string_const[191:128]) | ({64{word_pick[3]}} & string_const[255:192]);
+  end
+
+  // Mark the string bytes that meet a constant byte. Byte j of beat i holds string byte 8 i + j, which
+  // the constant covers when i is below its length in words, or equal to it and j below the rest.
+  logic [7:0] row_lanes, const_tail, mask_a;
+  logic [3:0] rows_b;
+  logic [7:4] mask_b;
+  logic [2:0] length_words;
+  logic       word_below, word_equal;
+
+  always_comb begin
+    length_words = string_length[5:3];
+    word_below   = (!index_now[2] && length_words[2])
+                || (index_now[2] == length_words[2] && ((!index_now[1] && length_words[1])
+                    || (index_now[1] == length_words[1] && !index_now[0] && length_words[0])));
+    word_equal   = index_now == length_words;
+    row_lanes    = thermometer(beat_count_a);
+    const_tail   = thermometer({1'b0, string_length[2:0]});
+    rows_b       = beat_count_b[2] ? 4'hF : 4'(thermometer({2'b00, beat_count_b[1:0]}));
+    mask_a       = 8'hFF;
+    mask_b       = 4'hF;
+    if (string_mode) begin
+      mask_a = row_lanes & ({8{word_below}} | ({8{word_equal}} & const_tail));
+      mask_b = rows_b & (string_length[5:2] != 4'd0 ? 4'hF : const_tail[3:0]);
     end
   end
 
   logic        s0_valid;
-  tag_t        s0_tag;
-  logic [63:0] s0_data, s0_const, s0_const_b;
-  logic [7:0]  s0_mask_a, s0_mask_b;
+  logic [63:0] s0_data, s0_const;
+  logic [7:0]  s0_mask_a;
+  logic [7:4]  s0_mask_b;
+  logic [1:0]  s0_sign;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -341,34 +424,50 @@ module ovf_pred
       s0_valid <= beat_valid;
     end
     if (beat_valid) begin
-      s0_tag    <= beat_tag;
-      s0_data   <= beat_data;
-      s0_const  <= select_const;
-      s0_const_b <= select_b;
-      s0_mask_a <= string_mask_a;
-      s0_mask_b <= string_mask_b;
+      s0_data   <= lane_data;
+      s0_mask_a <= mask_a;
+      s0_mask_b <= mask_b;
+      s0_sign   <= {beat_data[63], beat_data[31]};
+    end
+    // A string scan replaces the constant lanes with the constant word of each beat.
+    for (int j = 0; j < 8; j++) begin
+      if (write_a[j]) begin
+        s0_const[8*j +: 8] <= insert_a;
+      end else if (beat_valid && string_mode) begin
+        s0_const[8*j +: 8] <= string_word[8*j +: 8];
+      end
     end
   end
 
-  // Compare bytes in stage 1 by subtraction, the borrow giving the order. Top bytes are treated
-  // as the constants were, cleared for a float magnitude and flipped for a signed integer.
-  logic [63:0] lane_x;
-  logic [8:0]  difference_a [8];
-  logic [8:0]  difference_b [8];
+  // compare bytes in stage 1 by subtraction, the borrow giving the order
+  // Bytes outside a string row or its constant compare equal. A boolean compares bit j of the
+  // beat with A[0] in lane j.
+  logic [8:0] difference_a [8];
+  logic [8:0] difference_b [8];
+  logic [7:0] less_a, equal_a, less_b, equal_b;
 
   always_comb begin
-    lane_x = s0_data;
     for (int j = 0; j < 8; j++) begin
-      if (top_lane[j] && (is_float || is_signed)) lane_x[8*j+7] = is_signed && !s0_data[8*j+7];
-      difference_a[j] = {1'b0, lane_x[8*j +: 8]} - {1'b0, s0_const[8*j +: 8]};
-      difference_b[j] = {1'b0, lane_x[8*j +: 8]} - {1'b0, s0_const_b[8*j +: 8]};
+      difference_a[j] = {1'b0, s0_data[8*j +: 8]} - {1'b0, s0_const[8*j +: 8]};
+      difference_b[j] = {1'b0, s0_data[8*j +: 8]} - {1'b0, b_lanes[8*j +: 8]};
+      less_a[j]  = difference_a[j][8] && s0_mask_a[j];
+      equal_a[j] = difference_a[j][7:0] == 8'd0 || !s0_mask_a[j];
+      if (bool_mode) begin
+        less_a[j]  = !s0_data[j] && s0_const[0];
+        equal_a[j] = s0_data[j] == s0_const[0];
+      end
+      less_b[j]  = difference_b[j][8];
+      equal_b[j] = difference_b[j][7:0] == 8'd0;
+      if (j >= 4) begin
+        less_b[j]  = less_b[j] && s0_mask_b[j];
+        equal_b[j] = equal_b[j] || !s0_mask_b[j];
+      end
     end
   end
 
   logic       s1_valid;
-  tag_t       s1_tag;
-  logic [7:0] s1_eq_a, s1_lt_a, s1_eq_b, s1_lt_b, s1_zero, s1_mask_a, s1_mask_b, s1_bits;
-  logic [2:0] s1_sign, s1_nan;
+  logic [7:0] s1_eq_a, s1_lt_a, s1_eq_b, s1_lt_b;
+  logic [1:0] s1_sign, s1_nan;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -377,23 +476,24 @@ module ovf_pred
       s1_valid <= s0_valid;
     end
     if (s0_valid) begin
-      for (int j = 0; j < 8; j++) begin
-        s1_eq_a[j] <= difference_a[j][7:0] == 8'd0;
-        s1_eq_b[j] <= difference_b[j][7:0] == 8'd0;
-        s1_zero[j] <= lane_x[8*j +: 8] == 8'd0;
-        s1_lt_a[j] <= difference_a[j][8];
-        s1_lt_b[j] <= difference_b[j][8];
-      end
-      s1_sign   <= {s0_data[63], s0_data[63], s0_data[31]};
-      s1_nan    <= {nan_of(s0_data[62:0], 1'b1), nan_of({32'd0, s0_data[62:32]}, 1'b0), nan_of(s0_data[62:0], 1'b0)};
-      s1_bits   <= s0_data[7:0];
-      s1_mask_a <= s0_mask_a;
-      s1_mask_b <= s0_mask_b;
-      s1_tag    <= s0_tag;
+      s1_lt_a <= less_a;
+      s1_eq_a <= equal_a;
+      s1_lt_b <= less_b;
+      s1_eq_b <= equal_b;
+      s1_sign <= float64 ? {2{s0_sign[1]}} : s0_sign;
+      s1_nan  <= float64 ? {2{nan_of(s0_data[62:0], 1'b1)}}
+                         : {nan_of({32'd0, s0_data[62:32]}, 1'b0), nan_of(s0_data[62:0], 1'b0)};
     end
   end
 
-  // combine byte pairs and find the first differing string byte in stage 2
+  // queue the float signs and NaNs with the beat's bookkeeping
+  assign float_write = tag_write - 4'd2;
+
+  always_ff @(posedge clk) begin
+    float_ram[float_write] <= {s1_sign, s1_nan};
+  end
+
+  // combine byte pairs in stage 2
   typedef struct packed {
     order_t [7:0] lanes;
     order_t [3:0] pair;
@@ -416,31 +516,8 @@ module ovf_pred
     return t;
   endfunction
 
-  logic diff_a, less_a, diff_b, less_b;
-
-  always_comb begin
-    diff_a = 1'b0;
-    less_a = 1'b0;
-    diff_b = 1'b0;
-    less_b = 1'b0;
-    for (int j = 7; j >= 0; j--) begin
-      if (s1_mask_a[j] && !s1_eq_a[j]) begin
-        diff_a = 1'b1;
-        less_a = s1_lt_a[j];
-      end
-      if (s1_mask_b[j] && !s1_eq_a[j]) begin
-        diff_b = 1'b1;
-        less_b = s1_lt_a[j];
-      end
-    end
-  end
-
   logic       t_valid;
-  tag_t       t_tag;
   tree_t      t_a, t_b;
-  logic [1:0] t_float_sign, t_float_zero, t_nan;
-  logic [7:0] t_bits;
-  logic       t_diff_a, t_less_a, t_diff_b, t_less_b;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -449,51 +526,55 @@ module ovf_pred
       t_valid <= s1_valid;
     end
     if (s1_valid) begin
-      t_tag        <= s1_tag;
-      t_a          <= byte_tree(s1_lt_a, s1_eq_a, big_endian);
-      t_b          <= byte_tree(s1_lt_b, s1_eq_b, big_endian);
-      t_float_sign <= float64 ? {2{s1_sign[2]}} : s1_sign[1:0];
-      t_float_zero <= float64 ? {2{&s1_zero}} : {&s1_zero[7:4], &s1_zero[3:0]};
-      t_nan        <= float64 ? {2{s1_nan[2]}} : s1_nan[1:0];
-      t_bits       <= s1_bits;
-      t_diff_a     <= diff_a;
-      t_less_a     <= less_a;
-      t_diff_b     <= diff_b;
-      t_less_b     <= less_b;
+      t_a    <= byte_tree(s1_lt_a, s1_eq_a, big_endian);
+      t_b    <= byte_tree(s1_lt_b, s1_eq_b, big_endian);
     end
   end
 
   // order elements by width in stage 3
+  // Each of the first two elements is one combine of a lower and a higher group picked by width, the
+  // higher one an equal pair when the element has no more bytes. A string row is one big-endian
+  // element of 8 bytes against A, and a row at byte 4 the second element of 4 bytes against B.
   function automatic order_t [7:0] element_orders(input tree_t t, input logic [3:0] w, input logic big);
     order_t [7:0] elements;
-    elements = t.lanes;
+    order_t       low0, high0, low1, high1;
     case (w)
-      4'd2: elements[3:0] = t.pair;
-      4'd3: begin
-        elements[0] = combine(t.pair[0], t.lanes[2], big);
-        elements[1] = combine(t.lanes[3], t.pair[2], big);
-      end
-      4'd4: elements[1:0] = t.quad;
-      4'd5: elements[0] = combine(t.quad[0], t.lanes[4], big);
-      4'd6: elements[0] = combine(t.quad[0], t.pair[2], big);
-      4'd7: elements[0] = combine(t.quad[0], t.t456, big);
-      4'd8: elements[0] = combine(t.quad[0], t.quad[1], big);
-      default: ;
+      4'd1:       low0 = t.lanes[0];
+      4'd2, 4'd3: low0 = t.pair[0];
+      default:    low0 = t.quad[0];
     endcase
+    case (w)
+      4'd3:    high0 = t.lanes[2];
+      4'd5:    high0 = t.lanes[4];
+      4'd6:    high0 = t.pair[2];
+      4'd7:    high0 = t.t456;
+      4'd8:    high0 = t.quad[1];
+      default: high0 = 2'b01;
+    endcase
+    case (w)
+      4'd1:    low1 = t.lanes[1];
+      4'd2:    low1 = t.pair[1];
+      4'd3:    low1 = t.lanes[3];
+      default: low1 = t.quad[1];
+    endcase
+    high1 = w == 4'd3 ? t.pair[2] : 2'b01;
+    elements    = t.lanes;
+    elements[0] = combine(low0, high0, big);
+    elements[1] = combine(low1, high1, big);
+    if (w != 4'd1) elements[3:2] = t.pair[3:2];
     return elements;
   endfunction
 
+  logic [3:0]   width_a, width_b;
   order_t [7:0] elem_a, elem_b;
-  assign elem_a = element_orders(t_a, width, big_endian);
-  assign elem_b = element_orders(t_b, width, big_endian);
+  assign width_a = string_mode ? 4'd8 : element_width;
+  assign width_b = string_mode ? 4'd4 : element_width;
+  assign elem_a  = element_orders(t_a, width_a, big_endian);
+  assign elem_b  = element_orders(t_b, width_b, big_endian);
 
   logic         s2_valid;
-  tag_t         s2_tag;
   order_t [7:0] s2_elem_a, s2_elem_b;
-  order_t       s2_tail_a, s2_tail_b;
-  logic [1:0]   s2_float_sign, s2_float_zero, s2_nan;
-  logic [7:0]   s2_bits;
-  logic         s2_diff_a, s2_less_a, s2_diff_b, s2_less_b;
+  logic [1:0]   s2_sign, s2_nan;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -502,19 +583,9 @@ module ovf_pred
       s2_valid <= t_valid;
     end
     if (t_valid) begin
-      s2_tag        <= t_tag;
-      s2_elem_a     <= elem_a;
-      s2_elem_b     <= elem_b;
-      s2_tail_a     <= t_a.t456;
-      s2_tail_b     <= t_b.t456;
-      s2_float_sign <= t_float_sign;
-      s2_float_zero <= t_float_zero;
-      s2_nan        <= t_nan;
-      s2_bits       <= t_bits;
-      s2_diff_a     <= t_diff_a;
-      s2_less_a     <= t_less_a;
-      s2_diff_b     <= t_diff_b;
-      s2_less_b     <= t_less_b;
+      s2_elem_a <= elem_a;
+      s2_elem_b <= elem_b;
+      {s2_sign, s2_nan} <= float_ram[float_read];
     end
   end
 
@@ -528,16 +599,10 @@ module ovf_pred
     fixed_a  = s2_elem_a;
     fixed_b  = s2_elem_b;
     elem_nan = '0;
-    if (bool_mode) begin
-      for (int e = 0; e < 8; e++) begin
-        fixed_a[e] = {!s2_bits[e] && a_lanes[0], s2_bits[e] == a_lanes[0]};
-        fixed_b[e] = {!s2_bits[e] && b_lanes[0], s2_bits[e] == b_lanes[0]};
-      end
-    end
     if (is_float) begin
       for (int e = 0; e < 2; e++) begin
-        fixed_a[e]  = float_order(s2_elem_a[e], s2_float_sign[e], a_sign, s2_float_zero[e] && a_zero);
-        fixed_b[e]  = float_order(s2_elem_b[e], s2_float_sign[e], b_sign, s2_float_zero[e] && b_zero);
+        fixed_a[e]  = float_order(s2_elem_a[e], s2_sign[e], a_sign, a_zero);
+        fixed_b[e]  = float_order(s2_elem_b[e], s2_sign[e], b_sign, b_zero);
         elem_nan[e] = s2_nan[e] || a_nan || (elem_code == OP_BETWEEN && b_nan);
       end
     end
@@ -548,16 +613,15 @@ module ovf_pred
     for (int e = 0; e < 8; e++) elem_pass[e] = compare(elem_code, fixed_a[e], fixed_b[e], elem_nan[e]);
 
     // evaluate the short row at byte 4
-    case (width)
+    case (element_width)
       4'd1:    elem_pass_b = elem_pass[7:4];
       4'd2:    elem_pass_b = {2'b00, elem_pass[3:2]};
-      4'd3:    elem_pass_b = {3'b000, compare(elem_code, s2_tail_a, s2_tail_b, 1'b0)};
       default: elem_pass_b = {3'b000, elem_pass[1]};
     endcase
   end
 
   logic       s3_valid;
-  tag_t       s3_tag;
+  count_tag_t s3_tag;
   logic [7:0] s3_pass;
   logic [3:0] s3_pass_b;
   logic       s3_diff_a, s3_less_a, s3_diff_b, s3_less_b;
@@ -569,13 +633,13 @@ module ovf_pred
       s3_valid <= s2_valid;
     end
     if (s2_valid) begin
-      s3_tag    <= s2_tag;
+      s3_tag    <= count_ram[count_read];
       s3_pass   <= elem_pass;
       s3_pass_b <= elem_pass_b;
-      s3_diff_a <= s2_diff_a;
-      s3_less_a <= s2_less_a;
-      s3_diff_b <= s2_diff_b;
-      s3_less_b <= s2_less_b;
+      s3_diff_a <= !s2_elem_a[0].eq;
+      s3_less_a <= s2_elem_a[0].lt;
+      s3_diff_b <= !s2_elem_b[1].eq;
+      s3_less_b <= s2_elem_b[1].lt;
     end
   end
 
@@ -631,12 +695,46 @@ module ovf_pred
   end
 
   // register the finished rows in stage 5
+  // Row e of a primitive beat is copied to every bit i with i & (2^copy_shift - 1) = e here, so that
+  // placing it in the result beat only masks it.
+  function automatic logic [7:0] spread(input logic [7:0] rows);
+    logic [7:0] copies;
+    for (int i = 0; i < 8; i++) copies[i] = rows[3'(i) & ~(3'b111 << copy_shift)];
+    return copies;
+  endfunction
+
+  // hold the row opcode locally, away from the lane's control register
+  logic [3:0] row_code;
+  logic       length_only;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      row_code    <= op;
+      length_only <= by_length;
+    end
+  end
+
+  // decide primitive rows on their way into stage 5
+  row_tag_t   row_entry;
+  logic [7:0] entry_valid, entry_pass, entry_result, entry_null;
+
+  assign row_entry   = row_ram[row_read];
+  assign entry_valid = spread(valid_ram[row_read]);
+  assign entry_pass  = spread(s3_pass);
+
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      case (row_code)
+        OP_IS_NULL:     {entry_result[e], entry_null[e]} = {!entry_valid[e], 1'b0};
+        OP_IS_NOT_NULL: {entry_result[e], entry_null[e]} = {entry_valid[e], 1'b0};
+        default:        {entry_result[e], entry_null[e]} = {entry_valid[e] && entry_pass[e], !entry_valid[e]};
+      endcase
+    end
+  end
+
   logic       r_valid;
-  // The beat counts and sharing flags were used in stage 4 and ride along unread.
-  /* verilator lint_off UNUSEDSIGNAL */
-  tag_t       r_tag;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [7:0] r_pass;
+  row_tag_t   r_tag;
+  logic [7:0] r_result, r_null;
   row_t       r_row0, r_row1;
 
   always_ff @(posedge clk) begin
@@ -646,147 +744,93 @@ module ovf_pred
       r_valid <= s3_valid;
     end
     if (s3_valid) begin
-      r_tag  <= s3_tag;
-      r_pass <= s3_pass;
+      r_tag    <= row_entry;
+      r_result <= entry_result;
+      r_null   <= entry_null;
       r_row0 <= s3_tag.r0_a ? joined : EMPTY_ROW;
       r_row1 <= s3_tag.r1_a ? joined : (s3_tag.r1_b ? segment_b : EMPTY_ROW);
     end
   end
 
-  logic [7:0] row_result, row_null, rows_valid;
-  assign rows_valid = r_tag.rows_valid;
+  logic [7:0] row_result, row_null;
   logic [3:0] row_count;
   logic [1:0] outcome0, outcome1;
 
-  assign outcome0 = row_outcome(op, by_length, r_row0, r_tag.flags0, r_tag.present[0]);
-  assign outcome1 = row_outcome(op, by_length, r_row1, r_tag.flags1, r_tag.present[1]);
+  assign outcome0 = row_outcome(row_code, length_only, r_row0, r_tag.flags0, r_tag.present[0]);
+  assign outcome1 = row_outcome(row_code, length_only, r_row1, r_tag.flags1, r_tag.present[1]);
 
   always_comb begin
-    row_result = '0;
-    row_null   = '0;
-    row_count  = '0;
     if (list_mode) begin
-      row_result[1:0] = {outcome1[0], outcome0[0]};
-      row_null[1:0]   = {outcome1[1], outcome0[1]};
-      row_count       = {2'b00, r_tag.r1, r_tag.r0 && !r_tag.r1};
+      row_result = {6'd0, outcome1[0], outcome0[0]};
+      row_null   = {6'd0, outcome1[1], outcome0[1]};
+      row_count  = {2'b00, r_tag.r1, r_tag.r0 && !r_tag.r1};
     end else begin
-      row_count = r_tag.count_a;
-      for (int e = 0; e < 8; e++) begin
-        case (op)
-          OP_IS_NULL:     row_result[e] = !rows_valid[e];
-          OP_IS_NOT_NULL: row_result[e] = rows_valid[e];
-          default: begin
-            row_result[e] = rows_valid[e] && r_pass[e];
-            row_null[e]   = !rows_valid[e];
-          end
-        endcase
-      end
+      row_result = r_result;
+      row_null   = r_null;
+      row_count  = r_tag.rows;
     end
   end
 
   // place the rows in the result beat
+  // The two rows of a list beat alternate from the position.
   logic [2:0] position;
   logic [4:0] filled;
+  logic [7:0] spread_result, spread_null, place_mask;
   assign filled = {2'b00, position} + {1'b0, row_count};
 
-  logic       s4_valid, s4_final, s4_full, s4_carry;
-  logic [7:0] s4_result, s4_null;
-  logic [3:0] s4_count, s4_rows;
-  logic [2:0] s4_position;
-  logic [4:0] s4_end;
-
-  always_ff @(posedge clk) begin
-    if (rst || start) begin
-      s4_valid <= 1'b0;
-      position <= 3'd0;
-    end else begin
-      s4_valid <= r_valid;
-      if (r_valid) position <= filled[2:0];
-    end
-    if (r_valid) begin
-      s4_result   <= row_result;
-      s4_null     <= row_null;
-      s4_count    <= row_count;
-      s4_final    <= r_tag.final_row;
-      s4_position <= position;
-      s4_end      <= filled;
-      s4_full     <= filled[4:3] != 2'b00;
-      s4_rows     <= filled[4:3] != 2'b00 ? 4'd8 : filled[3:0];
-      s4_carry    <= list_mode && position == 3'd7 && row_count == 4'd2;
-    end
-  end
-
-  // move the rows to their bit positions in stage 5
-  logic [7:0] place_mask, place_result, place_null;
-
   always_comb begin
-    place_mask   = '0;
-    place_result = '0;
-    place_null   = '0;
     for (int i = 0; i < 8; i++) begin
       if (list_mode) begin
-        if (3'(i) == s4_position && s4_count != 4'd0) begin
-          place_mask[i]   = 1'b1;
-          place_result[i] = s4_result[0];
-          place_null[i]   = s4_null[0];
-        end
-        if (4'(i) == {1'b0, s4_position} + 4'd1 && s4_count == 4'd2) begin
-          place_mask[i]   = 1'b1;
-          place_result[i] = s4_result[1];
-          place_null[i]   = s4_null[1];
-        end
-      end else if (3'(i) >= s4_position && 5'(i) < s4_end) begin
-        place_mask[i]   = 1'b1;
-        place_result[i] = s4_result[i & ((1 << cap_shift) - 1)];
-        place_null[i]   = s4_null[i & ((1 << cap_shift) - 1)];
+        spread_result[i] = row_result[(3'(i) ^ position) & 3'd1];
+        spread_null[i]   = row_null[(3'(i) ^ position) & 3'd1];
+      end else begin
+        spread_result[i] = row_result[i];
+        spread_null[i]   = row_null[i];
       end
+      place_mask[i] = 3'(i) >= position && 4'(3'(i) - position) < row_count;
     end
   end
 
   logic       s5_valid, s5_final, s5_full, s5_carry, s5_carry_result, s5_carry_null;
-  logic [7:0] s5_mask, s5_result, s5_null;
+  logic [7:0] s5_result, s5_null;
   logic [3:0] s5_rows;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
       s5_valid <= 1'b0;
+      position <= 3'd0;
     end else begin
-      s5_valid <= s4_valid;
+      s5_valid <= r_valid;
+      if (r_valid) position <= filled[2:0];
     end
-    if (s4_valid) begin
-      s5_mask         <= place_mask;
-      s5_result       <= place_result;
-      s5_null         <= place_null;
-      s5_final        <= s4_final;
-      s5_full         <= s4_full;
-      s5_carry        <= s4_carry;
-      s5_rows         <= s4_rows;
-      s5_carry_result <= s4_result[1];
-      s5_carry_null   <= s4_null[1];
+    s5_result <= r_valid ? spread_result & place_mask : 8'd0;
+    s5_null   <= r_valid ? spread_null & place_mask : 8'd0;
+    if (r_valid) begin
+      s5_final        <= r_tag.final_row;
+      s5_full         <= filled[4:3] != 2'b00;
+      s5_rows         <= filled[4:3] != 2'b00 ? 4'd8 : filled[3:0];
+      s5_carry        <= list_mode && position == 3'd7 && row_count == 4'd2;
+      s5_carry_result <= row_result[1];
+      s5_carry_null   <= row_null[1];
     end
   end
 
   // pack rows into result beats in stage 6
+  // Bits from the position up are still clear in the packing register, so a beat ORs into it. The
+  // row carried past a full beat already waits in that register when it is pushed alone.
   logic [7:0] pack_result, pack_null;
   logic [7:0] next_result, next_null;
-  logic       carry_result, carry_null;
   logic       push, pending;
   lane_result_t push_beat;
 
   always_comb begin
-    next_result       = (pack_result & ~s5_mask) | s5_result;
-    next_null         = (pack_null & ~s5_mask) | s5_null;
+    next_result       = pack_result | s5_result;
+    next_null         = pack_null | s5_null;
     push              = pending || (s5_valid && (s5_full || s5_final));
     push_beat.result  = next_result;
     push_beat.is_null = next_null;
-    push_beat.rows    = s5_rows;
-    push_beat.last    = s5_final && !s5_carry;
-    if (pending) begin
-      push_beat.result  = {7'd0, carry_result};
-      push_beat.is_null = {7'd0, carry_null};
-      push_beat.rows    = 4'd1;
-      push_beat.last    = 1'b1;
-    end
+    push_beat.rows    = pending ? 4'd1 : s5_rows;
+    push_beat.last    = pending || (s5_final && !s5_carry);
   end
 
   always_ff @(posedge clk) begin
@@ -805,8 +849,6 @@ module ovf_pred
         pack_result <= next_result;
         pack_null   <= next_null;
       end
-      carry_result <= s5_carry_result;
-      carry_null   <= s5_carry_null;
     end
   end
 
@@ -815,24 +857,11 @@ module ovf_pred
   logic [$bits(lane_result_t)-1:0] head;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  // register the beat ahead of the queue
-  logic         push_held;
-  lane_result_t beat_held;
-
-  always_ff @(posedge clk) begin
-    if (rst || start) begin
-      push_held <= 1'b0;
-    end else begin
-      push_held <= push;
-    end
-    beat_held <= push_beat;
-  end
-
   ovf_splitter_fifo #(.WIDTH($bits(lane_result_t)), .DEPTH(16), .OUTPUT_FLOP(1'b1)) result_queue (
     .clk,
     .rst      (rst || start),
-    .push     (push_held),
-    .push_data(beat_held),
+    .push     (push),
+    .push_data(push_beat),
     .space    (),
     .level    (queued),
     .pop      (result_valid && result_ready),
@@ -842,13 +871,19 @@ module ovf_pred
   /* verilator lint_on PINCONNECTEMPTY */
 
   assign result     = lane_result_t'(head);
-  // Register the room check with thirteen entries kept free, which covers the ten stages
-  // in flight, the carried row and the delay of the check itself.
+  // Register the room check twice with thirteen entries kept free. A beat paired in cycle t is
+  // counted in the level from cycle t + 9, so up to 11 beats and the carried row are not yet
+  // counted when the flag is seen, which leaves one entry to spare. The second register lets the
+  // flag sit next to the splitter's pairing logic, which is far from the queue.
+  logic room;
+
   always_ff @(posedge clk) begin
     if (rst || start) begin
+      room       <= 1'b0;
       beat_space <= 1'b0;
     end else begin
-      beat_space <= queued <= 5'd3;
+      room       <= queued <= 5'd3;
+      beat_space <= room;
     end
   end
 

@@ -57,7 +57,7 @@ module ovf_splitter
 
   localparam int ZERO  = 0;
   localparam int FITS  = 1;
-  localparam int SHORT = 2;
+  localparam int SMALL = 2;
   localparam int FITS2 = 3;
 
   typedef struct packed {
@@ -76,17 +76,33 @@ module ovf_splitter
     logic       final_row;
   } meta_t;
 
-  logic [27:0] cap;
-  assign cap = 28'd1 << cap_shift;
+  // Hold the beat capacity in a register, as the element width only changes between scans.
+  logic [3:0] cap;
+
+  always_ff @(posedge clk) begin
+    cap <= 4'd1 << cap_shift;
+  end
+
+  // Compare small counts by the borrow of a subtraction, which maps to a short carry chain.
+  function automatic logic at_most(input logic [4:0] value, input logic [4:0] limit);
+    // Only the borrow is read.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [5:0] difference;
+    /* verilator lint_on UNUSEDSIGNAL */
+    difference = {1'b0, limit} - {1'b0, value};
+    return !difference[5];
+  endfunction
 
   // A loaded row can pair at its tail when its length is at most one beat plus a half beat. Only
   // the low bits count, because the pairing also needs the row to end in its second beat.
   // Hold this sum in a register, as it sits ahead of a compare on the refill path and its
   // inputs only change between scans.
-  logic [4:0] cap_half;
+  logic [4:0] cap_half, cap_two, cap_three;
 
   always_ff @(posedge clk) begin
-    cap_half <= {1'b0, cap[3:0]} + {2'b0, half};
+    cap_half  <= {1'b0, cap} + {2'b0, half};
+    cap_two   <= {cap, 1'b0};
+    cap_three <= {cap, 1'b0} + {1'b0, cap};
   end
 
   typedef struct packed {
@@ -109,8 +125,8 @@ module ovf_splitter
   assign {len_pair, len_last, len0, len1, class0, class1, flags0, flags1} = pop_pending ? len_next : len_head;
   assign len_pop = pop_pending;
 
-  assign entry_row0 = {len_last && !len_pair, len0[4:0] <= cap_half, len0, class0, flags0};
-  assign entry_row1 = {len_last, len1[4:0] <= cap_half, len1, class1, flags1};
+  assign entry_row0 = {len_last && !len_pair, at_most(len0[4:0], cap_half), len0, class0, flags0};
+  assign entry_row1 = {len_last, at_most(len1[4:0], cap_half), len1, class1, flags1};
 
   // line up the two rows after the window, the leftover row of an entry first
   logic lo_valid;
@@ -147,11 +163,11 @@ module ovf_splitter
   // track the row in progress
   logic        p_active, p_last, p_tail, p_small;
   logic [3:0]  p_count;
-  logic [27:0] p_rem;
   logic [2:0]  p_flags;
 
-  // count primitive rows
-  logic [31:0] rows_left;
+  // Count the rows left of a primitive column or the elements left of the row in progress in
+  // one register, because a scan only needs one of them.
+  logic [31:0] remaining;
   logic        rows_small;
 
   // Plan one cycle. The decision only names where the counts and flags come from, and the
@@ -165,18 +181,12 @@ module ovf_splitter
   logic        done;
   logic        can;
   meta_t       meta;
-  logic [1:0]  consume;
-  logic        load, load_h1, step;
   logic [2:0]  a_source;
   logic        b_h1, f0_tail, f1_h1;
 
   always_comb begin
     can      = 1'b0;
     meta     = '0;
-    consume  = 2'd0;
-    load     = 1'b0;
-    load_h1  = 1'b0;
-    step     = 1'b0;
     a_source = A_CAP;
     b_h1     = 1'b1;
     f0_tail  = 1'b0;
@@ -201,28 +211,21 @@ module ovf_splitter
             meta.r1        = 1'b1;
             f1_h1          = 1'b0;
             meta.final_row = h0_last;
-            consume        = 2'd1;
-          end else if (h0_class[SHORT]) begin
+          end else if (h0_class[SMALL]) begin
             meta.r1        = 1'b1;
             meta.r1_b      = 1'b1;
             b_h1           = 1'b0;
             f1_h1          = 1'b0;
             meta.final_row = h0_last;
-            consume        = 2'd1;
           end
         end
-      end else begin
-        a_source     = A_CAP;
-        step         = 1'b1;
       end
     end else if (h0_valid) begin
       can = 1'b1;
       if (h0_class[ZERO]) begin
         meta.r0        = 1'b1;
         meta.final_row = h0_last;
-        consume        = 2'd1;
         if (!h0_last && h1_valid) begin
-          consume        = 2'd2;
           meta.final_row = h1_last;
           if (h1_class[ZERO]) begin
             meta.r1     = 1'b1;
@@ -237,8 +240,6 @@ module ovf_splitter
             meta.first     = 1'b1;
             a_source       = A_CAP;
             meta.final_row = 1'b0;
-            load           = 1'b1;
-            load_h1        = 1'b1;
           end
         end
       end else if (h0_class[FITS]) begin
@@ -248,25 +249,20 @@ module ovf_splitter
         meta.r0        = 1'b1;
         meta.r0_a      = 1'b1;
         meta.final_row = h0_last;
-        consume        = 2'd1;
-        if (!h0_last && h1_valid && h0_class[SHORT]) begin
+        if (!h0_last && h1_valid && h0_class[SMALL]) begin
           if (h1_class[ZERO]) begin
             meta.r1        = 1'b1;
             meta.final_row = h1_last;
-            consume        = 2'd2;
-          end else if (h1_class[SHORT]) begin
+          end else if (h1_class[SMALL]) begin
             meta.r1        = 1'b1;
             meta.r1_b      = 1'b1;
             meta.final_row = h1_last;
-            consume        = 2'd2;
           end
         end
       end else begin
         meta.elements = 1'b1;
         meta.first    = 1'b1;
         a_source      = A_CAP;
-        consume       = 2'd1;
-        load          = 1'b1;
       end
     end
   end
@@ -282,16 +278,26 @@ module ovf_splitter
       done <= 1'b1;
     end else if (start) begin
       done       <= 1'b0;
-      rows_left  <= list_mode ? 32'd0 : row_count;
-      rows_small <= row_count[31:4] == '0 && row_count[3:0] <= cap[3:0];
+      rows_small <= row_count[31:4] == '0 && at_most({1'b0, row_count[3:0]}, {1'b0, cap});
     end else if (fire) begin
       done <= meta.final_row;
-      if (!list_mode) begin
-        rows_left  <= rows_left - {4'd0, cap};
-        rows_small <= rows_left[31:5] == '0 && rows_left[4:0] <= {cap[3:0], 1'b0};
-      end
+      if (!list_mode) rows_small <= remaining[31:5] == '0 && at_most(remaining[4:0], cap_two);
     end
   end
+
+  // Derive the rows taken, the row loads and the steps straight from registers, so that the
+  // refill and row enables do not wait for the decision tree.
+  logic go, tail_pairs, take_one, take_two, load, load_h1, step;
+
+  assign go         = list_mode && !done && room;
+  assign tail_pairs = p_tail && !p_last && p_small && h0_class[SMALL];
+  assign take_one   = go && h0_valid && (!p_active || tail_pairs);
+  assign take_two   = go && h0_valid && !p_active && !h0_last && h1_valid
+                   && (h0_class[ZERO] || (h0_class[SMALL] && h1_class[SMALL]));
+  assign load_h1    = h0_class[ZERO];
+  assign load       = go && h0_valid && !p_active
+                   && (load_h1 ? !h0_last && h1_valid && !h1_class[ZERO] && !h1_class[FITS] : !h0_class[FITS]);
+  assign step       = go && p_active && !p_tail;
 
   // Advance the row in progress. A loaded row owes the subtraction of its first beat until its
   // next step, so that no subtractor sits behind the head selection.
@@ -299,49 +305,67 @@ module ovf_splitter
   logic [27:0] load_len;
   logic [2:0]  load_flags;
   logic        load_last, load_tail, load_small;
-  logic [4:0]  tail_limit;
+  logic        small_owed, small_plain, tail_owed, tail_plain;
 
   assign load_len   = load_h1 ? h1_len : h0_len;
   assign load_flags = load_h1 ? h1_flags : h0_flags;
   assign load_last  = load_h1 ? h1_last : h0_last;
   assign load_tail  = load_h1 ? h1_class[FITS2] : h0_class[FITS2];
   assign load_small = load_h1 ? h1_short_tail : h0_short_tail;
-  assign p_count    = p_rem[3:0] - (p_owed ? cap[3:0] : 4'd0);
-  assign tail_limit = p_owed ? {cap[3:0], 1'b0} + {1'b0, cap[3:0]} : {cap[3:0], 1'b0};
+  assign p_count    = remaining[3:0] - (p_owed ? cap : 4'd0);
+
+  // Test the next row state for both values of the owed beat and pick at the end, because the
+  // owed flag would otherwise lead the subtractions and compares.
+  assign small_owed  = at_most({1'b0, 4'(remaining[3:0] - cap_two[3:0])}, {2'b0, half});
+  assign small_plain = at_most({1'b0, 4'(remaining[3:0] - cap)}, {2'b0, half});
+  assign tail_owed   = at_most(remaining[4:0], cap_three);
+  assign tail_plain  = at_most(remaining[4:0], cap_two);
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      remaining <= row_count;
+    end else if (load || step || (fire && !list_mode)) begin
+      remaining <= load ? {4'd0, load_len} : remaining - (p_owed ? {27'd0, cap_two} : {28'd0, cap});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
       p_active <= 1'b0;
-    end else if (fire) begin
+      p_owed   <= 1'b0;
+    end else begin
       if (load) begin
         p_active <= 1'b1;
-        p_rem    <= load_len;
         p_owed   <= 1'b1;
         p_small  <= load_small;
         p_tail   <= load_tail;
         p_flags  <= load_flags;
         p_last   <= load_last;
       end else if (step) begin
-        p_rem   <= p_rem - (p_owed ? {cap[26:0], 1'b0} : cap);
         p_owed  <= 1'b0;
-        p_small <= p_count - cap[3:0] <= {1'b0, half};
-        p_tail  <= p_rem[27:5] == 23'd0 && p_rem[4:0] <= tail_limit;
-      end else if (p_active) begin
+        p_small <= p_owed ? small_owed : small_plain;
+        p_tail  <= remaining[27:5] == 23'd0 && (p_owed ? tail_owed : tail_plain);
+      end else if (go && p_active) begin
         p_active <= 1'b0;
       end
     end
   end
 
-  // refill the window behind the rows taken
-  logic [1:0] used, kept, taken;
+  // Refill the window behind the rows taken. A second window row implies a first, so the rows
+  // kept follow from the two take flags and the window state without a sum.
+  logic       keep_none, keep_one, keep_two, move_up;
+  logic [1:0] taken;
   logic       pop_entry;
 
+  assign keep_none = !h0_valid || take_two || (take_one && !h1_valid);
+  assign keep_one  = h0_valid && (h1_valid ? take_one && !take_two : !take_one);
+  assign keep_two  = h0_valid && h1_valid && !take_one;
+  assign move_up   = h1_valid && take_one && !take_two;
+
   always_comb begin
-    used  = fire ? consume : 2'd0;
-    kept  = {1'b0, h0_valid} + {1'b0, h1_valid} - used;
     taken = 2'd0;
-    if (kept == 2'd1) taken = {1'b0, source0_valid};
-    if (kept == 2'd0) taken = {1'b0, source0_valid} + {1'b0, source1_valid};
+    if (keep_one) taken = {1'b0, source0_valid};
+    if (keep_none) taken = {1'b0, source0_valid} + {1'b0, source1_valid};
   end
 
   assign pop_entry = taken != 2'd0 && (!lo_valid || taken == 2'd2);
@@ -349,20 +373,20 @@ module ovf_splitter
   // Load the leftover row whenever it is free or the window takes a row. A second source row
   // implies a first, so the window takes a row unless it keeps two, and the test needs no sum.
   logic lo_load;
-  assign lo_load = !lo_valid || !h0_valid || !h1_valid || (fire && consume != 2'd0);
+  assign lo_load = !lo_valid || !h0_valid || !h1_valid || take_one;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
       h0_valid <= 1'b0;
       h1_valid <= 1'b0;
     end else begin
-      h0_valid <= kept != 2'd0 || source0_valid;
-      h1_valid <= kept == 2'd2 || (kept == 2'd1 && source0_valid) || (kept == 2'd0 && source1_valid);
+      h0_valid <= !keep_none || source0_valid;
+      h1_valid <= keep_two || (keep_one && source0_valid) || (keep_none && source1_valid);
     end
-    if (kept == 2'd0) window0 <= source0;
-    else if (used == 2'd1) window0 <= window1;
-    if (kept == 2'd1) window1 <= source0;
-    else if (kept == 2'd0) window1 <= source1;
+    if (keep_none) window0 <= source0;
+    else if (move_up) window0 <= window1;
+    if (keep_one) window1 <= source0;
+    else if (keep_none) window1 <= source1;
   end
 
   // keep the second row of an entry when only its first was taken
@@ -398,7 +422,7 @@ module ovf_splitter
       b_h1_held     <= b_h1;
       f0_tail_held  <= f0_tail;
       f1_h1_held    <= f1_h1;
-      rows_count    <= rows_left[3:0];
+      rows_count    <= remaining[3:0];
       tail_count    <= p_count;
       h0_count      <= h0_len[3:0];
       h1_count      <= h1_len[3:0];
@@ -419,7 +443,7 @@ module ovf_splitter
       A_TAIL:  meta_held.count_a = tail_count;
       A_H0:    meta_held.count_a = h0_count;
       A_H1:    meta_held.count_a = h1_count;
-      default: meta_held.count_a = decided.elements ? cap[3:0] : 4'd0;
+      default: meta_held.count_a = decided.elements ? cap : 4'd0;
     endcase
     meta_held.count_b = !decided.r1_b ? 3'd0 : b_h1_held ? h1_count[2:0] : h0_count[2:0];
     meta_held.flags0  = f0_tail_held ? tail_flags : h0_flags_held;
@@ -490,23 +514,46 @@ module ovf_splitter
 
   // Take crossbar beats and row bits into short queues, so that both ready signals come
   // straight from queue state and the crossbar's own ready path is not lengthened here.
-  logic [71:0] element_head;
   logic [7:0]  bits_head;
   logic        element_valid, element_space, row_bits_valid, row_bits_space;
 
-  /* verilator lint_off PINCONNECTEMPTY */
-  ovf_splitter_fifo #(.WIDTH(72), .DEPTH(2)) element_queue (
-    .clk,
-    .rst      (rst || start),
-    .push     (elem_valid && element_space),
-    .push_data({elem.data, elem.valid}),
-    .space    (element_space),
-    .level    (),
-    .pop      (pair && meta_head.elements),
-    .out_valid(element_valid),
-    .out_data (element_head)
-  );
+  // Keep the two crossbar beats in place and hand on the data of the paired one from its slot
+  // in the next cycle, because the predicate registers the data without logic in front. A
+  // slot freed by the pairing is written again at the earliest at the end of that next cycle.
+  logic [63:0] element_data0, element_data1;
+  logic [7:0]  element_mask0, element_mask1;
+  logic        element_write, element_read, element_push, element_pop, beat_slot;
+  logic [1:0]  element_count;
 
+  assign element_valid = element_count != 2'd0;
+  assign element_space = element_count != 2'd2;
+  assign element_push  = elem_valid && element_space;
+  assign element_pop   = pair && meta_head.elements;
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      element_write <= 1'b0;
+      element_read  <= 1'b0;
+      element_count <= 2'd0;
+    end else begin
+      if (element_push) element_write <= !element_write;
+      if (element_pop) element_read <= !element_read;
+      element_count <= element_count + 2'(element_push) - 2'(element_pop);
+    end
+    if (element_push && !element_write) begin
+      element_data0 <= elem.data;
+      element_mask0 <= elem.valid;
+    end
+    if (element_push && element_write) begin
+      element_data1 <= elem.data;
+      element_mask1 <= elem.valid;
+    end
+    if (pair) beat_slot <= element_read;
+  end
+
+  assign beat_data = beat_slot ? element_data1 : element_data0;
+
+  /* verilator lint_off PINCONNECTEMPTY */
   ovf_splitter_fifo #(.WIDTH(8), .DEPTH(2)) bits_queue (
     .clk,
     .rst      (rst || start),
@@ -534,8 +581,7 @@ module ovf_splitter
       beat_valid <= pair;
     end
     if (pair) begin
-      beat_data    <= element_head[71:8];
-      beat_mask    <= list_mode ? 8'hFF : element_head[7:0] & (meta_head.takes ? bits_head : 8'hFF);
+      beat_mask    <= list_mode ? 8'hFF : (element_read ? element_mask1 : element_mask0) & (meta_head.takes ? bits_head : 8'hFF);
       beat_count_a <= meta_head.count_a;
       beat_count_b <= meta_head.count_b;
       beat_first   <= meta_head.first;

@@ -18,8 +18,10 @@ module ovf_splitter_fifo #(
 
   localparam int PW = $clog2(DEPTH);
 
-  logic [PW-1:0]    write_pointer, read_pointer;
-  logic [PW:0]      stored;
+  // Pointers carry one bit more than the index, so their difference is the fill level and no
+  // separate count has to follow every push and take. The out pointer counts the entries that
+  // have left, so the level is one subtraction also with the output register.
+  logic [PW:0]      write_pointer, read_pointer, out_pointer, stored;
   logic             take;
   logic [WIDTH-1:0] read_data;
 
@@ -38,28 +40,24 @@ module ovf_splitter_fifo #(
       logic [WIDTH-1:0] memory [DEPTH];
 
       always_ff @(posedge clk) begin
-        if (push) memory[write_pointer] <= push_data;
+        if (push) memory[write_pointer[PW-1:0]] <= push_data;
       end
 
-      assign read_data = memory[read_pointer];
+      assign read_data = memory[read_pointer[PW-1:0]];
     end
   endgenerate
 
-  // prepare both counts early, because push and take arrive late in the cycle
-  logic [PW:0] stored_up, stored_down;
-  assign stored_up   = stored + 1'b1;
-  assign stored_down = stored - 1'b1;
+  assign stored = write_pointer - read_pointer;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
       read_pointer  <= '0;
-      stored        <= '0;
+      out_pointer   <= '0;
     end else begin
       if (push) write_pointer <= write_pointer + 1'b1;
       if (take) read_pointer <= read_pointer + 1'b1;
-      if (push && !take) stored <= stored_up;
-      else if (take && !push) stored <= stored_down;
+      if (pop) out_pointer <= out_pointer + 1'b1;
     end
   end
 
@@ -69,25 +67,25 @@ module ovf_splitter_fifo #(
       logic             head_valid;
       logic [WIDTH-1:0] head;
 
-      assign take      = stored != '0 && (!head_valid || pop);
+      assign take      = write_pointer != read_pointer && (!head_valid || pop);
       assign out_valid = head_valid;
       assign out_data  = head;
-      assign level     = stored + (PW + 1)'(head_valid);
+      assign level     = write_pointer - out_pointer;
       assign space     = stored != (PW + 1)'(DEPTH);
 
       always_ff @(posedge clk) begin
         if (rst) begin
           head_valid <= 1'b0;
         end else if (!head_valid || pop) begin
-          head_valid <= stored != '0;
+          head_valid <= write_pointer != read_pointer;
         end
         if (take) head <= read_data;
       end
     end else begin : plain
       assign take      = pop;
-      assign out_valid = stored != '0;
+      assign out_valid = write_pointer != read_pointer;
       assign out_data  = read_data;
-      assign level     = stored;
+      assign level     = write_pointer - out_pointer;
       assign space     = stored != (PW + 1)'(DEPTH);
     end
   endgenerate
