@@ -36,6 +36,17 @@ def main():
         failed |= not met
         print(f"{clock:35} {figures['achieved']:8.2f} {figures['constraint']:8.2f}  {'met' if met else 'MISSED'}")
 
+    # worst path of each clock pair
+    for path in report.get("critical_paths", []):
+        steps = path["path"]
+        total = sum(step["delay"] for step in steps)
+        routing = sum(step["delay"] for step in steps if step["type"] == "routing")
+        start, end = steps[0]["from"], steps[-1]["to"]
+        print(f"path {path['from']} -> {path['to']}: {total:.2f} ns, {routing:.2f} ns of it routing, "
+              f"{len(steps)} steps")
+        print(f"  from {start['cell']} at {start['loc']}")
+        print(f"  to   {end['cell']}.{end['port']} at {end['loc']}")
+
     # hold and routing as the log states them
     for line in log.splitlines():
         if re.search(r"(hold|unrouted|Routing complete|ERROR)", line, re.I) and len(line) < 200:

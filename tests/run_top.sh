@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Top-level testbench runner
 #
-# Usage: tests/run_top.sh <output folder> [ci|full] [case,case,...]
+# Usage: tests/run_top.sh <output folder> [ci|full|build] [case,case,...]
 # The run passes only with exit status 0, no %Error line from a model and a
 # final line "ovf_top_tb: N of N cases passed". TOP_SEED sets the seed,
 # TOP_CASES the case folder and TOP_PLUSARGS adds plusargs (+plant=bitmap,
@@ -10,7 +10,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 if [ $# -lt 1 ]; then
-  echo "usage: $0 <output folder> [ci|full] [case,case,...]" >&2
+  echo "usage: $0 <output folder> [ci|full|build] [case,case,...]" >&2
   exit 2
 fi
 out=$1
@@ -44,8 +44,10 @@ case $form in
     SIM_LIMIT_MS=400
     REPLAY=()
     ;;
+  build)
+    ;;
   *)
-    echo "top: unknown form $form (ci or full)"
+    echo "top: unknown form $form (ci, full or build)"
     exit 2
     ;;
 esac
@@ -54,27 +56,30 @@ esac
 for tool in verilator timeout sha256sum; do
   command -v "$tool" > /dev/null || { echo "top: FAIL: $tool not found"; exit 1; }
 done
-if [ ! -f "$CASES/manifest.txt" ]; then
-  echo "top: FAIL: $CASES/manifest.txt is missing, run 'python3 model/gen_cases.py --set ci --out $CASES' first"
-  exit 1
-fi
-if [ "$form" = full ]; then
-  mapfile -t REPLAY < <(awk '$1 == "case" { sub(/\.case$/, "", $2); print $2 }' "$CASES/manifest.txt")
-fi
-if [ ${#REPLAY[@]} -eq 0 ]; then
-  echo "top: FAIL: no case files listed in $CASES/manifest.txt"
-  exit 1
-fi
 mkdir -p "$out"
-: > "$out/replay.lst"
-for name in "${REPLAY[@]}"; do
-  if [ ! -f "$CASES/$name.case" ]; then
-    echo "top: FAIL: $CASES/$name.case is missing"
+# a build alone needs no case files
+if [ "$form" != build ]; then
+  if [ ! -f "$CASES/manifest.txt" ]; then
+    echo "top: FAIL: $CASES/manifest.txt is missing, run 'python3 model/gen_cases.py --set ci --out $CASES' first"
     exit 1
   fi
-  echo "$name" >> "$out/replay.lst"
-done
-echo "top: form $form, seed $SEED, ${#REPLAY[@]} case files to replay, output in $out"
+  if [ "$form" = full ]; then
+    mapfile -t REPLAY < <(awk '$1 == "case" { sub(/\.case$/, "", $2); print $2 }' "$CASES/manifest.txt")
+  fi
+  if [ ${#REPLAY[@]} -eq 0 ]; then
+    echo "top: FAIL: no case files listed in $CASES/manifest.txt"
+    exit 1
+  fi
+  : > "$out/replay.lst"
+  for name in "${REPLAY[@]}"; do
+    if [ ! -f "$CASES/$name.case" ]; then
+      echo "top: FAIL: $CASES/$name.case is missing"
+      exit 1
+    fi
+    echo "$name" >> "$out/replay.lst"
+  done
+  echo "top: form $form, seed $SEED, ${#REPLAY[@]} case files to replay, output in $out"
+fi
 
 # sources in compile order
 PACKAGE=rtl/pkg/ovf_pkg.sv
@@ -108,6 +113,10 @@ if [ -n "$tb_warnings" ]; then
   echo "$tb_warnings" | head -20
   echo "top: FAIL: lint warnings in the testbench files"
   exit 1
+fi
+if [ "$form" = build ]; then
+  echo "top: PASS, built $out/obj/ovf_top_tb"
+  exit 0
 fi
 
 # run, printing progress as it comes

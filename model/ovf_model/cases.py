@@ -662,6 +662,13 @@ def rate_cases(set_name, params, rng):
                      {0: LaneSpec(column, Predicate(OP_ANY, 0, elem_op=OP_GT))})
     builder.tags.add("rate.list_mostly_empty")
     cases.append(builder)
+
+    # strings alternating 9 bytes and empty, two rows in two beats
+    builder = CaseBuilder(set_name, "rate_string_nine_empty", rng)
+    column = builder.add_column(make_column("string", params["string_rows"], rng, 0.0, lengths=(9, 0)))
+    builder.add_scan(0, params["string_rows"], {0: LaneSpec(column, Predicate(OP_LT, b"c"))})
+    builder.tags.add("rate.string_nine_empty")
+    cases.append(builder)
     return cases
 
 

@@ -120,6 +120,89 @@ module ovf_top_tb;
     end
   end
 
+  // channel traffic in 8-byte words and SDRAM bus activity since time zero
+  typedef struct {
+    real    time_ns;
+    longint read_words;
+    longint load_words;
+    longint result_words;
+    longint bursts;
+    longint refreshes;
+  } traffic_t;
+
+  localparam real CORE_PERIOD_NS  = 8.0;
+  localparam real SDRAM_PERIOD_NS = 7.5;
+  localparam real REFRESH_NS      = 7812.5;
+  localparam real WIRE_BYTE_NS    = 8.0;
+  localparam int  WIRE_GAP_BYTES  = 12;
+
+  bit     rate_report;
+  longint read_words_seen;
+  longint load_words_seen;
+  longint result_words_seen;
+
+  initial begin
+    read_words_seen = 0;
+    load_words_seen = 0;
+    result_words_seen = 0;
+  end
+
+  function automatic traffic_t traffic_now();
+    traffic_t now;
+    now.time_ns = $realtime;
+    now.read_words = read_words_seen;
+    now.load_words = load_words_seen;
+    now.result_words = result_words_seen;
+    now.bursts = longint'(u_sdram0.read_bursts) + longint'(u_sdram0.write_bursts) + longint'(u_sdram1.read_bursts) +
+                 longint'(u_sdram1.write_bursts);
+    now.refreshes = longint'(u_sdram0.refresh_count) + longint'(u_sdram1.refresh_count);
+    return now;
+  endfunction
+
+  // A scan is timed from the core_clk edge at which its doorbell write
+  // reaches the scheduler to the edge that carries the result writer's done.
+  traffic_t at_doorbell [SLOTS];
+  traffic_t at_done [SLOTS];
+
+  always @(posedge dut.core_clk) begin
+    if (rate_report) begin
+      for (int channel = 0; channel < 2; channel++) begin
+        if (dut.ret_valid[channel]) read_words_seen++;
+        for (int writer = 0; writer < 2; writer++)
+          if (dut.wr_valid[channel][writer] && dut.wr_ready[channel][writer]) load_words_seen++;
+        if (dut.wr_valid[channel][2] && dut.wr_ready[channel][2]) result_words_seen++;
+      end
+      if (dut.u_scheduler.doorbell_ok) at_doorbell[dut.u_scheduler.doorbell_slot] = traffic_now();
+      if (dut.results_done) at_done[dut.u_scheduler.slot] = traffic_now();
+    end
+  end
+
+  // A load is timed on the wire from the first RX_DV cycle of its first
+  // frame to the last RX_DV cycle of its last frame. The last byte and the
+  // interframe gap after it are added when the rate is worked out, so that N
+  // back-to-back frames take N x 1,538 byte times.
+  real      wire_first [2];
+  real      wire_last [2];
+  traffic_t wire_first_traffic [2];
+  traffic_t wire_last_traffic [2];
+
+  function automatic void wire_mark(input int port);
+    if (wire_first[port] < 0.0) begin
+      wire_first[port] = $realtime;
+      wire_first_traffic[port] = traffic_now();
+    end
+    wire_last[port] = $realtime;
+    wire_last_traffic[port] = traffic_now();
+  endfunction
+
+  initial begin
+    wire_first = '{-1.0, -1.0};
+    wire_last = '{-1.0, -1.0};
+  end
+
+  always @(posedge rgmii0_rxc) if (rate_report && rgmii0_rx_ctl) wire_mark(0);
+  always @(posedge rgmii1_rxc) if (rate_report && rgmii1_rx_ctl) wire_mark(1);
+
   // run settings
   string cases_folder;
   string replay_list;
@@ -361,12 +444,15 @@ module ovf_top_tb;
   endtask
 
   // frames
-  task automatic send_request(input int port, input bytes_t payload);
+  task automatic send_request(input int port, input bytes_t payload, input bit wait_sent = 1'b1);
     bytes_t frame;
     ident++;
     frame = to_station(port, payload, ident[0], ident);
-    if (port == 0) u_phy0.send_frame(frame);
-    else u_phy1.send_frame(frame);
+    if (port == 0) u_phy0.queue_frame(frame);
+    else u_phy1.queue_frame(frame);
+    if (!wait_sent) return;
+    if (port == 0) u_phy0.wait_sent();
+    else u_phy1.wait_sent();
   endtask
 
   task automatic send_request_corrupt(input int port, input bytes_t payload);
@@ -1062,10 +1148,9 @@ module ovf_top_tb;
     return 1'b0;
   endfunction
 
-  task automatic replay_body(input string name, input int rotation_seed);
-    bit ok;
+  // Read a case file, rotate its lanes and load its regions.
+  task automatic replay_load(input string name, input int rotation_seed, output int rotation, output bit ok);
     string path;
-    int rotation, failures_before;
     bit pairs;
 
     path = {cases_folder, "/", name, ".case"};
@@ -1092,6 +1177,100 @@ module ovf_top_tb;
       plant = "";
       note("planted fault: one loaded byte changed in the expected memory");
     end
+  endtask
+
+  // Long scans get 100 ns per row and lane, and never less than 400 us.
+  function automatic real scan_timeout_ns(input slot_words_t words);
+    real timeout;
+    timeout = 100.0 * real'(words[D_ROW_COUNT]) * real'($countones(words[D_SCAN_CTRL][7:0]));
+    return timeout > 400000.0 ? timeout : 400000.0;
+  endfunction
+
+  // performance counters of the last scan: cycles, channel words, channel busy, lane stalls
+  task automatic read_counters(output logic [31:0] counters[$]);
+    reg_ops_t ops;
+    bit ok;
+    logic [31:0] failed_op;
+    for (int i = 0; i < 6; i++) ops.push_back(read_op(16'(R_PERF_BASE + 16'(4 * i))));
+    for (int lane = 0; lane < NUM_LANES; lane++) ops.push_back(read_op(16'(R_PERF_BASE + 16'h20 + 16'(4 * lane))));
+    command(ops, ok, counters, failed_op);
+    if (!ok || failed_op != '1) begin
+      fail("reading the performance counters failed");
+      counters.delete();
+    end
+  endtask
+
+  // SDRAM data cycles over every cycle of both channels, from model burst counts
+  function automatic real sdram_efficiency(input traffic_t first, input traffic_t last);
+    real cycles;
+    cycles = 2.0 * (last.time_ns - first.time_ns) / SDRAM_PERIOD_NS;
+    return cycles > 0.0 ? 100.0 * 8.0 * real'(last.bursts - first.bursts) / cycles : 0.0;
+  endfunction
+
+  function automatic real megabytes(input longint bytes, input real elapsed_ns);
+    return elapsed_ns > 0.0 ? 1000.0 * real'(bytes) / elapsed_ns : 0.0;
+  endfunction
+
+  // share of the SDRAM peak, two channels of 4 bytes per sdram_clk cycle
+  function automatic real peak_percent(input longint bytes, input real elapsed_ns);
+    return elapsed_ns > 0.0 ? 100.0 * real'(bytes) * SDRAM_PERIOD_NS / (8.0 * elapsed_ns) : 0.0;
+  endfunction
+
+  // Work out the figures of one scan from its doorbell to its done, and add
+  // its channel bytes and time to the totals of its case file.
+  task automatic report_scan(input int slot, input slot_words_t words, input string label, inout longint total_bytes,
+                             inout real total_ns);
+    traffic_t first, last;
+    real elapsed;
+    longint bytes, cycles, words_moved, stalls;
+    logic [31:0] counters[$];
+    int lanes;
+
+    first = at_doorbell[slot];
+    last = at_done[slot];
+    if (last.time_ns <= first.time_ns) begin
+      fail($sformatf("%s: slot %0d shows no done after its doorbell, so the scan cannot be timed", label, slot));
+      return;
+    end
+    elapsed = last.time_ns - first.time_ns;
+    bytes = 8 * (last.read_words - first.read_words + last.result_words - first.result_words +
+                 last.load_words - first.load_words);
+    total_bytes += bytes;
+    total_ns += elapsed;
+    note($sformatf("%s: %0d bytes over the channels in %0.3f us from doorbell to done, %0.1f MB/s", label, bytes,
+                   elapsed / 1000.0, megabytes(bytes, elapsed)));
+    note($sformatf("%s: SDRAM data cycles %0.1f%% of both channels, %0d refreshes in %0.1f refresh intervals", label,
+                   sdram_efficiency(first, last), last.refreshes - first.refreshes, elapsed / REFRESH_NS));
+
+    // the device's own counters cover the scan's run state only
+    read_counters(counters);
+    if (counters.size() != 6 + NUM_LANES) return;
+    cycles = {counters[1], counters[0]};
+    words_moved = longint'(counters[2]) + longint'(counters[3]);
+    stalls = 0;
+    lanes = 0;
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      if (words[D_SCAN_CTRL][lane]) begin
+        stalls += longint'(counters[6 + lane]);
+        lanes++;
+      end
+    note($sformatf("%s: counters %0d cycles, words %0d and %0d (%0.1f%% of the SDRAM peak), busy %0d and %0d", label,
+                   cycles, counters[2], counters[3], peak_percent(8 * words_moved, real'(cycles) * CORE_PERIOD_NS),
+                   counters[4], counters[5]));
+    note($sformatf("%s: %0d lanes stalled in %0.1f%% of their cycles", label, lanes,
+                   lanes > 0 && cycles > 0 ? 100.0 * real'(stalls) / (real'(lanes) * real'(cycles)) : 0.0));
+  endtask
+
+  task automatic replay_body(input string name, input int rotation_seed);
+    bit ok;
+    int rotation, failures_before;
+    longint total_bytes;
+    real total_ns;
+
+    replay_load(name, rotation_seed, rotation, ok);
+    if (!ok) return;
+    total_bytes = 0;
+    total_ns = 0.0;
 
     for (int s = 0; s < case_scan_slot.size(); s++) begin
       slot_words_t words;
@@ -1127,7 +1306,9 @@ module ovf_top_tb;
                        words[D_BITMAP_ADDR]));
 
       failures_before = case_failures;
-      run_scan(case_scan_slot[s], words, expected_error, expected_count, has_bitmap, bitmap, 400000.0, label);
+      run_scan(case_scan_slot[s], words, expected_error, expected_count, has_bitmap, bitmap, scan_timeout_ns(words),
+               label);
+      if (rate_report) report_scan(case_scan_slot[s], words, label, total_bytes, total_ns);
 
       // keep the 0-, 1- and 2-row scans of each column type
       if (is_type_case(name) && words[D_ROW_COUNT] <= 2) begin
@@ -1137,6 +1318,9 @@ module ovf_top_tb;
         else rows_failed[key] = rows_failed.exists(key) ? rows_failed[key] + 1 : 1;
       end
     end
+
+    // one figure per case file, over all of its scans
+    if (rate_report) $display("ovf_top_tb: rate %s bytes %0d ns %0.1f dropped 0", name, total_bytes, total_ns);
   endtask
 
   task automatic case_replay(input string name, input int index);
@@ -2423,6 +2607,206 @@ module ovf_top_tb;
     end_case();
   endtask
 
+  // rate runs
+  localparam int          RATE_FRAMES    = 200;
+  localparam logic [27:0] RATE_LOAD_BASE = 28'h800_0000;
+  localparam int          RATE_PORT_SPAN = 32'h10_0000;
+
+  // Take the replies of a run of loads, whichever order they come in.
+  task automatic collect_load_replies(input int port, input logic [15:0] first_sequence, input int step,
+                                      input int frames, output bit acked[$]);
+    real deadline;
+    bytes_t frame, payload, data;
+    bit got;
+    udp_info_t info;
+    string why;
+    reply_t reply;
+    logic [31:0] words[$];
+    int distance, remaining;
+
+    acked.delete();
+    for (int i = 0; i < frames; i++) acked.push_back(1'b0);
+    remaining = frames;
+    deadline = $realtime + reply_timeout_ns;
+    while (remaining > 0 && $realtime < deadline) begin
+      if (port == 0) u_phy0.receive_frame(frame, got, deadline - $realtime);
+      else u_phy1.receive_frame(frame, got, deadline - $realtime);
+      if (!got) break;
+      if (!parse_udp(frame, info, payload, why) || !parse_reply(payload, reply, words, data, why)) begin
+        fail($sformatf("port %0d sent a frame that is not a reply during the loads (%s)", port, why));
+        continue;
+      end
+      check_reply_frame(port, frame, info);
+      distance = int'(16'(reply.sequence_number - first_sequence));
+      if (reply.opcode != PKT_LOAD || reply.session != session || distance % step != 0 || distance / step >= frames) begin
+        stray_replies++;
+        note($sformatf("port %0d set aside a reply to opcode %0d sequence %0d during the loads", port, reply.opcode,
+                       reply.sequence_number));
+        continue;
+      end
+      if (reply.status != PST_OK)
+        fail($sformatf("LOAD %0d on port %0d answered status %0d", reply.sequence_number, port, reply.status));
+      else if (!acked[distance / step]) begin
+        acked[distance / step] = 1'b1;
+        remaining--;
+      end
+    end
+  endtask
+
+  // frames dropped by the receive rings, before and after a run of loads
+  task automatic read_ring_drops(output logic [31:0] drops[2]);
+    for (int port = 0; port < 2; port++) reg_read(16'(32'(R_NET_BASE) + 32'h40 * port + 32'h14), drops[port], port);
+  endtask
+
+  task automatic check_ring_drops(input logic [31:0] earlier[2]);
+    logic [31:0] later[2];
+    read_ring_drops(later);
+    for (int port = 0; port < 2; port++)
+      if (later[port] != earlier[port])
+        fail($sformatf("port %0d ring drops went from %0d to %0d", port, earlier[port], later[port]));
+  endtask
+
+  // Queue full loads on one port back to back, so that they leave at line
+  // rate, then report the payload rate and check every acknowledged byte.
+  task automatic line_load(input int port, input logic [15:0] first_sequence, input int step, input int frames,
+                           input logic [27:0] base, input string label);
+    bytes_t payloads[$];
+    bit acked[$];
+    longint bytes;
+    int dropped;
+    real elapsed;
+
+    for (int i = 0; i < frames; i++) payloads.push_back(pattern(LOAD_MAX_BYTES, 8'(i + 64 * port)));
+    wire_first[port] = -1.0;
+    for (int i = 0; i < frames; i++)
+      send_request(port, load_request(session, 16'(first_sequence + 16'(step * i)),
+                                      28'(base + 28'(LOAD_MAX_BYTES * i)), payloads[i]), 1'b0);
+    note($sformatf("%s: %0d loads of %0d bytes queued on port %0d", label, frames, LOAD_MAX_BYTES, port));
+    if (port == 0) u_phy0.wait_sent();
+    else u_phy1.wait_sent();
+    collect_load_replies(port, first_sequence, step, frames, acked);
+
+    // payload acknowledged OK over the wire time of the frames
+    bytes = 0;
+    dropped = 0;
+    foreach (acked[i]) begin
+      if (acked[i]) bytes += longint'(LOAD_MAX_BYTES);
+      else dropped++;
+    end
+    elapsed = wire_last[port] - wire_first[port] + WIRE_BYTE_NS * real'(1 + WIRE_GAP_BYTES);
+    $display("ovf_top_tb: rate %s bytes %0d ns %0.1f dropped %0d", label, bytes, elapsed, dropped);
+    note($sformatf("%s: %0d of %0d loads acknowledged, %0.2f MB/s of payload, last reply %0.3f us after the wire", label,
+                   frames - dropped, frames, megabytes(bytes, elapsed), ($realtime - wire_last[port]) / 1000.0));
+    if (dropped != 0) fail($sformatf("%s: %0d of %0d loads were not acknowledged", label, dropped, frames));
+
+    foreach (acked[i])
+      if (acked[i]) begin
+        expect_memory(28'(base + 28'(LOAD_MAX_BYTES * i)), payloads[i], $sformatf("%s load %0d", label, i));
+        shadow_set(28'(base + 28'(LOAD_MAX_BYTES * i)), payloads[i]);
+      end
+  endtask
+
+  task automatic case_rate_line_load();
+    logic [31:0] drops[2];
+
+    if (!rate_report || !begin_case("rate_line_load")) return;
+    if (skipped()) begin
+      end_case();
+      return;
+    end
+    shadow.delete();
+    read_ring_drops(drops);
+    line_load(0, load_sequence, 1, RATE_FRAMES, RATE_LOAD_BASE, "line_load_port0");
+    load_sequence += 16'(RATE_FRAMES);
+    check_ring_drops(drops);
+    end_case();
+  endtask
+
+  // Both ports load at line rate while all eight lanes scan the long int64
+  // column. Every lane reads the same column with the same predicate, so the
+  // combined bitmap and count are those of the case file's one-lane scan.
+  task automatic case_rate_loads_during_scan();
+    int rotation, slot, source;
+    bit ok;
+    slot_words_t words;
+    logic [15:0] first_sequence;
+    real start_ns, end_ns;
+    traffic_t first, last;
+    longint scan_bytes, channel_bytes, whole_bytes;
+    real whole_ns;
+    logic [31:0] drops[2];
+
+    if (!rate_report || !begin_case("rate_loads_during_scan")) return;
+    if (skipped()) begin
+      end_case();
+      return;
+    end
+    shadow.delete();
+    replay_load("full_rate_int64", 0, rotation, ok);
+    if (!ok) begin
+      end_case();
+      return;
+    end
+
+    // the loads must not touch the column, its bitmap or its count word
+    for (int r = 0; r < case_region_address.size(); r++)
+      if (case_region_address[r] < RATE_LOAD_BASE + 28'(2 * RATE_PORT_SPAN) &&
+          case_region_address[r] + 28'(case_region_size[r]) > RATE_LOAD_BASE)
+        fail($sformatf("case region at %h overlaps the load area at %h", case_region_address[r], RATE_LOAD_BASE));
+
+    // the case file's lane copied to all eight
+    for (int w = 0; w < SLOT_WORDS; w++) words[w] = case_descriptor[w];
+    source = 0;
+    while (source < NUM_LANES - 1 && !words[D_SCAN_CTRL][source]) source++;
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      for (int w = 0; w < D_LANE_WORDS; w++)
+        words[D_LANE_BASE + D_LANE_WORDS * lane + w] = case_descriptor[D_LANE_BASE + D_LANE_WORDS * source + w];
+    words[D_SCAN_CTRL][7:0] = 8'hFF;
+    slot = case_scan_slot[0];
+    note($sformatf("eight lanes scan the %0d rows of lane %0d of full_rate_int64 while both ports load %0d frames",
+                   words[D_ROW_COUNT], source, RATE_FRAMES));
+
+    // ring, then load on both ports with interleaved sequence numbers
+    read_ring_drops(drops);
+    write_slot(slot, words, 1'b1, ok);
+    if (!ok) begin
+      end_case();
+      return;
+    end
+    first_sequence = load_sequence;
+    fork
+      line_load(0, first_sequence, 2, RATE_FRAMES, RATE_LOAD_BASE, "load_during_scan_port0");
+      line_load(1, first_sequence + 16'd1, 2, RATE_FRAMES, 28'(RATE_LOAD_BASE + 28'(RATE_PORT_SPAN)),
+                "load_during_scan_port1");
+    join
+    load_sequence += 16'(2 * RATE_FRAMES);
+    check_ring_drops(drops);
+    if (at_done[slot].time_ns > at_doorbell[slot].time_ns)
+      fail("the scan ended before the loads did, so the loads ran without it for part of their time");
+
+    // scan reads and result writes while either port loaded
+    start_ns = wire_first[0] < wire_first[1] ? wire_first[0] : wire_first[1];
+    first = wire_first[0] < wire_first[1] ? wire_first_traffic[0] : wire_first_traffic[1];
+    end_ns = wire_last[0] > wire_last[1] ? wire_last[0] : wire_last[1];
+    last = wire_last[0] > wire_last[1] ? wire_last_traffic[0] : wire_last_traffic[1];
+    scan_bytes = 8 * (last.read_words - first.read_words + last.result_words - first.result_words);
+    channel_bytes = scan_bytes + 8 * (last.load_words - first.load_words);
+    $display("ovf_top_tb: rate scan_during_loads bytes %0d ns %0.1f dropped 0", scan_bytes, end_ns - start_ns);
+    note($sformatf("while the ports loaded: scan %0.1f MB/s, all channel traffic %0.1f MB/s (%0.1f%% of the peak), %s",
+                   megabytes(scan_bytes, end_ns - start_ns), megabytes(channel_bytes, end_ns - start_ns),
+                   peak_percent(channel_bytes, end_ns - start_ns),
+                   $sformatf("SDRAM data cycles %0.1f%%", sdram_efficiency(first, last))));
+
+    // the combined result is still checked against the reference model
+    check_scan(slot, words, 0, case_scan_count[0], case_scan_has_bitmap[0],
+               slice(case_bytes, case_bitmap_first[0], case_bitmap_size[0]), scan_timeout_ns(words),
+               "eight-lane scan during the loads");
+    whole_bytes = 0;
+    whole_ns = 0.0;
+    report_scan(slot, words, "eight-lane scan during the loads", whole_bytes, whole_ns);
+    end_case();
+  endtask
+
   // summary
   task automatic finish_run();
     int planned;
@@ -2462,6 +2846,9 @@ module ovf_top_tb;
     "sdram_reset_mid_load", "sdram_reset_mid_scan", "reg_reset_mid_command", "core_reset_mid_scan", "return_order"
   };
 
+  // run only with +rate_report
+  localparam string RATE_CASES [2] = '{"rate_loads_during_scan", "rate_line_load"};
+
   string replay_files[$];
   string top_files[$];
 
@@ -2493,6 +2880,7 @@ module ovf_top_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("refuse_elem_nullable=%d", refuse_elem_nullable)) refuse_elem_nullable = 1'b0;
     if (!$value$plusargs("load_chunk=%d", load_chunk)) load_chunk = LOAD_MAX_BYTES;
+    rate_report = $test$plusargs("rate_report");
     if ($value$plusargs("ppm0=%f", ppm)) u_phy0.set_ppm(ppm);
     if ($value$plusargs("ppm1=%f", ppm)) u_phy1.set_ppm(ppm);
     load_chunk = load_chunk / 8 * 8;
@@ -2504,6 +2892,7 @@ module ovf_top_tb;
     planned_cases.push_back("startup");
     foreach (replay_files[i]) planned_cases.push_back({"replay_", replay_files[i]});
     foreach (NAMED_CASES[i]) planned_cases.push_back(NAMED_CASES[i]);
+    if (rate_report) foreach (RATE_CASES[i]) planned_cases.push_back(RATE_CASES[i]);
     for (int i = planned_cases.size() - 1; i >= 0; i--) if (!selected(planned_cases[i])) planned_cases.delete(i);
     $display("ovf_top_tb: form %s, seed %0d, %0d cases planned, case files from %s, PHY drift %0.0f and %0.0f ppm",
              form, seed, planned_cases.size(), cases_folder, u_phy0.ppm, u_phy1.ppm);
@@ -2536,6 +2925,8 @@ module ovf_top_tb;
     case_reg_reset_mid_command();
     case_core_reset_mid_scan();
     case_return_order();
+    case_rate_loads_during_scan();
+    case_rate_line_load();
     finish_run();
   end
 
