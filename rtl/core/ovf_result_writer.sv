@@ -34,63 +34,58 @@ module ovf_result_writer
   typedef enum logic [2:0] {IDLE, COLLECT, HEADER, DATA, COUNT_HEADER, COUNT_DATA, WAIT} state_e;
   state_e state;
 
-  // packet buffer, one chunk at most
-  logic [71:0] packet [32];
-  logic [5:0]  packet_words;
-  logic [5:0]  send_index;
-
+  // A packet ends at every 128-byte boundary, so 16 words of buffer are enough.
+  logic [4:0]  packet_words;
+  logic [3:0]  send_index;
   logic [27:3] address;
-  logic [63:0] word;
-  logic [7:0]  byte_enable;
   logic [2:0]  byte_index;
+  logic [2:0]  last_byte;
   logic        saw_last;
   logic        channel;
   logic [7:0]  outstanding [2];
   logic        abandoned;
 
-  wire [5:0] chunk_room = 6'd32 - {1'b0, address[7:3]};
   wire [3:0] ones = 4'(in_bits[0]) + 4'(in_bits[1]) + 4'(in_bits[2]) + 4'(in_bits[3]) +
                     4'(in_bits[4]) + 4'(in_bits[5]) + 4'(in_bits[6]) + 4'(in_bits[7]);
   wire take = in_valid && in_ready;
   wire word_full = take && (byte_index == 3'd7 || in_last);
+  wire packet_full = address[6:3] + packet_words[3:0] == 4'd15;
 
   assign in_ready = state == COLLECT && !cancel;
   assign idle     = state == IDLE;
   assign error    = ERR_NONE;
 
+  // packet buffer, one LUT RAM per byte so that each byte is written as it arrives
+  logic [63:0] packet_word;
+  for (genvar lane = 0; lane < 8; lane++) begin : g_byte
+    logic [7:0] bytes [16];
+    always_ff @(posedge clk) begin
+      if (take && byte_index == 3'(lane)) bytes[packet_words[3:0]] <= in_bits;
+    end
+    assign packet_word[8 * lane +: 8] = bytes[send_index];
+  end
+
+  // only the final word of the bitmap has bytes left out
+  wire final_word = saw_last && {1'b0, send_index} == packet_words - 5'd1;
+  wire [7:0] word_enable = final_word ? 8'hFF >> (3'd7 - last_byte) : 8'hFF;
+
+  wire count_phase = state == COUNT_HEADER || state == COUNT_DATA;
   wr_hdr_t header;
-  assign header = {address, 5'(packet_words - 6'd1), WR_RESULT};
-  wr_hdr_t count_header;
-  assign count_header = {count_addr, 5'd0, WR_RESULT};
+  assign header = count_phase ? {count_addr, 5'd0, WR_RESULT} : {address, 5'(packet_words - 5'd1), WR_RESULT};
 
   // output entry and channel
   always_comb begin
     wr_valid = 2'b00;
     wr_data  = '0;
     case (state)
-      HEADER:       begin wr_valid[channel] = 1'b1; wr_data = {40'd0, header}; end
-      DATA:         begin wr_valid[channel] = 1'b1; wr_data = packet[send_index[4:0]]; end
-      COUNT_HEADER: begin wr_valid[count_addr[8]] = 1'b1; wr_data = {40'd0, count_header}; end
+      HEADER:       begin wr_valid[channel] = 1'b1;       wr_data = {40'd0, header}; end
+      DATA:         begin wr_valid[channel] = 1'b1;       wr_data = {packet_word, word_enable}; end
+      COUNT_HEADER: begin wr_valid[count_addr[8]] = 1'b1; wr_data = {40'd0, header}; end
       COUNT_DATA:   begin wr_valid[count_addr[8]] = 1'b1; wr_data = {32'd0, match_count, 8'hFF}; end
       default: ;
     endcase
   end
   wire sent = |(wr_valid & wr_ready);
-
-  // merge the byte into its word
-  logic [63:0] next_word;
-  logic [7:0]  next_enable;
-  always_comb begin
-    next_word   = word;
-    next_enable = byte_enable;
-    next_word[8 * byte_index +: 8] = in_bits;
-    next_enable[byte_index]        = 1'b1;
-  end
-
-  // fill the buffer
-  always_ff @(posedge clk) begin
-    if (word_full) packet[packet_words[4:0]] <= {next_word, next_enable};
-  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -98,9 +93,8 @@ module ovf_result_writer
       packet_words <= '0;
       send_index   <= '0;
       address      <= '0;
-      word         <= '0;
-      byte_enable  <= '0;
       byte_index   <= '0;
+      last_byte    <= '0;
       saw_last     <= 1'b0;
       channel      <= 1'b0;
       match_count  <= '0;
@@ -125,7 +119,6 @@ module ovf_result_writer
           match_count  <= '0;
           packet_words <= '0;
           byte_index   <= '0;
-          byte_enable  <= '0;
           saw_last     <= 1'b0;
           abandoned    <= 1'b0;
           if (row_count == 0) state <= COUNT_HEADER;
@@ -136,21 +129,21 @@ module ovf_result_writer
           if (cancel) state <= WAIT;
           else if (take) begin
             match_count <= match_count + {28'd0, ones};
-            word        <= next_word;
-            byte_enable <= next_enable;
             byte_index  <= byte_index + 3'd1;
+            last_byte   <= byte_index;
             if (word_full) begin
               byte_index   <= '0;
-              byte_enable  <= '0;
-              word         <= '0;
-              packet_words <= packet_words + 6'd1;
+              packet_words <= packet_words + 5'd1;
               saw_last     <= in_last;
-              if (packet_words + 6'd1 == chunk_room || in_last) begin
+              if (packet_full || in_last) begin
                 send_index <= '0;
                 channel    <= address[8];
                 if (!no_bitmap) state <= HEADER;
                 else if (in_last) state <= COUNT_HEADER;
-                if (no_bitmap) packet_words <= '0;
+                if (no_bitmap) begin
+                  packet_words <= '0;
+                  address      <= {address[27:7] + 21'd1, 4'd0};
+                end
               end
             end
           end
@@ -163,9 +156,10 @@ module ovf_result_writer
             abandoned <= 1'b1;
             state     <= WAIT;
           end else if (sent) begin
-            send_index <= send_index + 6'd1;
-            if (send_index + 6'd1 == packet_words) begin
-              address      <= address + 25'(packet_words);
+            send_index <= send_index + 4'd1;
+            if ({1'b0, send_index} + 5'd1 == packet_words) begin
+              // the next packet starts on the next 128-byte boundary
+              address      <= {address[27:7] + 21'd1, 4'd0};
               packet_words <= '0;
               if (cancel) state <= WAIT;
               else if (saw_last) state <= COUNT_HEADER;

@@ -42,7 +42,6 @@ module ovf_scheduler
 
   // memory and network status
   input  logic [1:0]  chan_rst,
-  input  logic [1:0]  chan_busy,
   input  logic [1:0]  chan_word,
   input  logic [7:0]  lane_stall,
   input  logic [1:0]  link_up,
@@ -50,24 +49,25 @@ module ovf_scheduler
   output logic [1:0]  chan_reset_request
 );
 
-  localparam logic [36:0] MEMORY_TOP = 37'h1000_0000;
   localparam logic [31:0] DEVICE_ID  = 32'h4F56_4653;
   localparam logic [31:0] VERSION    = 32'h0001_0000;
 
   typedef enum logic [3:0] {
-    S_IDLE, S_HEADER, S_HEADER_CHECK, S_LANE_READ, S_PARTNER, S_LANE_SIZE, S_LANE_EXTENT, S_LANE_CHECK,
-    S_LANE_NEXT, S_RUN, S_DRAIN, S_FINISH
+    S_IDLE, S_START, S_HEADER, S_HEADER_CHECK, S_LANE_NEXT, S_LANE_READ, S_PARTNER, S_LANE_CHECK, S_RANGE, S_CHECKED,
+    S_RUN, S_DRAIN, S_FINISH, S_SETTLE
   } state_e;
 
   state_e state;
 
-  // slot table
+  // slot states, and whether the result words hold this queueing's result
   slot_state_e slot_state [SLOTS];
-  logic [3:0]  slot_error [SLOTS];
-  logic [1:0]  slot_epoch [SLOTS];
-  logic [15:0] slot_tag   [SLOTS];
-  logic [31:0] slot_count [SLOTS];
-  logic [31:0] slot_cycles [SLOTS];
+  logic [7:0]  slot_result;
+
+  // slot results in LUT RAM, written once per scan and read by the register block
+  logic [15:0] result_tag    [SLOTS];
+  logic [5:0]  result_status [SLOTS];
+  logic [31:0] result_count  [SLOTS];
+  logic [31:0] result_cycles [SLOTS];
 
   // queue of doorbelled slots
   logic [2:0] queue [SLOTS];
@@ -79,44 +79,29 @@ module ovf_scheduler
   logic [2:0]  lane;
   logic [4:0]  word;
   logic        word_valid;
+  logic [3:0]  word_index;    // word of the data on desc_data
+  logic        units_idle;
   logic        starting;      // second pass over the lanes: start them
   logic [3:0]  scan_error;
-  logic [15:0] scan_tag;
   logic [9:0]  scan_control;
-  logic [31:0] bitmap_addr_word, count_addr_word;
+  logic        bitmap_misaligned, count_misaligned, count_outside;
   logic        memory_lost;
   logic        abort_request;
-  logic [31:0] scans_done;
 
   // slots that refuse descriptor writes
   for (genvar index = 0; index < SLOTS; index++) begin : g_slot_busy
     assign slot_busy[index] = slot_state[index] == RES_QUEUED || slot_state[index] == RES_RUNNING;
   end
 
-  // performance counters
-  logic [63:0] perf_cycles;
-  logic [31:0] perf_words [2];
-  logic [31:0] perf_busy [2];
-  logic [31:0] perf_stall [NUM_LANES];
-
-  // lane extent arithmetic
+  // lane control word under check
   /* verilator lint_off UNUSEDSIGNAL */
   lane_ctrl_t  control;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [32:0] row_end;
-  logic [36:0] partial_low, partial_high;
-  logic [36:0] value_bytes;
-  logic [3:0]  lane_check_error;
+  logic [32:0] row_end;         // row_count for the bitmap check, then first_row + row_count
   logic [2:0]  partner_kind;
 
   assign control = lane_ctrl_t'(lane_desc[L_CTRL]);
   wire [3:0] width = {1'b0, control.width_m1} + 4'd1;
-  wire [36:0] row_end_bits = {4'd0, row_end};
-  wire [36:0] bitmap_bytes = (row_end_bits + 37'd7) >> 3;
-
-  function automatic logic fits(input logic [31:0] base, input logic [36:0] extent);
-    return base[31:28] == 4'd0 && ({5'd0, base} + extent) <= MEMORY_TOP;
-  endfunction
 
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic aligned(input logic [31:0] base);
@@ -124,7 +109,7 @@ module ovf_scheduler
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // type and extent checks of one lane
+  // type and alignment checks of one lane
   wire integer_width = width == 4'd1 || width == 4'd2 || width == 4'd4 || width == 4'd8;
   logic width_ok;
   always_comb begin
@@ -155,6 +140,9 @@ module ovf_scheduler
     end
   end
 
+  wire has_offsets = control.kind == KIND_STRING || control.kind == KIND_LIST || control.kind == KIND_STRUCT;
+  logic [3:0] lane_check_error, lane_fault;
+  always_ff @(posedge clk) lane_fault <= lane_check_error;
   always_comb begin
     lane_check_error = ERR_NONE;
     case (kind_e'(control.kind))
@@ -170,50 +158,91 @@ module ovf_scheduler
 
     if (lane_check_error == ERR_NONE) begin
       if (control.nullable && !aligned(lane_desc[L_VALIDITY])) lane_check_error = ERR_ALIGN;
-      if ((control.kind == KIND_STRING || control.kind == KIND_LIST || control.kind == KIND_STRUCT) &&
-          !aligned(lane_desc[L_OFFSETS]))
-        lane_check_error = ERR_ALIGN;
+      if (has_offsets && !aligned(lane_desc[L_OFFSETS])) lane_check_error = ERR_ALIGN;
       if (!aligned(lane_desc[L_VALUES])) lane_check_error = ERR_ALIGN;
     end
+  end
 
-    if (lane_check_error == ERR_NONE) begin
-      if (control.nullable && !fits(lane_desc[L_VALIDITY], bitmap_bytes)) lane_check_error = ERR_RANGE;
-      case (kind_e'(control.kind))
-        KIND_PRIMITIVE: if (!fits(lane_desc[L_VALUES], value_bytes)) lane_check_error = ERR_RANGE;
-        KIND_BOOL:      if (!fits(lane_desc[L_VALUES], bitmap_bytes)) lane_check_error = ERR_RANGE;
-        KIND_STRUCT: begin
-          if (!fits(lane_desc[L_VALUES], value_bytes)) lane_check_error = ERR_RANGE;
-          if (!fits(lane_desc[L_OFFSETS], bitmap_bytes)) lane_check_error = ERR_RANGE;
+  // Extent checks share one adder over ten cycles each. In bit units a buffer fits when
+  // 8 base + bits <= 2^31, where bits is the extent in bits (rows x 8 x width for values,
+  // rows for bitmaps, 32 x (rows + 1) for offsets, taken as 32 rows against 2^31 - 32).
+  // Checks: 0 the result bitmap, 1 validity, 2 offsets or parent validity, 3 values.
+  // Steps: 0 set up, 1 to 7 shift and add the rows, 8 add the base, 9 compare.
+  logic [1:0]  range_check;
+  logic [3:0]  range_step;
+  logic [33:0] range_acc;
+  logic        range_big;
+  logic [27:0] range_base;
+  logic        range_base_outside;
+  logic        range_fail;
+  logic [6:0]  range_digits;
+  logic        range_wanted_held, range_tight_held;
+
+  logic [6:0] range_multiplier;
+  logic       range_wanted, range_tight;
+  always_comb begin
+    range_multiplier = 7'd1;
+    range_wanted     = 1'b0;
+    range_tight      = 1'b0;
+    case (range_check)
+      2'd0: range_wanted = !scan_control[9];
+      2'd1: range_wanted = control.nullable;
+      2'd2: begin
+        range_wanted = has_offsets;
+        if (control.kind != KIND_STRUCT) begin
+          range_multiplier = 7'd32;
+          range_tight      = 1'b1;
         end
-        KIND_STRING, KIND_LIST:
-          if (!fits(lane_desc[L_OFFSETS], (row_end_bits + 37'd1) << 2)) lane_check_error = ERR_RANGE;
-        default: ;
-      endcase
+      end
+      default: begin
+        range_wanted = control.kind == KIND_PRIMITIVE || control.kind == KIND_STRUCT || control.kind == KIND_BOOL;
+        if (control.kind != KIND_BOOL) range_multiplier = {width, 3'd0};
+      end
+    endcase
+  end
+
+  // multiply by shift and add, most significant multiplier bit first, then add the base
+  logic       range_base_step, range_last;
+  wire [33:0] range_addend_a  = range_base_step ? {3'd0, range_base, 3'd0} : {1'b0, range_acc[31:0], 1'b0};
+  wire [33:0] range_addend_b  = range_base_step ? {2'd0, range_acc[31:0]}
+                                                : (range_digits[6] ? {1'b0, row_end} : 34'd0);
+  wire [33:0] range_sum       = range_addend_a + range_addend_b;
+  wire        range_over      = range_tight_held ? range_acc > 34'h0_7FFF_FFE0 : range_acc > 34'h0_8000_0000;
+  wire        range_bad       = range_wanted_held && (range_base_outside || range_big || range_over);
+
+  // the descriptor word stays addressed for the whole check, so the base is read every cycle
+  always_ff @(posedge clk) begin
+    range_base         <= desc_data[27:0];
+    range_base_outside <= desc_data[31:28] != 4'd0;
+    if (state != S_RANGE || range_step == 4'd0) begin
+      range_acc         <= '0;
+      range_big         <= 1'b0;
+      range_digits      <= range_multiplier;
+      range_wanted_held <= range_wanted;
+      range_tight_held  <= range_tight;
+    end else if (!range_last) begin
+      range_acc    <= range_sum;
+      range_big    <= range_big || range_sum[33:32] != 2'd0;
+      range_digits <= range_digits << 1;
     end
   end
 
   // header checks
-  wire [36:0] result_bytes = ({5'd0, row_count} + 37'd7) >> 3;
-  logic [3:0] header_error;
-  always_comb begin
-    header_error = ERR_NONE;
-    if (!aligned(count_addr_word) || (!scan_control[9] && !aligned(bitmap_addr_word))) header_error = ERR_ALIGN;
-    else if (!fits(count_addr_word, 37'd8) || (!scan_control[9] && !fits(bitmap_addr_word, result_bytes)))
-      header_error = ERR_RANGE;
-    else if (row_count != 0 && scan_control[7:0] == 8'd0) header_error = ERR_TYPE;
-  end
+  wire header_misaligned = count_misaligned || (!scan_control[9] && bitmap_misaligned);
 
-  assign bitmap_addr = bitmap_addr_word[27:3];
-  assign count_addr  = count_addr_word[27:3];
   assign no_bitmap   = scan_control[9];
   assign lane_enable = scan_control[7:0];
   assign combine_or  = scan_control[8];
 
   // descriptor read address
   always_comb begin
-    if (state == S_HEADER) desc_addr = {slot, 3'd0, word};
-    else if (state == S_PARTNER) desc_addr = {slot, 4'd2 + {1'b0, lane}, 4'd0};
-    else desc_addr = {slot, 4'd1 + {1'b0, lane}, word[3:0]};
+    case (state)
+      S_HEADER:  desc_addr = {slot, 3'd0, word};
+      S_PARTNER: desc_addr = {slot, 4'd2 + {1'b0, lane}, 4'd0};
+      S_RANGE:   desc_addr = range_check == 2'd0 ? {slot, 8'(D_BITMAP_ADDR)}
+                                                 : {slot, 4'd1 + {1'b0, lane}, 2'd0, range_check};
+      default:   desc_addr = {slot, 4'd1 + {1'b0, lane}, word[3:0]};
+    endcase
   end
 
   // register writes that the scheduler acts on
@@ -225,9 +254,13 @@ module ovf_scheduler
   wire control_write = reg_write && reg_req.addr == R_CONTROL;
   wire clear_counters = control_write && reg_req.wdata[2];
   wire flush_queue = control_write && reg_req.wdata[3];
+  wire scan_ready = !flush_queue && queue_count != 0 && chan_rst == 2'b00 && units_idle;
 
-  wire scan_running = state != S_IDLE && state != S_HEADER && state != S_HEADER_CHECK && state != S_DRAIN &&
-                      state != S_FINISH;
+  // An abort is taken once the lanes are being checked or started.
+  wire scan_running = state == S_LANE_NEXT || state == S_LANE_READ || state == S_PARTNER ||
+                      state == S_LANE_CHECK || state == S_RUN ||
+                      ((state == S_RANGE || state == S_CHECKED) && range_check != 2'd0);
+
   // A lane holds its error until the cycle after its next start, so only lanes started by this scan
   // count, and not in the cycle of their start pulse.
   logic [7:0] lanes_started;
@@ -243,65 +276,159 @@ module ovf_scheduler
       if (failed[index]) first_lane_error = errors[index];
   endfunction
 
+  // Performance counters and SCANS_DONE are words of one LUT RAM, indexed like their register
+  // addresses (cycles 0 and 1, channel words 2 and 3, channel busy 4 and 5, SCANS_DONE 7, lane
+  // stalls 8 to 15). Each word has a 4-bit pending count of its events, which one shared adder
+  // folds into the RAM once every 15 cycles, visiting 0 to 5, 8 to 15 and 7 in turn. A read
+  // therefore lags its events by up to 15 cycles while a scan runs. The cycle count carries into
+  // word 1, which is visited straight after word 0. Both adder inputs are registered, so the
+  // word and the pending count of a visit are picked a cycle ahead.
+  localparam logic [3:0] PERF_SCANS = 4'd7;
+  localparam logic [15:0] PERF_CLEARED = 16'hFF7F;
+
+  logic [31:0] perf_ram [16];
+  logic [3:0]  perf_pointer, perf_ahead;
+  logic [15:0] perf_stale;
+  logic [15:0][3:0] perf_pending;
+  logic [15:0] perf_event, perf_counted;
+  logic [31:0] perf_old;
+  logic [4:0]  perf_add;
+
+  wire running = state == S_RUN;
+
+  // the last cycle of the run must be counted before the visit of word 0 ends the scan
+  wire finish_ready = perf_pointer == 4'd0 && !perf_counted[0];
+  always_comb begin
+    perf_event              = '0;
+    perf_event[0]           = running;
+    perf_event[3:2]         = running ? chan_word : 2'b00;
+    perf_event[5:4]         = running ? chan_word : 2'b00;
+    perf_event[PERF_SCANS]  = state == S_FINISH && finish_ready;
+    perf_event[15:8]        = running ? lane_stall : 8'd0;
+  end
+
+  wire [32:0] perf_sum = {1'b0, perf_old} + {28'd0, perf_add};
+
+  logic [3:0] perf_next;
+  always_comb begin
+    case (perf_ahead)
+      4'd5:    perf_next = 4'd8;
+      4'd15:   perf_next = PERF_SCANS;
+      4'd7:    perf_next = 4'd0;
+      default: perf_next = perf_ahead + 4'd1;
+    endcase
+  end
+
+  // Events and clears are registered before they are counted. A clear at scan start is still
+  // ahead of the first event of that scan.
+  logic perf_clear;
+
+  always_ff @(posedge clk) perf_ram[perf_pointer] <= perf_sum[31:0];
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      state            <= S_IDLE;
-      slot             <= '0;
-      lane             <= '0;
-      word             <= '0;
-      word_valid       <= 1'b0;
-      starting         <= 1'b0;
-      scan_error       <= ERR_NONE;
-      scan_tag         <= '0;
-      scan_control     <= '0;
-      first_row        <= '0;
-      row_count        <= '0;
-      bitmap_addr_word <= '0;
-      count_addr_word  <= '0;
-      epoch            <= '0;
-      lane_start       <= '0;
-      lanes_started    <= '0;
-      results_start    <= 1'b0;
-      lane_invert      <= '0;
-      scan_abort       <= 1'b0;
-      abort_request    <= 1'b0;
-      memory_lost      <= 1'b0;
-      scans_done       <= '0;
-      queue_head       <= '0;
-      queue_tail       <= '0;
-      queue_count      <= '0;
+      perf_pointer <= '0;
+      perf_ahead   <= 4'd1;
+      perf_stale   <= '1;
+      perf_pending <= '0;
+      perf_old     <= '0;
+      perf_add     <= '0;
+      perf_clear   <= 1'b0;
+      perf_counted <= '0;
+    end else begin
+      perf_clear   <= clear_counters || state == S_START;
+      perf_counted <= perf_event;
+      perf_pointer <= perf_ahead;
+      perf_ahead   <= perf_next;
+
+      // read the word of the next visit a cycle early, the visit in between writes another word
+      perf_old <= perf_stale[perf_ahead] || (perf_clear && perf_ahead != PERF_SCANS) ? 32'd0
+                                                                                  : perf_ram[perf_ahead];
+
+      // likewise the count that the next visit adds, where word 1 takes the carry of word 0
+      // Channel busy counts sdram_clk data cycles, two for each 8-byte word on the 32-bit bus.
+      if (perf_ahead == 4'd1) perf_add <= {4'd0, perf_sum[32] && !perf_clear};
+      else if (perf_clear && perf_ahead != PERF_SCANS) perf_add <= '0;
+      else if (perf_ahead == 4'd4 || perf_ahead == 4'd5)
+        perf_add <= {perf_pending[perf_ahead] + {3'd0, perf_counted[perf_ahead]}, 1'b0};
+      else perf_add <= {1'b0, perf_pending[perf_ahead] + {3'd0, perf_counted[perf_ahead]}};
+
+      // pending events, restarted by each visit
+      for (int index = 0; index < 16; index++) begin
+        if (index == 1 || index == 6) perf_pending[index] <= '0;
+        else if (perf_clear && 4'(index) != PERF_SCANS) perf_pending[index] <= '0;
+        else if (perf_pointer == 4'(index)) perf_pending[index] <= {3'd0, perf_counted[index]};
+        else perf_pending[index] <= perf_pending[index] + {3'd0, perf_counted[index]};
+      end
+      perf_stale <= (perf_stale & ~(16'd1 << perf_pointer)) | (perf_clear ? PERF_CLEARED : 16'd0);
+    end
+  end
+
+  // slot results and queue entries
+  always_ff @(posedge clk) begin
+    if (doorbell_ok) queue[queue_tail] <= doorbell_slot;
+    if (state == S_HEADER && word_valid && word_index == 4'(D_SCAN_TAG)) result_tag[slot] <= desc_data[15:0];
+    if (state == S_FINISH && finish_ready) begin
+      result_status[slot] <= {epoch, scan_error};
+      result_count[slot]  <= match_count;
+      result_cycles[slot] <= perf_sum[31:0];
+    end
+  end
+
+  // lane words shift in, word 0 last
+  always_ff @(posedge clk) begin
+    if (state == S_LANE_READ && word_valid) lane_desc <= {desc_data, lane_desc[D_LANE_WORDS-1:1]};
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state              <= S_IDLE;
+      slot               <= '0;
+      lane               <= '0;
+      word               <= '0;
+      word_valid         <= 1'b0;
+      word_index         <= '0;
+      units_idle         <= 1'b0;
+      starting           <= 1'b0;
+      scan_error         <= ERR_NONE;
+      scan_control       <= '0;
+      first_row          <= '0;
+      row_count          <= '0;
+      bitmap_addr        <= '0;
+      count_addr         <= '0;
+      bitmap_misaligned  <= 1'b0;
+      count_misaligned   <= 1'b0;
+      count_outside      <= 1'b0;
+      epoch              <= '0;
+      lane_start         <= '0;
+      lanes_started      <= '0;
+      results_start      <= 1'b0;
+      lane_invert        <= '0;
+      scan_abort         <= 1'b0;
+      abort_request      <= 1'b0;
+      memory_lost        <= 1'b0;
+      queue_head         <= '0;
+      queue_tail         <= '0;
+      queue_count        <= '0;
       chan_reset_request <= '0;
-      row_end          <= '0;
-      partner_kind     <= '0;
-      partial_low      <= '0;
-      partial_high     <= '0;
-      value_bytes      <= '0;
-      perf_cycles      <= '0;
-      for (int index = 0; index < SLOTS; index++) begin
-        slot_state[index]  <= RES_IDLE;
-        slot_error[index]  <= ERR_NONE;
-        slot_epoch[index]  <= '0;
-        slot_tag[index]    <= '0;
-        slot_count[index]  <= '0;
-        slot_cycles[index] <= '0;
-        queue[index]       <= '0;
-      end
-      for (int index = 0; index < D_LANE_WORDS; index++) lane_desc[index] <= '0;
-      for (int index = 0; index < 2; index++) begin
-        perf_words[index] <= '0;
-        perf_busy[index]  <= '0;
-      end
-      for (int index = 0; index < NUM_LANES; index++) perf_stall[index] <= '0;
+      row_end            <= '0;
+      partner_kind       <= '0;
+      range_check        <= '0;
+      range_step         <= '0;
+      range_base_step    <= 1'b0;
+      range_last         <= 1'b0;
+      range_fail         <= 1'b0;
+      slot_result        <= '0;
+      for (int index = 0; index < SLOTS; index++) slot_state[index] <= RES_IDLE;
     end else begin
       lane_start    <= '0;
       results_start <= 1'b0;
 
       // doorbell
       if (doorbell_ok) begin
-        queue[queue_tail]          <= doorbell_slot;
         queue_tail                 <= queue_tail + 3'd1;
         slot_state[doorbell_slot]  <= RES_QUEUED;
-        slot_error[doorbell_slot]  <= ERR_NONE;
+        slot_result[doorbell_slot] <= 1'b0;
       end
 
       // control bits
@@ -315,84 +442,75 @@ module ovf_scheduler
         chan_reset_request <= '0;
       end
 
-      // performance counters run while a scan runs
-      if (clear_counters) begin
-        perf_cycles <= '0;
-        for (int index = 0; index < 2; index++) begin
-          perf_words[index] <= '0;
-          perf_busy[index]  <= '0;
-        end
-        for (int index = 0; index < NUM_LANES; index++) perf_stall[index] <= '0;
-      end else if (state == S_RUN) begin
-        perf_cycles <= perf_cycles + 64'd1;
-        for (int index = 0; index < 2; index++) begin
-          perf_words[index] <= perf_words[index] + {31'd0, chan_word[index]};
-          perf_busy[index]  <= perf_busy[index] + {31'd0, chan_busy[index]};
-        end
-        for (int index = 0; index < NUM_LANES; index++)
-          perf_stall[index] <= perf_stall[index] + {31'd0, lane_stall[index]};
-      end
+      // steps 8 and 9 of an extent check, decoded a cycle early
+      range_base_step <= state == S_RANGE && range_step == 4'd7;
+      range_last      <= state == S_RANGE && range_step == 4'd8;
 
       // descriptor words arrive one cycle after their address
       word_valid <= 1'b0;
+      word_index <= word[3:0];
+
+      // Nothing is started while the scheduler is idle, so a lane or the writer can only
+      // turn idle meanwhile, and a late view of that is safe.
+      units_idle <= lane_idle == 8'hFF && results_idle;
 
       case (state)
         S_IDLE: begin
           abort_request <= 1'b0;
           if (flush_queue) begin
             for (int index = 0; index < SLOTS; index++)
-              if (slot_state[index] == RES_QUEUED) begin
-                slot_state[index]       <= RES_DONE;
-                slot_error[index]       <= ERR_ABORTED;
-              end
-            queue_head  <= queue_tail;
-          end else if (queue_count != 0 && chan_rst == 2'b00 && lane_idle == 8'hFF && results_idle) begin
-            slot              <= queue[queue_head];
-            queue_head        <= queue_head + 3'd1;
-            slot_state[queue[queue_head]] <= RES_RUNNING;
-            epoch             <= epoch + 2'd1;
-            lanes_started     <= '0;
-            word              <= '0;
-            word_valid        <= 1'b0;
-            scan_error        <= ERR_NONE;
-            state             <= S_HEADER;
-            perf_cycles       <= '0;
-            for (int index = 0; index < 2; index++) begin
-              perf_words[index] <= '0;
-              perf_busy[index]  <= '0;
-            end
-            for (int index = 0; index < NUM_LANES; index++) perf_stall[index] <= '0;
-          end
+              if (slot_state[index] == RES_QUEUED) slot_state[index] <= RES_DONE;
+            queue_head <= queue_tail;
+          end else if (scan_ready) state <= S_START;
         end
 
+        S_START: begin
+          slot          <= queue[queue_head];
+          queue_head    <= queue_head + 3'd1;
+          epoch         <= epoch + 2'd1;
+          lanes_started <= '0;
+          word          <= '0;
+          scan_error    <= ERR_NONE;
+          state         <= S_HEADER;
+        end
+
+        // read the whole first row of 16 words, of which the header takes six
         S_HEADER: begin
-          if (word < 5'd6) word <= word + 5'd1;
-          word_valid <= word < 5'd6;
+          if (word == 5'd0) slot_state[slot] <= RES_RUNNING;
+          if (!word[4]) word <= word + 5'd1;
+          word_valid <= !word[4];
           if (word_valid) begin
-            case (word - 5'd1)
-              5'(D_FIRST_ROW):   first_row        <= desc_data;
-              5'(D_ROW_COUNT):   row_count        <= desc_data;
-              5'(D_BITMAP_ADDR): bitmap_addr_word <= desc_data;
-              5'(D_COUNT_ADDR):  count_addr_word  <= desc_data;
-              5'(D_SCAN_CTRL):   scan_control     <= desc_data[9:0];
-              default:           scan_tag         <= desc_data[15:0];
+            case (word_index)
+              4'(D_FIRST_ROW): first_row <= desc_data;
+              4'(D_ROW_COUNT): row_count <= desc_data;
+              4'(D_BITMAP_ADDR): begin
+                bitmap_addr       <= desc_data[27:3];
+                bitmap_misaligned <= desc_data[2:0] != 3'd0;
+              end
+              4'(D_COUNT_ADDR): begin
+                count_addr       <= desc_data[27:3];
+                count_misaligned <= desc_data[2:0] != 3'd0;
+                count_outside    <= desc_data[31:28] != 4'd0;
+              end
+              4'(D_SCAN_CTRL): scan_control <= desc_data[9:0];
+              default: ;
             endcase
           end
-          if (word == 5'd6 && !word_valid) state <= S_HEADER_CHECK;
+          if (word[4] && !word_valid) state <= S_HEADER_CHECK;
         end
 
         S_HEADER_CHECK: begin
-          row_end <= {1'b0, first_row} + {1'b0, row_count};
-          lane     <= '0;
-          word     <= '0;
-          starting <= 1'b0;
-          if (header_error != ERR_NONE) begin
-            scan_error <= header_error;
+          row_end     <= {1'b0, row_count};
+          lane        <= '0;
+          word        <= '0;
+          starting    <= 1'b0;
+          range_check <= 2'd0;
+          range_step  <= '0;
+          range_fail  <= 1'b0;
+          if (header_misaligned) begin
+            scan_error <= ERR_ALIGN;
             state      <= S_FINISH;
-          end else if (row_count == 0) begin
-            results_start <= 1'b1;
-            state         <= S_RUN;
-          end else state <= S_LANE_NEXT;
+          end else state <= S_RANGE;
         end
 
         // walk the enabled lanes twice: check every lane, then start every lane
@@ -412,55 +530,70 @@ module ovf_scheduler
         end
 
         S_LANE_READ: begin
-          if (word < 5'd16) word <= word + 5'd1;
-          word_valid <= word < 5'd16;
-          if (word_valid) lane_desc[word[3:0] - 4'd1] <= desc_data;
-          if (word == 5'd16 && !word_valid) begin
-            word  <= '0;
-            if (lane == 3'd7) state <= S_LANE_SIZE;
+          if (!word[4]) word <= word + 5'd1;
+          word_valid <= !word[4];
+          if (word[4] && !word_valid) begin
+            word <= '0;
+            if (starting) begin
+              lane_start[lane]    <= 1'b1;
+              lanes_started[lane] <= 1'b1;
+              lane_invert[lane]   <= control.invert;
+              state               <= S_LANE_NEXT;
+              if (lane == 3'd7) begin
+                results_start <= 1'b1;
+                state         <= S_RUN;
+              end else lane <= lane + 3'd1;
+            end else if (lane == 3'd7) state <= S_LANE_CHECK;
             else state <= S_PARTNER;
           end
         end
 
-        // read the kind of the next lane for the element-validity pairing
+        // read the kind of the next lane for the element-validity pairing, and give the
+        // registered lane checks a cycle to see it
         S_PARTNER: begin
           word <= word + 5'd1;
-          if (word == 5'd1) begin
-            partner_kind <= desc_data[2:0];
-            state        <= S_LANE_SIZE;
-          end
-        end
-
-        S_LANE_SIZE: begin
-          partial_low  <= (width[0] ? {4'd0, row_end} : 37'd0) + (width[1] ? {3'd0, row_end, 1'b0} : 37'd0);
-          partial_high <= (width[2] ? {2'd0, row_end, 2'b0} : 37'd0) + (width[3] ? {1'd0, row_end, 3'b0} : 37'd0);
-          state        <= S_LANE_EXTENT;
-        end
-
-        S_LANE_EXTENT: begin
-          value_bytes <= partial_low + partial_high;
-          state       <= S_LANE_CHECK;
+          if (word == 5'd1) partner_kind <= desc_data[2:0];
+          if (word == 5'd2) state <= S_LANE_CHECK;
         end
 
         S_LANE_CHECK: begin
-          if (!starting && lane_check_error != ERR_NONE) begin
-            scan_error <= lane_check_error;
+          range_check <= 2'd1;
+          range_step  <= '0;
+          range_fail  <= 1'b0;
+          if (lane_fault != ERR_NONE) begin
+            scan_error <= lane_fault;
             state      <= S_FINISH;
+          end else state <= S_RANGE;
+        end
+
+        S_RANGE: begin
+          range_step <= range_step + 4'd1;
+          if (range_last) begin
+            range_step <= '0;
+            range_fail <= range_fail || range_bad;
+            if (range_check == 2'd0 || range_check == 2'd3) state <= S_CHECKED;
+            else range_check <= range_check + 2'd1;
+          end
+        end
+
+        S_CHECKED: begin
+          if (range_fail || (range_check == 2'd0 && count_outside)) begin
+            scan_error <= ERR_RANGE;
+            state      <= S_FINISH;
+          end else if (range_check == 2'd0) begin
+            if (row_count == 0) begin
+              results_start <= 1'b1;
+              state         <= S_RUN;
+            end else if (scan_control[7:0] == 8'd0) begin
+              scan_error <= ERR_TYPE;
+              state      <= S_FINISH;
+            end else state <= S_LANE_NEXT;
+            row_end <= {1'b0, first_row} + {1'b0, row_count};
           end else begin
-            if (starting) begin
-              lane_start[lane]    <= 1'b1;
-              lanes_started[lane] <= 1'b1;
-              lane_invert[lane] <= control.invert;
-            end
             state <= S_LANE_NEXT;
             if (lane == 3'd7) begin
-              if (!starting) begin
-                starting <= 1'b1;
-                lane     <= '0;
-              end else begin
-                results_start <= 1'b1;
-                state         <= S_RUN;
-              end
+              starting <= 1'b1;
+              lane     <= '0;
             end else lane <= lane + 3'd1;
           end
         end
@@ -492,28 +625,39 @@ module ovf_scheduler
           end
         end
 
+        // store the result when the cycle count is folded in, and post done once every
+        // counter, SCANS_DONE last, holds its final value
         S_FINISH: begin
-          slot_state[slot]       <= RES_DONE;
-          slot_error[slot]       <= scan_error;
-          slot_epoch[slot]       <= epoch;
-          slot_tag[slot]         <= scan_tag;
-          slot_count[slot]       <= scan_error == ERR_NONE ? match_count : 32'd0;
-          slot_cycles[slot]      <= perf_cycles[31:0];
-          scans_done             <= scans_done + 32'd1;
-          abort_request          <= 1'b0;
-          state                  <= S_IDLE;
+          abort_request <= 1'b0;
+          if (finish_ready) state <= S_SETTLE;
+        end
+
+        S_SETTLE: begin
+          if (perf_pointer == PERF_SCANS) begin
+            slot_state[slot]  <= RES_DONE;
+            slot_result[slot] <= 1'b1;
+            state             <= S_IDLE;
+          end
         end
 
         default: state <= S_IDLE;
       endcase
 
       // queue occupancy
-      queue_count <= queue_count + {3'd0, doorbell_ok}
-                     - {3'd0, state == S_IDLE && !flush_queue && queue_count != 0 && chan_rst == 2'b00 &&
-                              lane_idle == 8'hFF && results_idle}
-                     - ((state == S_IDLE && flush_queue) ? queue_count : 4'd0);
+      if (state == S_IDLE && flush_queue) queue_count <= {3'd0, doorbell_ok};
+      else queue_count <= queue_count + {3'd0, doorbell_ok} - {3'd0, state == S_START};
     end
   end
+
+  // Slot results read 0 until the scan ends. A slot that ends without running was
+  // flushed from the queue, so it reads ERR_ABORTED.
+  wire [2:0]  read_slot   = reg_req.addr[6:4];
+  wire        read_result = slot_result[read_slot];
+  wire [5:0]  read_status = read_result ? result_status[read_slot]
+                          : {2'd0, slot_state[read_slot] == RES_DONE ? ERR_ABORTED : ERR_NONE};
+  wire        read_counted = read_result && result_status[read_slot][3:0] == ERR_NONE;
+
+  wire [31:0] perf_read = perf_stale[reg_req.addr[5:2]] ? 32'd0 : perf_ram[reg_req.addr[5:2]];
 
   // register reads
   logic [31:0] read_data;
@@ -521,27 +665,18 @@ module ovf_scheduler
   always_comb begin
     read_data  = '0;
     read_error = 1'b0;
-    if (reg_req.addr >= R_SLOT_BASE && reg_req.addr < R_SLOT_BASE + 16'h80) begin
+    if (reg_req.addr[15:7] == R_SLOT_BASE[15:7]) begin
       case (reg_req.addr[3:2])
-        2'd0: read_data = {slot_tag[reg_req.addr[6:4]], 6'd0, slot_epoch[reg_req.addr[6:4]],
-                           slot_error[reg_req.addr[6:4]], 2'd0, slot_state[reg_req.addr[6:4]]};
-        2'd1: read_data = slot_count[reg_req.addr[6:4]];
+        2'd0: read_data = {read_result ? result_tag[read_slot] : 16'd0, 6'd0, read_status[5:4],
+                           read_status[3:0], 2'd0, slot_state[read_slot]};
+        2'd1: read_data = read_counted ? result_count[read_slot] : 32'd0;
         2'd2: read_data = '0;
-        default: read_data = slot_cycles[reg_req.addr[6:4]];
+        default: read_data = read_result ? result_cycles[read_slot] : 32'd0;
       endcase
-    end else if (reg_req.addr >= R_NET_BASE && reg_req.addr < R_NET_BASE + 16'h80) begin
+    end else if (reg_req.addr[15:7] == R_NET_BASE[15:7]) begin
       read_data = reg_req.addr[5] ? 32'd0 : net_status[{reg_req.addr[6], reg_req.addr[4:2]}];
-    end else if (reg_req.addr >= R_PERF_BASE && reg_req.addr < R_PERF_BASE + 16'h40) begin
-      case (reg_req.addr[5:2])
-        4'd0: read_data = perf_cycles[31:0];
-        4'd1: read_data = perf_cycles[63:32];
-        4'd2: read_data = perf_words[0];
-        4'd3: read_data = perf_words[1];
-        4'd4: read_data = perf_busy[0];
-        4'd5: read_data = perf_busy[1];
-        4'd8, 4'd9, 4'd10, 4'd11, 4'd12, 4'd13, 4'd14, 4'd15: read_data = perf_stall[reg_req.addr[4:2]];
-        default: read_data = '0;
-      endcase
+    end else if (reg_req.addr[15:6] == R_PERF_BASE[15:6]) begin
+      if (reg_req.addr[5:3] != 3'b011) read_data = perf_read;
     end else begin
       case (reg_req.addr)
         R_ID:         read_data = DEVICE_ID;
@@ -552,7 +687,7 @@ module ovf_scheduler
         R_DOORBELL:   read_data = '0;
         R_QUEUE:      read_data = {24'd0, state != S_IDLE, slot, queue_count};
         R_EPOCH:      read_data = {30'd0, epoch};
-        R_SCANS_DONE: read_data = scans_done;
+        R_SCANS_DONE: read_data = perf_read;
         default:      read_error = 1'b1;
       endcase
     end

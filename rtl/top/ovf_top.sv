@@ -239,7 +239,7 @@ module ovf_top
   logic [3:0]  bitmap_rows;
   logic [1:0]  result_wr_valid, result_wr_ready, result_wr_done;
   wr_entry_t   result_wr_data;
-  logic [1:0]  chan_busy, chan_word;
+  logic [1:0]  chan_word;
 
   ovf_scheduler u_scheduler (
     .clk(core_clk), .rst(core_rst), .reg_valid(core_reg_valid), .reg_req(core_reg_req),
@@ -248,7 +248,7 @@ module ovf_top
     .lane_start, .lane_desc, .first_row, .row_count, .epoch, .scan_abort, .lane_idle, .lane_error,
     .results_start, .bitmap_addr, .count_addr, .no_bitmap, .lane_enable, .lane_invert, .combine_or,
     .results_done, .results_idle, .match_count, .results_error,
-    .chan_rst, .chan_busy, .chan_word, .lane_stall, .link_up, .net_status, .chan_reset_request
+    .chan_rst, .chan_word, .lane_stall, .link_up, .net_status, .chan_reset_request
   );
 
   ovf_combiner u_combiner (
@@ -269,7 +269,6 @@ module ovf_top
   // channel activity for the performance counters
   for (genvar channel = 0; channel < 2; channel++) begin : g_activity
     assign chan_word[channel] = ret_valid[channel] || |(wr_valid[channel] & wr_ready[channel]);
-    assign chan_busy[channel] = |rd_req_valid[channel] || |wr_valid[channel];
   end
 
   // network ports

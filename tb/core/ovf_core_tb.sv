@@ -195,7 +195,6 @@ module ovf_core_tb;
     .match_count        (match_count),
     .results_error      (results_error),
     .chan_rst           (chan_rst),
-    .chan_busy          (2'b00),
     .chan_word          (2'b00),
     .lane_stall         (8'h00),
     .link_up            (2'b11),
