@@ -91,7 +91,7 @@ module ovf_cmd_seq
   logic [15:0]   high;
   logic          cache_valid;
   logic [6:0]    cache_words;
-  logic [31:0]   cache_detail;
+  logic [7:0]    cache_detail;
   logic [1:0]    load_pending;
   logic [1:0][7:0] load_session;
   logic [1:0]    cache_reader;
@@ -101,7 +101,9 @@ module ovf_cmd_seq
   logic          exec_start;
   logic          exec_done;
   logic          exec_ack;
-  logic [31:0]   exec_detail;
+  // A detail is 0xFFFFFFFF or an op index below 128, so it is kept as its low byte and widened on the way out
+  logic [7:0]    exec_detail;
+  logic [7:0]    detail;
   logic [6:0]    exec_count;
 
   // Compare the load sessions a cycle late. The OPEN that makes a new session current is released only from
@@ -126,7 +128,8 @@ module ovf_cmd_seq
   assign eligible = req_valid & ~out_valid;
   assign pick     = eligible[turn] ? turn : !turn;
 
-  // latched request and its compares
+  // The chosen port holds its request until the outcome, so the request is read through a multiplexer. The
+  // sequence number is latched, because its compares are the longest paths.
   logic [7:0]  r_opcode, r_session;
   logic [15:0] r_seq;
   logic [31:0] r_arg;
@@ -135,24 +138,23 @@ module ovf_cmd_seq
   logic        session_ok, open_new, seq_expected, seq_previous, load_ahead, load_replay, mem_lost_now;
   logic [7:0]  session_distance;
   logic [15:0] load_distance;
-  logic [15:0] load_floor, ahead_floor;
+  logic [15:0] ahead_floor;
   logic        op_open, op_register, op_load;
 
+  assign r_opcode  = req_opcode[selected];
+  assign r_session = req_session[selected];
+  assign r_arg     = req_arg[selected];
+  assign r_bad     = req_bad[selected];
+  assign r_range   = req_range[selected];
+  assign r_needs   = req_needs[selected];
+
   always_ff @(posedge clk) begin
-    if (decide_state == D_IDLE) begin
-      r_opcode  <= req_opcode[pick];
-      r_session <= req_session[pick];
-      r_seq     <= req_seq[pick];
-      r_arg     <= req_arg[pick];
-      r_bad     <= req_bad[pick];
-      r_range   <= req_range[pick];
-      r_needs   <= req_needs[pick];
-    end
+    if (decide_state == D_IDLE)
+      r_seq <= req_seq[pick];
     // take the differences a step ahead of their compares
     if (decide_state == D_MEASURE) begin
       session_distance <= r_session - current;
       load_distance    <= r_seq - high;
-      load_floor       <= high - 16'd255;
       ahead_floor      <= r_seq - 16'd255;
       op_open          <= r_opcode == PKT_OPEN;
       op_register      <= r_opcode == PKT_REGISTER;
@@ -185,7 +187,7 @@ module ovf_cmd_seq
       res_load       <= 1'b0;
       res_load_ahead <= load_ahead;
       if (op_open || op_register) res_expected <= expected;
-      else if (op_load)           res_expected <= load_floor;
+      else if (op_load)           res_expected <= high - 16'd255;
       else                        res_expected <= '0;
 
       if (r_bad) begin
@@ -289,7 +291,7 @@ module ovf_cmd_seq
             out_action      <= ACT_REPLY;
             out_status      <= PST_OK;
             out_expected    <= expected + 16'd1;
-            out_detail      <= exec_detail;
+            detail          <= exec_detail;
             out_cache       <= 1'b1;
             out_words       <= exec_count;
             cache_reader[seq_port] <= 1'b1;
@@ -317,7 +319,7 @@ module ovf_cmd_seq
           out_action          <= res_action;
           out_status          <= res_status;
           out_expected        <= res_load && res_load_ahead ? ahead_floor : res_expected;
-          out_detail          <= res_cache ? cache_detail : 32'd0;
+          detail              <= res_cache ? cache_detail : 8'd0;
           out_cache           <= res_cache;
           if (res_cache) begin
             out_words              <= cache_words;
@@ -347,13 +349,13 @@ module ovf_cmd_seq
     end
   end
 
+  assign out_detail = {{24{detail[7]}}, detail};
+
   // REGISTER executor
   exec_state_e exec_state;
   logic        exec_port;
   logic [6:0]  op_index;
   logic        failed;
-  logic [31:0] result;
-  logic [31:0] even_result;
   logic [1:0]  written;
   logic [63:0] op_word;
   logic        last_op;
@@ -432,30 +434,23 @@ module ovf_cmd_seq
           if (reg_rsp_valid) begin
             if (reg_rsp.error || reg_rsp_lost) begin
               failed      <= 1'b1;
-              exec_detail <= 32'(op_index);
-              result      <= '0;
-            end else begin
-              result <= reg_req.write ? 32'd0 : reg_rsp.rdata;
+              exec_detail <= 8'(op_index);
             end
             exec_state <= E_STORE;
           end
 
-        // pair the results into cache words in wire order
+        // write the cache after an odd op or the last one
         E_STORE:
           if (!op_index[0] && !last_op) begin
-            even_result <= result;
-            op_index    <= op_index + 7'd1;
-            ops_after   <= ops_after - 7'd1;
-            last_op     <= ops_after == 7'd1;
-            result      <= '0;
-            op_reading  <= !failed;
+            op_index   <= op_index + 7'd1;
+            ops_after  <= ops_after - 7'd1;
+            last_op    <= ops_after == 7'd1;
+            op_reading <= !failed;
             if (failed) exec_state <= E_STORE;
             else        exec_state <= E_READ;
           end else begin
-            cache_wr_data <= op_index[0] ? {wire_order(result), wire_order(even_result)}
-                                         : {32'd0, wire_order(result)};
-            written       <= '0;
-            exec_state    <= E_CACHE;
+            written    <= '0;
+            exec_state <= E_CACHE;
           end
 
         default: begin
@@ -469,7 +464,6 @@ module ovf_cmd_seq
               op_index   <= op_index + 7'd1;
               ops_after  <= ops_after - 7'd1;
               last_op    <= ops_after == 7'd1;
-              result     <= '0;
               op_reading <= !failed;
               if (failed) exec_state <= E_STORE;
               else        exec_state <= E_READ;
@@ -477,6 +471,17 @@ module ovf_cmd_seq
           end
         end
       endcase
+    end
+  end
+
+  // Pair the results into cache words in wire order. Each read result goes straight into its half, and
+  // every pair starts from zero, so that a write, a failed op or a skipped one reads 0.
+  always_ff @(posedge clk) begin
+    if (exec_state == E_IDLE || (exec_state == E_CACHE && (written | cache_written) == 2'b11))
+      cache_wr_data <= '0;
+    if (exec_state == E_RESPONSE && reg_rsp_valid && !reg_rsp.error && !reg_rsp_lost && !reg_req.write) begin
+      if (op_index[0]) cache_wr_data[63:32] <= wire_order(reg_rsp.rdata);
+      else             cache_wr_data[31:0]  <= wire_order(reg_rsp.rdata);
     end
   end
 

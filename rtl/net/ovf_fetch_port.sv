@@ -74,6 +74,13 @@ module ovf_fetch_port
   assign req_valid[0] = state == F_ISSUE && !channel && !reset_seen;
   assign req_valid[1] = state == F_ISSUE && channel && !reset_seen;
 
+  // step two chunks along the channel, or to the second chunk for the other channel, with one adder
+  logic [3:0]  next_offset;
+  logic [19:0] next_chunk;
+
+  assign next_offset = state == F_ISSUE ? offset + 4'd2 : 4'd1;
+  assign next_chunk  = first_chunk + 20'(next_offset);
+
   always_ff @(posedge clk) begin
     done <= 1'b0;
     if (rst) begin
@@ -116,8 +123,8 @@ module ovf_fetch_port
           if (reset_seen) begin
             state <= F_WAIT;
           end else if (req_ready[channel]) begin
-            chunk    <= chunk + 20'd2;
-            offset   <= offset + 4'd2;
+            chunk    <= next_chunk;
+            offset   <= next_offset;
             at_first <= 1'b0;
             at_last  <= offset + 4'd2 == last_offset;
             beyond   <= offset + 4'd2 > last_offset;
@@ -128,8 +135,8 @@ module ovf_fetch_port
           if (drained) begin
             if (!phase && !reset_seen && several) begin
               phase   <= 1'b1;
-              chunk   <= first_chunk + 20'd1;
-              offset  <= 4'd1;
+              chunk   <= next_chunk;
+              offset  <= next_offset;
               at_last <= last_offset == 4'd1;
               beyond  <= 1'b0;
               state  <= F_PLAN;

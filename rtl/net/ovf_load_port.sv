@@ -85,8 +85,9 @@ module ovf_load_port
   assign header.words_m1 = packet_words_m1;
   assign header.writer   = WR_LOAD0;
 
+  // The header takes only the low bits of its entry, so the data bits above it pass through unselected
   assign byte_enable = final_packet && send_last ? end_mask : 8'hFF;
-  assign entry       = state == L_HEADER ? {40'd0, header} : {rd_data, byte_enable};
+  assign entry       = {rd_data[63:24], state == L_HEADER ? header : {rd_data[23:0], byte_enable}};
   assign wr_data[0]  = entry;
   assign wr_data[1]  = entry;
   assign wr_valid[0] = !channel && (state == L_HEADER || (state == L_DATA && stage2_valid));
@@ -144,8 +145,9 @@ module ovf_load_port
           end else if (pop) begin
             send_left <= send_left - 6'd1;
             send_last <= send_left == 6'd2;
+            // a packet that is not the last one ends at a chunk boundary
             if (send_last) begin
-              cursor     <= cursor + 25'(packet_words);
+              cursor     <= {cursor[27:8] + 20'd1, 5'd0};
               base       <= base + 9'(packet_words);
               words_left <= words_left - 9'(packet_words);
               if (final_packet || reset_seen) state <= L_DRAIN;

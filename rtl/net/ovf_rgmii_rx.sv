@@ -53,8 +53,6 @@ module ovf_rgmii_rx (
   logic        word_pending;
   logic        status_pending;
   logic        status_good;
-  logic [10:0] status_length;
-  logic [7:0]  status_words;
   logic        er_seen;
   logic        over;
   logic        lost;
@@ -125,8 +123,6 @@ module ovf_rgmii_rx (
             state          <= S_IDLE;
             status_pending <= 1'b1;
             status_good    <= !over && !er_seen && count >= MIN_FRAME && crc == CRC_RESIDUE;
-            status_length  <= count - 11'd4;
-            status_words   <= 8'((count + 11'd3) >> 3);
             out_valid      <= 1'b1;
             if (lane != 3'd0 && !over)
               word_pending <= 1'b1;
@@ -139,12 +135,16 @@ module ovf_rgmii_rx (
     end
   end
 
-  // present data words ahead of the status, which holds the body length and its word count
-  always_comb begin
-    if (word_pending)
-      out_entry = {1'b0, word};
-    else
-      out_entry = {1'b1, 44'b0, status_words, status_good && !lost, status_length};
-  end
+  // Present data words ahead of the status, which holds the body length and its word count. The bits above
+  // them are not read from a status, so they carry the word unselected. The count holds until the status
+  // has gone, because a new frame waits for that.
+  logic [10:0] status_length;
+  logic [7:0]  status_words;
+
+  assign status_length = count - 11'd4;
+  assign status_words  = 8'((count + 11'd3) >> 3);
+
+  assign out_entry = {!word_pending, word[63:20],
+                      word_pending ? word[19:0] : {status_words, status_good && !lost, status_length}};
 
 endmodule

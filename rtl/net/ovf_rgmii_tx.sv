@@ -24,6 +24,18 @@ module ovf_rgmii_tx #(
 
   typedef logic [DEPTH_LOG2:0] pointer_t;
 
+  // Compare with a constant in LUTs, because a carry chain costs more for a fixed limit
+  function automatic logic at_least(input logic [15:0] value, input logic [15:0] limit);
+    logic above, equal;
+    above = 1'b0;
+    equal = 1'b1;
+    for (int i = 15; i >= 0; i--) begin
+      above = above | (equal & value[i] & !limit[i]);
+      equal = equal & (value[i] == limit[i]);
+    end
+    return above | equal;
+  endfunction
+
   // A frame is sent only once it is whole in the buffer, so the line never underruns. The reader and the
   // writer never use one address in the same cycle, so no collision logic is wanted.
   (* no_rw_check *)
@@ -43,7 +55,6 @@ module ovf_rgmii_tx #(
   write_state_e write_state;
   logic         open;
   logic         discard;
-  logic [10:0]  length;
   logic [10:0]  length_room;
   logic         near_end;
   logic [31:0]  high_half;
@@ -52,7 +63,6 @@ module ovf_rgmii_tx #(
 
   pointer_t    used;
   logic        room;
-  logic [10:0] new_length;
   logic [3:0]  word_bytes;
   logic [10:0] room_next;
   logic        too_long;
@@ -70,12 +80,11 @@ module ovf_rgmii_tx #(
 
   always_ff @(posedge clk) begin
     if (rst) room <= 1'b0;
-    else     room <= used < pointer_t'(DEPTH - 2);
+    else     room <= !at_least(16'(used), 16'(DEPTH - 2));
   end
 
   assign word_bytes = tx_last ? tx_bytes : 4'd8;
   assign room_next  = (open ? length_room : MAX_FRAME) - 11'(word_bytes);
-  assign new_length = (open ? length : 11'd0) + 11'(word_bytes);
   assign tx_ready   = ready && !rst;
   assign accept     = tx_valid && tx_ready;
 
@@ -108,7 +117,7 @@ module ovf_rgmii_tx #(
 
   always_ff @(posedge clk) begin
     if (rst) ready <= 1'b0;
-    else     ready <= ready_next && (discard_next || used < pointer_t'(DEPTH - 2));
+    else     ready <= ready_next && (discard_next || !at_least(16'(used), 16'(DEPTH - 2)));
   end
 
   always_comb begin
@@ -121,11 +130,11 @@ module ovf_rgmii_tx #(
         write_enable = 1'b1;
         write_data   = high_half;
       end
-      // the header holds the frame length and where the next frame starts
+      // the header holds the frame length, which is the room taken, and where the next frame starts
       default: begin
         write_enable  = 1'b1;
         write_address = commit[DEPTH_LOG2-1:0];
-        write_data    = 32'({write_pointer, length});
+        write_data    = 32'({write_pointer, MAX_FRAME - length_room});
       end
     endcase
   end
@@ -152,9 +161,8 @@ module ovf_rgmii_tx #(
             end else begin
               open          <= 1'b1;
               bad           <= reject;
-              length        <= new_length;
               length_room   <= room_next;
-              near_end      <= room_next < 11'd8;
+              near_end      <= !at_least(16'(room_next), 16'd8);
               high_half     <= tx_data[63:32];
               last_pending  <= tx_last;
               write_pointer <= write_pointer + 1'b1;
@@ -199,11 +207,10 @@ module ovf_rgmii_tx #(
 
   line_state_e  line_state;
   logic [3:0]   step;
-  logic [10:0]  frame_length;
   logic [10:0]  data_left;
   logic [5:0]   pad_left;
   logic [1:0]   byte_lane;
-  logic [31:0]  shift_word;
+  logic [31:0]  line_word;
   logic [31:0]  next_word;
   logic         next_valid;
   logic         fetch_pending;
@@ -230,7 +237,7 @@ module ovf_rgmii_tx #(
     next_enable = 1'b1;
     case (line_state)
       T_PREAMBLE: next_byte = step == 4'd7 ? 8'hD5 : 8'h55;
-      T_DATA:     next_byte = shift_word[7:0];
+      T_DATA:     next_byte = line_word[8 * byte_lane +: 8];
       T_PAD:      next_byte = 8'h00;
       T_FCS:      next_byte = 8'h00;
       default:    next_enable = 1'b0;
@@ -262,13 +269,12 @@ module ovf_rgmii_tx #(
 
         // Register the header before using it because block-RAM clock-to-out takes most of the cycle
         T_WAIT: begin
-          frame_length <= read_data[10:0];
+          data_left    <= read_data[10:0];
           frame_end    <= read_data[11 +: DEPTH_LOG2 + 1];
           line_state   <= T_HEADER;
         end
 
         T_HEADER: begin
-          data_left  <= frame_length - 11'd1;
           pad_left   <= MIN_BODY - 6'd1;
           next_valid <= 1'b0;
           step       <= '0;
@@ -278,7 +284,7 @@ module ovf_rgmii_tx #(
         T_PREAMBLE: begin
           step <= step + 4'd1;
           if (step == 4'd7) begin
-            shift_word <= next_word;
+            line_word <= next_word;
             next_valid <= 1'b0;
             byte_lane  <= '0;
             line_state <= T_DATA;
@@ -292,14 +298,12 @@ module ovf_rgmii_tx #(
             pad_left <= pad_left - 6'd1;
           byte_lane <= byte_lane + 2'd1;
           if (byte_lane == 2'd3) begin
-            shift_word <= next_word;
+            line_word <= next_word;
             next_valid <= 1'b0;
-          end else begin
-            shift_word <= shift_word >> 8;
           end
 
           // pad short frames to 60 bytes, then append the FCS
-          if (line_state == T_PAD || data_left == '0) begin
+          if (line_state == T_PAD || data_left == 11'd1) begin
             read_pointer <= frame_end;
             if (pad_left == '0) begin
               step       <= '0;

@@ -27,8 +27,20 @@ module ovf_rx_ring #(
 
   typedef logic [DEPTH_LOG2:0] pointer_t;
 
-  // Each frame takes a header word holding its length, then its body words. The reader and the writer
-  // never use one address in the same cycle, so no collision logic is wanted.
+  // Compare with a constant in LUTs, because a carry chain costs more for a fixed limit
+  function automatic logic at_least(input logic [15:0] value, input logic [15:0] limit);
+    logic above, equal;
+    above = 1'b0;
+    equal = 1'b1;
+    for (int i = 15; i >= 0; i--) begin
+      above = above | (equal & value[i] & !limit[i]);
+      equal = equal & (value[i] == limit[i]);
+    end
+    return above | equal;
+  endfunction
+
+  // Each frame takes a header word holding its length in bits 10:0, then its body words. The reader and the
+  // writer never use one address in the same cycle, so no collision logic is wanted.
   (* no_rw_check *)
   logic [63:0] ring [DEPTH];
 
@@ -36,67 +48,74 @@ module ovf_rx_ring #(
   pointer_t write_pointer;
   pointer_t read_pointer;
 
-  // register the FIFO output, and compare the word count of a status with the words that came before it
+  // Take data words straight from the FIFO, whose output is a register. A status is registered with the
+  // test of its word count against the words that came before it, and handled a cycle later, so the pop
+  // after a status is held off for that cycle.
   logic        entry_valid;
-  logic [64:0] entry;
+  logic        data_valid;
   logic [7:0]  arrived;
+  logic        status_valid;
+  logic        status_good;
+  logic [10:0] status_length;
   logic        words_match;
+
+  assign entry_valid = in_valid && in_ready;
+  assign data_valid  = entry_valid && !in_entry[64];
 
   // Register the pop permission, because it feeds the FIFO's pointer logic. An entry popped in the first cycle
   // of a flush is dropped, as the clock loss empties the FIFO anyway.
   always_ff @(posedge clk)
-    in_ready <= !rst && !flush;
+    in_ready <= !rst && !flush && !(entry_valid && in_entry[64]);
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      entry_valid <= 1'b0;
-      arrived     <= '0;
+      arrived      <= '0;
+      status_valid <= 1'b0;
     end else begin
-      entry_valid <= in_valid && in_ready;
-      if (in_valid && in_ready)
+      status_valid <= entry_valid && in_entry[64];
+      if (entry_valid)
         arrived <= in_entry[64] ? 8'd0 : arrived + 8'd1;
     end
-    entry       <= in_entry;
-    words_match <= arrived == in_entry[19:12];
+    status_good   <= in_entry[11];
+    status_length <= in_entry[10:0];
+    words_match   <= arrived == in_entry[19:12];
   end
 
   // write side
   logic        dropping;
   pointer_t    used;
-  logic        is_status;
-  logic        status_good;
-  logic [10:0] status_length;
   logic        write_enable;
   logic [DEPTH_LOG2-1:0] write_address;
   logic [63:0] write_data;
 
-  assign is_status     = entry[64];
-  assign status_good   = entry[11];
-  assign status_length = entry[10:0];
-
-  // Keep write_pointer one past the header slot between frames, so that the full test needs a single subtraction.
-  // The test is registered with one slot of margin, because write_pointer moves by at most one per cycle.
+  // Keep write_pointer one past the header slot between frames, so that the full test needs a single
+  // subtraction. The test is registered with one slot of margin, because write_pointer moves by at most one
+  // per cycle.
   logic full;
 
   assign used = write_pointer - read_pointer;
 
   always_ff @(posedge clk) begin
     if (rst) full <= 1'b0;
-    else     full <= used >= pointer_t'(DEPTH - 1);
+    else     full <= at_least(16'(used), 16'(DEPTH - 1));
   end
 
+  // take the decisions from flip-flops only, apart from the pop itself
+  logic status_commit;
+  logic data_write;
+
+  assign status_commit = !dropping && status_good && words_match;
+  assign data_write    = !dropping && !full;
+
   always_comb begin
-    write_enable  = 1'b0;
-    write_address = write_pointer[DEPTH_LOG2-1:0];
-    write_data    = entry[63:0];
-    if (entry_valid) begin
-      if (!is_status) begin
-        write_enable = !dropping && !full;
-      end else if (!dropping && status_good && words_match) begin
-        write_enable  = 1'b1;
-        write_address = commit[DEPTH_LOG2-1:0];
-        write_data    = {53'b0, status_length};
-      end
+    if (status_valid) begin
+      write_enable  = status_commit;
+      write_address = commit[DEPTH_LOG2-1:0];
+      write_data    = {in_entry[63:11], status_length};
+    end else begin
+      write_enable  = data_valid && data_write;
+      write_address = write_pointer[DEPTH_LOG2-1:0];
+      write_data    = in_entry[63:0];
     end
   end
 
@@ -116,56 +135,52 @@ module ovf_rx_ring #(
     end else if (flush) begin
       write_pointer <= commit + 1'b1;
       dropping      <= 1'b0;
-    end else if (entry_valid) begin
-      if (!is_status) begin
-        // drop the whole frame once a word finds the ring full
-        if (write_enable) begin
-          write_pointer <= write_pointer + 1'b1;
-        end else begin
-          dropping <= 1'b1;
-        end
+    end else if (status_valid) begin
+      dropping <= 1'b0;
+      if (status_commit) begin
+        commit        <= write_pointer;
+        write_pointer <= write_pointer + 1'b1;
+        frame_good    <= 1'b1;
       end else begin
-        dropping <= 1'b0;
-        if (write_enable) begin
-          commit        <= write_pointer;
-          write_pointer <= write_pointer + 1'b1;
-          frame_good    <= 1'b1;
-        end else begin
-          write_pointer <= commit + 1'b1;
-          if (dropping && status_good)
-            frame_dropped <= 1'b1;
-          else
-            frame_bad <= 1'b1;
-        end
+        write_pointer <= commit + 1'b1;
+        if (dropping && status_good)
+          frame_dropped <= 1'b1;
+        else
+          frame_bad <= 1'b1;
+      end
+    end else if (data_valid) begin
+      // drop the whole frame once a word finds the ring full
+      if (data_write) begin
+        write_pointer <= write_pointer + 1'b1;
+      end else begin
+        dropping <= 1'b1;
       end
     end
   end
 
-  // Read through a two-stage pipeline that stalls as a whole while its output word waits, so that the
-  // block-RAM output needs no multiplexer in front of a register
+  // Read through a one-stage pipeline that stalls while its word waits. The block-RAM output goes to the
+  // port straight away, where it meets a register before any logic.
   logic        advance;
   logic [63:0] read_data;
-  logic [63:0] read_word;
   logic        header_busy;
+  logic        length_ready;
   logic        in_body;
   logic [10:0] remaining;
   logic        issue_header;
   logic        frame_waiting;
   logic        issue_body;
-  logic        stage1_valid, stage2_valid;
-  logic        stage1_header, stage2_header;
-  logic [3:0]  stage1_bytes, stage2_bytes;
-  logic        stage1_last, stage2_last;
+  logic        stage_valid;
+  logic        stage_header;
+  logic [3:0]  stage_bytes;
+  logic        stage_last;
 
-  assign advance      = !(stage2_valid && !stage2_header) || rx_ready;
+  assign advance      = !(stage_valid && !stage_header) || rx_ready;
   assign issue_header = advance && !in_body && !header_busy && frame_waiting;
   assign issue_body   = advance && in_body;
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (advance)
       read_data <= ring[read_pointer[DEPTH_LOG2-1:0]];
-      read_word <= read_data;
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -173,9 +188,9 @@ module ovf_rx_ring #(
       read_pointer  <= '0;
       frame_waiting <= 1'b0;
       header_busy   <= 1'b0;
+      length_ready  <= 1'b0;
       in_body       <= 1'b0;
-      stage1_valid  <= 1'b0;
-      stage2_valid  <= 1'b0;
+      stage_valid   <= 1'b0;
     end else begin
       if (issue_header || issue_body)
         read_pointer <= read_pointer + 1'b1;
@@ -186,22 +201,21 @@ module ovf_rx_ring #(
 
       // move the pipeline
       if (advance) begin
-        stage1_valid  <= issue_header || issue_body;
-        stage1_header <= issue_header;
-        stage1_bytes  <= remaining > 11'd8 ? 4'd8 : remaining[3:0];
-        stage1_last   <= remaining <= 11'd8;
-        stage2_valid  <= stage1_valid;
-        stage2_header <= stage1_header;
-        stage2_bytes  <= stage1_bytes;
-        stage2_last   <= stage1_last;
+        stage_valid  <= issue_header || issue_body;
+        stage_header <= issue_header;
+        stage_bytes  <= at_least(16'(remaining), 16'd9) ? 4'd8 : remaining[3:0];
+        stage_last   <= !at_least(16'(remaining), 16'd9);
       end
 
-      // take the length from the header as it leaves the pipeline
+      // Take the length from the header as it leaves the pipeline, and start the count a cycle later, so
+      // that the block-RAM output only meets a register
       if (issue_header)
         header_busy <= 1'b1;
-      if (stage2_valid && stage2_header) begin
-        rx_len      <= read_word[10:0];
-        remaining   <= read_word[10:0];
+      length_ready <= stage_valid && stage_header;
+      if (stage_valid && stage_header)
+        rx_len <= read_data[10:0];
+      if (length_ready) begin
+        remaining   <= rx_len;
         in_body     <= 1'b1;
         header_busy <= 1'b0;
       end
@@ -209,15 +223,15 @@ module ovf_rx_ring #(
       // count the body down
       if (issue_body) begin
         remaining <= remaining - 11'd8;
-        if (remaining <= 11'd8)
+        if (!at_least(16'(remaining), 16'd9))
           in_body <= 1'b0;
       end
     end
   end
 
-  assign rx_valid = !rst && stage2_valid && !stage2_header;
-  assign rx_data  = read_word;
-  assign rx_bytes = stage2_bytes;
-  assign rx_last  = stage2_last;
+  assign rx_valid = !rst && stage_valid && !stage_header;
+  assign rx_data  = read_data;
+  assign rx_bytes = stage_bytes;
+  assign rx_last  = stage_last;
 
 endmodule

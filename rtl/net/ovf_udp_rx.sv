@@ -99,6 +99,18 @@ module ovf_udp_rx
     return {word[16 * index +: 8], word[16 * index + 8 +: 8]};
   endfunction
 
+  // Compare with a constant in LUTs, because a carry chain costs more for a fixed limit
+  function automatic logic at_least(input logic [15:0] value, input logic [15:0] limit);
+    logic above, equal;
+    above = 1'b0;
+    equal = 1'b1;
+    for (int i = 15; i >= 0; i--) begin
+      above = above | (equal & value[i] & !limit[i]);
+      equal = equal & (value[i] == limit[i]);
+    end
+    return above | equal;
+  endfunction
+
   typedef enum logic [3:0] {
     P_RECEIVE,
     P_FLUSH,
@@ -117,18 +129,12 @@ module ovf_udp_rx
   // A held OPEN is answered between frames, once the sequencer releases it
   logic        deferred_ready;
   logic        go_deferred;
-  logic [47:0] deferred_mac;
-  logic [31:0] deferred_ip;
-  logic [15:0] deferred_port;
-  logic [7:0]  deferred_session;
-  logic [15:0] deferred_seq;
 
   // register each word taken from the MAC
   logic        take;
   logic        in_valid;
   logic [63:0] in_data;
   logic        in_last;
-  logic [10:0] in_len;
 
   assign take = rx_valid && rx_ready;
 
@@ -137,7 +143,6 @@ module ovf_udp_rx
     else     in_valid <= take;
     in_data <= rx_data;
     in_last <= rx_last;
-    in_len  <= rx_len;
   end
 
   // track the word position one-hot, with a flag for the payload words from 7 on
@@ -178,13 +183,11 @@ module ovf_udp_rx
 
   // capture header fields and their checks as the words pass
   logic        dst_station, dst_broadcast;
-  logic [47:0] source_mac;
   logic        is_arp, is_ipv4, version_ok;
   logic [15:0] ip_total;
   logic        fragment_ok, protocol_ok;
   logic        dst_ip_high_ok, dst_ip_ok;
-  logic [31:0] source_ip;
-  logic [15:0] source_port, udp_length;
+  logic [15:0] udp_length;
   logic        port_ok, checksum_zero;
   logic        arp_fixed_ok, arp_target_high_ok, arp_target_ok;
   logic [10:0] frame_length;
@@ -194,40 +197,29 @@ module ovf_udp_rx
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
+      // rx_len holds for the whole frame, so it is taken a cycle after word 0
       if (at_word[0]) begin
-        frame_length  <= in_len;
+        frame_length  <= rx_len;
         dst_station   <= in_data[47:0] == {STATION_MAC[7:0], STATION_MAC[15:8], STATION_MAC[23:16],
                                              STATION_MAC[31:24], STATION_MAC[39:32], STATION_MAC[47:40]};
         dst_broadcast <= &in_data[47:0];
-        source_mac[47:32] <= {lane(in_data, 6), lane(in_data, 7)};
       end
       if (at_word[1]) begin
-        source_mac[31:0] <= {lane(in_data, 0), lane(in_data, 1), lane(in_data, 2), lane(in_data, 3)};
-        is_arp           <= pair(in_data, 2) == 16'h0806;
-        is_ipv4          <= pair(in_data, 2) == 16'h0800;
-        version_ok       <= lane(in_data, 6) == 8'h45;
-        arp_fixed_ok     <= pair(in_data, 3) == 16'h0001;
+        is_arp       <= pair(in_data, 2) == 16'h0806;
+        is_ipv4      <= pair(in_data, 2) == 16'h0800;
+        version_ok   <= lane(in_data, 6) == 8'h45;
+        arp_fixed_ok <= pair(in_data, 3) == 16'h0001;
       end
       if (at_word[2]) begin
         ip_total     <= pair(in_data, 0);
         fragment_ok  <= !in_data[39] && in_data[37:32] == 6'd0 && in_data[47:40] == 8'd0;
         protocol_ok  <= lane(in_data, 7) == 8'd17;
         arp_fixed_ok <= arp_fixed_ok && in_data[47:0] == 48'h0100_0406_0008;
-        // an ARP request keeps the sender hardware address where the source MAC goes
-        if (is_arp) source_mac[47:32] <= pair(in_data, 3);
       end
-      if (at_word[3]) begin
+      if (at_word[3])
         dst_ip_high_ok <= pair(in_data, 3) == STATION_IP[31:16];
-        if (is_arp) begin
-          source_mac[31:0] <= {lane(in_data, 0), lane(in_data, 1), lane(in_data, 2), lane(in_data, 3)};
-          source_ip        <= {lane(in_data, 4), lane(in_data, 5), lane(in_data, 6), lane(in_data, 7)};
-        end else begin
-          source_ip        <= {lane(in_data, 2), lane(in_data, 3), lane(in_data, 4), lane(in_data, 5)};
-        end
-      end
       if (at_word[4]) begin
         dst_ip_ok          <= dst_ip_high_ok && pair(in_data, 0) == STATION_IP[15:0];
-        source_port        <= pair(in_data, 1);
         port_ok            <= pair(in_data, 2) == UDP_PORT;
         udp_length         <= pair(in_data, 3);
         arp_target_high_ok <= pair(in_data, 3) == STATION_IP[31:16];
@@ -236,8 +228,6 @@ module ovf_udp_rx
         checksum_zero  <= in_data[15:0] == 16'h0000;
         arp_target_ok  <= arp_target_high_ok && pair(in_data, 0) == STATION_IP[15:0];
         req_opcode     <= lane(in_data, 2);
-        req_session    <= lane(in_data, 3);
-        req_seq        <= pair(in_data, 2);
         req_arg[31:16] <= pair(in_data, 3);
         op_count       <= lane(in_data, 6);
       end
@@ -247,14 +237,45 @@ module ovf_udp_rx
         fetch_reserved_ok  <= in_data[47:32] == 16'h0000;
       end
     end else if (go_deferred) begin
-      source_mac  <= deferred_mac;
-      source_ip   <= deferred_ip;
-      source_port <= deferred_port;
-      req_opcode  <= PKT_OPEN;
-      req_session <= deferred_session;
-      req_seq     <= deferred_seq;
+      req_opcode <= PKT_OPEN;
     end
   end
+
+  // Keep the reply addresses, session and sequence in two LUT-RAM banks. A held OPEN keeps its bank, and
+  // later frames are parsed into the other one. The read bank is a flip-flop of its own, which is the parse
+  // bank except while a held OPEN is answered.
+  logic parse_bank;
+  logic read_bank;
+
+  (* ram_style = "distributed" *) logic [15:0] mac_high_bank [2];
+  (* ram_style = "distributed" *) logic [31:0] mac_low_bank [2];
+  (* ram_style = "distributed" *) logic [31:0] ip_bank [2];
+  (* ram_style = "distributed" *) logic [15:0] port_bank [2];
+  (* ram_style = "distributed" *) logic [23:0] sequence_bank [2];
+
+  logic [47:0] source_mac;
+  logic [31:0] source_ip;
+  logic [15:0] source_port;
+
+  // an ARP request keeps the sender hardware address where the source MAC goes
+  always_ff @(posedge clk) begin
+    if (in_valid && (at_word[0] || (at_word[2] && is_arp)))
+      mac_high_bank[parse_bank] <= at_word[0] ? {lane(in_data, 6), lane(in_data, 7)} : pair(in_data, 3);
+    if (in_valid && (at_word[1] || (at_word[3] && is_arp)))
+      mac_low_bank[parse_bank] <= {lane(in_data, 0), lane(in_data, 1), lane(in_data, 2), lane(in_data, 3)};
+    if (in_valid && at_word[3])
+      ip_bank[parse_bank] <= is_arp ? {lane(in_data, 4), lane(in_data, 5), lane(in_data, 6), lane(in_data, 7)}
+                                    : {lane(in_data, 2), lane(in_data, 3), lane(in_data, 4), lane(in_data, 5)};
+    if (in_valid && at_word[4])
+      port_bank[parse_bank] <= pair(in_data, 1);
+    if (in_valid && at_word[5])
+      sequence_bank[parse_bank] <= {lane(in_data, 3), pair(in_data, 2)};
+  end
+
+  assign source_mac               = {mac_high_bank[read_bank], mac_low_bank[read_bank]};
+  assign source_ip                = ip_bank[read_bank];
+  assign source_port              = port_bank[read_bank];
+  assign {req_session, req_seq}   = sequence_bank[read_bank];
 
   // check the reserved bits of every REGISTER op
   logic [7:0] ops_left;
@@ -311,32 +332,30 @@ module ovf_udp_rx
   logic [8:0]  read_address;
   logic [63:0] read_stage;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_enable  <= 1'b0;
-      cache_written <= 1'b0;
-    end else begin
-      cache_written <= 1'b0;
-      write_enable  <= 1'b0;
-      if (parse_write) begin
-        write_enable <= 1'b1;
-      end else if (state == P_FETCH && fetch_wr_en) begin
-        write_enable <= 1'b1;
-      end else if (cache_wr_valid) begin
-        write_enable  <= 1'b1;
-        cache_written <= 1'b1;
+  // pick one writer a cycle, the parser first
+  logic fetch_write;
+
+  assign fetch_write = state == P_FETCH && fetch_wr_en;
+
+  always_comb begin
+    write_enable  = 1'b1;
+    write_address = payload_address;
+    write_data    = parse_data;
+    if (!parse_write) begin
+      if (fetch_write) begin
+        write_address = fetch_wr_addr;
+        write_data    = fetch_wr_data;
+      end else begin
+        write_enable  = cache_wr_valid;
+        write_address = CACHE_BASE | 9'(cache_wr_addr);
+        write_data    = cache_wr_data;
       end
     end
-    if (parse_write) begin
-      write_address <= payload_address;
-      write_data    <= parse_data;
-    end else if (state == P_FETCH && fetch_wr_en) begin
-      write_address <= fetch_wr_addr;
-      write_data    <= fetch_wr_data;
-    end else begin
-      write_address <= CACHE_BASE | 9'(cache_wr_addr);
-      write_data    <= cache_wr_data;
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) cache_written <= 1'b0;
+    else     cache_written <= cache_wr_valid && !parse_write && !fetch_write;
   end
 
   always_ff @(posedge clk) begin
@@ -372,21 +391,31 @@ module ovf_udp_rx
     end
   end
 
-  // one's-complement sums of the IPv4 header and the UDP datagram
+  // One running one's-complement sum covers the IPv4 header and the UDP datagram. It starts at the low half of
+  // the station address, so after word 3 it is the header sum of a datagram sent to us. The flush adds a
+  // last word of the source address, the UDP length and the rest of the pseudo header. Once the header sum
+  // is zero, that completes the UDP checksum sum, because the header words then add up to zero.
+  localparam logic [16:0] PSEUDO_SUM  = 17'(STATION_IP[31:16]) + 17'd17;
+  localparam logic [15:0] PSEUDO_WORD = PSEUDO_SUM[15:0] + 16'(PSEUDO_SUM[16]);
+
+  function automatic logic [15:0] swap(input logic [15:0] value);
+    return {value[7:0], value[15:8]};
+  endfunction
+
   logic        sum_valid;
-  logic        sum_first;
+  logic        sum_first, sum_header;
   logic [63:0] sum_word;
-  logic [63:0] ip_word;
+  logic [7:0]  sum_mask;
+  logic        sum_flush;
   logic [7:0]  udp_mask;
   logic [11:0] udp_left;
   logic        udp_left_long;
-  logic [16:0] ip_low, ip_high, udp_low, udp_high;
-  logic [17:0] ip_part, udp_part;
-  logic        pair_valid, pair_first;
-  logic [19:0] ip_sum;
+  logic [16:0] udp_low, udp_high;
+  logic [17:0] udp_part;
+  logic        pair_valid, pair_first, pair_header;
   logic [25:0] udp_sum;
-  logic        part_valid;
-  logic        part_first;
+  logic        part_valid, part_first, part_header;
+  logic        header_summed;
 
   // Count the UDP bytes left after word 4. The tests for the next word are taken from the count before its
   // subtraction, so that they reach the mask from flip-flops.
@@ -396,21 +425,22 @@ module ovf_udp_rx
     if (in_valid) begin
       if (at_word[4]) begin
         udp_left      <= 12'(pair(in_data, 3)) - 12'd6;
-        udp_left_some <= pair(in_data, 3) >= 16'd6;
-        udp_left_long <= pair(in_data, 3) >= 16'd14;
+        udp_left_some <= at_least(pair(in_data, 3), 16'd6);
+        udp_left_long <= at_least(pair(in_data, 3), 16'd14);
       end else begin
-        udp_left      <= udp_left - 12'd8;
+        udp_left      <= {udp_left[11:3] - 9'd1, udp_left[2:0]};
         udp_left_some <= !udp_left[11] && udp_left[10:3] != 8'd0;
         udp_left_long <= !udp_left[11] && udp_left[10:4] != 7'd0;
       end
     end
   end
 
+  // take the IPv4 header from its second byte, and the datagram up to its length
   always_comb begin
     udp_mask = 8'h00;
-    if (at_word[3])
-      udp_mask = 8'hFC;
-    else if (at_word[4])
+    if (at_word[1])
+      udp_mask = 8'hC0;
+    else if (at_word[2] || at_word[3] || at_word[4])
       udp_mask = 8'hFF;
     else if (at_word[5] || at_word[6] || in_payload)
       for (int i = 0; i < 8; i++) udp_mask[i] = udp_left_long || (udp_left_some && udp_left[2:0] > 3'(i));
@@ -418,18 +448,24 @@ module ovf_udp_rx
 
   always_ff @(posedge clk) begin
     if (rst) sum_valid <= 1'b0;
-    else     sum_valid <= in_valid;
-    sum_first <= at_word[0];
-    for (int i = 0; i < 8; i++) sum_word[8 * i +: 8] <= udp_mask[i] ? lane(in_data, i) : 8'h00;
+    else     sum_valid <= in_valid || state == P_FLUSH;
+    sum_first  <= in_valid && at_word[0];
+    sum_header <= in_valid && at_word[3];
+    // Register the word and its byte mask apart and apply the mask at the adders, because the mask logic is
+    // deep. The flush word goes in at the same point.
+    sum_word  <= in_data;
+    sum_mask  <= udp_mask;
+    sum_flush <= state == P_FLUSH;
   end
 
-  // keep the IPv4 header words apart from the UDP words in the same stage
-  always_ff @(posedge clk) begin
-    ip_word <= '0;
-    if (at_word[1])                  ip_word <= {in_data[63:48], 48'h0};
-    if (at_word[2] || at_word[3])    ip_word <= in_data;
-    if (at_word[4])                  ip_word <= {48'h0, in_data[15:0]};
-  end
+  logic [63:0] flush_word;
+  logic [63:0] sum_bytes;
+
+  assign flush_word = {swap(PSEUDO_WORD), swap(udp_length), swap(source_ip[15:0]), swap(source_ip[31:16])};
+
+  always_comb
+    for (int i = 0; i < 8; i++)
+      sum_bytes[8 * i +: 8] = (sum_mask[i] ? lane(sum_word, i) : 8'h00) | (sum_flush ? lane(flush_word, i) : 8'h00);
 
   // add the four 16-bit words of a word in two stages
   always_ff @(posedge clk) begin
@@ -440,76 +476,56 @@ module ovf_udp_rx
       pair_valid <= sum_valid;
       part_valid <= pair_valid;
     end
-    pair_first <= sum_first;
-    part_first <= pair_first;
-    ip_low     <= 17'(pair(ip_word, 0)) + 17'(pair(ip_word, 1));
-    ip_high    <= 17'(pair(ip_word, 2)) + 17'(pair(ip_word, 3));
-    udp_low    <= 17'(pair(sum_word, 0)) + 17'(pair(sum_word, 1));
-    udp_high   <= 17'(pair(sum_word, 2)) + 17'(pair(sum_word, 3));
-    ip_part    <= 18'(ip_low) + 18'(ip_high);
-    udp_part   <= 18'(udp_low) + 18'(udp_high);
+    pair_first  <= sum_first;
+    part_first  <= pair_first;
+    pair_header <= sum_header;
+    part_header <= pair_header;
+    udp_low     <= 17'(pair(sum_bytes, 0)) + 17'(pair(sum_bytes, 1));
+    udp_high    <= 17'(pair(sum_bytes, 2)) + 17'(pair(sum_bytes, 3));
+    udp_part    <= 18'(udp_low) + 18'(udp_high);
   end
 
   always_ff @(posedge clk) begin
-    if (part_valid) begin
-      ip_sum  <= (part_first ? 20'd0 : ip_sum) + 20'(ip_part);
-      udp_sum <= (part_first ? 26'd0 : udp_sum) + 26'(udp_part);
-    end
+    if (part_valid)
+      udp_sum <= (part_first ? 26'(STATION_IP[15:0]) : udp_sum) + 26'(udp_part);
+    header_summed <= part_valid && part_header;
   end
 
-  // Fold the sums one adder per step while the checks settle. The pseudo header (protocol 17 and the UDP
-  // length) joins the UDP sum at the second step.
-  logic [2:0]  settle;
-  logic [16:0] pseudo;
-  logic [17:0] ip_fold, udp_fold;
+  // Fold each sum to 17 bits, which is all ones exactly when the sum is zero
+  logic [16:0] ip_fold, udp_fold;
 
   always_ff @(posedge clk) begin
-    if (state == P_FLUSH) pseudo <= 17'(udp_length) + 17'd17;
-    if (state == P_SUM) begin
-      case (settle)
-        3'd4: begin
-          ip_fold  <= 18'(ip_sum[15:0]) + 18'(ip_sum[19:16]);
-          udp_fold <= 18'(udp_sum[15:0]) + 18'(udp_sum[25:16]);
-        end
-        3'd5: begin
-          ip_fold  <= 18'(ip_fold[15:0]) + 18'(ip_fold[17:16]);
-          udp_fold <= 18'(udp_fold[16:0]) + 18'(pseudo);
-        end
-        default: begin
-          ip_fold  <= 18'(ip_fold[15:0]) + 18'(ip_fold[17:16]);
-          udp_fold <= 18'(udp_fold[15:0]) + 18'(udp_fold[17:16]);
-        end
-      endcase
-    end
+    if (header_summed) ip_fold <= 17'(udp_sum[15:0]) + 17'(udp_sum[19:16]);
+    if (state == P_SUM) udp_fold <= 17'(udp_sum[15:0]) + 17'(udp_sum[25:16]);
   end
 
   // Settle the datagram lengths while the sums drain, to keep the checks short
-  logic [15:0] payload_length;
   logic [10:0] data_length;
-  logic [16:0] udp_extent, ip_extent;
-  logic        fetch_op;
+  logic [16:0] ip_room;
+  logic [11:0] frame_room;
   logic        open_length_ok, register_length_ok, load_length_ok, fetch_length_ok;
   logic [11:0] range_low, span_end;
   logic        spans_chunks;
   logic        is_open;
 
+  assign data_length = {udp_length[10:4] - 7'd1, udp_length[3:0]};
+
   always_ff @(posedge clk) begin
     if (state == P_FLUSH) begin
-      payload_length <= udp_length - 16'd8;
-      data_length    <= 11'(udp_length - 16'd16);
-      fetch_op       <= req_opcode == PKT_FETCH;
-      udp_extent     <= 17'(udp_length) + 17'd20;
-      ip_extent      <= 17'(ip_total) + 17'd14;
+      ip_room     <= 17'(ip_total) - 17'(udp_length);
+      frame_room  <= 12'(frame_length) - 12'(ip_total[10:0]);
     end
     if (state == P_SUM) begin
-      open_length_ok     <= payload_length == 16'd8;
-      register_length_ok <= op_count != 8'd0 && op_count <= 8'(REG_MAX_OPS) &&
-                            payload_length == 16'd8 + {5'd0, op_count, 3'd0};
-      load_length_ok     <= payload_length >= 16'd9 && payload_length <= 16'(LOAD_MAX_BYTES + 8);
-      fetch_length_ok    <= payload_length == 16'd12 && fetch_length_field != 16'd0 &&
-                            fetch_length_field <= 16'(FETCH_MAX_BYTES);
+      open_length_ok     <= udp_length == 16'd16;
+      register_length_ok <= op_count != 8'd0 && !at_least(16'(op_count), 16'(REG_MAX_OPS + 1)) &&
+                            udp_length[2:0] == 3'd0 && udp_length[15:12] == 4'd0 &&
+                            udp_length[11:3] == 9'(op_count) + 9'd2;
+      load_length_ok     <= at_least(udp_length, 16'd17) && !at_least(udp_length, 16'(LOAD_MAX_BYTES + 17));
+      fetch_length_ok    <= udp_length == 16'd20 && fetch_length_field != 16'd0 &&
+                            !at_least(fetch_length_field, 16'(FETCH_MAX_BYTES + 1));
       span_end           <= 12'(req_arg[7:0]) + 12'(data_length);
-      range_low          <= {1'b0, req_arg[10:0]} + (fetch_op ? {1'b0, fetch_length_field[10:0]} : {1'b0, data_length});
+      range_low          <= {1'b0, req_arg[10:0]} + (req_opcode == PKT_FETCH ? {1'b0, fetch_length_field[10:0]}
+                                                                            : {1'b0, data_length});
     end
   end
 
@@ -520,15 +536,16 @@ module ovf_udp_rx
 
   always_ff @(posedge clk) begin
     if (state == P_CHECK) begin
-      ip_checksum_ok  <= ip_fold == 18'h0FFFF;
-      udp_checksum_ok <= checksum_zero || udp_fold == 18'h0FFFF;
-      length_ok       <= udp_length >= 16'd8 && udp_extent <= 17'(ip_total) &&
-                         ip_total >= 16'd28 && ip_extent <= 17'(frame_length);
+      ip_checksum_ok  <= ip_fold == 17'h0FFFF;
+      udp_checksum_ok <= checksum_zero || udp_fold == 17'h0FFFF;
+      length_ok       <= at_least(udp_length, 16'd8) && !ip_room[16] && at_least(ip_room[15:0], 16'd20) &&
+                         at_least(ip_total, 16'd28) && ip_total[15:11] == 5'd0 && !frame_room[11] &&
+                         at_least(16'(frame_room[10:0]), 16'd14);
       frame_ok        <= dst_station && is_ipv4 && version_ok && fragment_ok && protocol_ok && dst_ip_ok && port_ok;
       arp_ok          <= (dst_station || dst_broadcast) && is_arp && arp_fixed_ok && arp_target_ok &&
-                         frame_length >= 11'd42;
+                         at_least(16'(frame_length), 16'd42);
       is_open         <= req_opcode == PKT_OPEN;
-      spans_chunks    <= span_end > 12'd256;
+      spans_chunks    <= at_least(16'(span_end), 16'd257);
     end
   end
 
@@ -546,7 +563,7 @@ module ovf_udp_rx
         default:      req_bad <= 1'b1;
       endcase
       // lengths are below 2^11, so only an address in the top 2 KB can pass 2^28
-      req_range <= req_arg[31:28] != 4'd0 || (&req_arg[27:11] && range_low > 12'd2048);
+      req_range <= req_arg[31:28] != 4'd0 || (&req_arg[27:11] && at_least(16'(range_low), 16'd2049));
       req_needs <= spans_chunks ? 2'b11 :
                    (req_arg[8] ? 2'b10 : 2'b01);
       mem_addr  <= req_arg[27:0];
@@ -556,6 +573,11 @@ module ovf_udp_rx
   end
 
   // port control
+  logic [2:0]  settle;
+  logic        arg_cached, arg_zero;
+  logic        detail_ones;
+  logic [10:0] detail_low;
+
   always_ff @(posedge clk) begin
     load_start  <= 1'b0;
     fetch_start <= 1'b0;
@@ -564,6 +586,8 @@ module ovf_udp_rx
       rejected       <= '0;
       settle         <= '0;
       deferred_ready <= 1'b0;
+      parse_bank     <= 1'b0;
+      read_bank      <= 1'b0;
     end else begin
       if (open_done) deferred_ready <= 1'b1;
 
@@ -572,11 +596,13 @@ module ovf_udp_rx
         P_RECEIVE:
           if (go_deferred) begin
             deferred_ready <= 1'b0;
+            read_bank      <= !parse_bank;
             reply_arp      <= 1'b0;
             reply_status   <= PST_OK;
             reply_expected <= 16'd1;
-            reply_arg      <= '0;
-            reply_detail   <= '0;
+            arg_zero       <= 1'b1;
+            detail_ones    <= 1'b0;
+            detail_low     <= '0;
             reply_bytes    <= '0;
             state          <= P_REPLY;
           end else if (in_valid && in_last) begin
@@ -616,21 +642,19 @@ module ovf_udp_rx
           if (out_valid) begin
             reply_status   <= out_status;
             reply_expected <= out_expected;
-            reply_detail   <= out_detail;
+            detail_ones    <= out_detail[31];
+            detail_low     <= out_detail[10:0];
             reply_base     <= CACHE_BASE;
             if (out_cache) reply_bytes <= {2'd0, out_words, 2'd0};
-            if (out_cache) reply_arg <= {1'b0, out_words, 24'd0};
-            else           reply_arg <= req_arg;
+            arg_cached     <= out_cache;
+            arg_zero       <= 1'b0;
             if (state == P_WAIT) begin
               state <= P_REPLY;
             end else if (out_action == ACT_WAIT && is_open) begin
-              // keep what the reply needs, and take further datagrams while the OPEN is held
-              deferred_mac     <= source_mac;
-              deferred_ip      <= source_ip;
-              deferred_port    <= source_port;
-              deferred_session <= req_session;
-              deferred_seq     <= req_seq;
-              state            <= P_RECEIVE;
+              // keep the bank of the OPEN, and take further datagrams into the other one while it is held
+              parse_bank <= !parse_bank;
+              read_bank  <= !parse_bank;
+              state      <= P_RECEIVE;
             end else begin
               case (out_action)
                 ACT_REPLY: state <= P_REPLY;
@@ -650,14 +674,18 @@ module ovf_udp_rx
         P_FETCH:
           if (fetch_done) begin
             reply_status <= fetch_lost ? PST_MEM_LOST : PST_OK;
-            reply_detail <= fetch_lost ? 32'd0 : 32'(fetch_len);
+            detail_ones  <= 1'b0;
+            detail_low   <= fetch_lost ? 11'd0 : fetch_len;
             reply_base   <= {7'd0, mem_addr[4:3]};
             if (!fetch_lost) reply_bytes <= fetch_len;
             state        <= P_REPLY;
           end
 
         default:
-          if (reply_done) state <= P_RECEIVE;
+          if (reply_done) begin
+            read_bank      <= parse_bank;
+            state          <= P_RECEIVE;
+          end
       endcase
     end
   end
@@ -671,6 +699,10 @@ module ovf_udp_rx
   assign reply_ip       = source_ip;
   assign reply_udp_port = source_port;
 
-  wire unused_rx = ^payload_length[15:11] ^ ^fetch_length_field[15:11];
+  // A cached reply carries its word count in the argument, and a detail is a length, an op index or all ones
+  assign reply_arg    = arg_zero ? 32'd0 : arg_cached ? {1'b0, reply_bytes[8:2], 24'd0} : req_arg;
+  assign reply_detail = {{21{detail_ones}}, detail_low};
+
+  wire unused_rx = ^fetch_length_field[15:11] ^ ^out_detail[30:11];
 
 endmodule

@@ -41,9 +41,12 @@ module ovf_udp_tx
   output logic        tx_last
 );
 
-  // IPv4 header words that do not change: version and length, flags, TTL and protocol, source address
-  localparam logic [19:0] HEADER_SUM = 20'h4500 + 20'h4000 + 20'h4011 + 20'(STATION_IP[31:16]) +
-                                       20'(STATION_IP[15:0]);
+  // IPv4 header words that do not change: version and length, flags, TTL and protocol, source address, and
+  // the 44 bytes of a reply without payload, folded to 16 bits
+  localparam logic [19:0] HEADER_SUM  = 20'h4500 + 20'h4000 + 20'h4011 + 20'(STATION_IP[31:16]) +
+                                        20'(STATION_IP[15:0]) + 20'd44;
+  localparam logic [16:0] HEADER_HALF = 17'(HEADER_SUM[15:0]) + 17'(HEADER_SUM[19:16]);
+  localparam logic [15:0] HEADER_WORD = HEADER_HALF[15:0] + 16'(HEADER_HALF[16]);
 
   function automatic logic [63:0] bytes8(input logic [7:0] b0, input logic [7:0] b1, input logic [7:0] b2,
                                          input logic [7:0] b3, input logic [7:0] b4, input logic [7:0] b5,
@@ -58,23 +61,41 @@ module ovf_udp_tx
   typedef enum logic [2:0] {
     T_IDLE,
     T_SUM,
-    T_FOLD,
-    T_CARRY,
     T_SEND,
     T_END
   } tx_state_e;
 
   tx_state_e   state;
-  logic [19:0] sum;
-  logic [16:0] fold;
+  logic [16:0] sum;
+  logic [2:0]  sum_step;
+  logic [15:0] sum_term;
   logic [15:0] checksum;
   logic [15:0] ip_length, udp_length;
-  logic [7:0]  word_index, last_index;
+  logic [7:0]  words_left;
   logic [3:0]  last_bytes;
   logic [7:0]  payload_words, payload_left, issued;
   logic        at_last;
   logic        in_body;
   logic [15:0] previous;
+
+  // reply_bytes and reply_arp hold for the whole reply
+  assign ip_length     = 16'(12'd44 + 12'(reply_bytes));
+  assign udp_length    = 16'(12'd24 + 12'(reply_bytes));
+  assign payload_words = 8'((reply_bytes + 11'd7) >> 3);
+  assign last_bytes    = reply_arp ? 4'd2 : {1'b0, 3'(reply_bytes + 11'd57)} + 4'd1;
+
+  // Add the header checksum terms one per cycle with the carry brought round a cycle later. Two last steps
+  // add only the carry, which leaves none.
+  always_comb begin
+    case (sum_step)
+      3'd0:    sum_term = 16'(reply_bytes);
+      3'd1:    sum_term = reply_ip[31:16];
+      3'd2:    sum_term = reply_ip[15:0];
+      default: sum_term = 16'd0;
+    endcase
+  end
+
+  assign checksum = ~sum[15:0];
 
   // payload read pipeline, stalled as a whole while its last stage waits
   logic stage1_valid, stage2_valid;
@@ -169,17 +190,14 @@ module ovf_udp_tx
               reply_done <= 1'b1;
               state      <= T_END;
             end else begin
-              ip_length     <= 16'd44 + 16'(reply_bytes);
-              udp_length    <= 16'd24 + 16'(reply_bytes);
-              payload_words <= 8'((reply_bytes + 11'd7) >> 3);
               payload_left  <= 8'((reply_bytes + 11'd7) >> 3);
               need_payload  <= 1'b0;
               at_last       <= 1'b0;
               in_body       <= 1'b0;
-              last_index    <= reply_arp ? 8'd5 : 8'((reply_bytes + 11'd57) >> 3);
-              last_bytes    <= reply_arp ? 4'd2 : {1'b0, 3'(reply_bytes + 11'd57)} + 4'd1;
-              word_index    <= '0;
+              words_left    <= reply_arp ? 8'd5 : 8'((reply_bytes + 11'd57) >> 3);
               step          <= 8'd1;
+              sum           <= {1'b0, HEADER_WORD};
+              sum_step      <= '0;
               active        <= 1'b1;
               state         <= T_SUM;
             end
@@ -187,18 +205,9 @@ module ovf_udp_tx
 
         // IPv4 header checksum
         T_SUM: begin
-          sum   <= HEADER_SUM + 20'(ip_length) + 20'(reply_ip[31:16]) + 20'(reply_ip[15:0]);
-          state <= T_FOLD;
-        end
-
-        T_FOLD: begin
-          fold  <= 17'(sum[15:0]) + 17'(sum[19:16]);
-          state <= T_CARRY;
-        end
-
-        T_CARRY: begin
-          checksum <= ~(fold[15:0] + 16'(fold[16]));
-          state    <= T_SEND;
+          sum      <= 17'(sum[15:0]) + 17'(sum_term) + 17'(sum[16]);
+          sum_step <= sum_step + 3'd1;
+          if (sum_step == 3'd4) state <= T_SEND;
         end
 
         T_SEND:
@@ -207,8 +216,8 @@ module ovf_udp_tx
             tx_data    <= word;
             tx_last    <= at_last;
             tx_bytes   <= at_last ? last_bytes : 4'd8;
-            word_index <= word_index + 8'd1;
-            at_last    <= word_index + 8'd1 == last_index;
+            words_left <= words_left - 8'd1;
+            at_last    <= words_left == 8'd1;
             step <= step << 1;
             if (step[7]) in_body <= 1'b1;
             if (step[6]) begin
