@@ -66,7 +66,8 @@ module ovf_lane
   logic [27:0] validity_base, offsets_base, values_base;
   logic [63:0] const_a, const_b;
   logic [255:0] string_const;
-  logic [31:0] first, count;
+  logic [31:0] count;
+  logic [5:0]  first_low;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -78,7 +79,7 @@ module ovf_lane
       const_b       <= {descriptor[L_CONST_B_HI], descriptor[L_CONST_B_LO]};
       string_const  <= {descriptor[15], descriptor[14], descriptor[13], descriptor[12],
                         descriptor[11], descriptor[10], descriptor[9], descriptor[8]};
-      first         <= first_row;
+      first_low     <= first_row[5:0];
       count         <= row_count;
       reader_epoch  <= epoch;
     end
@@ -144,8 +145,7 @@ module ovf_lane
   end
 
   // sequence the start
-  logic [30:0] last_row;
-  logic [3:0]  multiply_step;
+  logic [5:0] step;
 
   always_ff @(posedge clk) begin
     if (rst || abort) begin
@@ -162,13 +162,12 @@ module ovf_lane
       phase_ends     <= phase_go;
     end
     if (rst || abort || start) begin
-      multiply_step <= '0;
+      step <= '0;
     end else begin
-      multiply_step <= {multiply_step[2:0], phase_check};
+      step <= {step[4:0], phase_check};
     end
     type_bad   <= type_error;
     count_zero <= count == 32'd0;
-    last_row   <= 31'(first + count);
   end
 
   // give the predicate time to lay out its constants
@@ -182,9 +181,29 @@ module ovf_lane
     end
   end
 
+  // Shift the first and last rows left once per step after the check, so that the values range
+  // adds one shifted row per width bit. A list shifts five times and fills the last row with ones,
+  // which turns the bitmap terms below into the offset terms 4 first and 4 last + 4. A row range
+  // that the scheduler accepts ends at or below 2^31, so 31 bits hold the last row.
+  logic [30:0] first_shift, last_shift;
+  logic        shifting;
+  wire         unused_first_top = first_row[31];
+
+  assign shifting = step[4:0] != 5'd0;
+
+  always_ff @(posedge clk) begin
+    if (start)
+      first_shift <= first_row[30:0];
+    else if (shifting)
+      first_shift <= first_shift << 1;
+    if (phase_decode)
+      last_shift <= 31'(first_shift + count);
+    else if (shifting)
+      last_shift <= {last_shift[29:0], list_mode};
+  end
+
   // compute reader starts and fixed ends
-  // A bitmap end rounds up, so the low row bits enter as the carry of the base addition. A row
-  // range that the scheduler accepts ends at or below 2^31, so 31 bits hold the last row.
+  // A bitmap end rounds up, so the low row bits enter as the carry of the base addition.
   function automatic logic [27:0] add_carry(input logic [27:0] a, input logic [27:0] b, input logic carry);
     // Bit 0 of the sum only carries the extra one into bit 1.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -194,13 +213,12 @@ module ovf_lane
     return sum[28:1];
   endfunction
 
-  logic        bitmap_carry;
-  logic [27:0] offsets_end_term;
-  logic        offsets_end_carry;
+  logic [27:0] start_term, end_term;
+  logic        end_carry;
 
-  assign bitmap_carry      = last_row[2:0] != 3'd0;
-  assign offsets_end_term  = is_struct ? last_row[30:3] : {last_row[25:0], 2'b11};
-  assign offsets_end_carry = is_struct ? bitmap_carry : 1'b1;
+  assign start_term = {first_shift[30:6], 3'b000};
+  assign end_term   = last_shift[30:3];
+  assign end_carry  = last_shift[2:0] != 3'd0;
 
   logic use_validity, use_offsets;
   assign use_validity = control.nullable;
@@ -214,18 +232,22 @@ module ovf_lane
     validity_end_final <= 1'b1;
     offsets_end_final  <= 1'b1;
 
-    validity_start_addr <= {validity_base[27:3] + first[30:6], validity_base[2:0]};
-    validity_end_addr   <= add_carry(validity_base, last_row[30:3], bitmap_carry);
-    offsets_start_addr  <= {offsets_base[27:3] + (is_struct ? first[30:6] : first[25:1]), offsets_base[2:0]};
-    offsets_end_addr    <= add_carry(offsets_base, offsets_end_term, offsets_end_carry);
+    // take the bitmap terms before the first shift, and a list's offset terms after the fifth
+    if (phase_check) begin
+      validity_start_addr <= {validity_base[27:3] + first_shift[30:6], validity_base[2:0]};
+      validity_end_addr   <= add_carry(validity_base, end_term, end_carry);
+    end
+    if (list_mode ? step[5] : phase_check) begin
+      offsets_start_addr  <= {offsets_base[27:3] + first_shift[30:6], offsets_base[2:0]};
+      offsets_end_addr    <= add_carry(offsets_base, end_term, end_carry);
+    end
   end
 
-  // Accumulate the values range one width bit per cycle, starting from the base, so that shifted
+  // Accumulate the values range one width bit per step, starting from the base, so that shifted
   // adds share one adder per end. Every base is 8-byte aligned, so the low bits of the start are
   // the crossbar's byte offset.
-  logic [27:0] first_shift, last_shift;
-  logic [27:0] values_first, values_last;
   logic [27:0] first_term, last_term;
+  logic [27:0] values_first, values_last;
   logic        width_bit, bool_step, accumulate;
 
   // register the step choice ahead of the adders
@@ -234,42 +256,25 @@ module ovf_lane
       width_bit <= 1'b0;
       bool_step <= 1'b0;
     end else begin
-      width_bit <= ({multiply_step[2:0], phase_check} & width) != 4'd0;
+      width_bit <= ({step[2:0], phase_check} & width) != 4'd0;
       bool_step <= phase_check && is_bool;
     end
   end
 
-  assign accumulate = phase_decode || bool_step || width_bit;
+  assign accumulate = phase_check || bool_step || width_bit;
 
   always_comb begin
     first_term = '0;
     last_term  = '0;
-    if (phase_decode) begin
+    if (phase_check) begin
       first_term = values_base;
       last_term  = values_base;
     end else if (bool_step) begin
-      first_term = {first[30:6], 3'b000};
-      last_term  = last_row[30:3];
+      first_term = start_term;
+      last_term  = end_term;
     end else if (width_bit) begin
-      first_term = first_shift;
-      last_term  = last_shift;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (phase_check) begin
-      first_shift <= first[27:0];
-      last_shift  <= last_row[27:0];
-    end else if (multiply_step != 4'd0) begin
-      first_shift <= first_shift << 1;
-      last_shift  <= last_shift << 1;
-    end
-    if (start) begin
-      values_first <= '0;
-      values_last  <= '0;
-    end else if (accumulate) begin
-      values_first <= values_first + first_term;
-      values_last  <= add_carry(values_last, last_term, bool_step && bitmap_carry);
+      first_term = first_shift[27:0];
+      last_term  = last_shift[27:0];
     end
   end
 
@@ -302,7 +307,18 @@ module ovf_lane
     end else begin
       values_start_addr <= {values_first[27:3], 3'b000};
       values_end_addr   <= values_last;
-      xbar_val_start    <= is_bool ? first[5:0] : {3'd0, values_first[2:0]};
+      xbar_val_start    <= is_bool ? first_low : {3'd0, values_first[2:0]};
+    end
+  end
+
+  // sum the values range ends
+  always_ff @(posedge clk) begin
+    if (start) begin
+      values_first <= '0;
+      values_last  <= '0;
+    end else if (accumulate) begin
+      values_first <= values_first + first_term;
+      values_last  <= add_carry(values_last, last_term, bool_step && end_carry);
     end
   end
 
@@ -316,7 +332,7 @@ module ovf_lane
     .clk,
     .rst              (rst || abort),
     .start            (phase_go && list_mode),
-    .first_odd        (first[0]),
+    .first_odd        (first_low[0]),
     .row_count        (count[25:0]),
     .values_base      (values_base),
     .width            (width),
@@ -356,7 +372,7 @@ module ovf_lane
     .width     (width),
     .bitmode   (is_bool),
     .val_start (xbar_val_start),
-    .vld_start (first[5:0]),
+    .vld_start (first_low),
     .nullable  (control.nullable && !list_mode),
     .val_valid (values_word_valid),
     .val_ready (values_word_ready),
@@ -387,7 +403,7 @@ module ovf_lane
     .clk,
     .rst       (rst || abort),
     .start     (phase_go),
-    .start_bit (first[5:0]),
+    .start_bit (first_low),
     .in_valid  (row_words_valid),
     .in_ready  (row_words_ready),
     .in_data   (row_words),

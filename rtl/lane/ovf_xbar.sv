@@ -44,13 +44,15 @@ module ovf_xbar
   end
 
   // size the plan entry
-  function automatic logic [6:0] times_width(input logic [3:0] elements, input logic [3:0] bytes);
+  // A planned beat holds at most 8 bytes, so the partial products of a valid entry never overlap
+  // and an OR adds them.
+  function automatic logic [3:0] times_width(input logic [3:0] elements, input logic [3:0] bytes);
     logic [6:0] product;
     product = 7'd0;
     for (int i = 0; i < 4; i++)
-      if (bytes[i])
-        product = product + (7'(elements) << i);
-    return product;
+      if (elements[i])
+        product = product | (7'(bytes) << i);
+    return product[3:0];
   endfunction
 
   logic [3:0] plan_count;
@@ -58,18 +60,17 @@ module ovf_xbar
   logic [2:0] bytes_a;
 
   assign plan_count  = plan.count_a + {1'b0, plan.count_b};
-  assign bytes_total = 4'(times_width(plan_count, cfg_width));
+  assign bytes_total = times_width(plan_count, cfg_width);
   assign bytes_a     = 3'(times_width(plan.count_a, cfg_width));
 
   // hold one plan entry
   logic       plan_held;
-  logic [6:0] plan_bits, plan_bits_less;
+  logic [6:0] plan_bits;
   logic       plan_empty;
   logic [2:0] plan_upper;
   logic [3:0] plan_elements;
-  logic [6:0] plan_valid_bits, plan_valid_less;
+  logic [6:0] plan_valid_bits;
   logic       plan_valid_empty;
-  logic [7:0] plan_mask;
   logic       plan_last;
   logic       place;
 
@@ -83,14 +84,11 @@ module ovf_xbar
 
     if (plan_ready) begin
       plan_bits        <= cfg_bitmode ? {3'b000, plan_count} : {bytes_total, 3'b000};
-      plan_bits_less   <= cfg_bitmode ? {3'b000, plan_count - 4'd1} : {bytes_total - 4'd1, 3'b111};
       plan_empty       <= (plan_count == 4'd0);
       plan_upper       <= (plan.count_b != 3'd0) ? bytes_a : 3'd4;
       plan_elements    <= plan_count;
       plan_valid_bits  <= cfg_nullable ? 7'(plan_count) : 7'd0;
-      plan_valid_less  <= 7'(plan_count - 4'd1);
       plan_valid_empty <= !cfg_nullable || (plan_count == 4'd0);
-      plan_mask        <= plan_count[3] ? 8'hFF : 8'((9'd1 << plan_count[2:0]) - 9'd1);
       plan_last        <= plan.last;
     end
   end
@@ -110,20 +108,17 @@ module ovf_xbar
   logic [1:0] placed_need, placed_valid_need;
   logic [2:0] placed_upper;
   logic [3:0] placed_count;
-  logic [7:0] placed_mask;
   logic       placed_last;
   logic       advance;
 
   // find the entries that reach into a second word
-  // The sums less one give "past 64 bits" as a plain carry out, which keeps
-  // the grant counters one adder away from the placement registers.
   logic       value_over, valid_over;
   logic       value_place, valid_place;
 
   assign value_sum      = {1'b0, value_next} + plan_bits;
   assign valid_sum      = {1'b0, valid_next} + plan_valid_bits;
-  assign value_over     = ({1'b0, value_next} + plan_bits_less) > 7'd63;
-  assign valid_over     = ({1'b0, valid_next} + plan_valid_less) > 7'd63;
+  assign value_over     = value_sum[6] && value_sum[5:0] != 6'd0;
+  assign valid_over     = valid_sum[6] && valid_sum[5:0] != 6'd0;
 
   assign value_need = plan_empty ? 2'd0 : value_over ? 2'd2 : 2'd1;
   assign valid_need = plan_valid_empty ? 2'd0 : valid_over ? 2'd2 : 2'd1;
@@ -163,7 +158,6 @@ module ovf_xbar
       placed_valid_need     <= valid_need;
       placed_upper          <= plan_upper;
       placed_count          <= plan_elements;
-      placed_mask           <= plan_mask;
       placed_last           <= plan_last;
     end
   end
@@ -175,11 +169,14 @@ module ovf_xbar
   logic [1:0] entry_need, entry_valid_need;
   logic [2:0] entry_upper;
   logic [3:0] entry_count;
-  logic [7:0] entry_mask;
   logic       entry_last;
   logic       fire;
 
   assign advance = !entry_valid || fire;
+
+  // expand the count into an element mask
+  logic [7:0] entry_mask;
+  assign entry_mask = entry_count[3] ? 8'hFF : 8'((9'd1 << entry_count[2:0]) - 9'd1);
 
   always_ff @(posedge clk) begin
     if (rst || start)
@@ -196,7 +193,6 @@ module ovf_xbar
       entry_valid_need     <= placed_valid_need;
       entry_upper          <= placed_upper;
       entry_count          <= placed_count;
-      entry_mask           <= placed_mask;
       entry_last           <= placed_last;
     end
   end
@@ -268,20 +264,27 @@ module ovf_xbar
   assign vld_ready = active && !rst && cfg_nullable && vld_in_ready;
 
   // fire a beat when data, validity and queue space are there
-  logic       stage_valid;
+  logic       stage_valid, next_stage_valid;
+  logic       push;
   logic [1:0] queued, next_queued;
   logic       space_ok;
 
   assign fire = entry_valid && words_ok && valid_ok && space_ok;
 
+  // move the staged beat into the two-entry queue
+  // A staged beat waits while the queue is full, so the stage and the queue hold three beats, which
+  // covers the two cycles from a fire to the queue at one beat per cycle.
+  assign push             = stage_valid && !(queued == 2'd2 && !(out_valid && out_ready));
+  assign next_stage_valid = fire || (stage_valid && !push);
+
   // count queue space one cycle ahead
-  assign next_queued = queued + {1'b0, stage_valid} - {1'b0, out_valid && out_ready};
+  assign next_queued = queued + {1'b0, push} - {1'b0, out_valid && out_ready};
 
   always_ff @(posedge clk) begin
     if (rst || start)
       space_ok <= 1'b1;
     else
-      space_ok <= ({1'b0, next_queued} + {2'b00, fire}) <= 3'd2;
+      space_ok <= ({1'b0, next_queued} + {2'b00, next_stage_valid}) <= 3'd2;
   end
 
   // select eight bytes from the window
@@ -299,40 +302,46 @@ module ovf_xbar
     if (rst || start)
       stage_valid <= 1'b0;
     else
-      stage_valid <= fire;
+      stage_valid <= next_stage_valid;
 
-    stage_data  <= window[{1'b0, entry_position[5:3], 3'b000} +: 64];
-    stage_shift <= entry_position[2:0];
-    stage_upper <= entry_upper;
-    stage_count <= entry_count;
-    stage_mask  <= entry_mask;
-    stage_last  <= entry_last;
+    if (fire) begin
+      stage_data  <= window[{1'b0, entry_position[5:3], 3'b000} +: 64];
+      stage_shift <= entry_position[2:0];
+      stage_upper <= entry_upper;
+      stage_count <= entry_count;
+      stage_mask  <= entry_mask;
+      stage_last  <= entry_last;
+    end
   end
 
   // place the second row at byte 4
+  // The second row starts at byte 0 to 4, so each upper byte picks from five.
   logic [31:0] upper;
   logic [7:0]  bit_field;
   elem_beat_t  beat;
 
   always_comb begin
     for (int j = 0; j < 4; j++)
-      upper[8*j +: 8] = stage_data[{stage_upper + 3'(j), 3'b000} +: 8];
+      upper[8*j +: 8] = stage_upper[2] ? stage_data[8*(j+4) +: 8]
+                                       : stage_data[{stage_upper[1:0] + 3'(j), 3'b000} +: 8];
   end
 
   assign bit_field = 8'(stage_data[15:0] >> stage_shift);
 
-  assign beat.data  = cfg_bitmode ? {56'd0, bit_field & stage_mask} : {upper, stage_data[31:0]};
+  // Bits past the count are left as they come, as bytes past the count are in byte mode.
+  assign beat.data  = {upper, stage_data[31:8], cfg_bitmode ? bit_field : stage_data[7:0]};
   assign beat.valid = cfg_nullable ? valid_bits : stage_mask;
   assign beat.count = stage_count;
   assign beat.last  = stage_last;
 
   // queue the beats
   ovf_xbar_queue #(
-    .WIDTH ($bits(elem_beat_t))
+    .WIDTH ($bits(elem_beat_t)),
+    .DEPTH (2)
   ) queue (
     .clk       (clk),
     .rst       (rst || start),
-    .push      (stage_valid),
+    .push      (push),
     .push_data (beat),
     .count     (queued),
     .out_valid (out_valid),

@@ -56,6 +56,7 @@ module ovf_xbar_bits (
   end
 
   // select the byte pair
+  // The pair is loaded only by a take and then held, so a caller can keep the bits of a stalled beat.
   logic [127:0] window;
   logic [15:0]  pair;
   logic [2:0]   shift;
@@ -64,9 +65,11 @@ module ovf_xbar_bits (
   assign window = {word1, word0};
 
   always_ff @(posedge clk) begin
-    pair  <= window[{1'b0, take_position[5:3], 3'b000} +: 16];
-    shift <= take_position[2:0];
-    mask  <= take_mask;
+    if (take) begin
+      pair  <= window[{1'b0, take_position[5:3], 3'b000} +: 16];
+      shift <= take_position[2:0];
+      mask  <= take_mask;
+    end
   end
 
   // shift within the pair

@@ -1,7 +1,8 @@
-// Three-entry output queue
+// Short output queue
 
 module ovf_xbar_queue #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 3
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -35,11 +36,16 @@ module ovf_xbar_queue #(
 
     if (push && kept == 2'd1)
       entry1 <= push_data;
-    else if (pop)
+    else if (pop && DEPTH > 2)
       entry1 <= entry2;
+  end
 
-    if (push && kept == 2'd2)
-      entry2 <= push_data;
+  if (DEPTH > 2) begin : g_third
+    always_ff @(posedge clk)
+      if (push && kept == 2'd2)
+        entry2 <= push_data;
+  end else begin : g_two
+    assign entry2 = '0;
   end
 
   always_ff @(posedge clk) begin
