@@ -31,26 +31,23 @@ module ovf_combiner
   // Per-lane row bits, null rows never selected. A disabled lane gives the neutral value of
   // the combine (0 for OR, 1 for AND), so the reduction runs over every lane.
   logic [7:0][1:0] lane_mode;
+  logic [7:0][7:0] contribution;
   logic [7:0] any_bits, all_bits;
   logic [3:0] rows;
   logic       last;
   always_comb begin
-    for (int lane = 0; lane < NUM_LANES; lane++)
-      lane_mode[lane] = lane_enable[lane] ? (lane_invert[lane] ? 2'd2 : 2'd1) : (combine_or ? 2'd0 : 2'd3);
     any_bits = 8'd0;
     all_bits = 8'hFF;
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      for (int bit_index = 0; bit_index < 8; bit_index++) begin
-        logic contribution;
-        case (lane_mode[lane])
-          2'd0:    contribution = 1'b0;
-          2'd1:    contribution = !in_beat[lane].is_null[bit_index] && in_beat[lane].result[bit_index];
-          2'd2:    contribution = !in_beat[lane].is_null[bit_index] && !in_beat[lane].result[bit_index];
-          default: contribution = 1'b1;
-        endcase
-        any_bits[bit_index] = any_bits[bit_index] | contribution;
-        all_bits[bit_index] = all_bits[bit_index] & contribution;
-      end
+      lane_mode[lane] = lane_enable[lane] ? (lane_invert[lane] ? 2'd2 : 2'd1) : (combine_or ? 2'd0 : 2'd3);
+      case (lane_mode[lane])
+        2'd0:    contribution[lane] = 8'h00;
+        2'd1:    contribution[lane] = ~in_beat[lane].is_null & in_beat[lane].result;
+        2'd2:    contribution[lane] = ~in_beat[lane].is_null & ~in_beat[lane].result;
+        default: contribution[lane] = 8'hFF;
+      endcase
+      any_bits = any_bits | contribution[lane];
+      all_bits = all_bits & contribution[lane];
     end
   end
 
