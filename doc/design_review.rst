@@ -101,8 +101,9 @@ second review of the plan.
      - medium
      - A lane retires two rows per cycle when each has at most 4 bytes. The
        worst case becomes uniform 9-byte rows at 828 MB/s.
-     - ``rate_strings_empty``, ``rate_strings_1``, ``rate_strings_9``,
-       ``rate_strings_mixed``, ``rate_list_int16_sparse`` (``make rate``)
+     - ``full_rate_string_empty``, ``full_rate_string_one``,
+       ``full_rate_string_nine``, ``full_rate_string_mixed``,
+       ``full_rate_list_mostly_empty`` (``make rate``)
    * - DR-10
      - A host restarts at sequence 0. Its loads are refused as stale, and a
        command that reuses a sequence number is answered from the cache and
@@ -123,7 +124,8 @@ second review of the plan.
      - Writes have their own queue and go first at the end of the current read
        request, and the arbiter caps queued reads at 16 KB per channel. A load
        write waits under 3 us.
-     - ``rate_load_during_scan`` (no dropped frame, payload rate per port)
+     - case ``rate_loads_during_scan`` (``make rate``: no dropped frame,
+       payload rate per port, scan rate during the loads)
    * - DR-12
      - A planted fault in an LPF FREQUENCY line or a nextpnr setting passes
        lint, simulation, synthesis and packing, so the fault-planting check
@@ -141,7 +143,8 @@ second review of the plan.
        from 8-byte-aligned loads.
      - low
      - Figures corrected.
-     - specification, section Rates and sizes, ``rate_int64_refresh``
+     - specification, section Rates and sizes, ``full_rate_int64``
+       (``make rate``)
    * - S-1
      - The write packet FIFO publishes its write pointer once a packet is
        whole, so the pointer jumps by the packet length. A Gray pointer that
@@ -176,9 +179,9 @@ second review of the plan.
      - medium
      - A row of at most 4 bytes uses byte 4 of the previous row's last beat
        when that beat holds at most 4 bytes, so two beats carry the two rows.
-     - case ``ci_strings_9_empty`` of ``model/gen_cases.py``, and the rate
-       check of ``tb/lane/ovf_lane_tb.sv`` (one row per cycle);
-       ``rate_strings_9_empty`` (``make rate``) not run yet
+     - case ``ci_strings_9_empty`` of ``model/gen_cases.py``, the rate
+       check of ``tb/lane/ovf_lane_tb.sv`` (one row per cycle) and
+       ``full_rate_string_nine_empty`` (``make rate``)
    * - S-5
      - A delayed duplicate of the session-open datagram arrives after the
        first command has executed. It resets the reply cache and the expected
@@ -241,7 +244,12 @@ the result of its last run.
        and the protocol model's PM-3 and PM-4 (no hold point on one channel's
        writes).
    * - rate runs (``make rate``)
-     - not run. The lane-level rates are measured by the lane testbench.
+     - 11 of 12 figures meet their bars on the RTL before the area cuts
+       (``runs/rate_1.md``), among them full_rate_int64 at 1,022 MB/s over
+       135 refresh intervals, full_rate_string_nine_empty at 990 MB/s and
+       both ports loading at line rate during an eight-lane scan. The
+       ci-size case ``ci_strings_9_empty`` is a listed miss, because its
+       3 us scans measure the fixed cost of a scan.
    * - synthesis report of the reorder unit
      - ``runs/ooc_reader.md``: 4 block RAMs and 658 LUT sites per reader, no
        scoreboard

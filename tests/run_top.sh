@@ -29,7 +29,6 @@ declare -A KNOWN_MISS
 KNOWN_MISS[open_waits_for_load]="the testbench has no point at which to hold one channel's writes, so PM-3 of the protocol model cannot be staged"
 KNOWN_MISS[repeat_open_busy]="the testbench has no point at which to hold one channel's writes, so PM-4 of the protocol model cannot be staged"
 KNOWN_MISS[sdram_reset_mid_load]="the channel reset, placed at three times around a LOAD frame's end, never meets a load in flight"
-KNOWN_MISS[core_reset_mid_scan]="the SDRAM controllers stop refreshing while a core reset flushes their queues, and the SDRAM model sees an 8.3 us refresh gap"
 
 case $form in
   ci)
