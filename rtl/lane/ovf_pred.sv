@@ -295,12 +295,12 @@ module ovf_pred
 
   always_ff @(posedge clk) begin
     if (finish) begin
-      a_sign <= scan_a.top;
-      b_sign <= scan_b.top;
+      a_sign <= is_float && scan_a.top;
+      b_sign <= is_float && scan_b.top;
       a_zero <= scan_a.low_zero;
       b_zero <= scan_b.low_zero;
-      a_nan  <= scan_a.exponent_ones && scan_a.mantissa_set;
-      b_nan  <= scan_b.exponent_ones && scan_b.mantissa_set;
+      a_nan  <= is_float && scan_a.exponent_ones && scan_a.mantissa_set;
+      b_nan  <= is_float && scan_b.exponent_ones && scan_b.mantissa_set;
       {a_above, a_below} <= is_integer ? outside(scan_a.high_zero, scan_a.high_ones, scan_a.top, scan_a.sign,
                                                  is_signed) : 2'b00;
       {b_above, b_below} <= is_integer ? outside(scan_b.high_zero, scan_b.high_ones, scan_b.top, scan_b.sign,
@@ -321,9 +321,8 @@ module ovf_pred
   end
 
   // carry row bookkeeping along
-  // The pipeline never stalls, so each beat's bookkeeping waits in a LUT RAM that is written every
-  // cycle and read a fixed number of cycles later: the float flags for the element stage, the
-  // element counts for the row stage and the row fields for the stage after it.
+  // The pipeline never stalls, so each beat's bookkeeping moves down a line of registers every
+  // cycle and reaches the element stage together with its compare results.
   typedef struct packed {
     logic [3:0] count_a;
     logic [2:0] count_b;
@@ -334,7 +333,6 @@ module ovf_pred
   } count_tag_t;
 
   typedef struct packed {
-    logic [3:0] rows;
     logic       r0;
     logic       r1;
     logic [2:0] flags0;
@@ -343,27 +341,19 @@ module ovf_pred
     logic       final_row;
   } row_tag_t;
 
-  count_tag_t count_ram [16];
-  row_tag_t   row_ram [16];
-  logic [7:0] valid_ram [16];
-  logic [3:0] float_ram [16];
-  logic [3:0] tag_write, float_write, float_read, count_read, row_read;
+  typedef struct packed {
+    count_tag_t count;
+    row_tag_t   row;
+    logic [7:0] valid;
+  } beat_tag_t;
+
+  beat_tag_t tag_line [4];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      tag_write <= 4'd0;
-    end else begin
-      tag_write <= tag_write + 4'd1;
-    end
-    count_ram[tag_write] <= {beat_count_a, beat_count_b, beat_first, beat_r0_a, beat_r1_a, beat_r1_b};
-    valid_ram[tag_write] <= beat_mask;
-    row_ram[tag_write]   <= {beat_count_a, beat_r0, beat_r1, beat_flags0, beat_flags1, beat_present, beat_final};
+    tag_line[0] <= {beat_count_a, beat_count_b, beat_first, beat_r0_a, beat_r1_a, beat_r1_b,
+                    beat_r0, beat_r1, beat_flags0, beat_flags1, beat_present, beat_final, beat_mask};
+    for (int k = 1; k < 4; k++) tag_line[k] <= tag_line[k-1];
   end
-
-  assign float_read = tag_write - 4'd3;
-
-  assign count_read = tag_write - 4'd4;
-  assign row_read   = tag_write - 4'd5;
 
   // select the compared bytes in stage 0
   // A 3-byte element at byte 4 is moved to bytes 3 to 5, where the second element of a beat lies
@@ -439,29 +429,33 @@ module ovf_pred
     end
   end
 
-  // compare bytes in stage 1 by subtraction, the borrow giving the order
-  // Bytes outside a string row or its constant compare equal. A boolean compares bit j of the
-  // beat with A[0] in lane j.
-  logic [8:0] difference_a [8];
-  logic [8:0] difference_b [8];
+  // compare bytes in stage 1 from their bit pairs
+  // Keep the pair terms and the low half of each byte order as nets, so that a byte maps onto eleven
+  // LUTs. A subtraction takes five CCU2C and three LUTs per byte, and a free mapping of the same
+  // terms takes more LUTs. Bytes outside a string row or its constant compare equal. A boolean
+  // compares bit j of the beat with A[0] in lane j for equality only, as EQ and NE are its compares.
+  (* keep *) logic [31:0] pair_less_a, pair_same_a, pair_less_b, pair_same_b;
+  (* keep *) logic [7:0]  low_less_a, low_less_b;
   logic [7:0] less_a, equal_a, less_b, equal_b;
 
+  function automatic logic pair_less(input logic [1:0] x, input logic [1:0] c);
+    return (!x[1] && c[1]) || (x[1] == c[1] && !x[0] && c[0]);
+  endfunction
+
   always_comb begin
+    for (int k = 0; k < 32; k++) begin
+      pair_less_a[k] = pair_less(s0_data[2*k +: 2], s0_const[2*k +: 2]);
+      pair_same_a[k] = s0_data[2*k +: 2] == s0_const[2*k +: 2];
+      pair_less_b[k] = pair_less(s0_data[2*k +: 2], b_lanes[2*k +: 2]);
+      pair_same_b[k] = s0_data[2*k +: 2] == b_lanes[2*k +: 2];
+    end
     for (int j = 0; j < 8; j++) begin
-      difference_a[j] = {1'b0, s0_data[8*j +: 8]} - {1'b0, s0_const[8*j +: 8]};
-      difference_b[j] = {1'b0, s0_data[8*j +: 8]} - {1'b0, b_lanes[8*j +: 8]};
-      less_a[j]  = difference_a[j][8] && s0_mask_a[j];
-      equal_a[j] = difference_a[j][7:0] == 8'd0 || !s0_mask_a[j];
-      if (bool_mode) begin
-        less_a[j]  = !s0_data[j] && s0_const[0];
-        equal_a[j] = s0_data[j] == s0_const[0];
-      end
-      less_b[j]  = difference_b[j][8];
-      equal_b[j] = difference_b[j][7:0] == 8'd0;
-      if (j >= 4) begin
-        less_b[j]  = less_b[j] && s0_mask_b[j];
-        equal_b[j] = equal_b[j] || !s0_mask_b[j];
-      end
+      low_less_a[j] = pair_same_a[4*j+2] && (pair_less_a[4*j+1] || (pair_same_a[4*j+1] && pair_less_a[4*j]));
+      low_less_b[j] = pair_same_b[4*j+2] && (pair_less_b[4*j+1] || (pair_same_b[4*j+1] && pair_less_b[4*j]));
+      less_a[j]     = pair_less_a[4*j+3] || (pair_same_a[4*j+3] && (pair_less_a[4*j+2] || low_less_a[j]));
+      less_b[j]     = pair_less_b[4*j+3] || (pair_same_b[4*j+3] && (pair_less_b[4*j+2] || low_less_b[j]));
+      equal_a[j]    = bool_mode ? s0_data[j] == s0_const[0] : &pair_same_a[4*j +: 4];
+      equal_b[j]    = &pair_same_b[4*j +: 4];
     end
   end
 
@@ -476,21 +470,21 @@ module ovf_pred
       s1_valid <= s0_valid;
     end
     if (s0_valid) begin
-      s1_lt_a <= less_a;
-      s1_eq_a <= equal_a;
-      s1_lt_b <= less_b;
-      s1_eq_b <= equal_b;
-      s1_sign <= float64 ? {2{s0_sign[1]}} : s0_sign;
-      s1_nan  <= float64 ? {2{nan_of(s0_data[62:0], 1'b1)}}
+      s1_lt_a <= less_a & s0_mask_a;
+      s1_eq_a <= equal_a | ~s0_mask_a;
+      s1_lt_b <= less_b & {s0_mask_b, 4'hF};
+      s1_eq_b <= equal_b | ~{s0_mask_b, 4'hF};
+      s1_sign <= !is_float ? 2'b00 : float64 ? {2{s0_sign[1]}} : s0_sign;
+      s1_nan  <= !is_float ? 2'b00 : float64 ? {2{nan_of(s0_data[62:0], 1'b1)}}
                          : {nan_of({32'd0, s0_data[62:32]}, 1'b0), nan_of(s0_data[62:0], 1'b0)};
     end
   end
 
-  // queue the float signs and NaNs with the beat's bookkeeping
-  assign float_write = tag_write - 4'd2;
+  // hold the float signs and NaNs for the element stage
+  logic [3:0] t_float;
 
   always_ff @(posedge clk) begin
-    float_ram[float_write] <= {s1_sign, s1_nan};
+    if (s1_valid) t_float <= {s1_sign, s1_nan};
   end
 
   // combine byte pairs in stage 2
@@ -512,7 +506,7 @@ module ovf_pred
     t.pair  = pair;
     t.quad[0] = combine(t.pair[0], t.pair[1], big);
     t.quad[1] = combine(t.pair[2], t.pair[3], big);
-    t.t456    = combine(t.pair[2], t.lanes[6], big);
+    t.t456    = combine(t.pair[2], t.lanes[6], 1'b1);
     return t;
   endfunction
 
@@ -535,40 +529,33 @@ module ovf_pred
   // Each of the first two elements is one combine of a lower and a higher group picked by width, the
   // higher one an equal pair when the element has no more bytes. A string row is one big-endian
   // element of 8 bytes against A, and a row at byte 4 the second element of 4 bytes against B.
-  function automatic order_t [7:0] element_orders(input tree_t t, input logic [3:0] w, input logic big);
+  // Widths 3, 5, 6 and 7 are allowed for fixed-size binary only, so their combines are big-endian.
+  function automatic order_t [7:0] element_orders(input tree_t t, input logic [8:1] w, input logic big);
     order_t [7:0] elements;
     order_t       low0, high0, low1, high1;
-    case (w)
-      4'd1:       low0 = t.lanes[0];
-      4'd2, 4'd3: low0 = t.pair[0];
-      default:    low0 = t.quad[0];
-    endcase
-    case (w)
-      4'd3:    high0 = t.lanes[2];
-      4'd5:    high0 = t.lanes[4];
-      4'd6:    high0 = t.pair[2];
-      4'd7:    high0 = t.t456;
-      4'd8:    high0 = t.quad[1];
-      default: high0 = 2'b01;
-    endcase
-    case (w)
-      4'd1:    low1 = t.lanes[1];
-      4'd2:    low1 = t.pair[1];
-      4'd3:    low1 = t.lanes[3];
-      default: low1 = t.quad[1];
-    endcase
-    high1 = w == 4'd3 ? t.pair[2] : 2'b01;
+    low0  = w[1] ? t.lanes[0] : w[2] || w[3] ? t.pair[0] : t.quad[0];
+    high0 = ({2{w[3]}} & t.lanes[2]) | ({2{w[5]}} & t.lanes[4]) | ({2{w[6]}} & t.pair[2])
+          | ({2{w[7]}} & t.t456) | {1'b0, w[1] || w[2] || w[4]};
+    low1  = w[1] ? t.lanes[1] : w[2] ? t.pair[1] : w[3] ? t.lanes[3] : t.quad[1];
+    high1 = w[3] ? t.pair[2] : 2'b01;
     elements    = t.lanes;
-    elements[0] = combine(low0, high0, big);
-    elements[1] = combine(low1, high1, big);
-    if (w != 4'd1) elements[3:2] = t.pair[3:2];
+    elements[0] = w[8] ? combine(t.quad[0], t.quad[1], big) : combine(low0, high0, 1'b1);
+    elements[1] = combine(low1, high1, 1'b1);
+    if (!w[1]) elements[3:2] = t.pair[3:2];
     return elements;
   endfunction
 
-  logic [3:0]   width_a, width_b;
+  logic [8:1]   width_a, width_b;
   order_t [7:0] elem_a, elem_b;
-  assign width_a = string_mode ? 4'd8 : element_width;
-  assign width_b = string_mode ? 4'd4 : element_width;
+
+  // decode the width once
+  always_ff @(posedge clk) begin
+    for (int w = 1; w <= 8; w++) begin
+      width_a[w] <= string_mode ? w == 8 : element_width == 4'(w);
+      width_b[w] <= string_mode ? w == 4 : element_width == 4'(w);
+    end
+  end
+
   assign elem_a  = element_orders(t_a, width_a, big_endian);
   assign elem_b  = element_orders(t_b, width_b, big_endian);
 
@@ -585,11 +572,50 @@ module ovf_pred
     if (t_valid) begin
       s2_elem_a <= elem_a;
       s2_elem_b <= elem_b;
-      {s2_sign, s2_nan} <= float_ram[float_read];
+      {s2_sign, s2_nan} <= t_float;
     end
   end
 
+  // decode the element opcode
+  // Each constant gets the outcome for an element below, equal to and above it. A constant outside
+  // the element range fixes the order, so the outcome of that order is copied to all three.
+  typedef struct packed {
+    logic below;
+    logic equal;
+    logic above;
+  } take_t;
+
+  take_t take_a, take_b, code_a, code_b;
+  logic  take_nan, const_nan;
+
+  always_comb begin
+    code_b = '1;
+    case (elem_code)
+      OP_TRUE:    code_a = 3'b111;
+      OP_EQ:      code_a = 3'b010;
+      OP_NE:      code_a = 3'b101;
+      OP_LT:      code_a = 3'b100;
+      OP_LE:      code_a = 3'b110;
+      OP_GT:      code_a = 3'b001;
+      OP_GE:      code_a = 3'b011;
+      OP_BETWEEN: begin code_a = 3'b011; code_b = 3'b110; end
+      default:    code_a = 3'b000;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    take_a    <= a_above ? {3{code_a.below}} : a_below ? {3{code_a.above}} : code_a;
+    take_b    <= b_above ? {3{code_b.below}} : b_below ? {3{code_b.above}} : code_b;
+    take_nan  <= elem_code == OP_NE || elem_code == OP_TRUE;
+    const_nan <= a_nan || (elem_code == OP_BETWEEN && b_nan);
+  end
+
+  function automatic logic take(input take_t outcome, input order_t order);
+    return order.lt ? outcome.below : order.eq ? outcome.equal : outcome.above;
+  endfunction
+
   // evaluate elements in stage 3
+  // Signs and NaNs are clear outside a float scan, so the float fix-up leaves other orders alone.
   order_t [7:0] fixed_a, fixed_b;
   logic [7:0]   elem_nan;
   logic [7:0]   elem_pass;
@@ -599,18 +625,13 @@ module ovf_pred
     fixed_a  = s2_elem_a;
     fixed_b  = s2_elem_b;
     elem_nan = '0;
-    if (is_float) begin
-      for (int e = 0; e < 2; e++) begin
-        fixed_a[e]  = float_order(s2_elem_a[e], s2_sign[e], a_sign, a_zero);
-        fixed_b[e]  = float_order(s2_elem_b[e], s2_sign[e], b_sign, b_zero);
-        elem_nan[e] = s2_nan[e] || a_nan || (elem_code == OP_BETWEEN && b_nan);
-      end
+    for (int e = 0; e < 2; e++) begin
+      fixed_a[e]  = float_order(s2_elem_a[e], s2_sign[e], a_sign, a_zero);
+      fixed_b[e]  = float_order(s2_elem_b[e], s2_sign[e], b_sign, b_zero);
+      elem_nan[e] = s2_nan[e] || const_nan;
     end
-    for (int e = 0; e < 8; e++) begin
-      if (a_above || a_below) fixed_a[e] = {a_above, 1'b0};
-      if (b_above || b_below) fixed_b[e] = {b_above, 1'b0};
-    end
-    for (int e = 0; e < 8; e++) elem_pass[e] = compare(elem_code, fixed_a[e], fixed_b[e], elem_nan[e]);
+    for (int e = 0; e < 8; e++)
+      elem_pass[e] = elem_nan[e] ? take_nan : take(take_a, fixed_a[e]) && take(take_b, fixed_b[e]);
 
     // evaluate the short row at byte 4
     case (element_width)
@@ -621,7 +642,7 @@ module ovf_pred
   end
 
   logic       s3_valid;
-  count_tag_t s3_tag;
+  beat_tag_t  s3_tag;
   logic [7:0] s3_pass;
   logic [3:0] s3_pass_b;
   logic       s3_diff_a, s3_less_a, s3_diff_b, s3_less_b;
@@ -633,7 +654,7 @@ module ovf_pred
       s3_valid <= s2_valid;
     end
     if (s2_valid) begin
-      s3_tag    <= count_ram[count_read];
+      s3_tag    <= tag_line[3];
       s3_pass   <= elem_pass;
       s3_pass_b <= elem_pass_b;
       s3_diff_a <= !s2_elem_a[0].eq;
@@ -676,11 +697,11 @@ module ovf_pred
   row_t       segment_a, segment_b, accumulated, joined;
 
   always_comb begin
-    for (int e = 0; e < 8; e++) element_slots[e] = 4'(e) < s3_tag.count_a;
-    for (int e = 0; e < 4; e++) slots_b[e] = 3'(e) < s3_tag.count_b;
+    for (int e = 0; e < 8; e++) element_slots[e] = 4'(e) < s3_tag.count.count_a;
+    for (int e = 0; e < 4; e++) slots_b[e] = 3'(e) < s3_tag.count.count_b;
     segment_a = {|(s3_pass & element_slots), &(s3_pass | ~element_slots), s3_diff_a, s3_less_a};
     segment_b = {|(s3_pass_b & slots_b), &(s3_pass_b | ~slots_b), s3_diff_b, s3_less_b};
-    if (s3_tag.first) begin
+    if (s3_tag.count.first) begin
       joined = segment_a;
     end else begin
       joined.any  = accumulated.any || segment_a.any;
@@ -691,7 +712,8 @@ module ovf_pred
   end
 
   always_ff @(posedge clk) begin
-    if (s3_valid && s3_tag.count_a != 4'd0 && !s3_tag.r0_a && !s3_tag.r1_a) accumulated <= joined;
+    if (s3_valid && s3_tag.count.count_a != 4'd0 && !s3_tag.count.r0_a && !s3_tag.count.r1_a)
+      accumulated <= joined;
   end
 
   // register the finished rows in stage 5
@@ -718,8 +740,8 @@ module ovf_pred
   row_tag_t   row_entry;
   logic [7:0] entry_valid, entry_pass, entry_result, entry_null;
 
-  assign row_entry   = row_ram[row_read];
-  assign entry_valid = spread(valid_ram[row_read]);
+  assign row_entry   = s3_tag.row;
+  assign entry_valid = spread(s3_tag.valid);
   assign entry_pass  = spread(s3_pass);
 
   always_comb begin
@@ -734,6 +756,7 @@ module ovf_pred
 
   logic       r_valid;
   row_tag_t   r_tag;
+  logic [3:0] r_rows;
   logic [7:0] r_result, r_null;
   row_t       r_row0, r_row1;
 
@@ -745,10 +768,11 @@ module ovf_pred
     end
     if (s3_valid) begin
       r_tag    <= row_entry;
+      r_rows   <= s3_tag.count.count_a;
       r_result <= entry_result;
       r_null   <= entry_null;
-      r_row0 <= s3_tag.r0_a ? joined : EMPTY_ROW;
-      r_row1 <= s3_tag.r1_a ? joined : (s3_tag.r1_b ? segment_b : EMPTY_ROW);
+      r_row0 <= s3_tag.count.r0_a ? joined : EMPTY_ROW;
+      r_row1 <= s3_tag.count.r1_a ? joined : (s3_tag.count.r1_b ? segment_b : EMPTY_ROW);
     end
   end
 
@@ -767,7 +791,7 @@ module ovf_pred
     end else begin
       row_result = r_result;
       row_null   = r_null;
-      row_count  = r_tag.rows;
+      row_count  = r_rows;
     end
   end
 
