@@ -4,8 +4,9 @@
 # Usage: tests/run_top.sh <output folder> [ci|full|build] [case,case,...]
 # The run passes only with exit status 0, no %Error line from a model and a
 # final line "ovf_top_tb: N of N cases passed". TOP_SEED sets the seed,
-# TOP_CASES the case folder and TOP_PLUSARGS adds plusargs (+plant=bitmap,
-# +plant=memory and +plant=order each plant a fault that the run must catch).
+# TOP_CASES the case folder, TOP_VERILATOR_FLAGS adds build flags and
+# TOP_PLUSARGS adds plusargs (+plant=bitmap, +plant=memory and +plant=order
+# each plant a fault that the run must catch).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -86,6 +87,8 @@ mapfile -t RTL < <(ls rtl/*/*.sv | grep -vx "$PACKAGE" | sort)
 SOURCES=("$PACKAGE" tb/prims/ecp5_prims.sv "${RTL[@]}" tb/models/ovf_host_pkg.sv tb/models/ovf_rgmii_phy.sv
          tb/models/ovf_sdram_model.sv tb/top/ovf_return_order.sv tb/top/ovf_top_tb.sv)
 FLAGS=(--binary --timing -Wall -Wno-fatal --timescale 1ns/1ps --top-module ovf_top_tb)
+# shellcheck disable=SC2206
+[ -n "${TOP_VERILATOR_FLAGS:-}" ] && FLAGS+=(${TOP_VERILATOR_FLAGS})
 
 # build, unless the same sources and flags were built before
 stamp=$( { verilator --version; echo "${FLAGS[*]}"; sha256sum "${SOURCES[@]}"; } | sha256sum | cut -d' ' -f1)

@@ -269,428 +269,6 @@ module ovf_top_tb;
     for (int s = 0; s < SLOTS; s++) slot_known[s] = 1'b0;
   end
 
-  // messages and verdicts
-  function automatic void fail(input string message);
-    case_failures++;
-    if (case_failures <= 25)
-      $display("ovf_top_tb: %s: error at %0.3f us: %s", case_name, $realtime / 1000.0, message);
-  endfunction
-
-  function automatic void note(input string message);
-    $display("ovf_top_tb: %s: %s", case_name, message);
-  endfunction
-
-  function automatic int model_errors();
-    return u_sdram0.error_count + u_sdram1.error_count + u_phy0.error_count + u_phy1.error_count;
-  endfunction
-
-  function automatic int order_violations();
-    return u_order0.violations + u_order1.violations;
-  endfunction
-
-  function automatic bit selected(input string name);
-    string padded, list;
-    if (only == "") return 1'b1;
-    list = {",", only, ","};
-    padded = {",", name, ","};
-    for (int i = 0; i + padded.len() <= list.len(); i++)
-      if (list.substr(i, i + padded.len() - 1) == padded) return 1'b1;
-    return 1'b0;
-  endfunction
-
-  task automatic drain_replies();
-    bytes_t frame;
-    bit found;
-    for (int port = 0; port < 2; port++) begin
-      found = 1'b1;
-      while (found) begin
-        if (port == 0) u_phy0.receive_frame(frame, found, 0.0);
-        else u_phy1.receive_frame(frame, found, 0.0);
-      end
-    end
-  endtask
-
-  function automatic bit begin_case(input string name);
-    if (!selected(name)) return 1'b0;
-    pending.delete();
-    case_name = name;
-    case_failures = 0;
-    case_model_errors = model_errors();
-    case_order_violations = order_violations();
-    $display("ovf_top_tb: case %s start at %0.3f us", name, $realtime / 1000.0);
-    if (!device_up && name != "startup") begin
-      fail("not run, the device never answered at startup");
-      return 1'b1;
-    end
-    return 1'b1;
-  endfunction
-
-  // After a hang, abort and end queued scans, and reset the core if that is
-  // not enough, so that the next case starts from a device that answers.
-  task automatic recover();
-    int failures;
-    logic [31:0] queue;
-    bit ok;
-    failures = case_failures;
-    stuck = 1'b0;
-    note("recovery: abort and end every queued scan");
-    reg_write(R_CONTROL, 32'h1);
-    #20000;
-    reg_write(R_CONTROL, 32'h8);
-    reg_read(R_QUEUE, queue);
-    if (stuck || queue[7] !== 1'b0 || queue[3:0] !== 4'h0) begin
-      note($sformatf("recovery: QUEUE reads %h, resetting the core through PLL A", queue));
-      dut.u_clocks.u_pll_core.sim_unlock = 1'b1;
-      #1000;
-      dut.u_clocks.u_pll_core.sim_unlock = 1'b0;
-      @(negedge dut.core_rst);
-      #2000;
-      drain_replies();
-      open_session(ok, 0, 5, reply_timeout_ns);
-      for (int s = 0; s < SLOTS; s++) slot_known[s] = 1'b0;
-    end
-    stuck = 1'b0;
-    case_failures = failures;
-  endtask
-
-  task automatic end_case();
-    if (stuck) recover();
-    if (model_errors() != case_model_errors)
-      fail($sformatf("%0d errors from the SDRAM and PHY models", model_errors() - case_model_errors));
-    if (order_violations() != case_order_violations)
-      fail($sformatf("%0d return order violations", order_violations() - case_order_violations));
-    if (case_failures == 0) begin
-      passed_cases.push_back(case_name);
-      $display("ovf_top_tb: case %s PASS at %0.3f us", case_name, $realtime / 1000.0);
-    end else begin
-      failed_cases.push_back(case_name);
-      $display("ovf_top_tb: case %s FAIL with %0d errors at %0.3f us", case_name, case_failures,
-               $realtime / 1000.0);
-    end
-    drain_replies();
-  endtask
-
-  function automatic bit skipped();
-    return !device_up && case_name != "startup";
-  endfunction
-
-  // byte patterns
-  function automatic bytes_t pattern(input int size, input logic [7:0] start);
-    bytes_t data;
-    for (int i = 0; i < size; i++) data.push_back(8'(start + 8'(i * 37) + 8'(i >> 8)));
-    return data;
-  endfunction
-
-  function automatic bytes_t filled(input int size, input logic [7:0] value);
-    bytes_t data;
-    for (int i = 0; i < size; i++) data.push_back(value);
-    return data;
-  endfunction
-
-  function automatic logic [27:0] take(input int size);
-    logic [27:0] address;
-    if (scratch_next + 28'(size) > SCRATCH_BASE + 28'(SCRATCH_BYTES)) scratch_next = SCRATCH_BASE;
-    address = scratch_next;
-    scratch_next = 28'(scratch_next + 28'((size + 15) / 8 * 8));
-    return address;
-  endfunction
-
-  // memory through the SDRAM models' backdoor
-  task automatic backdoor_read(input logic [27:0] address, output logic [7:0] value);
-    if (address[8]) u_sdram1.read_system_byte(address, value);
-    else u_sdram0.read_system_byte(address, value);
-  endtask
-
-  task automatic expect_memory(input logic [27:0] address, input bytes_t data, input string what);
-    int wrong;
-    logic [7:0] value;
-    wrong = 0;
-    foreach (data[i]) begin
-      backdoor_read(28'(address + 28'(i)), value);
-      if (value !== data[i]) begin
-        wrong++;
-        if (wrong <= 4)
-          fail($sformatf("%s: memory at %h holds %h, expected %h", what, address + 28'(i), value, data[i]));
-      end
-    end
-    if (wrong > 4) fail($sformatf("%s: %0d of %0d bytes differ", what, wrong, data.size()));
-  endtask
-
-  function automatic void shadow_set(input logic [27:0] address, input bytes_t data);
-    foreach (data[i]) shadow[int'(address) + i] = data[i];
-  endfunction
-
-  function automatic void shadow_forget(input logic [27:0] address, input int size);
-    for (int i = 0; i < size; i++) shadow.delete(int'(address) + i);
-  endfunction
-
-  task automatic check_shadow(input string what);
-    int wrong, checked;
-    logic [7:0] value;
-    wrong = 0;
-    checked = 0;
-    foreach (shadow[address]) begin
-      if (pending.exists(address)) continue;
-      backdoor_read(28'(address), value);
-      checked++;
-      if (value !== shadow[address]) begin
-        wrong++;
-        if (wrong <= 4)
-          fail($sformatf("%s: memory at %h holds %h, %h was loaded or written there", what, 28'(address), value,
-                         shadow[address]));
-      end
-    end
-    if (wrong > 4) fail($sformatf("%s: %0d of %0d bytes differ", what, wrong, checked));
-  endtask
-
-  // frames
-  task automatic send_request(input int port, input bytes_t payload, input bit wait_sent = 1'b1);
-    bytes_t frame;
-    ident++;
-    frame = to_station(port, payload, ident[0], ident);
-    if (port == 0) u_phy0.queue_frame(frame);
-    else u_phy1.queue_frame(frame);
-    if (!wait_sent) return;
-    if (port == 0) u_phy0.wait_sent();
-    else u_phy1.wait_sent();
-  endtask
-
-  task automatic send_request_corrupt(input int port, input bytes_t payload);
-    bytes_t frame;
-    ident++;
-    frame = to_station(port, payload, 1'b0, ident);
-    if (port == 0) u_phy0.send_frame(frame, 1'b1);
-    else u_phy1.send_frame(frame, 1'b1);
-  endtask
-
-  // Check the addressing of a reply against the port it came from.
-  function automatic void check_reply_frame(input int port, input bytes_t frame, input udp_info_t info);
-    if (info.destination_mac != HOST_MAC || info.source_mac != station_mac(port) ||
-        info.source_ip != station_ip(port) || info.destination_ip != HOST_IP ||
-        info.source_port != UDP_PORT || info.destination_port != HOST_PORT)
-      fail($sformatf("port %0d reply addressed from %h %h:%0d to %h %h:%0d", port, info.source_mac, info.source_ip,
-                     info.source_port, info.destination_mac, info.destination_ip, info.destination_port));
-    if (frame[22] != 8'd64 || {frame[20], frame[21]} != 16'h4000 || {frame[18], frame[19]} != 16'h0000 ||
-        {frame[40], frame[41]} != 16'h0000)
-      fail($sformatf("port %0d reply has TTL %0d, flags %h, identification %h, UDP checksum %h", port, frame[22],
-                     {frame[20], frame[21]}, {frame[18], frame[19]}, {frame[40], frame[41]}));
-  endfunction
-
-  // Wait for the reply to one request. Other replies are set aside.
-  task automatic await_reply(input int port, input logic [7:0] opcode, input logic [7:0] on_session,
-                             input logic [15:0] sequence_number, input logic [31:0] argument, input real timeout_ns,
-                             output bit found, output reply_t reply, output logic [31:0] words[$],
-                             output bytes_t data);
-    real deadline;
-    bytes_t frame, payload;
-    bit got;
-    udp_info_t info;
-    string why;
-    reply_t candidate;
-    logic [31:0] candidate_words[$];
-    bytes_t candidate_data;
-
-    found = 1'b0;
-    reply = '0;
-    words.delete();
-    data.delete();
-    deadline = $realtime + timeout_ns;
-    while (!found && $realtime < deadline) begin
-      if (port == 0) u_phy0.receive_frame(frame, got, deadline - $realtime);
-      else u_phy1.receive_frame(frame, got, deadline - $realtime);
-      if (!got) break;
-      if (!parse_udp(frame, info, payload, why)) begin
-        note($sformatf("port %0d set aside a frame that is not a UDP reply (%s)", port, why));
-        continue;
-      end
-      check_reply_frame(port, frame, info);
-      if (!parse_reply(payload, candidate, candidate_words, candidate_data, why)) begin
-        fail($sformatf("port %0d sent a malformed reply: %s", port, why));
-        continue;
-      end
-      if (candidate.port != 8'(port))
-        fail($sformatf("reply on port %0d says it came from port %0d", port, candidate.port));
-      if (candidate.opcode == opcode && candidate.session == on_session &&
-          candidate.sequence_number == sequence_number && candidate.argument == argument) begin
-        found = 1'b1;
-        reply = candidate;
-        words = candidate_words;
-        data = candidate_data;
-      end else begin
-        stray_replies++;
-        note($sformatf("port %0d set aside a reply to opcode %0d session %0d sequence %0d status %0d", port,
-                       candidate.opcode, candidate.session, candidate.sequence_number, candidate.status));
-      end
-    end
-  endtask
-
-  function automatic int pick_port();
-    int port;
-    port = port_turn;
-    port_turn ^= 1;
-    if (!port_usable[port]) port ^= 1;
-    return port;
-  endfunction
-
-  // sessions
-  task automatic open_session(output bit ok, input int port, input int tries, input real timeout_ns);
-    bit found;
-    reply_t reply;
-    logic [31:0] words[$];
-    bytes_t data;
-    logic [7:0] fresh;
-
-    fresh = next_session;
-    next_session = next_session == 8'd255 ? 8'd1 : next_session + 8'd1;
-    ok = 1'b0;
-    for (int attempt = 0; attempt < tries && !ok; attempt++) begin
-      send_request(port, open_request(fresh));
-      await_reply(port, PKT_OPEN, fresh, 16'h0, 32'h0, timeout_ns, found, reply, words, data);
-      if (!found) continue;
-      if (reply.status == PST_BUSY) begin
-        #2000;
-        continue;
-      end
-      if (reply.status != PST_OK || reply.expected != 16'd1)
-        fail($sformatf("OPEN %0d answered status %0d, expected sequence %0d", fresh, reply.status, reply.expected));
-      ok = 1'b1;
-    end
-    if (!ok) begin
-      fail($sformatf("OPEN %0d got no reply on port %0d after %0d tries", fresh, port, tries));
-      return;
-    end
-    session = fresh;
-    command_sequence = 16'd1;
-    load_sequence = 16'd1;
-    note($sformatf("session %0d open through port %0d", fresh, port));
-  endtask
-
-  // REGISTER with a given sequence on a given port, no bookkeeping
-  task automatic raw_command(input int port, input logic [7:0] on_session, input logic [15:0] sequence_number,
-                             input reg_ops_t ops, input real timeout_ns, output bit found, output reply_t reply,
-                             output logic [31:0] words[$]);
-    bytes_t data;
-    send_request(port, register_request(on_session, sequence_number, ops));
-    await_reply(port, PKT_REGISTER, on_session, sequence_number, {8'(ops.size()), 24'h0}, timeout_ns, found, reply,
-                words, data);
-  endtask
-
-  // REGISTER in the current session. A lost reply is retried on the other
-  // port and a busy sequencer is retried after 2 us.
-  task automatic command(input reg_ops_t ops, output bit ok, output logic [31:0] words[$],
-                         output logic [31:0] failed_op, input int port = -1);
-    reply_t reply;
-    bit found;
-    int lost, busy;
-    logic [15:0] sequence_number;
-
-    ok = 1'b0;
-    failed_op = '1;
-    words.delete();
-    if (port < 0) port = pick_port();
-    sequence_number = command_sequence;
-    lost = 0;
-    busy = 0;
-    found = 1'b0;
-    while (lost < 4 && busy < 20) begin
-      raw_command(port, session, sequence_number, ops, reply_timeout_ns, found, reply, words);
-      if (!found) begin
-        lost++;
-        note($sformatf("REGISTER %0d got no reply on port %0d", sequence_number, port));
-        if (port_usable[port ^ 1]) port ^= 1;
-      end else if (reply.status == PST_BUSY) begin
-        busy++;
-        #2000;
-      end else begin
-        break;
-      end
-    end
-    if (!found || reply.status == PST_BUSY) begin
-      fail($sformatf("REGISTER %0d was never answered", sequence_number));
-      stuck = 1'b1;
-      return;
-    end
-    if (reply.status != PST_OK) begin
-      fail($sformatf("REGISTER %0d answered status %0d, expected sequence %0d", sequence_number, reply.status,
-                     reply.expected));
-      return;
-    end
-    if (reply.expected != sequence_number + 16'd1)
-      fail($sformatf("REGISTER %0d reply expects sequence %0d next", sequence_number, reply.expected));
-    if (words.size() != ops.size())
-      fail($sformatf("REGISTER %0d reply has %0d words for %0d ops", sequence_number, words.size(), ops.size()));
-    command_sequence = sequence_number + 16'd1;
-    failed_op = reply.detail;
-    ok = 1'b1;
-  endtask
-
-  function automatic reg_op_t read_op(input logic [15:0] address);
-    return {1'b0, address, 32'h0};
-  endfunction
-
-  function automatic reg_op_t write_op(input logic [15:0] address, input logic [31:0] value);
-    return {1'b1, address, value};
-  endfunction
-
-  task automatic reg_read(input logic [15:0] address, output logic [31:0] value, input int port = -1);
-    reg_ops_t ops;
-    bit ok;
-    logic [31:0] words[$];
-    logic [31:0] failed_op;
-    value = 'x;
-    ops.push_back(read_op(address));
-    command(ops, ok, words, failed_op, port);
-    if (!ok) return;
-    if (failed_op != '1) fail($sformatf("read of register %h failed", address));
-    else value = words[0];
-  endtask
-
-  task automatic reg_write(input logic [15:0] address, input logic [31:0] value, input int port = -1);
-    reg_ops_t ops;
-    bit ok;
-    logic [31:0] words[$];
-    logic [31:0] failed_op;
-    ops.push_back(write_op(address, value));
-    command(ops, ok, words, failed_op, port);
-    if (ok && failed_op != '1) fail($sformatf("write of %h to register %h failed", value, address));
-  endtask
-
-  // loads
-  task automatic load(input int port, input logic [7:0] on_session, input logic [15:0] sequence_number,
-                      input logic [27:0] address, input bytes_t payload, input real timeout_ns,
-                      output bit found, output reply_t reply);
-    logic [31:0] words[$];
-    bytes_t data;
-    send_request(port, load_request(on_session, sequence_number, address, payload));
-    await_reply(port, PKT_LOAD, on_session, sequence_number, {4'h0, address}, timeout_ns, found, reply, words, data);
-  endtask
-
-  // Load bytes that must be acknowledged OK, then compare them through the backdoor.
-  task automatic load_checked(input logic [27:0] address, input bytes_t payload, input int port = -1);
-    bit found;
-    reply_t reply;
-    logic [15:0] sequence_number;
-    if (port < 0) port = pick_port();
-    sequence_number = load_sequence;
-    load_sequence++;
-    for (int attempt = 0; attempt < 4; attempt++) begin
-      load(port, session, sequence_number, address, payload, 4.0 * reply_timeout_ns, found, reply);
-      if (found) break;
-      note($sformatf("LOAD %0d to %h got no reply on port %0d", sequence_number, address, port));
-      if (port_usable[port ^ 1]) port ^= 1;
-    end
-    if (!found) begin
-      fail($sformatf("LOAD %0d to %h was never answered", sequence_number, address));
-      return;
-    end
-    if (reply.status != PST_OK) begin
-      fail($sformatf("LOAD %0d to %h answered status %0d", sequence_number, address, reply.status));
-      return;
-    end
-    expect_memory(address, payload, $sformatf("LOAD %0d", sequence_number));
-    shadow_set(address, payload);
-  endtask
-
   // loads spread over both ports, one in flight on each
   logic [27:0] pool_address[$];
   int          pool_first[$];
@@ -698,1494 +276,2470 @@ module ovf_top_tb;
   bytes_t      pool_bytes;
   int          pool_next;
 
-  function automatic void pool_add(input logic [27:0] address, input bytes_t data);
-    for (int offset = 0; offset < data.size(); offset += load_chunk) begin
-      int size;
-      size = data.size() - offset < load_chunk ? data.size() - offset : load_chunk;
-      pool_address.push_back(28'(address + 28'(offset)));
-      pool_first.push_back(pool_bytes.size());
-      pool_size.push_back(size);
-      for (int i = 0; i < size; i++) pool_bytes.push_back(data[offset + i]);
-    end
-  endfunction
-
-  task automatic pool_worker(input int port);
-    bit found;
-    reply_t reply;
-    int index;
-    logic [15:0] sequence_number;
-    bytes_t payload;
-    while (port_usable[port] && pool_next < pool_address.size()) begin
-      index = pool_next;
-      pool_next++;
-      payload = slice(pool_bytes, pool_first[index], pool_size[index]);
-      sequence_number = load_sequence;
-      load_sequence++;
-      found = 1'b0;
-      for (int attempt = 0; attempt < 4 && !found; attempt++)
-        load(port, session, sequence_number, pool_address[index], payload, 4.0 * reply_timeout_ns, found, reply);
-      if (!found) begin
-        fail($sformatf("LOAD %0d to %h was never answered on port %0d", sequence_number, pool_address[index],
-                       port));
-        stuck = 1'b1;
-      end
-      else if (reply.status != PST_OK)
-        fail($sformatf("LOAD %0d to %h answered status %0d", sequence_number, pool_address[index], reply.status));
-    end
-  endtask
-
-  task automatic pool_run();
-    int loaded;
-    pool_next = 0;
-    fork
-      pool_worker(0);
-      pool_worker(1);
-    join
-    loaded = 0;
-    foreach (pool_address[i]) begin
-      bytes_t data;
-      data = slice(pool_bytes, pool_first[i], pool_size[i]);
-      expect_memory(pool_address[i], data, $sformatf("load of %0d bytes at %h", pool_size[i], pool_address[i]));
-      shadow_set(pool_address[i], data);
-      loaded += pool_size[i];
-    end
-    note($sformatf("loaded %0d bytes in %0d datagrams over both ports, every byte compared", loaded,
-                   pool_address.size()));
-    pool_address.delete();
-    pool_first.delete();
-    pool_size.delete();
-    pool_bytes.delete();
-  endtask
-
-  // fetches
-  task automatic fetch(input int port, input logic [27:0] address, input int length, input real timeout_ns,
-                       output bit found, output reply_t reply, output bytes_t data);
-    logic [31:0] words[$];
-    logic [15:0] sequence_number;
-    sequence_number = fetch_sequence;
-    fetch_sequence++;
-    send_request(port, fetch_request(session, sequence_number, address, length));
-    await_reply(port, PKT_FETCH, session, sequence_number, {4'h0, address}, timeout_ns, found, reply, words, data);
-  endtask
-
-  // Fetch bytes and compare them with what memory must hold.
-  task automatic fetch_expect(input logic [27:0] address, input bytes_t expected, input string what);
-    bit found;
-    reply_t reply;
-    bytes_t data;
-    int port, length;
-    for (int offset = 0; offset < expected.size(); offset += FETCH_MAX_BYTES) begin
-      length = expected.size() - offset < FETCH_MAX_BYTES ? expected.size() - offset : FETCH_MAX_BYTES;
-      port = pick_port();
-      for (int attempt = 0; attempt < 3; attempt++) begin
-        fetch(port, 28'(address + 28'(offset)), length, reply_timeout_ns, found, reply, data);
-        if (found) break;
-        if (port_usable[port ^ 1]) port ^= 1;
-      end
-      if (!found) begin
-        fail($sformatf("%s: FETCH of %0d bytes at %h was never answered", what, length, address + 28'(offset)));
-        return;
-      end
-      if (reply.status != PST_OK || reply.detail != 32'(length) || data.size() != length) begin
-        fail($sformatf("%s: FETCH at %h answered status %0d with %0d bytes", what, address + 28'(offset),
-                       reply.status, data.size()));
-        return;
-      end
-      for (int i = 0; i < length; i++)
-        if (data[i] != expected[offset + i]) begin
-          fail($sformatf("%s: byte %0d fetched from %h is %h, expected %h", what, offset + i,
-                         address + 28'(offset + i), data[i], expected[offset + i]));
-          return;
-        end
-    end
-  endtask
-
-  // descriptors
-  task automatic write_slot(input int slot, input slot_words_t words, input bit ring, output bit ok);
-    reg_ops_t ops, part;
-    bit done;
-    logic [31:0] replies[$];
-    logic [31:0] failed_op;
-    ok = 1'b1;
-    for (int w = 0; w < SLOT_WORDS; w++)
-      if (!slot_known[slot] || slot_copy[slot][w] !== words[w])
-        ops.push_back(write_op(16'(32'(R_DESC_BASE) + 32'h400 * slot + 4 * w), words[w]));
-    if (ring) ops.push_back(write_op(R_DOORBELL, 32'(slot)));
-    slot_known[slot] = 1'b0;
-    while (ops.size() != 0) begin
-      part.delete();
-      while (ops.size() != 0 && part.size() < REG_MAX_OPS) part.push_back(ops.pop_front());
-      command(part, done, replies, failed_op);
-      if (!done || failed_op != '1) begin
-        if (done) fail($sformatf("op %0d of a slot %0d write failed", failed_op, slot));
-        ok = 1'b0;
-        return;
-      end
-    end
-    slot_copy[slot] = words;
-    slot_known[slot] = 1'b1;
-    pend(words, 1'b1);
-  endtask
-
-  task automatic read_slot(input int slot, output logic [31:0] result[4], output bit ok);
-    reg_ops_t ops;
-    logic [31:0] words[$];
-    logic [31:0] failed_op;
-    for (int i = 0; i < 4; i++) ops.push_back(read_op(16'(32'(R_SLOT_BASE) + 16 * slot + 4 * i)));
-    command(ops, ok, words, failed_op);
-    if (ok && failed_op != '1) begin
-      fail($sformatf("read of slot %0d result failed at op %0d", slot, failed_op));
-      ok = 1'b0;
-    end
-    for (int i = 0; i < 4; i++) result[i] = ok ? words[i] : 'x;
-  endtask
-
-  task automatic wait_slot(input int slot, input real timeout_ns, output logic [31:0] result[4], output bit done);
-    real deadline;
-    bit ok;
-    deadline = $realtime + timeout_ns;
-    done = 1'b0;
-    forever begin
-      read_slot(slot, result, ok);
-      if (!ok) return;
-      if (result[0][1:0] == RES_DONE) begin
-        done = 1'b1;
-        return;
-      end
-      if ($realtime > deadline) begin
-        fail($sformatf("slot %0d still in state %0d after %0.0f us", slot, result[0][1:0], timeout_ns / 1000.0));
-        stuck = 1'b1;
-        return;
-      end
-      #1000;
-    end
-  endtask
-
-  function automatic bytes_t count_bytes(input longint count);
-    bytes_t data;
-    for (int i = 0; i < 8; i++) data.push_back(8'(count >> (8 * i)));
-    return data;
-  endfunction
-
-  // Scans rung together write their results before the first is checked,
-  // so their bitmap guards and count words are left out until their turn.
-  function automatic void pend(input slot_words_t words, input bit hold);
-    int rows, area;
-    rows = int'(words[D_ROW_COUNT]);
-    area = ((rows + 7) / 8 + 7) / 8 * 8 + 8;
-    for (int i = 0; i < 8; i++)
-      if (hold) pending[int'(words[D_COUNT_ADDR][27:0]) + i] = 1'b1;
-      else pending.delete(int'(words[D_COUNT_ADDR][27:0]) + i);
-    if (!words[D_SCAN_CTRL][9])
-      for (int i = 0; i < area; i++)
-        if (hold) pending[int'(words[D_BITMAP_ADDR][27:0]) + i] = 1'b1;
-        else pending.delete(int'(words[D_BITMAP_ADDR][27:0]) + i);
-  endfunction
-
-  // Wait for a scan and check its result, bitmap, count and the memory around them.
-  task automatic check_scan(input int slot, input slot_words_t words, input int expected_error,
-                            input longint expected_count, input bit has_bitmap, input bytes_t bitmap,
-                            input real timeout_ns, input string label);
-    logic [31:0] result[4];
-    bit done;
-    int failures_before;
-    longint count;
-    logic [27:0] bitmap_address, count_address;
-
-    failures_before = case_failures;
-    pend(words, 1'b0);
-    wait_slot(slot, timeout_ns, result, done);
-    if (!done) return;
-    count = {result[2], result[1]};
-    if (int'(result[0][7:4]) != expected_error)
-      fail($sformatf("%s: slot %0d ended with error %0d, expected %0d", label, slot, result[0][7:4], expected_error));
-    if (result[0][31:16] != words[D_SCAN_TAG][15:0])
-      fail($sformatf("%s: slot %0d carries tag %h, expected %h", label, slot, result[0][31:16],
-                     words[D_SCAN_TAG][15:0]));
-    if (expected_error == 0 && int'(result[0][7:4]) == 0) begin
-      bitmap_address = words[D_BITMAP_ADDR][27:0];
-      count_address = words[D_COUNT_ADDR][27:0];
-      if (count != expected_count)
-        fail($sformatf("%s: slot %0d counted %0d rows, expected %0d", label, slot, count, expected_count));
-      fetch_expect(count_address, count_bytes(expected_count), $sformatf("%s count word", label));
-      shadow_set(count_address, count_bytes(expected_count));
-      if (has_bitmap) begin
-        fetch_expect(bitmap_address, bitmap, $sformatf("%s bitmap", label));
-        shadow_set(bitmap_address, bitmap);
-      end
-    end
-    check_shadow($sformatf("%s, memory outside its results", label));
-    if (case_failures == failures_before)
-      note($sformatf("%s: slot %0d done, error %0d, count %0d, %0d bitmap bytes, %0d cycles", label, slot,
-                     result[0][7:4], count, has_bitmap ? bitmap.size() : 0, result[3]));
-  endtask
-
-  task automatic run_scan(input int slot, input slot_words_t words, input int expected_error,
-                          input longint expected_count, input bit has_bitmap, input bytes_t bitmap,
-                          input real timeout_ns, input string label);
-    bit ok;
-    write_slot(slot, words, 1'b1, ok);
-    if (!ok) return;
-    check_scan(slot, words, expected_error, expected_count, has_bitmap, bitmap, timeout_ns, label);
-  endtask
-
-  task automatic ring(input logic [31:0] slots[$], input int port = -1);
-    reg_ops_t ops;
-    bit ok;
-    logic [31:0] words[$];
-    logic [31:0] failed_op;
-    foreach (slots[i]) ops.push_back(write_op(R_DOORBELL, slots[i]));
-    command(ops, ok, words, failed_op, port);
-    if (ok && failed_op != '1) fail($sformatf("doorbell op %0d failed", failed_op));
-  endtask
-
-  task automatic slot_state(input int slot, output int state);
-    logic [31:0] result[4];
-    bit ok;
-    read_slot(slot, result, ok);
-    state = ok ? int'(result[0][1:0]) : -1;
-  endtask
-
-  // descriptors built here
-  function automatic slot_words_t empty_words();
-    slot_words_t words;
-    foreach (words[i]) words[i] = '0;
-    return words;
-  endfunction
-
-  function automatic slot_words_t int32_words(input int lane, input logic [27:0] base, input int first,
-                                              input int count, input int threshold, input logic [27:0] bitmap,
-                                              input logic [27:0] count_address, input logic [15:0] tag);
-    slot_words_t words;
-    lane_ctrl_t control;
-    words = empty_words();
-    control = '0;
-    control.kind = KIND_PRIMITIVE;
-    control.num = NUM_SIGNED;
-    control.width_m1 = 3'd3;
-    control.op = OP_GT;
-    words[D_FIRST_ROW] = 32'(first);
-    words[D_ROW_COUNT] = 32'(count);
-    words[D_BITMAP_ADDR] = {4'h0, bitmap};
-    words[D_COUNT_ADDR] = {4'h0, count_address};
-    words[D_SCAN_CTRL] = 32'h1 << lane;
-    words[D_SCAN_TAG] = {16'h0, tag};
-    words[D_LANE_BASE + D_LANE_WORDS * lane + L_CTRL] = 32'(control);
-    words[D_LANE_BASE + D_LANE_WORDS * lane + L_VALUES] = {4'h0, base};
-    words[D_LANE_BASE + D_LANE_WORDS * lane + L_CONST_A_LO] = 32'(threshold);
-    words[D_LANE_BASE + D_LANE_WORDS * lane + L_CONST_A_HI] = threshold < 0 ? 32'hFFFF_FFFF : 32'h0;
-    return words;
-  endfunction
-
-  // Every int64 passes GE with the smallest constant, so the long scan counts every row.
-  function automatic slot_words_t long_words(input int lane, input logic [27:0] count_address,
-                                             input logic [15:0] tag);
-    slot_words_t words;
-    lane_ctrl_t control;
-    words = empty_words();
-    control = '0;
-    control.kind = KIND_PRIMITIVE;
-    control.num = NUM_SIGNED;
-    control.width_m1 = 3'd7;
-    control.op = OP_GE;
-    words[D_ROW_COUNT] = 32'(LONG_ROWS);
-    words[D_COUNT_ADDR] = {4'h0, count_address};
-    words[D_SCAN_CTRL] = (32'h1 << lane) | 32'h200;
-    words[D_SCAN_TAG] = {16'h0, tag};
-    words[D_LANE_BASE + D_LANE_WORDS * lane + L_CTRL] = 32'(control);
-    words[D_LANE_BASE + D_LANE_WORDS * lane + L_VALUES] = {4'h0, LONG_BASE};
-    words[D_LANE_BASE + D_LANE_WORDS * lane + L_CONST_A_HI] = 32'h8000_0000;
-    return words;
-  endfunction
-
-  // a guarded count word, and a guarded bitmap area for a number of rows
-  task automatic guard(input int bytes, output logic [27:0] address);
-    address = take(bytes);
-    pool_add(address, filled(bytes, 8'hA5));
-  endtask
-
-  // int32 column with values around zero, and the expected result of GT
-  int column_values [2][$];
-
-  task automatic load_columns();
-    for (int c = 0; c < 2; c++) begin
-      bytes_t data;
-      column_values[c].delete();
-      for (int row = 0; row < 128; row++) begin
-        int value;
-        value = int'($urandom_range(2000)) - 1000;
-        column_values[c].push_back(value);
-        for (int b = 0; b < 4; b++) data.push_back(8'(value >> (8 * b)));
-      end
-      pool_add(c == 0 ? COLUMN_A : COLUMN_B, data);
-    end
-  endtask
-
-  function automatic bytes_t int32_bitmap(input int column, input int first, input int count, input int threshold,
-                                          output longint matched);
-    bytes_t bitmap;
-    matched = 0;
-    for (int i = 0; i < (count + 7) / 8; i++) bitmap.push_back(8'h00);
-    for (int i = 0; i < count; i++)
-      if (column_values[column][first + i] > threshold) begin
-        bitmap[i / 8][i % 8] = 1'b1;
-        matched++;
-      end
-    return bitmap;
-  endfunction
-
-  // one int32 scan on a loaded column, with its guards loaded first
+  // int32 columns with values around zero, and one small scan on them
+  int          column_values [2][$];
   slot_words_t small_words;
   bytes_t      small_bitmap;
   longint      small_count;
 
-  task automatic prepare_small(input int lane, input int column, input int first, input int count,
-                               input logic [15:0] tag);
-    logic [27:0] bitmap, count_address;
-    guard(((count + 7) / 8 + 7) / 8 * 8 + 8, bitmap);
-    guard(8, count_address);
-    pool_run();
-    small_words = int32_words(lane, column == 0 ? COLUMN_A : COLUMN_B, first, count, 0, bitmap, count_address, tag);
-    small_bitmap = int32_bitmap(column, first, count, 0, small_count);
-  endtask
+  // read pipeline cases, at addresses 8 KB aligned so that byte 0x100 is channel 1
+  localparam logic [27:0] PIPE_BASE = 28'h0F3_0000;
 
-  task automatic small_scan(input int slot, input int lane, input string label);
-    prepare_small(lane, 0, 5, 41, 16'h5A11);
-    run_scan(slot, small_words, 0, small_count, 1'b1, small_bitmap, 200000.0, label);
-  endtask
+  bytes_t      pipe_bytes;
+  slot_words_t pipe_words [SLOTS];
+  bytes_t      pipe_bitmap [SLOTS];
+  longint      pipe_count [SLOTS];
 
-  // start the long scan and make sure it runs
-  task automatic start_long(input int slot, input int lane, output slot_words_t words, input int port = -1);
-    logic [27:0] count_address;
-    bit ok;
-    int state;
-    guard(8, count_address);
-    pool_run();
-    words = long_words(lane, count_address, 16'h10C0);
-    write_slot(slot, words, 1'b1, ok);
-    #6000;
-    slot_state(slot, state);
-    if (state != int'(RES_RUNNING)) fail($sformatf("the long scan in slot %0d is in state %0d, not running", slot, state));
-  endtask
+  // rate runs
+  localparam int          RATE_FRAMES    = 200;
+  localparam logic [27:0] RATE_LOAD_BASE = 28'h800_0000;
+  localparam int          RATE_PORT_SPAN = 32'h10_0000;
 
-  // status
-  task automatic read_status(output logic [31:0] status, input int port = -1);
-    reg_read(R_STATUS, status, port);
-  endtask
+  // Module tasks are inlined at every call site, and the host tasks call each
+  // other in deep chains, so the generated C++ held tens of thousands of
+  // copies of them. Static class methods are compiled once each, so the host
+  // tasks are kept in this class and reach the module state by name.
+  /* verilator lint_off DECLFILENAME */
+  class host;
 
-  task automatic wait_status(input int bit_index, input logic value, input real timeout_ns, input int port = -1);
-    logic [31:0] status;
-    real deadline;
-    deadline = $realtime + timeout_ns;
-    forever begin
-      read_status(status, port);
-      if (status[bit_index] === value) return;
-      if ($realtime > deadline) begin
-        fail($sformatf("STATUS[%0d] still not %0d after %0.0f us", bit_index, value, timeout_ns / 1000.0));
+    // messages and verdicts
+    static function automatic void fail(input string message);
+      case_failures++;
+      if (case_failures <= 25)
+        $display("ovf_top_tb: %s: error at %0.3f us: %s", case_name, $realtime / 1000.0, message);
+    endfunction
+
+    static function automatic void note(input string message);
+      $display("ovf_top_tb: %s: %s", case_name, message);
+    endfunction
+
+    static function automatic int model_errors();
+      return u_sdram0.error_count + u_sdram1.error_count + u_phy0.error_count + u_phy1.error_count;
+    endfunction
+
+    static function automatic int order_violations();
+      return u_order0.violations + u_order1.violations;
+    endfunction
+
+    static function automatic bit selected(input string name);
+      string padded, list;
+      if (only == "") return 1'b1;
+      list = {",", only, ","};
+      padded = {",", name, ","};
+      for (int i = 0; i + padded.len() <= list.len(); i++)
+        if (list.substr(i, i + padded.len() - 1) == padded) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    static task automatic drain_replies();
+      bytes_t frame;
+      bit found;
+      for (int port = 0; port < 2; port++) begin
+        found = 1'b1;
+        while (found) begin
+          if (port == 0) u_phy0.receive_frame(frame, found, 0.0);
+          else u_phy1.receive_frame(frame, found, 0.0);
+        end
+      end
+    endtask
+
+    static function automatic bit begin_case(input string name);
+      if (!selected(name)) return 1'b0;
+      pending.delete();
+      case_name = name;
+      case_failures = 0;
+      case_model_errors = model_errors();
+      case_order_violations = order_violations();
+      $display("ovf_top_tb: case %s start at %0.3f us", name, $realtime / 1000.0);
+      if (!device_up && name != "startup") begin
+        fail("not run, the device never answered at startup");
+        return 1'b1;
+      end
+      return 1'b1;
+    endfunction
+
+    // After a hang, abort and end queued scans, and reset the core if that is
+    // not enough, so that the next case starts from a device that answers.
+    static task automatic recover();
+      int failures;
+      logic [31:0] queue_state;
+      bit ok;
+      failures = case_failures;
+      stuck = 1'b0;
+      note("recovery: abort and end every queued scan");
+      reg_write(R_CONTROL, 32'h1);
+      #20000;
+      reg_write(R_CONTROL, 32'h8);
+      reg_read(R_QUEUE, queue_state);
+      if (stuck || queue_state[7] !== 1'b0 || queue_state[3:0] !== 4'h0) begin
+        note($sformatf("recovery: QUEUE reads %h, resetting the core through PLL A", queue_state));
+        dut.u_clocks.u_pll_core.sim_unlock = 1'b1;
+        #1000;
+        dut.u_clocks.u_pll_core.sim_unlock = 1'b0;
+        @(negedge dut.core_rst);
+        #2000;
+        drain_replies();
+        open_session(ok, 0, 5, reply_timeout_ns);
+        for (int s = 0; s < SLOTS; s++) slot_known[s] = 1'b0;
+      end
+      stuck = 1'b0;
+      case_failures = failures;
+    endtask
+
+    static task automatic end_case();
+      if (stuck) recover();
+      if (model_errors() != case_model_errors)
+        fail($sformatf("%0d errors from the SDRAM and PHY models", model_errors() - case_model_errors));
+      if (order_violations() != case_order_violations)
+        fail($sformatf("%0d return order violations", order_violations() - case_order_violations));
+      if (case_failures == 0) begin
+        passed_cases.push_back(case_name);
+        $display("ovf_top_tb: case %s PASS at %0.3f us", case_name, $realtime / 1000.0);
+      end else begin
+        failed_cases.push_back(case_name);
+        $display("ovf_top_tb: case %s FAIL with %0d errors at %0.3f us", case_name, case_failures,
+                 $realtime / 1000.0);
+      end
+      drain_replies();
+    endtask
+
+    static function automatic bit skipped();
+      return !device_up && case_name != "startup";
+    endfunction
+
+    // byte patterns
+    static function automatic bytes_t pattern(input int size, input logic [7:0] start);
+      bytes_t data;
+      for (int i = 0; i < size; i++) data.push_back(8'(start + 8'(i * 37) + 8'(i >> 8)));
+      return data;
+    endfunction
+
+    static function automatic bytes_t filled(input int size, input logic [7:0] value);
+      bytes_t data;
+      for (int i = 0; i < size; i++) data.push_back(value);
+      return data;
+    endfunction
+
+    static function automatic logic [27:0] take(input int size);
+      logic [27:0] address;
+      if (scratch_next + 28'(size) > SCRATCH_BASE + 28'(SCRATCH_BYTES)) scratch_next = SCRATCH_BASE;
+      address = scratch_next;
+      scratch_next = 28'(scratch_next + 28'((size + 15) / 8 * 8));
+      return address;
+    endfunction
+
+    // memory through the SDRAM models' backdoor
+    static task automatic backdoor_read(input logic [27:0] address, output logic [7:0] value);
+      if (address[8]) u_sdram1.read_system_byte(address, value);
+      else u_sdram0.read_system_byte(address, value);
+    endtask
+
+    static task automatic expect_memory(input logic [27:0] address, input bytes_t data, input string what);
+      int wrong;
+      logic [7:0] value;
+      wrong = 0;
+      foreach (data[i]) begin
+        backdoor_read(28'(address + 28'(i)), value);
+        if (value !== data[i]) begin
+          wrong++;
+          if (wrong <= 4)
+            fail($sformatf("%s: memory at %h holds %h, expected %h", what, address + 28'(i), value, data[i]));
+        end
+      end
+      if (wrong > 4) fail($sformatf("%s: %0d of %0d bytes differ", what, wrong, data.size()));
+    endtask
+
+    static function automatic void shadow_set(input logic [27:0] address, input bytes_t data);
+      foreach (data[i]) shadow[int'(address) + i] = data[i];
+    endfunction
+
+    static function automatic void shadow_forget(input logic [27:0] address, input int size);
+      for (int i = 0; i < size; i++) shadow.delete(int'(address) + i);
+    endfunction
+
+    static task automatic check_shadow(input string what);
+      int wrong, checked;
+      logic [7:0] value;
+      wrong = 0;
+      checked = 0;
+      foreach (shadow[address]) begin
+        if (pending.exists(address)) continue;
+        backdoor_read(28'(address), value);
+        checked++;
+        if (value !== shadow[address]) begin
+          wrong++;
+          if (wrong <= 4)
+            fail($sformatf("%s: memory at %h holds %h, %h was loaded or written there", what, 28'(address), value,
+                           shadow[address]));
+        end
+      end
+      if (wrong > 4) fail($sformatf("%s: %0d of %0d bytes differ", what, wrong, checked));
+    endtask
+
+    // frames
+    static task automatic send_request(input int port, input bytes_t payload, input bit wait_sent = 1'b1);
+      bytes_t frame;
+      ident++;
+      frame = to_station(port, payload, ident[0], ident);
+      if (port == 0) u_phy0.queue_frame(frame);
+      else u_phy1.queue_frame(frame);
+      if (!wait_sent) return;
+      if (port == 0) u_phy0.wait_sent();
+      else u_phy1.wait_sent();
+    endtask
+
+    static task automatic send_request_corrupt(input int port, input bytes_t payload);
+      bytes_t frame;
+      ident++;
+      frame = to_station(port, payload, 1'b0, ident);
+      if (port == 0) u_phy0.send_frame(frame, 1'b1);
+      else u_phy1.send_frame(frame, 1'b1);
+    endtask
+
+    // Check the addressing of a reply against the port it came from.
+    static function automatic void check_reply_frame(input int port, input bytes_t frame, input udp_info_t info);
+      if (info.destination_mac != HOST_MAC || info.source_mac != station_mac(port) ||
+          info.source_ip != station_ip(port) || info.destination_ip != HOST_IP ||
+          info.source_port != UDP_PORT || info.destination_port != HOST_PORT)
+        fail($sformatf("port %0d reply addressed from %h %h:%0d to %h %h:%0d", port, info.source_mac, info.source_ip,
+                       info.source_port, info.destination_mac, info.destination_ip, info.destination_port));
+      if (frame[22] != 8'd64 || {frame[20], frame[21]} != 16'h4000 || {frame[18], frame[19]} != 16'h0000 ||
+          {frame[40], frame[41]} != 16'h0000)
+        fail($sformatf("port %0d reply has TTL %0d, flags %h, identification %h, UDP checksum %h", port, frame[22],
+                       {frame[20], frame[21]}, {frame[18], frame[19]}, {frame[40], frame[41]}));
+    endfunction
+
+    // Wait for the reply to one request. Other replies are set aside.
+    static task automatic await_reply(input int port, input logic [7:0] opcode, input logic [7:0] on_session,
+                                      input logic [15:0] sequence_number, input logic [31:0] argument,
+                                      input real timeout_ns, output bit found, output reply_t reply,
+                                      output logic [31:0] words[$], output bytes_t data);
+      real deadline;
+      bytes_t frame, payload;
+      bit got;
+      udp_info_t info;
+      string why;
+      reply_t candidate;
+      logic [31:0] candidate_words[$];
+      bytes_t candidate_data;
+
+      found = 1'b0;
+      reply = '0;
+      words.delete();
+      data.delete();
+      deadline = $realtime + timeout_ns;
+      while (!found && $realtime < deadline) begin
+        if (port == 0) u_phy0.receive_frame(frame, got, deadline - $realtime);
+        else u_phy1.receive_frame(frame, got, deadline - $realtime);
+        if (!got) break;
+        if (!parse_udp(frame, info, payload, why)) begin
+          note($sformatf("port %0d set aside a frame that is not a UDP reply (%s)", port, why));
+          continue;
+        end
+        check_reply_frame(port, frame, info);
+        if (!parse_reply(payload, candidate, candidate_words, candidate_data, why)) begin
+          fail($sformatf("port %0d sent a malformed reply: %s", port, why));
+          continue;
+        end
+        if (candidate.port != 8'(port))
+          fail($sformatf("reply on port %0d says it came from port %0d", port, candidate.port));
+        if (candidate.opcode == opcode && candidate.session == on_session &&
+            candidate.sequence_number == sequence_number && candidate.argument == argument) begin
+          found = 1'b1;
+          reply = candidate;
+          words = candidate_words;
+          data = candidate_data;
+        end else begin
+          stray_replies++;
+          note($sformatf("port %0d set aside a reply to opcode %0d session %0d sequence %0d status %0d", port,
+                         candidate.opcode, candidate.session, candidate.sequence_number, candidate.status));
+        end
+      end
+    endtask
+
+    static function automatic int pick_port();
+      int port;
+      port = port_turn;
+      port_turn ^= 1;
+      if (!port_usable[port]) port ^= 1;
+      return port;
+    endfunction
+
+    // sessions
+    static task automatic open_session(output bit ok, input int port, input int tries, input real timeout_ns);
+      bit found;
+      reply_t reply;
+      logic [31:0] words[$];
+      bytes_t data;
+      logic [7:0] fresh;
+
+      fresh = next_session;
+      next_session = next_session == 8'd255 ? 8'd1 : next_session + 8'd1;
+      ok = 1'b0;
+      for (int attempt = 0; attempt < tries && !ok; attempt++) begin
+        send_request(port, open_request(fresh));
+        await_reply(port, PKT_OPEN, fresh, 16'h0, 32'h0, timeout_ns, found, reply, words, data);
+        if (!found) continue;
+        if (reply.status == PST_BUSY) begin
+          #2000;
+          continue;
+        end
+        if (reply.status != PST_OK || reply.expected != 16'd1)
+          fail($sformatf("OPEN %0d answered status %0d, expected sequence %0d", fresh, reply.status, reply.expected));
+        ok = 1'b1;
+      end
+      if (!ok) begin
+        fail($sformatf("OPEN %0d got no reply on port %0d after %0d tries", fresh, port, tries));
         return;
       end
-      #1000;
-    end
-  endtask
-
-  task automatic clear_memory_lost();
-    logic [31:0] status;
-    read_status(status);
-    if (status[1] !== 1'b1) fail($sformatf("memory-lost is not set, STATUS %h", status));
-    reg_write(R_CONTROL, 32'h2);
-    read_status(status);
-    if (status[1] !== 1'b0) fail($sformatf("memory-lost still set after CONTROL[1], STATUS %h", status));
-  endtask
-
-  // replay of the reference model's case files
-  function automatic string column_kind(input string name);
-    for (int i = 0; i + 4 <= name.len(); i++) begin
-      if (name.substr(i, i + 3) == "list") return "list";
-      if (name.substr(i, i + 3) == "stru") return "struct";
-      if (name.substr(i, i + 3) == "stri") return "string";
-      if (name.substr(i, i + 3) == "bina") return "binary";
-      if (name.substr(i, i + 3) == "bool") return "bool";
-    end
-    return "primitive";
-  endfunction
-
-  function automatic bit is_type_case(input string name);
-    return name.len() > 8 && name.substr(0, 7) == "ci_type_";
-  endfunction
-
-  // Move lane n to lane n + rotation. Lists with element validity need lane
-  // pairs 2k and 2k + 1, so the rotation is kept even where they appear.
-  function automatic slot_words_t rotate(input slot_words_t words, input int rotation);
-    slot_words_t moved;
-    logic [7:0] enable;
-    moved = words;
-    enable = words[D_SCAN_CTRL][7:0];
-    for (int lane = 0; lane < NUM_LANES; lane++) begin
-      int target;
-      target = (lane + rotation) % NUM_LANES;
-      moved[D_SCAN_CTRL][target] = enable[lane];
-      for (int w = 0; w < D_LANE_WORDS; w++)
-        moved[D_LANE_BASE + D_LANE_WORDS * target + w] = words[D_LANE_BASE + D_LANE_WORDS * lane + w];
-    end
-    return moved;
-  endfunction
-
-  function automatic bit has_lane_pairs(input int scan);
-    for (int lane = 0; lane < NUM_LANES; lane++) begin
-      lane_ctrl_t control;
-      control = lane_ctrl_t'(case_descriptor[SLOT_WORDS * scan + D_LANE_BASE + D_LANE_WORDS * lane][27:0]);
-      if (control.elem_nullable || control.kind == KIND_ELEMVALID) return 1'b1;
-    end
-    return 1'b0;
-  endfunction
-
-  function automatic bit uses_element_validity(input slot_words_t words);
-    for (int lane = 0; lane < NUM_LANES; lane++) begin
-      lane_ctrl_t control;
-      control = lane_ctrl_t'(words[D_LANE_BASE + D_LANE_WORDS * lane][27:0]);
-      if (words[D_SCAN_CTRL][lane] && control.elem_nullable) return 1'b1;
-    end
-    return 1'b0;
-  endfunction
-
-  // Read a case file, rotate its lanes and load its regions.
-  task automatic replay_load(input string name, input int rotation_seed, output int rotation, output bit ok);
-    string path;
-    bit pairs;
-
-    path = {cases_folder, "/", name, ".case"};
-    read_case(path, ok);
-    if (!ok) begin
-      fail($sformatf("cannot read %s", path));
-      return;
-    end
-
-    // the rotation applies to every scan of the file
-    pairs = 1'b0;
-    for (int s = 0; s < case_scan_slot.size(); s++) pairs |= has_lane_pairs(s);
-    rotation = rotation_seed % NUM_LANES;
-    if (pairs) rotation = rotation & ~1;
-    note($sformatf("%s: %0d regions, %0d scans, lanes moved up by %0d", name, case_region_address.size(),
-                   case_scan_slot.size(), rotation));
-
-    // load every region
-    for (int r = 0; r < case_region_address.size(); r++)
-      pool_add(case_region_address[r], slice(case_bytes, case_region_first[r], case_region_size[r]));
-    pool_run();
-    if (plant == "memory") begin
-      shadow[int'(case_region_address[0])] = ~shadow[int'(case_region_address[0])];
-      plant = "";
-      note("planted fault: one loaded byte changed in the expected memory");
-    end
-  endtask
-
-  // Long scans get 100 ns per row and lane, and never less than 400 us.
-  function automatic real scan_timeout_ns(input slot_words_t words);
-    real timeout;
-    timeout = 100.0 * real'(words[D_ROW_COUNT]) * real'($countones(words[D_SCAN_CTRL][7:0]));
-    return timeout > 400000.0 ? timeout : 400000.0;
-  endfunction
-
-  // performance counters of the last scan: cycles, channel words, channel busy, lane stalls
-  task automatic read_counters(output logic [31:0] counters[$]);
-    reg_ops_t ops;
-    bit ok;
-    logic [31:0] failed_op;
-    for (int i = 0; i < 6; i++) ops.push_back(read_op(16'(R_PERF_BASE + 16'(4 * i))));
-    for (int lane = 0; lane < NUM_LANES; lane++) ops.push_back(read_op(16'(R_PERF_BASE + 16'h20 + 16'(4 * lane))));
-    command(ops, ok, counters, failed_op);
-    if (!ok || failed_op != '1) begin
-      fail("reading the performance counters failed");
-      counters.delete();
-    end
-  endtask
-
-  // SDRAM data cycles over every cycle of both channels, from model burst counts
-  function automatic real sdram_efficiency(input traffic_t first, input traffic_t last);
-    real cycles;
-    cycles = 2.0 * (last.time_ns - first.time_ns) / SDRAM_PERIOD_NS;
-    return cycles > 0.0 ? 100.0 * 8.0 * real'(last.bursts - first.bursts) / cycles : 0.0;
-  endfunction
-
-  function automatic real megabytes(input longint bytes, input real elapsed_ns);
-    return elapsed_ns > 0.0 ? 1000.0 * real'(bytes) / elapsed_ns : 0.0;
-  endfunction
-
-  // share of the SDRAM peak, two channels of 4 bytes per sdram_clk cycle
-  function automatic real peak_percent(input longint bytes, input real elapsed_ns);
-    return elapsed_ns > 0.0 ? 100.0 * real'(bytes) * SDRAM_PERIOD_NS / (8.0 * elapsed_ns) : 0.0;
-  endfunction
-
-  // Work out the figures of one scan from its doorbell to its done, and add
-  // its channel bytes and time to the totals of its case file.
-  task automatic report_scan(input int slot, input slot_words_t words, input string label, inout longint total_bytes,
-                             inout real total_ns);
-    traffic_t first, last;
-    real elapsed;
-    longint bytes, cycles, words_moved, stalls;
-    logic [31:0] counters[$];
-    int lanes;
-
-    first = at_doorbell[slot];
-    last = at_done[slot];
-    if (last.time_ns <= first.time_ns) begin
-      fail($sformatf("%s: slot %0d shows no done after its doorbell, so the scan cannot be timed", label, slot));
-      return;
-    end
-    elapsed = last.time_ns - first.time_ns;
-    bytes = 8 * (last.read_words - first.read_words + last.result_words - first.result_words +
-                 last.load_words - first.load_words);
-    total_bytes += bytes;
-    total_ns += elapsed;
-    note($sformatf("%s: %0d bytes over the channels in %0.3f us from doorbell to done, %0.1f MB/s", label, bytes,
-                   elapsed / 1000.0, megabytes(bytes, elapsed)));
-    note($sformatf("%s: SDRAM data cycles %0.1f%% of both channels, %0d refreshes in %0.1f refresh intervals", label,
-                   sdram_efficiency(first, last), last.refreshes - first.refreshes, elapsed / REFRESH_NS));
-
-    // the device's own counters cover the scan's run state only
-    read_counters(counters);
-    if (counters.size() != 6 + NUM_LANES) return;
-    cycles = {counters[1], counters[0]};
-    words_moved = longint'(counters[2]) + longint'(counters[3]);
-    stalls = 0;
-    lanes = 0;
-    for (int lane = 0; lane < NUM_LANES; lane++)
-      if (words[D_SCAN_CTRL][lane]) begin
-        stalls += longint'(counters[6 + lane]);
-        lanes++;
-      end
-    note($sformatf("%s: counters %0d cycles, words %0d and %0d (%0.1f%% of the SDRAM peak), busy %0d and %0d", label,
-                   cycles, counters[2], counters[3], peak_percent(8 * words_moved, real'(cycles) * CORE_PERIOD_NS),
-                   counters[4], counters[5]));
-    note($sformatf("%s: %0d lanes stalled in %0.1f%% of their cycles", label, lanes,
-                   lanes > 0 && cycles > 0 ? 100.0 * real'(stalls) / (real'(lanes) * real'(cycles)) : 0.0));
-  endtask
-
-  task automatic replay_body(input string name, input int rotation_seed);
-    bit ok;
-    int rotation, failures_before;
-    longint total_bytes;
-    real total_ns;
-
-    replay_load(name, rotation_seed, rotation, ok);
-    if (!ok) return;
-    total_bytes = 0;
-    total_ns = 0.0;
-
-    for (int s = 0; s < case_scan_slot.size(); s++) begin
-      slot_words_t words;
-      int expected_error;
-      longint expected_count;
-      bit has_bitmap;
-      bytes_t bitmap;
-      string label;
-
-      for (int w = 0; w < SLOT_WORDS; w++) words[w] = case_descriptor[SLOT_WORDS * s + w];
-      words = rotate(words, rotation);
-      expected_error = case_scan_error[s];
-      expected_count = case_scan_count[s];
-      has_bitmap = case_scan_has_bitmap[s];
-      bitmap = slice(case_bytes, case_bitmap_first[s], case_bitmap_size[s]);
-      if (plant == "bitmap" && has_bitmap) begin
-        bitmap[0][0] = !bitmap[0][0];
-        plant = "";
-        note("planted fault: bit 0 of the expected bitmap flipped");
-      end
-      label = $sformatf("%s scan %0d (rows %0d from %0d)", name, s, words[D_ROW_COUNT], words[D_FIRST_ROW]);
-      if (case_scan_state[s] != int'(RES_DONE)) fail($sformatf("%s expects state %0d", label, case_scan_state[s]));
-
-      // this build refuses lists whose elements are nullable
-      if (refuse_elem_nullable && expected_error == 0 && words[D_ROW_COUNT] != 0 &&
-          uses_element_validity(words)) begin
-        note($sformatf("%s: nullable list elements, ERR_TYPE expected from this build", label));
-        expected_error = int'(ERR_TYPE);
-        has_bitmap = 1'b0;
-      end
-      if (has_bitmap && case_bitmap_address[s] != words[D_BITMAP_ADDR][27:0])
-        fail($sformatf("%s: B line at %h, descriptor bitmap at %h", label, case_bitmap_address[s],
-                       words[D_BITMAP_ADDR]));
-
-      failures_before = case_failures;
-      run_scan(case_scan_slot[s], words, expected_error, expected_count, has_bitmap, bitmap, scan_timeout_ns(words),
-               label);
-      if (rate_report) report_scan(case_scan_slot[s], words, label, total_bytes, total_ns);
-
-      // keep the 0-, 1- and 2-row scans of each column type
-      if (is_type_case(name) && words[D_ROW_COUNT] <= 2) begin
-        string key;
-        key = $sformatf("%s:%0d", column_kind(name), words[D_ROW_COUNT]);
-        if (case_failures == failures_before) rows_passed[key] = rows_passed.exists(key) ? rows_passed[key] + 1 : 1;
-        else rows_failed[key] = rows_failed.exists(key) ? rows_failed[key] + 1 : 1;
-      end
-    end
-
-    // one figure per case file, over all of its scans
-    if (rate_report) $display("ovf_top_tb: rate %s bytes %0d ns %0.1f dropped 0", name, total_bytes, total_ns);
-  endtask
-
-  task automatic case_replay(input string name, input int index);
-    if (!begin_case({"replay_", name})) return;
-    if (!skipped()) begin
-      shadow.delete();
-      replay_body(name, index);
-    end
-    end_case();
-  endtask
-
-  // cases
-  task automatic case_startup();
-    bit ok;
-    logic [31:0] value;
-    bit found;
-    bytes_t frame;
-    arp_t arp;
-
-    if (!begin_case("startup")) return;
-
-    // wait for the PLLs, the watchdogs and the first OPEN
-    open_session(ok, 0, 30, 10000.0);
-    if (!ok) begin
-      end_case();
-      return;
-    end
-    device_up = 1'b1;
-
-    // ARP on both ports
-    for (int port = 0; port < 2; port++) begin
-      if (port == 0) u_phy0.send_frame(arp_request(station_ip(port)));
-      else u_phy1.send_frame(arp_request(station_ip(port)));
-      found = 1'b0;
-      while (!found) begin
-        bit got;
-        if (port == 0) u_phy0.receive_frame(frame, got, 20000.0);
-        else u_phy1.receive_frame(frame, got, 20000.0);
-        if (!got) break;
-        found = parse_arp(frame, arp);
-      end
-      if (!found) fail($sformatf("no ARP reply on port %0d", port));
-      else if (arp.operation != 16'd2 || arp.sender_mac != station_mac(port) || arp.sender_ip != station_ip(port) ||
-               arp.target_mac != HOST_MAC || arp.target_ip != HOST_IP || get48(frame, 0) != HOST_MAC)
-        fail($sformatf("port %0d ARP reply is operation %0d from %h %h to %h %h", port, arp.operation,
-                       arp.sender_mac, arp.sender_ip, arp.target_mac, arp.target_ip));
-      else note($sformatf("port %0d answered ARP with %h", port, arp.sender_mac));
-    end
-
-    // identity, then memory-lost from power-up
-    reg_read(R_ID, value);
-    if (value !== ID_VALUE) fail($sformatf("ID reads %h", value));
-    reg_read(R_VERSION, value);
-    if (value !== VERSION_VALUE) fail($sformatf("VERSION reads %h", value));
-    read_status(value);
-    if (value[5:4] !== 2'b11) fail($sformatf("STATUS %h does not show both port clocks", value));
-    wait_status(2, 1'b0, 50000.0);
-    wait_status(3, 1'b0, 50000.0);
-    clear_memory_lost();
-
-    // first load waits for the SDRAM initialisation
-    load_checked(take(64), pattern(64, 8'h01));
-    end_case();
-  endtask
-
-  task automatic case_bad_fcs();
-    logic [27:0] address;
-    bytes_t first, second;
-    logic [31:0] earlier, later;
-    logic [15:0] sequence_number;
-    bit found;
-    reply_t reply;
-    logic [31:0] words[$];
-    bytes_t data;
-
-    if (!begin_case("bad_fcs")) return;
-    if (skipped()) begin
-      end_case();
-      return;
-    end
-    shadow.delete();
-    address = take(64);
-    first = pattern(64, 8'h11);
-    second = pattern(64, 8'h77);
-    load_checked(address, first);
-    reg_read(R_NET_BASE + R_NET_FCS, earlier);
-
-    // a LOAD whose FCS is wrong must vanish
-    sequence_number = load_sequence;
-    note("port 0 sends a LOAD with a corrupted FCS");
-    send_request_corrupt(0, load_request(session, sequence_number, address, second));
-    await_reply(0, PKT_LOAD, session, sequence_number, {4'h0, address}, 20000.0, found, reply, words, data);
-    if (found) fail($sformatf("the corrupted LOAD was answered with status %0d", reply.status));
-    check_shadow("after the corrupted LOAD");
-    reg_read(R_NET_BASE + R_NET_FCS, later);
-    if (later != earlier + 1) fail($sformatf("port 0 FCS errors went from %0d to %0d", earlier, later));
-
-    // the same LOAD sent intact is taken
-    load_checked(address, second, 0);
-    end_case();
-  endtask
-
-  // zero-row scan in slot 7 whose doorbell shows each execution in SCANS_DONE
-  task automatic prepare_zero_scan(output reg_ops_t ops);
-    slot_words_t words;
-    logic [27:0] count_address;
-    bit ok;
-    guard(8, count_address);
-    pool_run();
-    words = int32_words(0, COLUMN_A, 0, 0, 0, count_address, count_address, 16'h2E00);
-    write_slot(7, words, 1'b0, ok);
-    ops.delete();
-    ops.push_back(write_op(R_DOORBELL, 32'd7));
-    ops.push_back(read_op(R_SCANS_DONE));
-  endtask
-
-  task automatic expect_same_reply(input reply_t first, input logic [31:0] first_words[$], input reply_t second,
-                                   input logic [31:0] second_words[$], input int second_port);
-    reply_t adjusted;
-    adjusted = first;
-    adjusted.port = 8'(second_port);
-    if (second != adjusted || second_words != first_words)
-      fail($sformatf("repeat got status %0d detail %h words %p, the first reply had status %0d detail %h words %p",
-                     second.status, second.detail, second_words, first.status, first.detail, first_words));
-    else note($sformatf("repeat on port %0d got the cached reply", second_port));
-  endtask
-
-  task automatic expect_scans_done(input logic [31:0] earlier, input string what);
-    logic [31:0] later;
-    logic [31:0] result[4];
-    bit done;
-    wait_slot(7, 50000.0, result, done);
-    reg_read(R_SCANS_DONE, later);
-    if (later != earlier + 1) fail($sformatf("%s: SCANS_DONE went from %0d to %0d", what, earlier, later));
-    else note($sformatf("%s: the doorbell executed once", what));
-    shadow_set(slot_copy[7][D_COUNT_ADDR][27:0], count_bytes(0));
-    check_shadow(what);
-  endtask
-
-  task automatic case_duplicate_command();
-    reg_ops_t ops, stale_ops;
-    logic [31:0] earlier;
-    logic [15:0] sequence_number;
-    bit found;
-    reply_t first, second;
-    logic [31:0] first_words[$], second_words[$];
-
-    if (!begin_case("duplicate_command")) return;
-    if (skipped()) begin
-      end_case();
-      return;
-    end
-    shadow.delete();
-    prepare_zero_scan(ops);
-    reg_read(R_SCANS_DONE, earlier);
-
-    sequence_number = command_sequence;
-    raw_command(0, session, sequence_number, ops, reply_timeout_ns, found, first, first_words);
-    if (!found || first.status != PST_OK || first.detail != '1) begin
-      fail("the doorbell command failed");
-      end_case();
-      return;
-    end
-    #5000;
-    raw_command(0, session, sequence_number, ops, reply_timeout_ns, found, second, second_words);
-    if (!found) fail("the repeated command got no reply");
-    else expect_same_reply(first, first_words, second, second_words, 0);
-    command_sequence = sequence_number + 16'd1;
-
-    // two behind the expected sequence is stale
-    stale_ops.push_back(read_op(R_ID));
-    raw_command(1, session, sequence_number - 16'd1, stale_ops, reply_timeout_ns, found, second, second_words);
-    if (!found || second.status != PST_STALE || second.expected != command_sequence)
-      fail($sformatf("an older command got status %0d expected %0d", second.status, second.expected));
-    expect_scans_done(earlier, "duplicate_command");
-    end_case();
-  endtask
-
-  task automatic case_retry_other_port();
-    reg_ops_t ops;
-    logic [31:0] earlier;
-    logic [15:0] sequence_number;
-    bit found;
-    reply_t first, second;
-    logic [31:0] first_words[$], second_words[$];
-
-    if (!begin_case("retry_other_port")) return;
-    if (skipped()) begin
-      end_case();
-      return;
-    end
-    shadow.delete();
-    prepare_zero_scan(ops);
-    reg_read(R_SCANS_DONE, earlier);
-
-    // the reply on port 0 is taken and dropped, as if lost on the way
-    sequence_number = command_sequence;
-    raw_command(0, session, sequence_number, ops, reply_timeout_ns, found, first, first_words);
-    if (!found || first.status != PST_OK) fail("the command on port 0 failed");
-    else note("port 0 reply dropped");
-    raw_command(1, session, sequence_number, ops, reply_timeout_ns, found, second, second_words);
-    if (!found) fail("the retry on port 1 got no reply");
-    else expect_same_reply(first, first_words, second, second_words, 1);
-    command_sequence = sequence_number + 16'd1;
-    expect_scans_done(earlier, "retry_other_port");
-    end_case();
-  endtask
-
-  // PM-1: a delayed copy of the current OPEN after a command whose reply was lost
-  task automatic case_duplicate_open();
-    reg_ops_t ops, ring_ops;
-    logic [31:0] earlier;
-    logic [15:0] sequence_number;
-    bit found, ok;
-    reply_t first, second, open_reply;
-    logic [31:0] first_words[$], second_words[$];
-    bytes_t data;
-    logic [7:0] opened;
-
-    if (!begin_case("duplicate_open")) return;
-    if (skipped()) begin
-      end_case();
-      return;
-    end
-    shadow.delete();
-    open_session(ok, 1, 3, reply_timeout_ns);
-    opened = session;
-    slot_known[7] = 1'b0;
-    prepare_zero_scan(ops);
-    reg_read(R_SCANS_DONE, earlier, 0);
-
-    // the doorbell executes and its reply is lost
-    ring_ops.push_back(write_op(R_DOORBELL, 32'd7));
-    sequence_number = command_sequence;
-    raw_command(0, session, sequence_number, ring_ops, reply_timeout_ns, found, first, first_words);
-    if (!found || first.status != PST_OK) fail($sformatf("command %0d of the new session failed", sequence_number));
-    else note($sformatf("reply to the doorbell command %0d dropped", sequence_number));
-
-    // the delayed OPEN of the same session resets nothing
-    send_request(1, open_request(opened));
-    await_reply(1, PKT_OPEN, opened, 16'h0, 32'h0, reply_timeout_ns, found, open_reply, second_words, data);
-    if (!found) fail("the copy of the OPEN got no reply");
-    else if (open_reply.status != PST_OK || open_reply.expected != sequence_number + 16'd1)
-      fail($sformatf("the copy of the OPEN answered status %0d, expected sequence %0d", open_reply.status,
-                     open_reply.expected));
-    else note($sformatf("the copy of OPEN %0d answered OK with expected sequence %0d", opened, open_reply.expected));
-
-    raw_command(0, session, sequence_number, ring_ops, reply_timeout_ns, found, second, second_words);
-    if (!found) fail("the copy of the doorbell command got no reply");
-    else expect_same_reply(first, first_words, second, second_words, 0);
-    command_sequence = sequence_number + 16'd1;
-    expect_scans_done(earlier, "duplicate_open");
-    end_case();
-  endtask
-
-  // PM-2: a delayed OPEN of an earlier session, and session numbers that wrap
-  task automatic case_stale_open();
-    bit found, ok;
-    reply_t reply;
-    logic [31:0] words[$];
-    bytes_t data, copy;
-    logic [7:0] earlier_session, hops[3];
-    logic [31:0] value;
-
-    if (!begin_case("stale_open")) return;
-    if (skipped()) begin
-      end_case();
-      return;
-    end
-    shadow.delete();
-    open_session(ok, 1, 3, reply_timeout_ns);
-    earlier_session = session;
-    copy = open_request(earlier_session);
-    open_session(ok, 0, 3, reply_timeout_ns);
-
-    send_request(1, copy);
-    await_reply(1, PKT_OPEN, earlier_session, 16'h0, 32'h0, reply_timeout_ns, found, reply, words, data);
-    if (!found || reply.status != PST_STALE || reply.expected != {8'h0, session})
-      fail($sformatf("the copy of OPEN %0d answered status %0d with %0d, expected PST_STALE with %0d",
-                     earlier_session, found ? int'(reply.status) : -1, reply.expected, session));
-    else note($sformatf("the copy of OPEN %0d answered PST_STALE with session %0d", earlier_session, session));
-    load_checked(take(64), pattern(64, 8'h2A), 0);
-    reg_read(R_ID, value, 0);
-    if (value !== ID_VALUE) fail($sformatf("ID reads %h in the new session", value));
-
-    // three OPENs each 100 ahead of the last, through the wrap at 255
-    for (int i = 0; i < 3; i++) begin
-      hops[i] = 8'(session + 8'd100);
-      if (hops[i] == 8'd0) hops[i] = 8'd1;
-      next_session = hops[i];
-      open_session(ok, i % 2, 3, reply_timeout_ns);
-    end
-    send_request(0, open_request(hops[1]));
-    await_reply(0, PKT_OPEN, hops[1], 16'h0, 32'h0, reply_timeout_ns, found, reply, words, data);
-    if (!found || reply.status != PST_STALE || reply.expected != {8'h0, hops[2]})
-      fail($sformatf("OPEN %0d after %0d answered status %0d with %0d", hops[1], hops[2],
-                     found ? int'(reply.status) : -1, reply.expected));
-    else note($sformatf("OPEN %0d after %0d answered PST_STALE", hops[1], hops[2]));
-    next_session = hops[2] == 8'd255 ? 8'd1 : hops[2] + 8'd1;
-    end_case();
-  endtask
-
-  // PM-3 and PM-4 need the channel 0 writes held while an OPEN waits. A
-  // force on the write handshake inside u_mem0 made verilation take most of
-  // an hour, and the design has no other hold point, so both cases fail as not run.
-  task automatic case_open_waits_for_load(input bit repeat_open);
-    if (!begin_case(repeat_open ? "repeat_open_busy" : "open_waits_for_load")) return;
-    fail("not run, no hold point for channel 0 writes");
-    end_case();
-  endtask
-
-  // PM-5: a replayed copy of an old LOAD restores the old bytes
-  task automatic case_load_replay_overwrite();
-    logic [27:0] address;
-    bytes_t first_data, second_data;
-    bit found, ok;
-    reply_t reply;
-
-    if (!begin_case("load_replay_overwrite")) return;
-    if (skipped()) begin
-      end_case();
-      return;
-    end
-    shadow.delete();
-    open_session(ok, 0, 3, reply_timeout_ns);
-    address = take(64);
-    first_data = pattern(64, 8'h71);
-    second_data = pattern(64, 8'h17);
-    load(1, session, 16'd1, address, first_data, reply_timeout_ns, found, reply);
-    if (!found || reply.status != PST_OK) fail("LOAD 1 failed");
-    load(0, session, 16'd3, address, second_data, reply_timeout_ns, found, reply);
-    if (!found || reply.status != PST_OK) fail("LOAD 3 failed");
-    load(1, session, 16'd1, address, first_data, reply_timeout_ns, found, reply);
-    if (!found || reply.status != PST_OK) fail("the copy of LOAD 1 was not replayed");
-    load_sequence = 16'd4;
-    fetch_expect(address, first_data, "FETCH after the replayed copy");
-    shadow_set(address, first_data);
-    check_shadow("after the replayed copy");
-    end_case();
-  endtask
-
-  // PM-6: a LOAD left behind by the whole window
-  task automatic case_load_window_edge();
-    logic [27:0] base, late;
-    bit found, ok;
-    reply_t reply;
-    int wrong;
-
-    if (!begin_case("load_window_edge")) return;
-    if (skipped()) begin
-      end_case();
-      return;
-    end
-    shadow.delete();
-    open_session(ok, 0, 3, reply_timeout_ns);
-    base = take(8 * 256);
-    late = take(64);
-    load_checked(late, pattern(8, 8'hD0), 1);
-    wrong = 0;
-    for (int n = 2; n <= 257; n++) begin
-      load(0, session, 16'(n), 28'(base + 28'(8 * (n - 2))), pattern(8, 8'(n)), reply_timeout_ns, found, reply);
-      if (!found || reply.status != PST_OK) wrong++;
-      else shadow_set(28'(base + 28'(8 * (n - 2))), pattern(8, 8'(n)));
-    end
-    if (wrong != 0) fail($sformatf("%0d of LOADs 2 to 257 failed", wrong));
-    else note("LOADs 2 to 257 acknowledged");
-    load(1, session, 16'd1, late, pattern(8, 8'h33), reply_timeout_ns, found, reply);
-    if (!found || reply.status != PST_STALE || reply.expected != 16'd2)
-      fail($sformatf("LOAD 1 after LOAD 257 answered status %0d with %0d", found ? int'(reply.status) : -1,
-                     reply.expected));
-    else note("LOAD 1 after LOAD 257 answered PST_STALE with 2");
-    load(0, session, 16'd2, base, pattern(8, 8'd2), reply_timeout_ns, found, reply);
-    if (!found || reply.status != PST_OK) fail("LOAD 2, 255 behind, was not replayed");
-    load_sequence = 16'd258;
-    check_shadow("after the window edge");
-    end_case();
-  endtask
-
-  task automatic case_host_restart_mid_load();
-    logic [27:0] regions[4];
-    bytes_t data;
-    logic [7:0] old_session, new_session;
-    logic [15:0] old_load, old_command;
-    bit found, open_found, ok;
-    reply_t reply, open_reply;
-    logic [31:0] words[$];
-    bytes_t unused;
-    reg_ops_t ops;
-
-    if (!begin_case("host_restart_mid_load")) return;
-    if (skipped()) begin
-      end_case();
-      return;
-    end
-    shadow.delete();
-    for (int i = 0; i < 4; i++) regions[i] = take(LOAD_MAX_BYTES);
-    for (int i = 0; i < 3; i++) load_checked(regions[i], pattern(256, 8'(16 * i)));
-    old_session = session;
-    old_load = load_sequence;
-    old_command = command_sequence;
-    new_session = next_session;
-
-    // the host restarts while a LOAD of the old session is on the wire
-    note($sformatf("session %0d restarts as %0d during a LOAD", old_session, new_session));
-    data = pattern(LOAD_MAX_BYTES, 8'h3C);
-    fork
-      load(0, old_session, old_load, regions[3], data, 4.0 * reply_timeout_ns, found, reply);
-      begin
-        #2000;
-        open_session(ok, 1, 3, reply_timeout_ns);
-      end
-    join
-    if (!found) fail("the LOAD in flight during the OPEN got no reply");
-    else if (reply.status == PST_OK) begin
-      note("the LOAD in flight completed in the old session");
-      shadow_set(regions[3], data);
-    end else if (reply.status != PST_NO_SESSION) begin
-      fail($sformatf("the LOAD in flight answered status %0d", reply.status));
-    end else begin
-      note("the LOAD in flight was refused as the old session");
-    end
-    check_shadow("after the restart");
-
-    // stale datagrams of the old session
-    load(0, old_session, old_load + 16'd1, regions[0], pattern(256, 8'hEE), reply_timeout_ns, found, reply);
-    if (!found || reply.status != PST_NO_SESSION)
-      fail($sformatf("a stale LOAD of the old session answered status %0d", found ? reply.status : -1));
-    ops.push_back(write_op(R_CONTROL, 32'h4));
-    raw_command(1, old_session, old_command, ops, reply_timeout_ns, found, reply, words);
-    if (!found || reply.status != PST_NO_SESSION)
-      fail($sformatf("a stale REGISTER of the old session answered status %0d", found ? reply.status : -1));
-    check_shadow("after the stale LOAD");
-
-    // the new session starts again at sequence 1
-    for (int i = 0; i < 3; i++) load_checked(regions[i], pattern(256, 8'(16 * i + 5)));
-    reg_read(R_ID, words[0]);
-    load_columns();
-    pool_run();
-    small_scan(1, 6, "scan in the new session");
-    end_case();
-  endtask
-
-  task automatic expect_load_status(input logic [27:0] address, input bytes_t payload, input logic [7:0] status,
-                                    input string what);
-    bit found;
-    reply_t reply;
-    load(pick_port(), session, load_sequence, address, payload, reply_timeout_ns, found, reply);
-    if (!found) fail($sformatf("%s got no reply", what));
-    else if (reply.status != status)
-      fail($sformatf("%s answered status %0d, expected %0d", what, reply.status, status));
-    else note($sformatf("%s answered status %0d", what, status));
-  endtask
-
-  task automatic expect_fetch_status(input logic [27:0] address, input int length, input logic [7:0] status,
-                                     input string what);
-    bit found;
-    reply_t reply;
-    bytes_t data;
-    fetch(pick_port(), address, length, reply_timeout_ns, found, reply, data);
-    if (!found) fail($sformatf("%s got no reply", what));
-    else if (reply.status != status)
-      fail($sformatf("%s answered status %0d, expected %0d", what, reply.status, status));
-    else note($sformatf("%s answered status %0d", what, status));
-  endtask
-
-  task automatic case_top_of_memory(input string top_files[$]);
-    logic [27:0] top, count_address, bitmap;
-    slot_words_t words;
-    bytes_t none, top_bitmap;
-    longint top_count;
-
-    if (!begin_case("top_of_memory")) return;
-    if (skipped()) begin
-      end_case();
-      return;
-    end
-    shadow.delete();
-    load_columns();
-    top = 28'(MEMORY_TOP - 16);
-
-    // a load that ends exactly at 2^28 is taken, one that passes it is refused
-    load_checked(top, pattern(16, 8'hC1));
-    load_checked(28'h0, pattern(16, 8'h1C));
-    expect_load_status(28'(MEMORY_TOP - 8), pattern(16, 8'h99), PST_RANGE, "LOAD of 16 bytes at 2^28 - 8");
-    expect_fetch_status(28'(MEMORY_TOP - 8), 16, PST_RANGE, "FETCH of 16 bytes at 2^28 - 8");
-    fetch_expect(top, pattern(16, 8'hC1), "FETCH of the last 16 bytes");
-    check_shadow("after the refused LOAD");
-
-    // scans whose values or bitmap pass the top
-    guard(16, bitmap);
-    guard(8, count_address);
-    pool_run();
-    words = int32_words(1, 28'(MEMORY_TOP - 400), 0, 101, 0, bitmap, count_address, 16'h7001);
-    run_scan(6, words, int'(ERR_RANGE), 0, 1'b0, none, 50000.0, "scan with values past the top");
-    words = int32_words(1, COLUMN_A, 0, 65, 0, 28'(MEMORY_TOP - 8), count_address, 16'h7002);
-    run_scan(6, words, int'(ERR_RANGE), 0, 1'b0, none, 50000.0, "scan with its bitmap past the top");
-    words = int32_words(1, COLUMN_A, 0, 8, 0, bitmap, 28'(MEMORY_TOP - 8), 16'h7003);
-    top_bitmap = int32_bitmap(0, 0, 8, 0, top_count);
-    run_scan(6, words, 0, top_count, 1'b1, top_bitmap, 50000.0, "scan with its count word ending at 2^28");
-
-    // buffers, bitmaps and count words that end exactly at 2^28
-    foreach (top_files[i]) replay_body(top_files[i], i);
-    end_case();
-  endtask
-
-  task automatic case_back_to_back_mid_burst();
-    slot_words_t first_words, second_words;
-    bytes_t first_bitmap, second_bitmap;
-    longint first_count, second_count;
-    logic [27:0] bitmap, count_address;
-    bit ok;
-    logic [31:0] slots[$];
-
-    if (!begin_case("back_to_back_mid_burst")) return;
-    if (skipped()) begin
-      end_case();
-      return;
-    end
-    shadow.delete();
-    load_columns();
-
-    // Column B lies 8 KB above column A, so both scans use the same reorder
-    // entries and stale words of the first would show in the second.
-    guard(16, bitmap);
-    guard(8, count_address);
-    first_words = int32_words(2, COLUMN_A, 3, 50, 0, bitmap, count_address, 16'hB001);
-    first_bitmap = int32_bitmap(0, 3, 50, 0, first_count);
-    guard(16, bitmap);
-    guard(8, count_address);
-    pool_run();
-    second_words = int32_words(2, COLUMN_B, 53, 30, 0, bitmap, count_address, 16'hB002);
-    second_bitmap = int32_bitmap(1, 53, 30, 0, second_count);
-    note("values ranges end at byte 212 of column A and byte 332 of column B, both inside a burst");
-
-    write_slot(0, first_words, 1'b0, ok);
-    write_slot(1, second_words, 1'b0, ok);
-    slots.push_back(0);
-    slots.push_back(1);
-    ring(slots);
-    check_scan(0, first_words, 0, first_count, 1'b1, first_bitmap, 200000.0, "first scan");
-    check_scan(1, second_words, 0, second_count, 1'b1, second_bitmap, 200000.0, "second scan");
-    end_case();
-  endtask
-
-  task automatic read_epoch(output logic [1:0] epoch);
-    logic [31:0] value;
-    reg_read(R_EPOCH, value);
-    epoch = value[1:0];
-  endtask
-
-  task automatic abort_and_start(input int port);
-    reg_ops_t ops;
-    bit ok;
-    logic [31:0] words[$];
-    logic [31:0] failed_op;
-    ops.push_back(write_op(R_CONTROL, 32'h1));
-    ops.push_back(write_op(R_DOORBELL, 32'd3));
-    command(ops, ok, words, failed_op, port);
-    if (ok && failed_op != '1) fail($sformatf("op %0d of abort and doorbell failed", failed_op));
-  endtask
-
-  task automatic case_abort_then_scan();
-    slot_words_t long_scan;
-    logic [1:0] earlier, later;
-    bit ok;
-    bytes_t none;
-
-    if (!begin_case("abort_then_scan")) return;
-    if (skipped()) begin
-      end_case();
-      return;
-    end
-    shadow.delete();
-    load_columns();
-    prepare_small(5, 0, 1, 45, 16'hAB03);
-    write_slot(3, small_words, 1'b0, ok);
-    read_epoch(earlier);
-    note($sformatf("long scan of %0d int64 rows ends at byte %0d, inside a burst", LONG_ROWS, 8 * LONG_ROWS));
-    start_long(2, 5, long_scan);
-    abort_and_start(-1);
-    check_scan(2, long_scan, int'(ERR_ABORTED), 0, 1'b0, none, 400000.0, "aborted long scan");
-    check_scan(3, small_words, 0, small_count, 1'b1, small_bitmap, 200000.0, "scan after the abort");
-    read_epoch(later);
-    if (2'(later - earlier) != 2'd2) fail($sformatf("EPOCH went from %0d to %0d over two scans", earlier, later));
-    end_case();
-  endtask
-
-  task automatic case_fetch_across_epoch();
-    slot_words_t long_scan;
-    logic [27:0] region;
-    bytes_t data, fetched, none;
-    logic [1:0] earlier, later;
-    bit ok, found;
-    reply_t reply;
-
-    if (!begin_case("fetch_across_epoch")) return;
-    if (skipped()) begin
-      end_case();
-      return;
-    end
-    shadow.delete();
-    load_columns();
-    region = take(FETCH_MAX_BYTES);
-    data = pattern(FETCH_MAX_BYTES, 8'h5F);
-    pool_add(region, data);
-    prepare_small(4, 1, 7, 60, 16'hFE03);
-    write_slot(3, small_words, 1'b0, ok);
-    read_epoch(earlier);
-    start_long(2, 4, long_scan, 1);
-
-    // the fetch queues behind the long scan's reads, then the scan is aborted and another starts
-    fork
-      fetch(0, region, FETCH_MAX_BYTES, 4.0 * reply_timeout_ns, found, reply, fetched);
-      begin
-        #1500;
-        abort_and_start(1);
-      end
-    join
-    if (!found) fail("the FETCH across the epoch change got no reply");
-    else if (reply.status != PST_OK || fetched != data)
-      fail($sformatf("the FETCH across the epoch change answered status %0d with %0d bytes", reply.status,
-                     fetched.size()));
-    else note("the FETCH across the epoch change returned every byte");
-    check_scan(2, long_scan, int'(ERR_ABORTED), 0, 1'b0, none, 400000.0, "aborted long scan");
-    check_scan(3, small_words, 0, small_count, 1'b1, small_bitmap, 200000.0, "scan in the new epoch");
-    read_epoch(later);
-    if (2'(later - earlier) != 2'd2) fail($sformatf("EPOCH went from %0d to %0d over two scans", earlier, later));
-    end_case();
-  endtask
-
-  task automatic case_rx_loss_mid_load();
-    logic [27:0] region, other;
-    bytes_t original, update, fetched;
-    logic [31:0] earlier, later, status;
-    logic [15:0] sequence_number;
-    bit found;
-    reply_t reply;
-    logic [31:0] words[$];
-    int answered;
-    logic [15:0] fetch_first;
-
-    if (!begin_case("rx_loss_mid_load")) return;
-    if (skipped()) begin
-      end_case();
-      return;
-    end
-    shadow.delete();
-    region = take(LOAD_MAX_BYTES);
-    other = take(256);
-    original = pattern(LOAD_MAX_BYTES, 8'h21);
-    update = pattern(LOAD_MAX_BYTES, 8'h84);
-    load_checked(region, original, 1);
-    reg_read(R_NET_BASE + R_NET_LOSSES, earlier, 1);
-
-    // RXC of port 0 stops for 4 us after 600 bytes of a LOAD
-    sequence_number = load_sequence;
-    load_sequence++;
-    note("port 0 RXC stops for 4 us in the middle of a LOAD");
-    port_usable[0] = 1'b0;
-    fork
-      begin
-        ident++;
-        u_phy0.send_frame(to_station(0, load_request(session, sequence_number, region, update), 1'b0, ident),
-                          1'b0, -1, 600, 4000.0);
-      end
-      begin
-        wait (!u_phy0.rxc_running);
-        #1000;
-        read_status(status, 1);
-        if (status[5:4] !== 2'b10) fail($sformatf("STATUS %h while port 0 has no clock", status));
-        else note("port 1 answers while port 0 has no clock");
-        load_checked(other, pattern(256, 8'h42), 1);
-      end
-    join
-
-    // frames back to back from the moment the clock returns
-    fetch_first = fetch_sequence;
-    for (int i = 0; i < 6; i++) begin
-      ident++;
-      u_phy0.queue_frame(to_station(0, fetch_request(session, fetch_sequence, region, 8), 1'b0, ident));
-      fetch_sequence++;
-    end
-    u_phy0.wait_sent();
-    answered = 0;
-    for (int i = 0; i < 6; i++) begin
+      session = fresh;
+      command_sequence = 16'd1;
+      load_sequence = 16'd1;
+      note($sformatf("session %0d open through port %0d", fresh, port));
+    endtask
+
+    // REGISTER with a given sequence on a given port, no bookkeeping
+    static task automatic raw_command(input int port, input logic [7:0] on_session, input logic [15:0] sequence_number,
+                                      input reg_ops_t ops, input real timeout_ns, output bit found,
+                                      output reply_t reply, output logic [31:0] words[$]);
       bytes_t data;
-      await_reply(0, PKT_FETCH, session, 16'(fetch_first + 16'(i)), {4'h0, region}, 3000.0, found, reply, words,
-                  data);
-      if (!found) continue;
-      answered++;
-      if (reply.status != PST_OK || data != slice(original, 0, 8))
-        fail($sformatf("FETCH %0d after the clock returned answered status %0d", i, reply.status));
-    end
-    note($sformatf("%0d of 6 back-to-back FETCH frames sent as RXC returned were answered", answered));
-    if (answered == 0) fail("port 0 did not rejoin");
-    port_usable[0] = 1'b1;
+      send_request(port, register_request(on_session, sequence_number, ops));
+      await_reply(port, PKT_REGISTER, on_session, sequence_number, {8'(ops.size()), 24'h0}, timeout_ns, found, reply,
+                  words, data);
+    endtask
 
-    // the cut LOAD never reached memory
-    check_shadow("after the cut LOAD");
-    reg_read(R_NET_BASE + R_NET_LOSSES, later, 1);
-    if (later != earlier + 1) fail($sformatf("port 0 clock losses went from %0d to %0d", earlier, later));
-    read_status(status, 0);
-    if (status[5:4] !== 2'b11) fail($sformatf("STATUS %h after port 0 rejoined", status));
-
-    // the same LOAD sent whole is taken
-    load(0, session, sequence_number, region, update, 4.0 * reply_timeout_ns, found, reply);
-    if (!found || reply.status != PST_OK) fail("the repeated LOAD on port 0 failed");
-    else shadow_set(region, update);
-    check_shadow("after the repeated LOAD");
-    end_case();
-  endtask
-
-  // loads that may meet a channel reset
-  task automatic check_lost_loads(input logic [27:0] regions[$], input bytes_t payloads[$], input bit found[$],
-                                  input logic [7:0] statuses[$], output int lost);
-    lost = 0;
-    foreach (regions[i]) begin
-      if (!found[i]) begin
-        fail($sformatf("LOAD %0d got no reply", i));
-      end else if (statuses[i] == PST_OK) begin
-        expect_memory(regions[i], payloads[i], $sformatf("LOAD %0d acknowledged OK", i));
-        shadow_set(regions[i], payloads[i]);
-      end else if (statuses[i] == PST_MEM_LOST) begin
-        lost++;
-        shadow_forget(regions[i], payloads[i].size());
-      end else begin
-        fail($sformatf("LOAD %0d answered status %0d", i, statuses[i]));
-      end
-    end
-  endtask
-
-  task automatic case_sdram_reset_mid_load();
-    logic [27:0] regions[$];
-    bytes_t payloads[$];
-    bit found_list[$];
-    logic [7:0] status_list[$];
-    int lost;
-    bit found, ok;
-    reply_t reply;
-    logic [27:0] region, spare;
-    bytes_t data, fetched;
-    int state;
-    logic [31:0] status;
-
-    if (!begin_case("sdram_reset_mid_load")) return;
-    if (skipped()) begin
-      end_case();
-      return;
-    end
-    shadow.delete();
-    load_columns();
-    pool_run();
-
-    // channel 1 alone, through CONTROL[5], as a LOAD frame ends
-    u_sdram1.refresh_check = 1'b0;
-    for (int i = 0; i < 4; i++) begin
-      regions.push_back(take(LOAD_MAX_BYTES));
-      payloads.push_back(pattern(LOAD_MAX_BYTES, 8'(8'h30 + 8'(i))));
-    end
-    for (int i = 0; i < 4; i++) begin
+    // REGISTER in the current session. A lost reply is retried on the other
+    // port and a busy sequencer is retried after 2 us.
+    static task automatic command(input reg_ops_t ops, output bit ok, output logic [31:0] words[$],
+                                  output logic [31:0] failed_op, input int port = -1);
+      reply_t reply;
+      bit found;
+      int lost, busy;
       logic [15:0] sequence_number;
+
+      ok = 1'b0;
+      failed_op = '1;
+      words.delete();
+      if (port < 0) port = pick_port();
+      sequence_number = command_sequence;
+      lost = 0;
+      busy = 0;
+      found = 1'b0;
+      while (lost < 4 && busy < 20) begin
+        raw_command(port, session, sequence_number, ops, reply_timeout_ns, found, reply, words);
+        if (!found) begin
+          lost++;
+          note($sformatf("REGISTER %0d got no reply on port %0d", sequence_number, port));
+          if (port_usable[port ^ 1]) port ^= 1;
+        end else if (reply.status == PST_BUSY) begin
+          busy++;
+          #2000;
+        end else begin
+          break;
+        end
+      end
+      if (!found || reply.status == PST_BUSY) begin
+        fail($sformatf("REGISTER %0d was never answered", sequence_number));
+        stuck = 1'b1;
+        return;
+      end
+      if (reply.status != PST_OK) begin
+        fail($sformatf("REGISTER %0d answered status %0d, expected sequence %0d", sequence_number, reply.status,
+                       reply.expected));
+        return;
+      end
+      if (reply.expected != sequence_number + 16'd1)
+        fail($sformatf("REGISTER %0d reply expects sequence %0d next", sequence_number, reply.expected));
+      if (words.size() != ops.size())
+        fail($sformatf("REGISTER %0d reply has %0d words for %0d ops", sequence_number, words.size(), ops.size()));
+      command_sequence = sequence_number + 16'd1;
+      failed_op = reply.detail;
+      ok = 1'b1;
+    endtask
+
+    static function automatic reg_op_t read_op(input logic [15:0] address);
+      return {1'b0, address, 32'h0};
+    endfunction
+
+    static function automatic reg_op_t write_op(input logic [15:0] address, input logic [31:0] value);
+      return {1'b1, address, value};
+    endfunction
+
+    static task automatic reg_read(input logic [15:0] address, output logic [31:0] value, input int port = -1);
+      reg_ops_t ops;
+      bit ok;
+      logic [31:0] words[$];
+      logic [31:0] failed_op;
+      value = 'x;
+      ops.push_back(read_op(address));
+      command(ops, ok, words, failed_op, port);
+      if (!ok) return;
+      if (failed_op != '1) fail($sformatf("read of register %h failed", address));
+      else value = words[0];
+    endtask
+
+    static task automatic reg_write(input logic [15:0] address, input logic [31:0] value, input int port = -1);
+      reg_ops_t ops;
+      bit ok;
+      logic [31:0] words[$];
+      logic [31:0] failed_op;
+      ops.push_back(write_op(address, value));
+      command(ops, ok, words, failed_op, port);
+      if (ok && failed_op != '1) fail($sformatf("write of %h to register %h failed", value, address));
+    endtask
+
+    // loads
+    static task automatic load(input int port, input logic [7:0] on_session, input logic [15:0] sequence_number,
+                               input logic [27:0] address, input bytes_t payload, input real timeout_ns,
+                               output bit found, output reply_t reply);
+      logic [31:0] words[$];
+      bytes_t data;
+      send_request(port, load_request(on_session, sequence_number, address, payload));
+      await_reply(port, PKT_LOAD, on_session, sequence_number, {4'h0, address}, timeout_ns, found, reply, words, data);
+    endtask
+
+    // Load bytes that must be acknowledged OK, then compare them through the backdoor.
+    static task automatic load_checked(input logic [27:0] address, input bytes_t payload, input int port = -1);
+      bit found;
+      reply_t reply;
+      logic [15:0] sequence_number;
+      if (port < 0) port = pick_port();
       sequence_number = load_sequence;
       load_sequence++;
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        load(port, session, sequence_number, address, payload, 4.0 * reply_timeout_ns, found, reply);
+        if (found) break;
+        note($sformatf("LOAD %0d to %h got no reply on port %0d", sequence_number, address, port));
+        if (port_usable[port ^ 1]) port ^= 1;
+      end
+      if (!found) begin
+        fail($sformatf("LOAD %0d to %h was never answered", sequence_number, address));
+        return;
+      end
+      if (reply.status != PST_OK) begin
+        fail($sformatf("LOAD %0d to %h answered status %0d", sequence_number, address, reply.status));
+        return;
+      end
+      expect_memory(address, payload, $sformatf("LOAD %0d", sequence_number));
+      shadow_set(address, payload);
+    endtask
+
+    // loads spread over both ports, one in flight on each
+    static function automatic void pool_add(input logic [27:0] address, input bytes_t data);
+      for (int offset = 0; offset < data.size(); offset += load_chunk) begin
+        int size;
+        size = data.size() - offset < load_chunk ? data.size() - offset : load_chunk;
+        pool_address.push_back(28'(address + 28'(offset)));
+        pool_first.push_back(pool_bytes.size());
+        pool_size.push_back(size);
+        for (int i = 0; i < size; i++) pool_bytes.push_back(data[offset + i]);
+      end
+    endfunction
+
+    static task automatic pool_worker(input int port);
+      bit found;
+      reply_t reply;
+      int index;
+      logic [15:0] sequence_number;
+      bytes_t payload;
+      while (port_usable[port] && pool_next < pool_address.size()) begin
+        index = pool_next;
+        pool_next++;
+        payload = slice(pool_bytes, pool_first[index], pool_size[index]);
+        sequence_number = load_sequence;
+        load_sequence++;
+        found = 1'b0;
+        for (int attempt = 0; attempt < 4 && !found; attempt++)
+          load(port, session, sequence_number, pool_address[index], payload, 4.0 * reply_timeout_ns, found, reply);
+        if (!found) begin
+          fail($sformatf("LOAD %0d to %h was never answered on port %0d", sequence_number, pool_address[index],
+                         port));
+          stuck = 1'b1;
+        end
+        else if (reply.status != PST_OK)
+          fail($sformatf("LOAD %0d to %h answered status %0d", sequence_number, pool_address[index], reply.status));
+      end
+    endtask
+
+    static task automatic pool_run();
+      int loaded;
+      pool_next = 0;
       fork
-        load(0, session, sequence_number, regions[i], payloads[i], 4.0 * reply_timeout_ns, found, reply);
-        if (i != 0) begin
-          // The 72-byte REGISTER frame ends 800 ns before, at or after the end of the 1,526-byte LOAD frame.
-          /* verilator lint_off ZERODLY */
-          #(8.0 * (1526 + 12 - 72) + 800.0 * (i - 2));
-          /* verilator lint_on ZERODLY */
-          note($sformatf("CONTROL[5] resets channel 1 %0d ns from the end of the LOAD frame", 800 * (i - 2)));
-          reg_write(R_CONTROL, 32'h20, 1);
+        pool_worker(0);
+        pool_worker(1);
+      join
+      loaded = 0;
+      foreach (pool_address[i]) begin
+        bytes_t data;
+        data = slice(pool_bytes, pool_first[i], pool_size[i]);
+        expect_memory(pool_address[i], data, $sformatf("load of %0d bytes at %h", pool_size[i], pool_address[i]));
+        shadow_set(pool_address[i], data);
+        loaded += pool_size[i];
+      end
+      note($sformatf("loaded %0d bytes in %0d datagrams over both ports, every byte compared", loaded,
+                     pool_address.size()));
+      pool_address.delete();
+      pool_first.delete();
+      pool_size.delete();
+      pool_bytes.delete();
+    endtask
+
+    // fetches
+    static task automatic fetch(input int port, input logic [27:0] address, input int length, input real timeout_ns,
+                                output bit found, output reply_t reply, output bytes_t data);
+      logic [31:0] words[$];
+      logic [15:0] sequence_number;
+      sequence_number = fetch_sequence;
+      fetch_sequence++;
+      send_request(port, fetch_request(session, sequence_number, address, length));
+      await_reply(port, PKT_FETCH, session, sequence_number, {4'h0, address}, timeout_ns, found, reply, words, data);
+    endtask
+
+    // Fetch bytes and compare them with what memory must hold.
+    static task automatic fetch_expect(input logic [27:0] address, input bytes_t expected, input string what);
+      bit found;
+      reply_t reply;
+      bytes_t data;
+      int port, length;
+      for (int offset = 0; offset < expected.size(); offset += FETCH_MAX_BYTES) begin
+        length = expected.size() - offset < FETCH_MAX_BYTES ? expected.size() - offset : FETCH_MAX_BYTES;
+        port = pick_port();
+        for (int attempt = 0; attempt < 3; attempt++) begin
+          fetch(port, 28'(address + 28'(offset)), length, reply_timeout_ns, found, reply, data);
+          if (found) break;
+          if (port_usable[port ^ 1]) port ^= 1;
+        end
+        if (!found) begin
+          fail($sformatf("%s: FETCH of %0d bytes at %h was never answered", what, length, address + 28'(offset)));
+          return;
+        end
+        if (reply.status != PST_OK || reply.detail != 32'(length) || data.size() != length) begin
+          fail($sformatf("%s: FETCH at %h answered status %0d with %0d bytes", what, address + 28'(offset),
+                         reply.status, data.size()));
+          return;
+        end
+        for (int i = 0; i < length; i++)
+          if (data[i] != expected[offset + i]) begin
+            fail($sformatf("%s: byte %0d fetched from %h is %h, expected %h", what, offset + i,
+                           address + 28'(offset + i), data[i], expected[offset + i]));
+            return;
+          end
+      end
+    endtask
+
+    // descriptors
+    static task automatic write_slot(input int slot, input slot_words_t words, input bit ring, output bit ok);
+      reg_ops_t ops, part;
+      bit done;
+      logic [31:0] replies[$];
+      logic [31:0] failed_op;
+      ok = 1'b1;
+      for (int w = 0; w < SLOT_WORDS; w++)
+        if (!slot_known[slot] || slot_copy[slot][w] !== words[w])
+          ops.push_back(write_op(16'(32'(R_DESC_BASE) + 32'h400 * slot + 4 * w), words[w]));
+      if (ring) ops.push_back(write_op(R_DOORBELL, 32'(slot)));
+      slot_known[slot] = 1'b0;
+      while (ops.size() != 0) begin
+        part.delete();
+        while (ops.size() != 0 && part.size() < REG_MAX_OPS) part.push_back(ops.pop_front());
+        command(part, done, replies, failed_op);
+        if (!done || failed_op != '1) begin
+          if (done) fail($sformatf("op %0d of a slot %0d write failed", failed_op, slot));
+          ok = 1'b0;
+          return;
+        end
+      end
+      slot_copy[slot] = words;
+      slot_known[slot] = 1'b1;
+      pend(words, 1'b1);
+    endtask
+
+    static task automatic read_slot(input int slot, output logic [31:0] result[4], output bit ok);
+      reg_ops_t ops;
+      logic [31:0] words[$];
+      logic [31:0] failed_op;
+      for (int i = 0; i < 4; i++) ops.push_back(read_op(16'(32'(R_SLOT_BASE) + 16 * slot + 4 * i)));
+      command(ops, ok, words, failed_op);
+      if (ok && failed_op != '1) begin
+        fail($sformatf("read of slot %0d result failed at op %0d", slot, failed_op));
+        ok = 1'b0;
+      end
+      for (int i = 0; i < 4; i++) result[i] = ok ? words[i] : 'x;
+    endtask
+
+    static task automatic wait_slot(input int slot, input real timeout_ns, output logic [31:0] result[4],
+                                    output bit done);
+      real deadline;
+      bit ok;
+      deadline = $realtime + timeout_ns;
+      done = 1'b0;
+      forever begin
+        read_slot(slot, result, ok);
+        if (!ok) return;
+        if (result[0][1:0] == RES_DONE) begin
+          done = 1'b1;
+          return;
+        end
+        if ($realtime > deadline) begin
+          fail($sformatf("slot %0d still in state %0d after %0.0f us", slot, result[0][1:0], timeout_ns / 1000.0));
+          stuck = 1'b1;
+          return;
+        end
+        #1000;
+      end
+    endtask
+
+    static function automatic bytes_t count_bytes(input longint count);
+      bytes_t data;
+      for (int i = 0; i < 8; i++) data.push_back(8'(count >> (8 * i)));
+      return data;
+    endfunction
+
+    // Scans rung together write their results before the first is checked,
+    // so their bitmap guards and count words are left out until their turn.
+    static function automatic void pend(input slot_words_t words, input bit hold);
+      int rows, area;
+      rows = int'(words[D_ROW_COUNT]);
+      area = ((rows + 7) / 8 + 7) / 8 * 8 + 8;
+      for (int i = 0; i < 8; i++)
+        if (hold) pending[int'(words[D_COUNT_ADDR][27:0]) + i] = 1'b1;
+        else pending.delete(int'(words[D_COUNT_ADDR][27:0]) + i);
+      if (!words[D_SCAN_CTRL][9])
+        for (int i = 0; i < area; i++)
+          if (hold) pending[int'(words[D_BITMAP_ADDR][27:0]) + i] = 1'b1;
+          else pending.delete(int'(words[D_BITMAP_ADDR][27:0]) + i);
+    endfunction
+
+    // Wait for a scan and check its result, bitmap, count and the memory around them.
+    static task automatic check_scan(input int slot, input slot_words_t words, input int expected_error,
+                                     input longint expected_count, input bit has_bitmap, input bytes_t bitmap,
+                                     input real timeout_ns, input string label);
+      logic [31:0] result[4];
+      bit done;
+      int failures_before;
+      longint count;
+      logic [27:0] bitmap_address, count_address;
+
+      failures_before = case_failures;
+      pend(words, 1'b0);
+      wait_slot(slot, timeout_ns, result, done);
+      if (!done) return;
+      count = {result[2], result[1]};
+      if (int'(result[0][7:4]) != expected_error)
+        fail($sformatf("%s: slot %0d ended with error %0d, expected %0d", label, slot, result[0][7:4], expected_error));
+      if (result[0][31:16] != words[D_SCAN_TAG][15:0])
+        fail($sformatf("%s: slot %0d carries tag %h, expected %h", label, slot, result[0][31:16],
+                       words[D_SCAN_TAG][15:0]));
+      if (expected_error == 0 && int'(result[0][7:4]) == 0) begin
+        bitmap_address = words[D_BITMAP_ADDR][27:0];
+        count_address = words[D_COUNT_ADDR][27:0];
+        if (count != expected_count)
+          fail($sformatf("%s: slot %0d counted %0d rows, expected %0d", label, slot, count, expected_count));
+        fetch_expect(count_address, count_bytes(expected_count), $sformatf("%s count word", label));
+        shadow_set(count_address, count_bytes(expected_count));
+        if (has_bitmap) begin
+          fetch_expect(bitmap_address, bitmap, $sformatf("%s bitmap", label));
+          shadow_set(bitmap_address, bitmap);
+        end
+      end
+      check_shadow($sformatf("%s, memory outside its results", label));
+      if (case_failures == failures_before)
+        note($sformatf("%s: slot %0d done, error %0d, count %0d, %0d bitmap bytes, %0d cycles", label, slot,
+                       result[0][7:4], count, has_bitmap ? bitmap.size() : 0, result[3]));
+    endtask
+
+    static task automatic run_scan(input int slot, input slot_words_t words, input int expected_error,
+                                   input longint expected_count, input bit has_bitmap, input bytes_t bitmap,
+                                   input real timeout_ns, input string label);
+      bit ok;
+      write_slot(slot, words, 1'b1, ok);
+      if (!ok) return;
+      check_scan(slot, words, expected_error, expected_count, has_bitmap, bitmap, timeout_ns, label);
+    endtask
+
+    static task automatic ring(input logic [31:0] slots[$], input int port = -1);
+      reg_ops_t ops;
+      bit ok;
+      logic [31:0] words[$];
+      logic [31:0] failed_op;
+      foreach (slots[i]) ops.push_back(write_op(R_DOORBELL, slots[i]));
+      command(ops, ok, words, failed_op, port);
+      if (ok && failed_op != '1) fail($sformatf("doorbell op %0d failed", failed_op));
+    endtask
+
+    static task automatic slot_state(input int slot, output int state);
+      logic [31:0] result[4];
+      bit ok;
+      read_slot(slot, result, ok);
+      state = ok ? int'(result[0][1:0]) : -1;
+    endtask
+
+    // descriptors built here
+    static function automatic slot_words_t empty_words();
+      slot_words_t words;
+      foreach (words[i]) words[i] = '0;
+      return words;
+    endfunction
+
+    static function automatic slot_words_t int32_words(input int lane, input logic [27:0] base, input int first,
+                                                       input int count, input int threshold, input logic [27:0] bitmap,
+                                                       input logic [27:0] count_address, input logic [15:0] tag);
+      slot_words_t words;
+      lane_ctrl_t control;
+      words = empty_words();
+      control = '0;
+      control.kind = KIND_PRIMITIVE;
+      control.num = NUM_SIGNED;
+      control.width_m1 = 3'd3;
+      control.op = OP_GT;
+      words[D_FIRST_ROW] = 32'(first);
+      words[D_ROW_COUNT] = 32'(count);
+      words[D_BITMAP_ADDR] = {4'h0, bitmap};
+      words[D_COUNT_ADDR] = {4'h0, count_address};
+      words[D_SCAN_CTRL] = 32'h1 << lane;
+      words[D_SCAN_TAG] = {16'h0, tag};
+      words[D_LANE_BASE + D_LANE_WORDS * lane + L_CTRL] = 32'(control);
+      words[D_LANE_BASE + D_LANE_WORDS * lane + L_VALUES] = {4'h0, base};
+      words[D_LANE_BASE + D_LANE_WORDS * lane + L_CONST_A_LO] = 32'(threshold);
+      words[D_LANE_BASE + D_LANE_WORDS * lane + L_CONST_A_HI] = threshold < 0 ? 32'hFFFF_FFFF : 32'h0;
+      return words;
+    endfunction
+
+    // Every int64 passes GE with the smallest constant, so the long scan counts every row.
+    static function automatic slot_words_t long_words(input int lane, input logic [27:0] count_address,
+                                                      input logic [15:0] tag);
+      slot_words_t words;
+      lane_ctrl_t control;
+      words = empty_words();
+      control = '0;
+      control.kind = KIND_PRIMITIVE;
+      control.num = NUM_SIGNED;
+      control.width_m1 = 3'd7;
+      control.op = OP_GE;
+      words[D_ROW_COUNT] = 32'(LONG_ROWS);
+      words[D_COUNT_ADDR] = {4'h0, count_address};
+      words[D_SCAN_CTRL] = (32'h1 << lane) | 32'h200;
+      words[D_SCAN_TAG] = {16'h0, tag};
+      words[D_LANE_BASE + D_LANE_WORDS * lane + L_CTRL] = 32'(control);
+      words[D_LANE_BASE + D_LANE_WORDS * lane + L_VALUES] = {4'h0, LONG_BASE};
+      words[D_LANE_BASE + D_LANE_WORDS * lane + L_CONST_A_HI] = 32'h8000_0000;
+      return words;
+    endfunction
+
+    // a guarded count word, and a guarded bitmap area for a number of rows
+    static task automatic guard(input int bytes, output logic [27:0] address);
+      address = take(bytes);
+      pool_add(address, filled(bytes, 8'hA5));
+    endtask
+
+    // int32 column with values around zero, and the expected result of GT
+    static task automatic load_columns();
+      for (int c = 0; c < 2; c++) begin
+        bytes_t data;
+        column_values[c].delete();
+        for (int row = 0; row < 128; row++) begin
+          int value;
+          value = int'($urandom_range(2000)) - 1000;
+          column_values[c].push_back(value);
+          for (int b = 0; b < 4; b++) data.push_back(8'(value >> (8 * b)));
+        end
+        pool_add(c == 0 ? COLUMN_A : COLUMN_B, data);
+      end
+    endtask
+
+    static function automatic bytes_t int32_bitmap(input int column, input int first, input int count,
+                                                   input int threshold, output longint matched);
+      bytes_t bitmap;
+      matched = 0;
+      for (int i = 0; i < (count + 7) / 8; i++) bitmap.push_back(8'h00);
+      for (int i = 0; i < count; i++)
+        if (column_values[column][first + i] > threshold) begin
+          bitmap[i / 8][i % 8] = 1'b1;
+          matched++;
+        end
+      return bitmap;
+    endfunction
+
+    static task automatic prepare_small(input int lane, input int column, input int first, input int count,
+                                        input logic [15:0] tag);
+      logic [27:0] bitmap, count_address;
+      guard(((count + 7) / 8 + 7) / 8 * 8 + 8, bitmap);
+      guard(8, count_address);
+      pool_run();
+      small_words = int32_words(lane, column == 0 ? COLUMN_A : COLUMN_B, first, count, 0, bitmap, count_address, tag);
+      small_bitmap = int32_bitmap(column, first, count, 0, small_count);
+    endtask
+
+    static task automatic small_scan(input int slot, input int lane, input string label);
+      prepare_small(lane, 0, 5, 41, 16'h5A11);
+      run_scan(slot, small_words, 0, small_count, 1'b1, small_bitmap, 200000.0, label);
+    endtask
+
+    // start the long scan and make sure it runs
+    static task automatic start_long(input int slot, input int lane, output slot_words_t words, input int port = -1);
+      logic [27:0] count_address;
+      bit ok;
+      int state;
+      guard(8, count_address);
+      pool_run();
+      words = long_words(lane, count_address, 16'h10C0);
+      write_slot(slot, words, 1'b1, ok);
+      #6000;
+      slot_state(slot, state);
+      if (state != int'(RES_RUNNING))
+        fail($sformatf("the long scan in slot %0d is in state %0d, not running", slot, state));
+    endtask
+
+    // status
+    static task automatic read_status(output logic [31:0] status, input int port = -1);
+      reg_read(R_STATUS, status, port);
+    endtask
+
+    static task automatic wait_status(input int bit_index, input logic value, input real timeout_ns,
+                                      input int port = -1);
+      logic [31:0] status;
+      real deadline;
+      deadline = $realtime + timeout_ns;
+      forever begin
+        read_status(status, port);
+        if (status[bit_index] === value) return;
+        if ($realtime > deadline) begin
+          fail($sformatf("STATUS[%0d] still not %0d after %0.0f us", bit_index, value, timeout_ns / 1000.0));
+          return;
+        end
+        #1000;
+      end
+    endtask
+
+    static task automatic clear_memory_lost();
+      logic [31:0] status;
+      read_status(status);
+      if (status[1] !== 1'b1) fail($sformatf("memory-lost is not set, STATUS %h", status));
+      reg_write(R_CONTROL, 32'h2);
+      read_status(status);
+      if (status[1] !== 1'b0) fail($sformatf("memory-lost still set after CONTROL[1], STATUS %h", status));
+    endtask
+
+    // replay of the reference model's case files
+    static function automatic string column_kind(input string name);
+      for (int i = 0; i + 4 <= name.len(); i++) begin
+        if (name.substr(i, i + 3) == "list") return "list";
+        if (name.substr(i, i + 3) == "stru") return "struct";
+        if (name.substr(i, i + 3) == "stri") return "string";
+        if (name.substr(i, i + 3) == "bina") return "binary";
+        if (name.substr(i, i + 3) == "bool") return "bool";
+      end
+      return "primitive";
+    endfunction
+
+    static function automatic bit is_type_case(input string name);
+      return name.len() > 8 && name.substr(0, 7) == "ci_type_";
+    endfunction
+
+    // Move lane n to lane n + rotation. Lists with element validity need lane
+    // pairs 2k and 2k + 1, so the rotation is kept even where they appear.
+    static function automatic slot_words_t rotate(input slot_words_t words, input int rotation);
+      slot_words_t moved;
+      logic [7:0] enable;
+      moved = words;
+      enable = words[D_SCAN_CTRL][7:0];
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        int target;
+        target = (lane + rotation) % NUM_LANES;
+        moved[D_SCAN_CTRL][target] = enable[lane];
+        for (int w = 0; w < D_LANE_WORDS; w++)
+          moved[D_LANE_BASE + D_LANE_WORDS * target + w] = words[D_LANE_BASE + D_LANE_WORDS * lane + w];
+      end
+      return moved;
+    endfunction
+
+    static function automatic bit has_lane_pairs(input int scan);
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        lane_ctrl_t control;
+        control = lane_ctrl_t'(case_descriptor[SLOT_WORDS * scan + D_LANE_BASE + D_LANE_WORDS * lane][27:0]);
+        if (control.elem_nullable || control.kind == KIND_ELEMVALID) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    static function automatic bit uses_element_validity(input slot_words_t words);
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        lane_ctrl_t control;
+        control = lane_ctrl_t'(words[D_LANE_BASE + D_LANE_WORDS * lane][27:0]);
+        if (words[D_SCAN_CTRL][lane] && control.elem_nullable) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // Read a case file, rotate its lanes and load its regions.
+    static task automatic replay_load(input string name, input int rotation_seed, output int rotation, output bit ok);
+      string path;
+      bit pairs;
+
+      path = {cases_folder, "/", name, ".case"};
+      read_case(path, ok);
+      if (!ok) begin
+        fail($sformatf("cannot read %s", path));
+        return;
+      end
+
+      // the rotation applies to every scan of the file
+      pairs = 1'b0;
+      for (int s = 0; s < case_scan_slot.size(); s++) pairs |= has_lane_pairs(s);
+      rotation = rotation_seed % NUM_LANES;
+      if (pairs) rotation = rotation & ~1;
+      note($sformatf("%s: %0d regions, %0d scans, lanes moved up by %0d", name, case_region_address.size(),
+                     case_scan_slot.size(), rotation));
+
+      // load every region
+      for (int r = 0; r < case_region_address.size(); r++)
+        pool_add(case_region_address[r], slice(case_bytes, case_region_first[r], case_region_size[r]));
+      pool_run();
+      if (plant == "memory") begin
+        shadow[int'(case_region_address[0])] = ~shadow[int'(case_region_address[0])];
+        plant = "";
+        note("planted fault: one loaded byte changed in the expected memory");
+      end
+    endtask
+
+    // Long scans get 100 ns per row and lane, and never less than 400 us.
+    static function automatic real scan_timeout_ns(input slot_words_t words);
+      real timeout;
+      timeout = 100.0 * real'(words[D_ROW_COUNT]) * real'($countones(words[D_SCAN_CTRL][7:0]));
+      return timeout > 400000.0 ? timeout : 400000.0;
+    endfunction
+
+    // performance counters of the last scan: cycles, channel words, channel busy, lane stalls
+    static task automatic read_counters(output logic [31:0] counters[$]);
+      reg_ops_t ops;
+      bit ok;
+      logic [31:0] failed_op;
+      for (int i = 0; i < 6; i++) ops.push_back(read_op(16'(R_PERF_BASE + 16'(4 * i))));
+      for (int lane = 0; lane < NUM_LANES; lane++) ops.push_back(read_op(16'(R_PERF_BASE + 16'h20 + 16'(4 * lane))));
+      command(ops, ok, counters, failed_op);
+      if (!ok || failed_op != '1) begin
+        fail("reading the performance counters failed");
+        counters.delete();
+      end
+    endtask
+
+    // SDRAM data cycles over every cycle of both channels, from model burst counts
+    static function automatic real sdram_efficiency(input traffic_t first, input traffic_t last);
+      real cycles;
+      cycles = 2.0 * (last.time_ns - first.time_ns) / SDRAM_PERIOD_NS;
+      return cycles > 0.0 ? 100.0 * 8.0 * real'(last.bursts - first.bursts) / cycles : 0.0;
+    endfunction
+
+    static function automatic real megabytes(input longint bytes, input real elapsed_ns);
+      return elapsed_ns > 0.0 ? 1000.0 * real'(bytes) / elapsed_ns : 0.0;
+    endfunction
+
+    // share of the SDRAM peak, two channels of 4 bytes per sdram_clk cycle
+    static function automatic real peak_percent(input longint bytes, input real elapsed_ns);
+      return elapsed_ns > 0.0 ? 100.0 * real'(bytes) * SDRAM_PERIOD_NS / (8.0 * elapsed_ns) : 0.0;
+    endfunction
+
+    // Work out the figures of one scan from its doorbell to its done, and add
+    // its channel bytes and time to the totals of its case file.
+    static task automatic report_scan(input int slot, input slot_words_t words, input string label,
+                                      inout longint total_bytes, inout real total_ns);
+      traffic_t first, last;
+      real elapsed;
+      longint bytes, cycles, words_moved, stalls;
+      logic [31:0] counters[$];
+      int lanes;
+
+      first = at_doorbell[slot];
+      last = at_done[slot];
+      if (last.time_ns <= first.time_ns) begin
+        fail($sformatf("%s: slot %0d shows no done after its doorbell, so the scan cannot be timed", label, slot));
+        return;
+      end
+      elapsed = last.time_ns - first.time_ns;
+      bytes = 8 * (last.read_words - first.read_words + last.result_words - first.result_words +
+                   last.load_words - first.load_words);
+      total_bytes += bytes;
+      total_ns += elapsed;
+      note($sformatf("%s: %0d bytes over the channels in %0.3f us from doorbell to done, %0.1f MB/s", label, bytes,
+                     elapsed / 1000.0, megabytes(bytes, elapsed)));
+      note($sformatf("%s: SDRAM data cycles %0.1f%% of both channels, %0d refreshes in %0.1f refresh intervals", label,
+                     sdram_efficiency(first, last), last.refreshes - first.refreshes, elapsed / REFRESH_NS));
+
+      // the device's own counters cover the scan's run state only
+      read_counters(counters);
+      if (counters.size() != 6 + NUM_LANES) return;
+      cycles = {counters[1], counters[0]};
+      words_moved = longint'(counters[2]) + longint'(counters[3]);
+      stalls = 0;
+      lanes = 0;
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        if (words[D_SCAN_CTRL][lane]) begin
+          stalls += longint'(counters[6 + lane]);
+          lanes++;
+        end
+      note($sformatf("%s: counters %0d cycles, words %0d and %0d (%0.1f%% of the SDRAM peak), busy %0d and %0d", label,
+                     cycles, counters[2], counters[3], peak_percent(8 * words_moved, real'(cycles) * CORE_PERIOD_NS),
+                     counters[4], counters[5]));
+      note($sformatf("%s: %0d lanes stalled in %0.1f%% of their cycles", label, lanes,
+                     lanes > 0 && cycles > 0 ? 100.0 * real'(stalls) / (real'(lanes) * real'(cycles)) : 0.0));
+    endtask
+
+    static task automatic replay_body(input string name, input int rotation_seed);
+      bit ok;
+      int rotation, failures_before;
+      longint total_bytes;
+      real total_ns;
+
+      replay_load(name, rotation_seed, rotation, ok);
+      if (!ok) return;
+      total_bytes = 0;
+      total_ns = 0.0;
+
+      for (int s = 0; s < case_scan_slot.size(); s++) begin
+        slot_words_t words;
+        int expected_error;
+        longint expected_count;
+        bit has_bitmap;
+        bytes_t bitmap;
+        string label;
+
+        for (int w = 0; w < SLOT_WORDS; w++) words[w] = case_descriptor[SLOT_WORDS * s + w];
+        words = rotate(words, rotation);
+        expected_error = case_scan_error[s];
+        expected_count = case_scan_count[s];
+        has_bitmap = case_scan_has_bitmap[s];
+        bitmap = slice(case_bytes, case_bitmap_first[s], case_bitmap_size[s]);
+        if (plant == "bitmap" && has_bitmap) begin
+          bitmap[0][0] = !bitmap[0][0];
+          plant = "";
+          note("planted fault: bit 0 of the expected bitmap flipped");
+        end
+        label = $sformatf("%s scan %0d (rows %0d from %0d)", name, s, words[D_ROW_COUNT], words[D_FIRST_ROW]);
+        if (case_scan_state[s] != int'(RES_DONE)) fail($sformatf("%s expects state %0d", label, case_scan_state[s]));
+
+        // this build refuses lists whose elements are nullable
+        if (refuse_elem_nullable && expected_error == 0 && words[D_ROW_COUNT] != 0 &&
+            uses_element_validity(words)) begin
+          note($sformatf("%s: nullable list elements, ERR_TYPE expected from this build", label));
+          expected_error = int'(ERR_TYPE);
+          has_bitmap = 1'b0;
+        end
+        if (has_bitmap && case_bitmap_address[s] != words[D_BITMAP_ADDR][27:0])
+          fail($sformatf("%s: B line at %h, descriptor bitmap at %h", label, case_bitmap_address[s],
+                         words[D_BITMAP_ADDR]));
+
+        failures_before = case_failures;
+        run_scan(case_scan_slot[s], words, expected_error, expected_count, has_bitmap, bitmap, scan_timeout_ns(words),
+                 label);
+        if (rate_report) report_scan(case_scan_slot[s], words, label, total_bytes, total_ns);
+
+        // keep the 0-, 1- and 2-row scans of each column type
+        if (is_type_case(name) && words[D_ROW_COUNT] <= 2) begin
+          string key;
+          key = $sformatf("%s:%0d", column_kind(name), words[D_ROW_COUNT]);
+          if (case_failures == failures_before) rows_passed[key] = rows_passed.exists(key) ? rows_passed[key] + 1 : 1;
+          else rows_failed[key] = rows_failed.exists(key) ? rows_failed[key] + 1 : 1;
+        end
+      end
+
+      // one figure per case file, over all of its scans
+      if (rate_report) $display("ovf_top_tb: rate %s bytes %0d ns %0.1f dropped 0", name, total_bytes, total_ns);
+    endtask
+
+    static task automatic case_replay(input string name, input int index);
+      if (!begin_case({"replay_", name})) return;
+      if (!skipped()) begin
+        shadow.delete();
+        replay_body(name, index);
+      end
+      end_case();
+    endtask
+
+    // cases
+    static task automatic case_startup();
+      bit ok;
+      logic [31:0] value;
+      bit found;
+      bytes_t frame;
+      arp_t arp;
+
+      if (!begin_case("startup")) return;
+
+      // wait for the PLLs, the watchdogs and the first OPEN
+      open_session(ok, 0, 30, 10000.0);
+      if (!ok) begin
+        end_case();
+        return;
+      end
+      device_up = 1'b1;
+
+      // ARP on both ports
+      for (int port = 0; port < 2; port++) begin
+        if (port == 0) u_phy0.send_frame(arp_request(station_ip(port)));
+        else u_phy1.send_frame(arp_request(station_ip(port)));
+        found = 1'b0;
+        while (!found) begin
+          bit got;
+          if (port == 0) u_phy0.receive_frame(frame, got, 20000.0);
+          else u_phy1.receive_frame(frame, got, 20000.0);
+          if (!got) break;
+          found = parse_arp(frame, arp);
+        end
+        if (!found) fail($sformatf("no ARP reply on port %0d", port));
+        else if (arp.operation != 16'd2 || arp.sender_mac != station_mac(port) || arp.sender_ip != station_ip(port) ||
+                 arp.target_mac != HOST_MAC || arp.target_ip != HOST_IP || get48(frame, 0) != HOST_MAC)
+          fail($sformatf("port %0d ARP reply is operation %0d from %h %h to %h %h", port, arp.operation,
+                         arp.sender_mac, arp.sender_ip, arp.target_mac, arp.target_ip));
+        else note($sformatf("port %0d answered ARP with %h", port, arp.sender_mac));
+      end
+
+      // identity, then memory-lost from power-up
+      reg_read(R_ID, value);
+      if (value !== ID_VALUE) fail($sformatf("ID reads %h", value));
+      reg_read(R_VERSION, value);
+      if (value !== VERSION_VALUE) fail($sformatf("VERSION reads %h", value));
+      read_status(value);
+      if (value[5:4] !== 2'b11) fail($sformatf("STATUS %h does not show both port clocks", value));
+      wait_status(2, 1'b0, 50000.0);
+      wait_status(3, 1'b0, 50000.0);
+      clear_memory_lost();
+
+      // first load waits for the SDRAM initialisation
+      load_checked(take(64), pattern(64, 8'h01));
+      end_case();
+    endtask
+
+    static task automatic case_bad_fcs();
+      logic [27:0] address;
+      bytes_t first, second;
+      logic [31:0] earlier, later;
+      logic [15:0] sequence_number;
+      bit found;
+      reply_t reply;
+      logic [31:0] words[$];
+      bytes_t data;
+
+      if (!begin_case("bad_fcs")) return;
+      if (skipped()) begin
+        end_case();
+        return;
+      end
+      shadow.delete();
+      address = take(64);
+      first = pattern(64, 8'h11);
+      second = pattern(64, 8'h77);
+      load_checked(address, first);
+      reg_read(R_NET_BASE + R_NET_FCS, earlier);
+
+      // a LOAD whose FCS is wrong must vanish
+      sequence_number = load_sequence;
+      note("port 0 sends a LOAD with a corrupted FCS");
+      send_request_corrupt(0, load_request(session, sequence_number, address, second));
+      await_reply(0, PKT_LOAD, session, sequence_number, {4'h0, address}, 20000.0, found, reply, words, data);
+      if (found) fail($sformatf("the corrupted LOAD was answered with status %0d", reply.status));
+      check_shadow("after the corrupted LOAD");
+      reg_read(R_NET_BASE + R_NET_FCS, later);
+      if (later != earlier + 1) fail($sformatf("port 0 FCS errors went from %0d to %0d", earlier, later));
+
+      // the same LOAD sent intact is taken
+      load_checked(address, second, 0);
+      end_case();
+    endtask
+
+    // zero-row scan in slot 7 whose doorbell shows each execution in SCANS_DONE
+    static task automatic prepare_zero_scan(output reg_ops_t ops);
+      slot_words_t words;
+      logic [27:0] count_address;
+      bit ok;
+      guard(8, count_address);
+      pool_run();
+      words = int32_words(0, COLUMN_A, 0, 0, 0, count_address, count_address, 16'h2E00);
+      write_slot(7, words, 1'b0, ok);
+      ops.delete();
+      ops.push_back(write_op(R_DOORBELL, 32'd7));
+      ops.push_back(read_op(R_SCANS_DONE));
+    endtask
+
+    static task automatic expect_same_reply(input reply_t first, input logic [31:0] first_words[$],
+                                            input reply_t second, input logic [31:0] second_words[$],
+                                            input int second_port);
+      reply_t adjusted;
+      adjusted = first;
+      adjusted.port = 8'(second_port);
+      if (second != adjusted || second_words != first_words)
+        fail($sformatf("repeat got status %0d detail %h words %p, the first reply had status %0d detail %h words %p",
+                       second.status, second.detail, second_words, first.status, first.detail, first_words));
+      else note($sformatf("repeat on port %0d got the cached reply", second_port));
+    endtask
+
+    static task automatic expect_scans_done(input logic [31:0] earlier, input string what);
+      logic [31:0] later;
+      logic [31:0] result[4];
+      bit done;
+      wait_slot(7, 50000.0, result, done);
+      reg_read(R_SCANS_DONE, later);
+      if (later != earlier + 1) fail($sformatf("%s: SCANS_DONE went from %0d to %0d", what, earlier, later));
+      else note($sformatf("%s: the doorbell executed once", what));
+      shadow_set(slot_copy[7][D_COUNT_ADDR][27:0], count_bytes(0));
+      check_shadow(what);
+    endtask
+
+    static task automatic case_duplicate_command();
+      reg_ops_t ops, stale_ops;
+      logic [31:0] earlier;
+      logic [15:0] sequence_number;
+      bit found;
+      reply_t first, second;
+      logic [31:0] first_words[$], second_words[$];
+
+      if (!begin_case("duplicate_command")) return;
+      if (skipped()) begin
+        end_case();
+        return;
+      end
+      shadow.delete();
+      prepare_zero_scan(ops);
+      reg_read(R_SCANS_DONE, earlier);
+
+      sequence_number = command_sequence;
+      raw_command(0, session, sequence_number, ops, reply_timeout_ns, found, first, first_words);
+      if (!found || first.status != PST_OK || first.detail != '1) begin
+        fail("the doorbell command failed");
+        end_case();
+        return;
+      end
+      #5000;
+      raw_command(0, session, sequence_number, ops, reply_timeout_ns, found, second, second_words);
+      if (!found) fail("the repeated command got no reply");
+      else expect_same_reply(first, first_words, second, second_words, 0);
+      command_sequence = sequence_number + 16'd1;
+
+      // two behind the expected sequence is stale
+      stale_ops.push_back(read_op(R_ID));
+      raw_command(1, session, sequence_number - 16'd1, stale_ops, reply_timeout_ns, found, second, second_words);
+      if (!found || second.status != PST_STALE || second.expected != command_sequence)
+        fail($sformatf("an older command got status %0d expected %0d", second.status, second.expected));
+      expect_scans_done(earlier, "duplicate_command");
+      end_case();
+    endtask
+
+    static task automatic case_retry_other_port();
+      reg_ops_t ops;
+      logic [31:0] earlier;
+      logic [15:0] sequence_number;
+      bit found;
+      reply_t first, second;
+      logic [31:0] first_words[$], second_words[$];
+
+      if (!begin_case("retry_other_port")) return;
+      if (skipped()) begin
+        end_case();
+        return;
+      end
+      shadow.delete();
+      prepare_zero_scan(ops);
+      reg_read(R_SCANS_DONE, earlier);
+
+      // the reply on port 0 is taken and dropped, as if lost on the way
+      sequence_number = command_sequence;
+      raw_command(0, session, sequence_number, ops, reply_timeout_ns, found, first, first_words);
+      if (!found || first.status != PST_OK) fail("the command on port 0 failed");
+      else note("port 0 reply dropped");
+      raw_command(1, session, sequence_number, ops, reply_timeout_ns, found, second, second_words);
+      if (!found) fail("the retry on port 1 got no reply");
+      else expect_same_reply(first, first_words, second, second_words, 1);
+      command_sequence = sequence_number + 16'd1;
+      expect_scans_done(earlier, "retry_other_port");
+      end_case();
+    endtask
+
+    // PM-1: a delayed copy of the current OPEN after a command whose reply was lost
+    static task automatic case_duplicate_open();
+      reg_ops_t ops, ring_ops;
+      logic [31:0] earlier;
+      logic [15:0] sequence_number;
+      bit found, ok;
+      reply_t first, second, open_reply;
+      logic [31:0] first_words[$], second_words[$];
+      bytes_t data;
+      logic [7:0] opened;
+
+      if (!begin_case("duplicate_open")) return;
+      if (skipped()) begin
+        end_case();
+        return;
+      end
+      shadow.delete();
+      open_session(ok, 1, 3, reply_timeout_ns);
+      opened = session;
+      slot_known[7] = 1'b0;
+      prepare_zero_scan(ops);
+      reg_read(R_SCANS_DONE, earlier, 0);
+
+      // the doorbell executes and its reply is lost
+      ring_ops.push_back(write_op(R_DOORBELL, 32'd7));
+      sequence_number = command_sequence;
+      raw_command(0, session, sequence_number, ring_ops, reply_timeout_ns, found, first, first_words);
+      if (!found || first.status != PST_OK) fail($sformatf("command %0d of the new session failed", sequence_number));
+      else note($sformatf("reply to the doorbell command %0d dropped", sequence_number));
+
+      // the delayed OPEN of the same session resets nothing
+      send_request(1, open_request(opened));
+      await_reply(1, PKT_OPEN, opened, 16'h0, 32'h0, reply_timeout_ns, found, open_reply, second_words, data);
+      if (!found) fail("the copy of the OPEN got no reply");
+      else if (open_reply.status != PST_OK || open_reply.expected != sequence_number + 16'd1)
+        fail($sformatf("the copy of the OPEN answered status %0d, expected sequence %0d", open_reply.status,
+                       open_reply.expected));
+      else note($sformatf("the copy of OPEN %0d answered OK with expected sequence %0d", opened, open_reply.expected));
+
+      raw_command(0, session, sequence_number, ring_ops, reply_timeout_ns, found, second, second_words);
+      if (!found) fail("the copy of the doorbell command got no reply");
+      else expect_same_reply(first, first_words, second, second_words, 0);
+      command_sequence = sequence_number + 16'd1;
+      expect_scans_done(earlier, "duplicate_open");
+      end_case();
+    endtask
+
+    // PM-2: a delayed OPEN of an earlier session, and session numbers that wrap
+    static task automatic case_stale_open();
+      bit found, ok;
+      reply_t reply;
+      logic [31:0] words[$];
+      bytes_t data, copy;
+      logic [7:0] earlier_session, hops[3];
+      logic [31:0] value;
+
+      if (!begin_case("stale_open")) return;
+      if (skipped()) begin
+        end_case();
+        return;
+      end
+      shadow.delete();
+      open_session(ok, 1, 3, reply_timeout_ns);
+      earlier_session = session;
+      copy = open_request(earlier_session);
+      open_session(ok, 0, 3, reply_timeout_ns);
+
+      send_request(1, copy);
+      await_reply(1, PKT_OPEN, earlier_session, 16'h0, 32'h0, reply_timeout_ns, found, reply, words, data);
+      if (!found || reply.status != PST_STALE || reply.expected != {8'h0, session})
+        fail($sformatf("the copy of OPEN %0d answered status %0d with %0d, expected PST_STALE with %0d",
+                       earlier_session, found ? int'(reply.status) : -1, reply.expected, session));
+      else note($sformatf("the copy of OPEN %0d answered PST_STALE with session %0d", earlier_session, session));
+      load_checked(take(64), pattern(64, 8'h2A), 0);
+      reg_read(R_ID, value, 0);
+      if (value !== ID_VALUE) fail($sformatf("ID reads %h in the new session", value));
+
+      // three OPENs each 100 ahead of the last, through the wrap at 255
+      for (int i = 0; i < 3; i++) begin
+        hops[i] = 8'(session + 8'd100);
+        if (hops[i] == 8'd0) hops[i] = 8'd1;
+        next_session = hops[i];
+        open_session(ok, i % 2, 3, reply_timeout_ns);
+      end
+      send_request(0, open_request(hops[1]));
+      await_reply(0, PKT_OPEN, hops[1], 16'h0, 32'h0, reply_timeout_ns, found, reply, words, data);
+      if (!found || reply.status != PST_STALE || reply.expected != {8'h0, hops[2]})
+        fail($sformatf("OPEN %0d after %0d answered status %0d with %0d", hops[1], hops[2],
+                       found ? int'(reply.status) : -1, reply.expected));
+      else note($sformatf("OPEN %0d after %0d answered PST_STALE", hops[1], hops[2]));
+      next_session = hops[2] == 8'd255 ? 8'd1 : hops[2] + 8'd1;
+      end_case();
+    endtask
+
+    // PM-3 and PM-4 need the channel 0 writes held while an OPEN waits. A
+    // force on the write handshake inside u_mem0 made verilation take most of
+    // an hour, and the design has no other hold point, so both cases fail as not run.
+    static task automatic case_open_waits_for_load(input bit repeat_open);
+      if (!begin_case(repeat_open ? "repeat_open_busy" : "open_waits_for_load")) return;
+      fail("not run, no hold point for channel 0 writes");
+      end_case();
+    endtask
+
+    // PM-5: a replayed copy of an old LOAD restores the old bytes
+    static task automatic case_load_replay_overwrite();
+      logic [27:0] address;
+      bytes_t first_data, second_data;
+      bit found, ok;
+      reply_t reply;
+
+      if (!begin_case("load_replay_overwrite")) return;
+      if (skipped()) begin
+        end_case();
+        return;
+      end
+      shadow.delete();
+      open_session(ok, 0, 3, reply_timeout_ns);
+      address = take(64);
+      first_data = pattern(64, 8'h71);
+      second_data = pattern(64, 8'h17);
+      load(1, session, 16'd1, address, first_data, reply_timeout_ns, found, reply);
+      if (!found || reply.status != PST_OK) fail("LOAD 1 failed");
+      load(0, session, 16'd3, address, second_data, reply_timeout_ns, found, reply);
+      if (!found || reply.status != PST_OK) fail("LOAD 3 failed");
+      load(1, session, 16'd1, address, first_data, reply_timeout_ns, found, reply);
+      if (!found || reply.status != PST_OK) fail("the copy of LOAD 1 was not replayed");
+      load_sequence = 16'd4;
+      fetch_expect(address, first_data, "FETCH after the replayed copy");
+      shadow_set(address, first_data);
+      check_shadow("after the replayed copy");
+      end_case();
+    endtask
+
+    // PM-6: a LOAD left behind by the whole window
+    static task automatic case_load_window_edge();
+      logic [27:0] base, late;
+      bit found, ok;
+      reply_t reply;
+      int wrong;
+
+      if (!begin_case("load_window_edge")) return;
+      if (skipped()) begin
+        end_case();
+        return;
+      end
+      shadow.delete();
+      open_session(ok, 0, 3, reply_timeout_ns);
+      base = take(8 * 256);
+      late = take(64);
+      load_checked(late, pattern(8, 8'hD0), 1);
+      wrong = 0;
+      for (int n = 2; n <= 257; n++) begin
+        load(0, session, 16'(n), 28'(base + 28'(8 * (n - 2))), pattern(8, 8'(n)), reply_timeout_ns, found, reply);
+        if (!found || reply.status != PST_OK) wrong++;
+        else shadow_set(28'(base + 28'(8 * (n - 2))), pattern(8, 8'(n)));
+      end
+      if (wrong != 0) fail($sformatf("%0d of LOADs 2 to 257 failed", wrong));
+      else note("LOADs 2 to 257 acknowledged");
+      load(1, session, 16'd1, late, pattern(8, 8'h33), reply_timeout_ns, found, reply);
+      if (!found || reply.status != PST_STALE || reply.expected != 16'd2)
+        fail($sformatf("LOAD 1 after LOAD 257 answered status %0d with %0d", found ? int'(reply.status) : -1,
+                       reply.expected));
+      else note("LOAD 1 after LOAD 257 answered PST_STALE with 2");
+      load(0, session, 16'd2, base, pattern(8, 8'd2), reply_timeout_ns, found, reply);
+      if (!found || reply.status != PST_OK) fail("LOAD 2, 255 behind, was not replayed");
+      load_sequence = 16'd258;
+      check_shadow("after the window edge");
+      end_case();
+    endtask
+
+    static task automatic case_host_restart_mid_load();
+      logic [27:0] regions[4];
+      bytes_t data;
+      logic [7:0] old_session, new_session;
+      logic [15:0] old_load, old_command;
+      bit found, open_found, ok;
+      reply_t reply, open_reply;
+      logic [31:0] words[$];
+      bytes_t unused;
+      reg_ops_t ops;
+
+      if (!begin_case("host_restart_mid_load")) return;
+      if (skipped()) begin
+        end_case();
+        return;
+      end
+      shadow.delete();
+      for (int i = 0; i < 4; i++) regions[i] = take(LOAD_MAX_BYTES);
+      for (int i = 0; i < 3; i++) load_checked(regions[i], pattern(256, 8'(16 * i)));
+      old_session = session;
+      old_load = load_sequence;
+      old_command = command_sequence;
+      new_session = next_session;
+
+      // the host restarts while a LOAD of the old session is on the wire
+      note($sformatf("session %0d restarts as %0d during a LOAD", old_session, new_session));
+      data = pattern(LOAD_MAX_BYTES, 8'h3C);
+      fork
+        load(0, old_session, old_load, regions[3], data, 4.0 * reply_timeout_ns, found, reply);
+        begin
+          #2000;
+          open_session(ok, 1, 3, reply_timeout_ns);
         end
       join
-      wait_status(3, 1'b0, 200000.0, 1);
-      found_list.push_back(found);
-      status_list.push_back(reply.status);
-      note($sformatf("LOAD %0d answered status %0d", i, found ? int'(reply.status) : -1));
-    end
-    wait_status(3, 1'b0, 200000.0, 1);
-    check_lost_loads(regions, payloads, found_list, status_list, lost);
-    if (lost == 0) fail("the channel 1 reset met no LOAD in flight");
-    for (int i = 0; i < 4; i++) if (status_list[i] != PST_OK) load_checked(regions[i], payloads[i]);
-    u_sdram1.refresh_check = 1'b1;
-    clear_memory_lost();
-
-    // PLL B unlocks as the first write packet of a LOAD enters channel 0
-    region = take(LOAD_MAX_BYTES);
-    spare = take(64);
-    data = pattern(LOAD_MAX_BYTES, 8'h6D);
-    prepare_small(3, 0, 2, 33, 16'h5D04);
-    write_slot(4, small_words, 1'b0, ok);
-    u_sdram0.refresh_check = 1'b0;
-    u_sdram1.refresh_check = 1'b0;
-    fork
-      load(0, session, load_sequence, region, data, 4.0 * reply_timeout_ns, found, reply);
-      begin
-        @(negedge dut.core_clk iff (dut.u_mem0.wr_valid[0] && dut.u_mem0.wr_ready[0]));
-        dut.u_clocks.u_pll_sdram.sim_unlock = 1'b1;
-        note("PLL B unlocked as a LOAD write packet enters channel 0");
-        #300;
-        ring('{32'd4}, 1);
-        slot_state(4, state);
-        if (state != int'(RES_QUEUED)) fail($sformatf("slot 4 is in state %0d while the channels are in reset", state));
-        expect_load_status(spare, pattern(64, 8'h01), PST_MEM_LOST, "LOAD while the channels are in reset");
-        expect_fetch_status(COLUMN_A, 64, PST_MEM_LOST, "FETCH while the channels are in reset");
-        read_status(status, 1);
-        if (status[3:1] !== 3'b111) fail($sformatf("STATUS %h while PLL B is unlocked", status));
-        dut.u_clocks.u_pll_sdram.sim_unlock = 1'b0;
+      if (!found) fail("the LOAD in flight during the OPEN got no reply");
+      else if (reply.status == PST_OK) begin
+        note("the LOAD in flight completed in the old session");
+        shadow_set(regions[3], data);
+      end else if (reply.status != PST_NO_SESSION) begin
+        fail($sformatf("the LOAD in flight answered status %0d", reply.status));
+      end else begin
+        note("the LOAD in flight was refused as the old session");
       end
-    join
-    load_sequence++;
-    if (!found) fail("the LOAD met by the PLL B unlock got no reply");
-    else if (reply.status != PST_MEM_LOST)
-      fail($sformatf("the LOAD met by the PLL B unlock answered status %0d", reply.status));
-    check_scan(4, small_words, 0, small_count, 1'b1, small_bitmap, 400000.0, "scan queued during the reset");
-    for (int channel = 0; channel < 2; channel++)
-      if (first_read_seen[channel])
-        note($sformatf("channel %0d took its first read %0d core_clk cycles after chan_rst fell", channel,
-                       first_read_cycles[channel]));
-    load_checked(region, data);
-    u_sdram0.refresh_check = 1'b1;
-    u_sdram1.refresh_check = 1'b1;
-    clear_memory_lost();
-    end_case();
-  endtask
+      check_shadow("after the restart");
 
-  task automatic case_sdram_reset_mid_scan();
-    slot_words_t long_scan;
-    reg_ops_t ops;
-    bit ok;
-    logic [31:0] words[$];
-    logic [31:0] failed_op;
-    bytes_t none;
+      // stale datagrams of the old session
+      load(0, old_session, old_load + 16'd1, regions[0], pattern(256, 8'hEE), reply_timeout_ns, found, reply);
+      if (!found || reply.status != PST_NO_SESSION)
+        fail($sformatf("a stale LOAD of the old session answered status %0d", found ? reply.status : -1));
+      ops.push_back(write_op(R_CONTROL, 32'h4));
+      raw_command(1, old_session, old_command, ops, reply_timeout_ns, found, reply, words);
+      if (!found || reply.status != PST_NO_SESSION)
+        fail($sformatf("a stale REGISTER of the old session answered status %0d", found ? reply.status : -1));
+      check_shadow("after the stale LOAD");
 
-    if (!begin_case("sdram_reset_mid_scan")) return;
-    if (skipped()) begin
+      // the new session starts again at sequence 1
+      for (int i = 0; i < 3; i++) load_checked(regions[i], pattern(256, 8'(16 * i + 5)));
+      reg_read(R_ID, words[0]);
+      load_columns();
+      pool_run();
+      small_scan(1, 6, "scan in the new session");
       end_case();
-      return;
-    end
-    shadow.delete();
-    load_columns();
-    prepare_small(0, 1, 9, 47, 16'h5C03);
-    write_slot(3, small_words, 1'b0, ok);
-    u_sdram0.refresh_check = 1'b0;
-    first_read_seen[0] = 1'b0;
-    start_long(2, 0, long_scan);
+    endtask
 
-    // channel 0 alone resets under the scan, and a scan queued at once waits for it
-    ops.push_back(write_op(R_CONTROL, 32'h10));
-    ops.push_back(write_op(R_DOORBELL, 32'd3));
-    command(ops, ok, words, failed_op, 1);
-    if (ok && failed_op != '1) fail($sformatf("op %0d of the channel reset command failed", failed_op));
-    note("CONTROL[4] resets channel 0 under the long scan");
-    check_scan(2, long_scan, int'(ERR_CHANNEL_RESET), 0, 1'b0, none, 400000.0, "long scan under the channel reset");
-    check_scan(3, small_words, 0, small_count, 1'b1, small_bitmap, 400000.0, "scan queued during the reset");
-    if (first_read_seen[0])
-      note($sformatf("channel 0 took its first read %0d core_clk cycles after chan_rst fell", first_read_cycles[0]));
-    else fail("no read reached channel 0 after its reset");
-    load_checked(take(LOAD_MAX_BYTES), pattern(LOAD_MAX_BYTES, 8'h17));
-    u_sdram0.refresh_check = 1'b1;
-    clear_memory_lost();
-    end_case();
-  endtask
+    static task automatic expect_load_status(input logic [27:0] address, input bytes_t payload,
+                                             input logic [7:0] status, input string what);
+      bit found;
+      reply_t reply;
+      load(pick_port(), session, load_sequence, address, payload, reply_timeout_ns, found, reply);
+      if (!found) fail($sformatf("%s got no reply", what));
+      else if (reply.status != status)
+        fail($sformatf("%s answered status %0d, expected %0d", what, reply.status, status));
+      else note($sformatf("%s answered status %0d", what, status));
+    endtask
 
+    static task automatic expect_fetch_status(input logic [27:0] address, input int length, input logic [7:0] status,
+                                              input string what);
+      bit found;
+      reply_t reply;
+      bytes_t data;
+      fetch(pick_port(), address, length, reply_timeout_ns, found, reply, data);
+      if (!found) fail($sformatf("%s got no reply", what));
+      else if (reply.status != status)
+        fail($sformatf("%s answered status %0d, expected %0d", what, reply.status, status));
+      else note($sformatf("%s answered status %0d", what, status));
+    endtask
+
+    static task automatic case_top_of_memory(input string top_files[$]);
+      logic [27:0] top, count_address, bitmap;
+      slot_words_t words;
+      bytes_t none, top_bitmap;
+      longint top_count;
+
+      if (!begin_case("top_of_memory")) return;
+      if (skipped()) begin
+        end_case();
+        return;
+      end
+      shadow.delete();
+      load_columns();
+      top = 28'(MEMORY_TOP - 16);
+
+      // a load that ends exactly at 2^28 is taken, one that passes it is refused
+      load_checked(top, pattern(16, 8'hC1));
+      load_checked(28'h0, pattern(16, 8'h1C));
+      expect_load_status(28'(MEMORY_TOP - 8), pattern(16, 8'h99), PST_RANGE, "LOAD of 16 bytes at 2^28 - 8");
+      expect_fetch_status(28'(MEMORY_TOP - 8), 16, PST_RANGE, "FETCH of 16 bytes at 2^28 - 8");
+      fetch_expect(top, pattern(16, 8'hC1), "FETCH of the last 16 bytes");
+      check_shadow("after the refused LOAD");
+
+      // scans whose values or bitmap pass the top
+      guard(16, bitmap);
+      guard(8, count_address);
+      pool_run();
+      words = int32_words(1, 28'(MEMORY_TOP - 400), 0, 101, 0, bitmap, count_address, 16'h7001);
+      run_scan(6, words, int'(ERR_RANGE), 0, 1'b0, none, 50000.0, "scan with values past the top");
+      words = int32_words(1, COLUMN_A, 0, 65, 0, 28'(MEMORY_TOP - 8), count_address, 16'h7002);
+      run_scan(6, words, int'(ERR_RANGE), 0, 1'b0, none, 50000.0, "scan with its bitmap past the top");
+      words = int32_words(1, COLUMN_A, 0, 8, 0, bitmap, 28'(MEMORY_TOP - 8), 16'h7003);
+      top_bitmap = int32_bitmap(0, 0, 8, 0, top_count);
+      run_scan(6, words, 0, top_count, 1'b1, top_bitmap, 50000.0, "scan with its count word ending at 2^28");
+
+      // buffers, bitmaps and count words that end exactly at 2^28
+      foreach (top_files[i]) replay_body(top_files[i], i);
+      end_case();
+    endtask
+
+    static task automatic case_back_to_back_mid_burst();
+      slot_words_t first_words, second_words;
+      bytes_t first_bitmap, second_bitmap;
+      longint first_count, second_count;
+      logic [27:0] bitmap, count_address;
+      bit ok;
+      logic [31:0] slots[$];
+
+      if (!begin_case("back_to_back_mid_burst")) return;
+      if (skipped()) begin
+        end_case();
+        return;
+      end
+      shadow.delete();
+      load_columns();
+
+      // Column B lies 8 KB above column A, so both scans use the same reorder
+      // entries and stale words of the first would show in the second.
+      guard(16, bitmap);
+      guard(8, count_address);
+      first_words = int32_words(2, COLUMN_A, 3, 50, 0, bitmap, count_address, 16'hB001);
+      first_bitmap = int32_bitmap(0, 3, 50, 0, first_count);
+      guard(16, bitmap);
+      guard(8, count_address);
+      pool_run();
+      second_words = int32_words(2, COLUMN_B, 53, 30, 0, bitmap, count_address, 16'hB002);
+      second_bitmap = int32_bitmap(1, 53, 30, 0, second_count);
+      note("values ranges end at byte 212 of column A and byte 332 of column B, both inside a burst");
+
+      write_slot(0, first_words, 1'b0, ok);
+      write_slot(1, second_words, 1'b0, ok);
+      slots.push_back(0);
+      slots.push_back(1);
+      ring(slots);
+      check_scan(0, first_words, 0, first_count, 1'b1, first_bitmap, 200000.0, "first scan");
+      check_scan(1, second_words, 0, second_count, 1'b1, second_bitmap, 200000.0, "second scan");
+      end_case();
+    endtask
+
+    static task automatic read_epoch(output logic [1:0] epoch);
+      logic [31:0] value;
+      reg_read(R_EPOCH, value);
+      epoch = value[1:0];
+    endtask
+
+    static task automatic abort_and_start(input int port);
+      reg_ops_t ops;
+      bit ok;
+      logic [31:0] words[$];
+      logic [31:0] failed_op;
+      ops.push_back(write_op(R_CONTROL, 32'h1));
+      ops.push_back(write_op(R_DOORBELL, 32'd3));
+      command(ops, ok, words, failed_op, port);
+      if (ok && failed_op != '1) fail($sformatf("op %0d of abort and doorbell failed", failed_op));
+    endtask
+
+    static task automatic case_abort_then_scan();
+      slot_words_t long_scan;
+      logic [1:0] earlier, later;
+      bit ok;
+      bytes_t none;
+
+      if (!begin_case("abort_then_scan")) return;
+      if (skipped()) begin
+        end_case();
+        return;
+      end
+      shadow.delete();
+      load_columns();
+      prepare_small(5, 0, 1, 45, 16'hAB03);
+      write_slot(3, small_words, 1'b0, ok);
+      read_epoch(earlier);
+      note($sformatf("long scan of %0d int64 rows ends at byte %0d, inside a burst", LONG_ROWS, 8 * LONG_ROWS));
+      start_long(2, 5, long_scan);
+      abort_and_start(-1);
+      check_scan(2, long_scan, int'(ERR_ABORTED), 0, 1'b0, none, 400000.0, "aborted long scan");
+      check_scan(3, small_words, 0, small_count, 1'b1, small_bitmap, 200000.0, "scan after the abort");
+      read_epoch(later);
+      if (2'(later - earlier) != 2'd2) fail($sformatf("EPOCH went from %0d to %0d over two scans", earlier, later));
+      end_case();
+    endtask
+
+    static task automatic case_fetch_across_epoch();
+      slot_words_t long_scan;
+      logic [27:0] region;
+      bytes_t data, fetched, none;
+      logic [1:0] earlier, later;
+      bit ok, found;
+      reply_t reply;
+
+      if (!begin_case("fetch_across_epoch")) return;
+      if (skipped()) begin
+        end_case();
+        return;
+      end
+      shadow.delete();
+      load_columns();
+      region = take(FETCH_MAX_BYTES);
+      data = pattern(FETCH_MAX_BYTES, 8'h5F);
+      pool_add(region, data);
+      prepare_small(4, 1, 7, 60, 16'hFE03);
+      write_slot(3, small_words, 1'b0, ok);
+      read_epoch(earlier);
+      start_long(2, 4, long_scan, 1);
+
+      // the fetch queues behind the long scan's reads, then the scan is aborted and another starts
+      fork
+        fetch(0, region, FETCH_MAX_BYTES, 4.0 * reply_timeout_ns, found, reply, fetched);
+        begin
+          #1500;
+          abort_and_start(1);
+        end
+      join
+      if (!found) fail("the FETCH across the epoch change got no reply");
+      else if (reply.status != PST_OK || fetched != data)
+        fail($sformatf("the FETCH across the epoch change answered status %0d with %0d bytes", reply.status,
+                       fetched.size()));
+      else note("the FETCH across the epoch change returned every byte");
+      check_scan(2, long_scan, int'(ERR_ABORTED), 0, 1'b0, none, 400000.0, "aborted long scan");
+      check_scan(3, small_words, 0, small_count, 1'b1, small_bitmap, 200000.0, "scan in the new epoch");
+      read_epoch(later);
+      if (2'(later - earlier) != 2'd2) fail($sformatf("EPOCH went from %0d to %0d over two scans", earlier, later));
+      end_case();
+    endtask
+
+    static task automatic case_rx_loss_mid_load();
+      logic [27:0] region, other;
+      bytes_t original, update, fetched;
+      logic [31:0] earlier, later, status;
+      logic [15:0] sequence_number;
+      bit found;
+      reply_t reply;
+      logic [31:0] words[$];
+      int answered;
+      logic [15:0] fetch_first;
+
+      if (!begin_case("rx_loss_mid_load")) return;
+      if (skipped()) begin
+        end_case();
+        return;
+      end
+      shadow.delete();
+      region = take(LOAD_MAX_BYTES);
+      other = take(256);
+      original = pattern(LOAD_MAX_BYTES, 8'h21);
+      update = pattern(LOAD_MAX_BYTES, 8'h84);
+      load_checked(region, original, 1);
+      reg_read(R_NET_BASE + R_NET_LOSSES, earlier, 1);
+
+      // RXC of port 0 stops for 4 us after 600 bytes of a LOAD
+      sequence_number = load_sequence;
+      load_sequence++;
+      note("port 0 RXC stops for 4 us in the middle of a LOAD");
+      port_usable[0] = 1'b0;
+      fork
+        begin
+          ident++;
+          u_phy0.send_frame(to_station(0, load_request(session, sequence_number, region, update), 1'b0, ident),
+                            1'b0, -1, 600, 4000.0);
+        end
+        begin
+          wait (!u_phy0.rxc_running);
+          #1000;
+          read_status(status, 1);
+          if (status[5:4] !== 2'b10) fail($sformatf("STATUS %h while port 0 has no clock", status));
+          else note("port 1 answers while port 0 has no clock");
+          load_checked(other, pattern(256, 8'h42), 1);
+        end
+      join
+
+      // frames back to back from the moment the clock returns
+      fetch_first = fetch_sequence;
+      for (int i = 0; i < 6; i++) begin
+        ident++;
+        u_phy0.queue_frame(to_station(0, fetch_request(session, fetch_sequence, region, 8), 1'b0, ident));
+        fetch_sequence++;
+      end
+      u_phy0.wait_sent();
+      answered = 0;
+      for (int i = 0; i < 6; i++) begin
+        bytes_t data;
+        await_reply(0, PKT_FETCH, session, 16'(fetch_first + 16'(i)), {4'h0, region}, 3000.0, found, reply, words,
+                    data);
+        if (!found) continue;
+        answered++;
+        if (reply.status != PST_OK || data != slice(original, 0, 8))
+          fail($sformatf("FETCH %0d after the clock returned answered status %0d", i, reply.status));
+      end
+      note($sformatf("%0d of 6 back-to-back FETCH frames sent as RXC returned were answered", answered));
+      if (answered == 0) fail("port 0 did not rejoin");
+      port_usable[0] = 1'b1;
+
+      // the cut LOAD never reached memory
+      check_shadow("after the cut LOAD");
+      reg_read(R_NET_BASE + R_NET_LOSSES, later, 1);
+      if (later != earlier + 1) fail($sformatf("port 0 clock losses went from %0d to %0d", earlier, later));
+      read_status(status, 0);
+      if (status[5:4] !== 2'b11) fail($sformatf("STATUS %h after port 0 rejoined", status));
+
+      // the same LOAD sent whole is taken
+      load(0, session, sequence_number, region, update, 4.0 * reply_timeout_ns, found, reply);
+      if (!found || reply.status != PST_OK) fail("the repeated LOAD on port 0 failed");
+      else shadow_set(region, update);
+      check_shadow("after the repeated LOAD");
+      end_case();
+    endtask
+
+    // loads that may meet a channel reset
+    static task automatic check_lost_loads(input logic [27:0] regions[$], input bytes_t payloads[$], input bit found[$],
+                                           input logic [7:0] statuses[$], output int lost);
+      lost = 0;
+      foreach (regions[i]) begin
+        if (!found[i]) begin
+          fail($sformatf("LOAD %0d got no reply", i));
+        end else if (statuses[i] == PST_OK) begin
+          expect_memory(regions[i], payloads[i], $sformatf("LOAD %0d acknowledged OK", i));
+          shadow_set(regions[i], payloads[i]);
+        end else if (statuses[i] == PST_MEM_LOST) begin
+          lost++;
+          shadow_forget(regions[i], payloads[i].size());
+        end else begin
+          fail($sformatf("LOAD %0d answered status %0d", i, statuses[i]));
+        end
+      end
+    endtask
+
+    static task automatic case_sdram_reset_mid_load();
+      logic [27:0] regions[$];
+      bytes_t payloads[$];
+      bit found_list[$];
+      logic [7:0] status_list[$];
+      int lost;
+      bit found, ok;
+      reply_t reply;
+      logic [27:0] region, spare;
+      bytes_t data, fetched;
+      int state;
+      logic [31:0] status;
+
+      if (!begin_case("sdram_reset_mid_load")) return;
+      if (skipped()) begin
+        end_case();
+        return;
+      end
+      shadow.delete();
+      load_columns();
+      pool_run();
+
+      // channel 1 alone, through CONTROL[5], as a LOAD frame ends
+      u_sdram1.refresh_check = 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        regions.push_back(take(LOAD_MAX_BYTES));
+        payloads.push_back(pattern(LOAD_MAX_BYTES, 8'(8'h30 + 8'(i))));
+      end
+      for (int i = 0; i < 4; i++) begin
+        logic [15:0] sequence_number;
+        sequence_number = load_sequence;
+        load_sequence++;
+        fork
+          load(0, session, sequence_number, regions[i], payloads[i], 4.0 * reply_timeout_ns, found, reply);
+          if (i != 0) begin
+            // The 72-byte REGISTER frame ends 800 ns before, at or after the end of the 1,526-byte LOAD frame.
+            /* verilator lint_off ZERODLY */
+            #(8.0 * (1526 + 12 - 72) + 800.0 * (i - 2));
+            /* verilator lint_on ZERODLY */
+            note($sformatf("CONTROL[5] resets channel 1 %0d ns from the end of the LOAD frame", 800 * (i - 2)));
+            reg_write(R_CONTROL, 32'h20, 1);
+          end
+        join
+        wait_status(3, 1'b0, 200000.0, 1);
+        found_list.push_back(found);
+        status_list.push_back(reply.status);
+        note($sformatf("LOAD %0d answered status %0d", i, found ? int'(reply.status) : -1));
+      end
+      wait_status(3, 1'b0, 200000.0, 1);
+      check_lost_loads(regions, payloads, found_list, status_list, lost);
+      if (lost == 0) fail("the channel 1 reset met no LOAD in flight");
+      for (int i = 0; i < 4; i++) if (status_list[i] != PST_OK) load_checked(regions[i], payloads[i]);
+      u_sdram1.refresh_check = 1'b1;
+      clear_memory_lost();
+
+      // PLL B unlocks as the first write packet of a LOAD enters channel 0
+      region = take(LOAD_MAX_BYTES);
+      spare = take(64);
+      data = pattern(LOAD_MAX_BYTES, 8'h6D);
+      prepare_small(3, 0, 2, 33, 16'h5D04);
+      write_slot(4, small_words, 1'b0, ok);
+      u_sdram0.refresh_check = 1'b0;
+      u_sdram1.refresh_check = 1'b0;
+      fork
+        load(0, session, load_sequence, region, data, 4.0 * reply_timeout_ns, found, reply);
+        begin
+          @(negedge dut.core_clk iff (dut.u_mem0.wr_valid[0] && dut.u_mem0.wr_ready[0]));
+          dut.u_clocks.u_pll_sdram.sim_unlock = 1'b1;
+          note("PLL B unlocked as a LOAD write packet enters channel 0");
+          #300;
+          ring('{32'd4}, 1);
+          slot_state(4, state);
+          if (state != int'(RES_QUEUED))
+            fail($sformatf("slot 4 is in state %0d while the channels are in reset", state));
+          expect_load_status(spare, pattern(64, 8'h01), PST_MEM_LOST, "LOAD while the channels are in reset");
+          expect_fetch_status(COLUMN_A, 64, PST_MEM_LOST, "FETCH while the channels are in reset");
+          read_status(status, 1);
+          if (status[3:1] !== 3'b111) fail($sformatf("STATUS %h while PLL B is unlocked", status));
+          dut.u_clocks.u_pll_sdram.sim_unlock = 1'b0;
+        end
+      join
+      load_sequence++;
+      if (!found) fail("the LOAD met by the PLL B unlock got no reply");
+      else if (reply.status != PST_MEM_LOST)
+        fail($sformatf("the LOAD met by the PLL B unlock answered status %0d", reply.status));
+      check_scan(4, small_words, 0, small_count, 1'b1, small_bitmap, 400000.0, "scan queued during the reset");
+      for (int channel = 0; channel < 2; channel++)
+        if (first_read_seen[channel])
+          note($sformatf("channel %0d took its first read %0d core_clk cycles after chan_rst fell", channel,
+                         first_read_cycles[channel]));
+      load_checked(region, data);
+      u_sdram0.refresh_check = 1'b1;
+      u_sdram1.refresh_check = 1'b1;
+      clear_memory_lost();
+      end_case();
+    endtask
+
+    static task automatic case_sdram_reset_mid_scan();
+      slot_words_t long_scan;
+      reg_ops_t ops;
+      bit ok;
+      logic [31:0] words[$];
+      logic [31:0] failed_op;
+      bytes_t none;
+
+      if (!begin_case("sdram_reset_mid_scan")) return;
+      if (skipped()) begin
+        end_case();
+        return;
+      end
+      shadow.delete();
+      load_columns();
+      prepare_small(0, 1, 9, 47, 16'h5C03);
+      write_slot(3, small_words, 1'b0, ok);
+      u_sdram0.refresh_check = 1'b0;
+      first_read_seen[0] = 1'b0;
+      start_long(2, 0, long_scan);
+
+      // channel 0 alone resets under the scan, and a scan queued at once waits for it
+      ops.push_back(write_op(R_CONTROL, 32'h10));
+      ops.push_back(write_op(R_DOORBELL, 32'd3));
+      command(ops, ok, words, failed_op, 1);
+      if (ok && failed_op != '1) fail($sformatf("op %0d of the channel reset command failed", failed_op));
+      note("CONTROL[4] resets channel 0 under the long scan");
+      check_scan(2, long_scan, int'(ERR_CHANNEL_RESET), 0, 1'b0, none, 400000.0, "long scan under the channel reset");
+      check_scan(3, small_words, 0, small_count, 1'b1, small_bitmap, 400000.0, "scan queued during the reset");
+      if (first_read_seen[0])
+        note($sformatf("channel 0 took its first read %0d core_clk cycles after chan_rst fell", first_read_cycles[0]));
+      else fail("no read reached channel 0 after its reset");
+      load_checked(take(LOAD_MAX_BYTES), pattern(LOAD_MAX_BYTES, 8'h17));
+      u_sdram0.refresh_check = 1'b1;
+      clear_memory_lost();
+      end_case();
+    endtask
+
+    static function automatic real answer_time(input real since);
+      return ($realtime - since) / 1000.0;
+    endfunction
+
+    static task automatic case_core_reset_mid_scan();
+      slot_words_t long_scan;
+      logic [27:0] region;
+      bytes_t original, update, unused;
+      bit found, ok;
+      reply_t reply;
+      logic [7:0] old_session;
+      logic [31:0] words[$];
+      logic [31:0] failed_op;
+      reg_ops_t ops;
+      real released;
+      bit answered;
+      reply_t old_reply;
+
+      if (!begin_case("core_reset_mid_scan")) return;
+      if (skipped()) begin
+        end_case();
+        return;
+      end
+      shadow.delete();
+      load_columns();
+      region = take(LOAD_MAX_BYTES);
+      original = pattern(LOAD_MAX_BYTES, 8'h0B);
+      update = pattern(LOAD_MAX_BYTES, 8'hB0);
+      pool_add(region, original);
+      start_long(2, 3, long_scan);
+      old_session = session;
+
+      // PLL A unlocks for 1 us while a LOAD arrives on port 0
+      answered = 1'b0;
+      ops.push_back(read_op(R_ID));
+      fork
+        load(0, session, load_sequence, region, update, 30000.0, found, reply);
+        begin
+          #6000;
+          dut.u_clocks.u_pll_core.sim_unlock = 1'b1;
+          note("PLL A unlocked during a LOAD and the long scan");
+          #1000;
+          dut.u_clocks.u_pll_core.sim_unlock = 1'b0;
+          @(negedge dut.core_rst);
+          released = $realtime;
+          note("core_rst released");
+
+          // requests of the old session, sent back to back from the release on
+          for (int i = 0; i < 20 && !answered; i++)
+            raw_command(1, old_session, command_sequence, ops, 1000.0, answered, old_reply, words);
+        end
+      join
+      if (found) fail($sformatf("the LOAD cut by the core reset was answered with status %0d", reply.status));
+      if (!answered) fail("no request was answered in the 20 us after core_rst released");
+      else if (old_reply.status != PST_NO_SESSION)
+        fail($sformatf("a request of the old session answered status %0d after the core reset", old_reply.status));
+      else note($sformatf("first answer %0.2f us after core_rst released, no session", answer_time(released)));
+
+      // slots are idle and the session is new
+      open_session(ok, 0, 3, reply_timeout_ns);
+      ops.delete();
+      for (int s = 0; s < SLOTS; s++) ops.push_back(read_op(16'(32'(R_SLOT_BASE) + 16 * s)));
+      command(ops, ok, words, failed_op);
+      if (ok) foreach (words[s]) if (words[s][1:0] != RES_IDLE) fail($sformatf("slot %0d reads %h", s, words[s]));
+      for (int s = 0; s < SLOTS; s++) slot_known[s] = 1'b0;
+
+      // the LOAD sent again lands whole
+      shadow_forget(region, LOAD_MAX_BYTES);
+      load_checked(region, update);
+      check_shadow("after the repeated LOAD");
+      small_scan(3, 3, "scan after the core reset");
+      end_case();
+    endtask
+
+    // read pipeline model cases
+    static function automatic slot_words_t int64_words(input int lane, input logic [27:0] base, input int count,
+                                                       input logic [27:0] bitmap, input logic [27:0] count_address,
+                                                       input logic [15:0] tag);
+      slot_words_t words;
+      lane_ctrl_t control;
+      words = int32_words(lane, base, 0, count, 0, bitmap, count_address, tag);
+      control = lane_ctrl_t'(words[D_LANE_BASE + D_LANE_WORDS * lane][27:0]);
+      control.width_m1 = 3'd7;
+      words[D_LANE_BASE + D_LANE_WORDS * lane + L_CTRL] = 32'(control);
+      return words;
+    endfunction
+
+    // GT 0 on int64 values taken from pipe_bytes at a byte offset
+    static function automatic bytes_t int64_bitmap(input int offset, input int count, output longint matched);
+      bytes_t bitmap;
+      matched = 0;
+      for (int i = 0; i < (count + 7) / 8; i++) bitmap.push_back(8'h00);
+      for (int i = 0; i < count; i++) begin
+        longint value;
+        for (int b = 0; b < 8; b++) value[8 * b +: 8] = pipe_bytes[offset + 8 * i + b];
+        if (value > 0) begin
+          bitmap[i / 8][i % 8] = 1'b1;
+          matched++;
+        end
+      end
+      return bitmap;
+    endfunction
+
+    static task automatic prepare_pipe(input int slot, input int first, input int last, input logic [15:0] tag);
+      logic [27:0] bitmap, count_address;
+      int count;
+      count = (last - first) / 8;
+      guard(16, bitmap);
+      guard(8, count_address);
+      pool_run();
+      pipe_words[slot] = int64_words(0, 28'(PIPE_BASE + 28'(first)), count, bitmap, count_address, tag);
+      pipe_bitmap[slot] = int64_bitmap(first, count, pipe_count[slot]);
+    endtask
+
+    static task automatic load_pipe_bytes();
+      pipe_bytes.delete();
+      for (int i = 0; i < 'h240; i++) pipe_bytes.push_back(8'($urandom_range(255)));
+      pool_add(PIPE_BASE, pipe_bytes);
+      pool_run();
+    endtask
+
+    static task automatic case_pipeline_scan_tail();
+      bit ok;
+      logic [31:0] slots[$];
+      logic [1:0] earlier, later;
+
+      if (!begin_case("pipeline_scan_tail")) return;
+      if (skipped()) begin
+        end_case();
+        return;
+      end
+      shadow.delete();
+      load_pipe_bytes();
+
+      // A over [0x010, 0x128) ends in a channel 1 burst, B to D stay on channel 0, E repeats A
+      prepare_pipe(0, 'h010, 'h128, 16'hE0A0);
+      for (int s = 1; s < 4; s++) prepare_pipe(s, 'h010, 'h018, 16'(16'hE0A0 + s));
+      prepare_pipe(4, 'h010, 'h128, 16'hE0A4);
+      for (int s = 0; s < 5; s++) begin
+        write_slot(s, pipe_words[s], 1'b0, ok);
+        slots.push_back(s);
+      end
+      read_epoch(earlier);
+      note("five scans rung in one command, the first and last ending inside a channel 1 burst");
+      ring(slots);
+      for (int s = 0; s < 5; s++)
+        check_scan(s, pipe_words[s], 0, pipe_count[s], 1'b1, pipe_bitmap[s], 200000.0, $sformatf("scan %0d", s));
+      read_epoch(later);
+      if (2'(later - earlier) != 2'(5)) fail($sformatf("EPOCH went from %0d to %0d over five scans", earlier, later));
+      end_case();
+    endtask
+
+    static task automatic fetch_pair(input bit reset_channel);
+      bit found, other_found;
+      reply_t reply, other_reply;
+      bytes_t data, other_data;
+      logic [31:0] words[$];
+      logic [15:0] first_sequence;
+
+      first_sequence = fetch_sequence;
+      fetch_sequence += 16'd2;
+      fork
+        begin
+          send_request(0, fetch_request(session, first_sequence, 28'(PIPE_BASE + 28'h0F8), 16));
+          send_request(0, fetch_request(session, first_sequence + 16'd1, 28'(PIPE_BASE + 28'h1F8), 16));
+        end
+        if (reset_channel) reg_write(R_CONTROL, 32'h20, 1);
+      join
+      // A channel initialises again for about 100 us after its reset, so the wait is longer.
+      await_reply(0, PKT_FETCH, session, first_sequence, {4'h0, 28'(PIPE_BASE + 28'h0F8)}, 4.0 * reply_timeout_ns,
+                  found, reply, words, data);
+      await_reply(0, PKT_FETCH, session, first_sequence + 16'd1, {4'h0, 28'(PIPE_BASE + 28'h1F8)},
+                  4.0 * reply_timeout_ns, other_found, other_reply, words, other_data);
+      if (!found || !other_found) begin
+        fail("a FETCH of the pair got no reply");
+      end else begin
+        if (reply.status == PST_OK && data != slice(pipe_bytes, 'h0F8, 16))
+          fail("the first FETCH returned other bytes than those at 0x0F8");
+        if (other_reply.status == PST_OK && other_data != slice(pipe_bytes, 'h1F8, 16))
+          fail("the second FETCH returned other bytes than those at 0x1F8");
+        if (!reset_channel && (reply.status != PST_OK || other_reply.status != PST_OK))
+          fail($sformatf("the FETCH pair answered status %0d and %0d", reply.status, other_reply.status));
+        if (reset_channel && !(reply.status inside {PST_OK, PST_MEM_LOST} &&
+                               other_reply.status inside {PST_OK, PST_MEM_LOST}))
+          fail($sformatf("the FETCH pair across the reset answered status %0d and %0d", reply.status,
+                         other_reply.status));
+        note($sformatf("FETCH pair%s answered status %0d and %0d", reset_channel ? " across the reset" : "",
+                       reply.status, other_reply.status));
+      end
+    endtask
+
+    static task automatic case_pipeline_fetch_tail();
+      if (!begin_case("pipeline_fetch_tail")) return;
+      if (skipped()) begin
+        end_case();
+        return;
+      end
+      shadow.delete();
+      load_pipe_bytes();
+      fetch_pair(1'b0);
+
+      // the same pair with channel 1 reset as the first FETCH arrives
+      u_sdram1.refresh_check = 1'b0;
+      fetch_pair(1'b1);
+      wait_status(3, 1'b0, 200000.0);
+      fetch_expect(28'(PIPE_BASE + 28'h1F8), slice(pipe_bytes, 'h1F8, 16), "FETCH after the reset");
+      u_sdram1.refresh_check = 1'b1;
+      clear_memory_lost();
+      end_case();
+    endtask
+
+    static task automatic case_pipeline_abort_first_return();
+      reg_ops_t ops;
+      bit ok;
+      logic [31:0] words[$];
+      logic [31:0] failed_op;
+      logic [31:0] result[4];
+      bit done;
+      bytes_t none;
+
+      if (!begin_case("pipeline_abort_first_return")) return;
+      if (skipped()) begin
+        end_case();
+        return;
+      end
+      shadow.delete();
+      load_pipe_bytes();
+      prepare_pipe(0, 'h008, 'h058, 16'hAF00);
+      prepare_pipe(1, 'h048, 'h060, 16'hAF01);
+      write_slot(0, pipe_words[0], 1'b0, ok);
+      write_slot(1, pipe_words[1], 1'b0, ok);
+
+      // the abort follows the doorbell by one register op
+      ops.push_back(write_op(R_DOORBELL, 32'd0));
+      ops.push_back(write_op(R_CONTROL, 32'h1));
+      ops.push_back(write_op(R_DOORBELL, 32'd1));
+      command(ops, ok, words, failed_op);
+      if (ok && failed_op != '1) fail($sformatf("op %0d of doorbell, abort and doorbell failed", failed_op));
+      wait_slot(0, 200000.0, result, done);
+      if (done && result[0][7:4] == ERR_ABORTED) begin
+        note("the first scan was aborted");
+        check_scan(0, pipe_words[0], int'(ERR_ABORTED), 0, 1'b0, none, 200000.0, "aborted scan");
+      end else begin
+        note("the first scan ended before the abort");
+        check_scan(0, pipe_words[0], 0, pipe_count[0], 1'b1, pipe_bitmap[0], 200000.0, "first scan");
+      end
+      check_scan(1, pipe_words[1], 0, pipe_count[1], 1'b1, pipe_bitmap[1], 200000.0, "scan after the abort");
+      end_case();
+    endtask
+
+    static task automatic case_pipeline_fetch_scan_start();
+      slot_words_t long_scan;
+      bit found, ok;
+      reply_t reply;
+      bytes_t fetched, none;
+
+      if (!begin_case("pipeline_fetch_scan_start")) return;
+      if (skipped()) begin
+        end_case();
+        return;
+      end
+      shadow.delete();
+      load_pipe_bytes();
+      prepare_pipe(3, 'h048, 'h060, 16'hF503);
+      write_slot(3, pipe_words[3], 1'b0, ok);
+      start_long(2, 0, long_scan, 1);
+      fork
+        fetch(0, 28'(PIPE_BASE + 28'h0F8), 16, 4.0 * reply_timeout_ns, found, reply, fetched);
+        begin
+          #300;
+          abort_and_start(1);
+        end
+      join
+      if (!found || reply.status != PST_OK || fetched != slice(pipe_bytes, 'h0F8, 16))
+        fail($sformatf("the FETCH across the scan start answered status %0d", found ? int'(reply.status) : -1));
+      else note("the FETCH across the scan start returned both words");
+      check_scan(2, long_scan, int'(ERR_ABORTED), 0, 1'b0, none, 400000.0, "aborted long scan");
+      check_scan(3, pipe_words[3], 0, pipe_count[3], 1'b1, pipe_bitmap[3], 200000.0, "scan in the new epoch");
+      end_case();
+    endtask
+
+    static task automatic case_rows_0_1_2();
+      string kinds[$];
+      if (!begin_case("rows_0_1_2")) return;
+      kinds = '{"primitive", "bool", "string", "binary", "list", "struct"};
+      foreach (kinds[k])
+        for (int rows = 0; rows < 3; rows++) begin
+          string key;
+          key = $sformatf("%s:%0d", kinds[k], rows);
+          if (rows_failed.exists(key)) fail($sformatf("%0d scans of %0d rows on %s columns failed", rows_failed[key],
+                                                      rows, kinds[k]));
+          else if (!rows_passed.exists(key)) fail($sformatf("no scan of %0d rows on %s columns was replayed", rows,
+                                                            kinds[k]));
+          else note($sformatf("%0d scans of %0d rows on %s columns passed", rows_passed[key], rows, kinds[k]));
+        end
+      end_case();
+    endtask
+
+    static task automatic case_return_order();
+      if (!begin_case("return_order")) return;
+      note($sformatf("channel 0: %0d generator returns, %0d order violations", u_order0.returns, u_order0.violations));
+      note($sformatf("channel 1: %0d generator returns, %0d order violations", u_order1.returns, u_order1.violations));
+      if (order_violations() != 0) fail($sformatf("%0d return order violations in the run", order_violations()));
+      if (u_order0.returns == 0 || u_order1.returns == 0) fail("a channel returned no generator reads");
+      case_order_violations = order_violations();
+      end_case();
+    endtask
+
+    // Take the replies of a run of loads, whichever order they come in.
+    static task automatic collect_load_replies(input int port, input logic [15:0] first_sequence, input int step,
+                                               input int frames, output bit acked[$]);
+      real deadline;
+      bytes_t frame, payload, data;
+      bit got;
+      udp_info_t info;
+      string why;
+      reply_t reply;
+      logic [31:0] words[$];
+      int distance, remaining;
+
+      acked.delete();
+      for (int i = 0; i < frames; i++) acked.push_back(1'b0);
+      remaining = frames;
+      deadline = $realtime + reply_timeout_ns;
+      while (remaining > 0 && $realtime < deadline) begin
+        if (port == 0) u_phy0.receive_frame(frame, got, deadline - $realtime);
+        else u_phy1.receive_frame(frame, got, deadline - $realtime);
+        if (!got) break;
+        if (!parse_udp(frame, info, payload, why) || !parse_reply(payload, reply, words, data, why)) begin
+          fail($sformatf("port %0d sent a frame that is not a reply during the loads (%s)", port, why));
+          continue;
+        end
+        check_reply_frame(port, frame, info);
+        distance = int'(16'(reply.sequence_number - first_sequence));
+        if (reply.opcode != PKT_LOAD || reply.session != session || distance % step != 0 ||
+            distance / step >= frames) begin
+          stray_replies++;
+          note($sformatf("port %0d set aside a reply to opcode %0d sequence %0d during the loads", port, reply.opcode,
+                         reply.sequence_number));
+          continue;
+        end
+        if (reply.status != PST_OK)
+          fail($sformatf("LOAD %0d on port %0d answered status %0d", reply.sequence_number, port, reply.status));
+        else if (!acked[distance / step]) begin
+          acked[distance / step] = 1'b1;
+          remaining--;
+        end
+      end
+    endtask
+
+    // frames dropped by the receive rings, before and after a run of loads
+    static task automatic read_ring_drops(output logic [31:0] drops[2]);
+      for (int port = 0; port < 2; port++) reg_read(16'(32'(R_NET_BASE) + 32'h40 * port + 32'h14), drops[port], port);
+    endtask
+
+    static task automatic check_ring_drops(input logic [31:0] earlier[2]);
+      logic [31:0] later[2];
+      read_ring_drops(later);
+      for (int port = 0; port < 2; port++)
+        if (later[port] != earlier[port])
+          fail($sformatf("port %0d ring drops went from %0d to %0d", port, earlier[port], later[port]));
+    endtask
+
+    // Queue full loads on one port back to back, so that they leave at line
+    // rate, then report the payload rate and check every acknowledged byte.
+    static task automatic line_load(input int port, input logic [15:0] first_sequence, input int step, input int frames,
+                                    input logic [27:0] base, input string label);
+      bytes_t payloads[$];
+      bit acked[$];
+      longint bytes;
+      int dropped;
+      real elapsed;
+
+      for (int i = 0; i < frames; i++) payloads.push_back(pattern(LOAD_MAX_BYTES, 8'(i + 64 * port)));
+      wire_first[port] = -1.0;
+      for (int i = 0; i < frames; i++)
+        send_request(port, load_request(session, 16'(first_sequence + 16'(step * i)),
+                                        28'(base + 28'(LOAD_MAX_BYTES * i)), payloads[i]), 1'b0);
+      note($sformatf("%s: %0d loads of %0d bytes queued on port %0d", label, frames, LOAD_MAX_BYTES, port));
+      if (port == 0) u_phy0.wait_sent();
+      else u_phy1.wait_sent();
+      collect_load_replies(port, first_sequence, step, frames, acked);
+
+      // payload acknowledged OK over the wire time of the frames
+      bytes = 0;
+      dropped = 0;
+      foreach (acked[i]) begin
+        if (acked[i]) bytes += longint'(LOAD_MAX_BYTES);
+        else dropped++;
+      end
+      elapsed = wire_last[port] - wire_first[port] + WIRE_BYTE_NS * real'(1 + WIRE_GAP_BYTES);
+      $display("ovf_top_tb: rate %s bytes %0d ns %0.1f dropped %0d", label, bytes, elapsed, dropped);
+      note($sformatf("%s: %0d of %0d loads acknowledged, %0.2f MB/s of payload, last reply %0.3f us after the wire",
+                     label, frames - dropped, frames, megabytes(bytes, elapsed),
+                     ($realtime - wire_last[port]) / 1000.0));
+      if (dropped != 0) fail($sformatf("%s: %0d of %0d loads were not acknowledged", label, dropped, frames));
+
+      foreach (acked[i])
+        if (acked[i]) begin
+          expect_memory(28'(base + 28'(LOAD_MAX_BYTES * i)), payloads[i], $sformatf("%s load %0d", label, i));
+          shadow_set(28'(base + 28'(LOAD_MAX_BYTES * i)), payloads[i]);
+        end
+    endtask
+
+    static task automatic case_rate_line_load();
+      logic [31:0] drops[2];
+
+      if (!rate_report || !begin_case("rate_line_load")) return;
+      if (skipped()) begin
+        end_case();
+        return;
+      end
+      shadow.delete();
+      read_ring_drops(drops);
+      line_load(0, load_sequence, 1, RATE_FRAMES, RATE_LOAD_BASE, "line_load_port0");
+      load_sequence += 16'(RATE_FRAMES);
+      check_ring_drops(drops);
+      end_case();
+    endtask
+
+    // Both ports load at line rate while all eight lanes scan the long int64
+    // column. Every lane reads the same column with the same predicate, so the
+    // combined bitmap and count are those of the case file's one-lane scan.
+    static task automatic case_rate_loads_during_scan();
+      int rotation, slot, source;
+      bit ok;
+      slot_words_t words;
+      logic [15:0] first_sequence;
+      real start_ns, end_ns;
+      traffic_t first, last;
+      longint scan_bytes, channel_bytes, whole_bytes;
+      real whole_ns;
+      logic [31:0] drops[2];
+
+      if (!rate_report || !begin_case("rate_loads_during_scan")) return;
+      if (skipped()) begin
+        end_case();
+        return;
+      end
+      shadow.delete();
+      replay_load("full_rate_int64", 0, rotation, ok);
+      if (!ok) begin
+        end_case();
+        return;
+      end
+
+      // the loads must not touch the column, its bitmap or its count word
+      for (int r = 0; r < case_region_address.size(); r++)
+        if (case_region_address[r] < RATE_LOAD_BASE + 28'(2 * RATE_PORT_SPAN) &&
+            case_region_address[r] + 28'(case_region_size[r]) > RATE_LOAD_BASE)
+          fail($sformatf("case region at %h overlaps the load area at %h", case_region_address[r], RATE_LOAD_BASE));
+
+      // the case file's lane copied to all eight
+      for (int w = 0; w < SLOT_WORDS; w++) words[w] = case_descriptor[w];
+      source = 0;
+      while (source < NUM_LANES - 1 && !words[D_SCAN_CTRL][source]) source++;
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        for (int w = 0; w < D_LANE_WORDS; w++)
+          words[D_LANE_BASE + D_LANE_WORDS * lane + w] = case_descriptor[D_LANE_BASE + D_LANE_WORDS * source + w];
+      words[D_SCAN_CTRL][7:0] = 8'hFF;
+      slot = case_scan_slot[0];
+      note($sformatf("eight lanes scan the %0d rows of lane %0d of full_rate_int64 while both ports load %0d frames",
+                     words[D_ROW_COUNT], source, RATE_FRAMES));
+
+      // ring, then load on both ports with interleaved sequence numbers
+      read_ring_drops(drops);
+      write_slot(slot, words, 1'b1, ok);
+      if (!ok) begin
+        end_case();
+        return;
+      end
+      first_sequence = load_sequence;
+      fork
+        line_load(0, first_sequence, 2, RATE_FRAMES, RATE_LOAD_BASE, "load_during_scan_port0");
+        line_load(1, first_sequence + 16'd1, 2, RATE_FRAMES, 28'(RATE_LOAD_BASE + 28'(RATE_PORT_SPAN)),
+                  "load_during_scan_port1");
+      join
+      load_sequence += 16'(2 * RATE_FRAMES);
+      check_ring_drops(drops);
+      if (at_done[slot].time_ns > at_doorbell[slot].time_ns)
+        fail("the scan ended before the loads did, so the loads ran without it for part of their time");
+
+      // scan reads and result writes while either port loaded
+      start_ns = wire_first[0] < wire_first[1] ? wire_first[0] : wire_first[1];
+      first = wire_first[0] < wire_first[1] ? wire_first_traffic[0] : wire_first_traffic[1];
+      end_ns = wire_last[0] > wire_last[1] ? wire_last[0] : wire_last[1];
+      last = wire_last[0] > wire_last[1] ? wire_last_traffic[0] : wire_last_traffic[1];
+      scan_bytes = 8 * (last.read_words - first.read_words + last.result_words - first.result_words);
+      channel_bytes = scan_bytes + 8 * (last.load_words - first.load_words);
+      $display("ovf_top_tb: rate scan_during_loads bytes %0d ns %0.1f dropped 0", scan_bytes, end_ns - start_ns);
+      note($sformatf("while the ports loaded: scan %0.1f MB/s, all channel traffic %0.1f MB/s (%0.1f%% of the peak), %s",
+                     megabytes(scan_bytes, end_ns - start_ns), megabytes(channel_bytes, end_ns - start_ns),
+                     peak_percent(channel_bytes, end_ns - start_ns),
+                     $sformatf("SDRAM data cycles %0.1f%%", sdram_efficiency(first, last))));
+
+      // the combined result is still checked against the reference model
+      check_scan(slot, words, 0, case_scan_count[0], case_scan_has_bitmap[0],
+                 slice(case_bytes, case_bitmap_first[0], case_bitmap_size[0]), scan_timeout_ns(words),
+                 "eight-lane scan during the loads");
+      whole_bytes = 0;
+      whole_ns = 0.0;
+      report_scan(slot, words, "eight-lane scan during the loads", whole_bytes, whole_ns);
+      end_case();
+    endtask
+
+    // summary
+    static task automatic finish_run();
+      int planned;
+      planned = planned_cases.size();
+      foreach (planned_cases[i]) begin
+        bit seen;
+        seen = 1'b0;
+        foreach (passed_cases[j]) if (passed_cases[j] == planned_cases[i]) seen = 1'b1;
+        foreach (failed_cases[j]) if (failed_cases[j] == planned_cases[i]) seen = 1'b1;
+        if (!seen) $display("ovf_top_tb: case %s FAIL, not run", planned_cases[i]);
+      end
+      $display("ovf_top_tb: %0d stray replies set aside, model errors %0d, return order violations %0d", stray_replies,
+               model_errors(), order_violations());
+      foreach (failed_cases[i]) $display("ovf_top_tb: failed: %s", failed_cases[i]);
+      $display("ovf_top_tb: %0d of %0d cases passed", passed_cases.size(), planned);
+      $finish;
+    endtask
+
+  endclass
+  /* verilator lint_on DECLFILENAME */
+
+  // This case stays a module task. Its blocking writes to the power-on count
+  // of the clock block are refused in a class method, because the block also
+  // assigns the count nonblocking.
   task automatic case_reg_reset_mid_command();
     slot_words_t long_scan, zero_scan, marker;
     logic [27:0] count_address;
@@ -2200,32 +2754,32 @@ module ovf_top_tb;
     bytes_t none;
     logic [1:0] phy_reset;
 
-    if (!begin_case("reg_reset_mid_command")) return;
-    if (skipped()) begin
-      end_case();
+    if (!host::begin_case("reg_reset_mid_command")) return;
+    if (host::skipped()) begin
+      host::end_case();
       return;
     end
     shadow.delete();
-    guard(8, count_address);
-    pool_run();
-    zero_scan = int32_words(0, COLUMN_A, 0, 0, 0, count_address, count_address, 16'h2E05);
-    write_slot(5, zero_scan, 1'b0, ok);
-    marker = empty_words();
-    write_slot(6, marker, 1'b0, ok);
-    start_long(2, 1, long_scan);
-    ring('{32'd5});
-    slot_state(5, state);
-    if (state != int'(RES_QUEUED)) fail($sformatf("slot 5 is in state %0d behind the long scan", state));
+    host::guard(8, count_address);
+    host::pool_run();
+    zero_scan = host::int32_words(0, COLUMN_A, 0, 0, 0, count_address, count_address, 16'h2E05);
+    host::write_slot(5, zero_scan, 1'b0, ok);
+    marker = host::empty_words();
+    host::write_slot(6, marker, 1'b0, ok);
+    host::start_long(2, 1, long_scan);
+    host::ring('{32'd5});
+    host::slot_state(5, state);
+    if (state != int'(RES_QUEUED)) host::fail($sformatf("slot 5 is in state %0d behind the long scan", state));
 
     // 63 reads and a descriptor write, with reg_rst forced in the middle
-    for (int i = 0; i < REG_MAX_OPS - 1; i++) ops.push_back(read_op(R_ID));
-    ops.push_back(write_op(16'(32'(R_DESC_BASE) + 32'h400 * 6 + 4 * 200), 32'h1234_5678));
-    probe.push_back(read_op(R_ID));
-    probe.push_back(read_op(R_SLOT_BASE + 16'h20));
+    for (int i = 0; i < REG_MAX_OPS - 1; i++) ops.push_back(host::read_op(R_ID));
+    ops.push_back(host::write_op(16'(32'(R_DESC_BASE) + 32'h400 * 6 + 4 * 200), 32'h1234_5678));
+    probe.push_back(host::read_op(R_ID));
+    probe.push_back(host::read_op(R_SLOT_BASE + 16'h20));
     sequence_number = command_sequence;
     phy_reset = {phy1_rst_n, phy0_rst_n};
     fork
-      raw_command(0, session, sequence_number, ops, 4.0 * reply_timeout_ns, found, reply, words);
+      host::raw_command(0, session, sequence_number, ops, 4.0 * reply_timeout_ns, found, reply, words);
       begin
         // The 584-byte frame takes 4.7 us. Restarting the power-on count
         // asserts reg_rst as configuration does, for 17 reg_clk cycles.
@@ -2233,596 +2787,62 @@ module ovf_top_tb;
         @(posedge clk50);
         dut.u_clocks.power_on_count = 4'd0;
         dut.u_clocks.power_on_done = 1'b0;
-        note("reg_rst asserted during the 64-op command");
+        host::note("reg_rst asserted during the 64-op command");
         @(negedge dut.reg_rst);
         release_time = $realtime;
       end
       begin
         // This REGISTER frame ends as reg_rst is released.
         #(4700.0 + 1500.0 + 340.0 - 8.0 * 84);
-        raw_command(1, session, sequence_number + 16'd1, probe, 4.0 * reply_timeout_ns, probe_found, probe_reply,
-                    probe_words);
+        host::raw_command(1, session, sequence_number + 16'd1, probe, 4.0 * reply_timeout_ns, probe_found,
+                          probe_reply, probe_words);
       end
     join
     // A probe answered PST_BUSY executed nothing, so its sequence is sent again.
     if (probe_found && probe_reply.status == PST_BUSY) begin
-      note("the REGISTER arriving as reg_rst released answered PST_BUSY, sent again");
+      host::note("the REGISTER arriving as reg_rst released answered PST_BUSY, sent again");
       command_sequence = sequence_number + 16'd1;
       probe_words.delete();
-      command(probe, probe_found, probe_words, probe_reply.detail, 1);
+      host::command(probe, probe_found, probe_words, probe_reply.detail, 1);
       probe_reply.status = probe_found ? PST_OK : PST_BAD;
     end else begin
       command_sequence = sequence_number + 16'd2;
     end
 
     if (!found || reply.status != PST_OK) begin
-      fail("the command cut by reg_rst got no OK reply");
+      host::fail("the command cut by reg_rst got no OK reply");
       failed_at = REG_MAX_OPS;
     end else begin
       failed_at = int'(reply.detail);
-      if (reply.detail == '1) fail("no op of the command cut by reg_rst failed");
-      else note($sformatf("op %0d of 64 reported failing", failed_at));
+      if (reply.detail == '1) host::fail("no op of the command cut by reg_rst failed");
+      else host::note($sformatf("op %0d of 64 reported failing", failed_at));
       foreach (words[i])
         if (words[i] !== (i < failed_at ? ID_VALUE : 32'h0))
-          fail($sformatf("word %0d of the cut command reads %h", i, words[i]));
+          host::fail($sformatf("word %0d of the cut command reads %h", i, words[i]));
     end
     if (!probe_found || probe_reply.status != PST_OK || probe_reply.detail != '1 || probe_words[0] != ID_VALUE)
-      fail($sformatf("the REGISTER arriving as reg_rst released answered status %0d detail %h",
-                     probe_found ? int'(probe_reply.status) : -1, probe_reply.detail));
-    else note("the REGISTER arriving as reg_rst released was executed");
+      host::fail($sformatf("the REGISTER arriving as reg_rst released answered status %0d detail %h",
+                           probe_found ? int'(probe_reply.status) : -1, probe_reply.detail));
+    else host::note("the REGISTER arriving as reg_rst released was executed");
     if ({phy1_rst_n, phy0_rst_n} !== phy_reset && phy_reset !== 2'b00)
-      fail($sformatf("the PHY resets went from %b to %b across reg_rst", phy_reset, {phy1_rst_n, phy0_rst_n}));
+      host::fail($sformatf("the PHY resets went from %b to %b across reg_rst", phy_reset,
+                           {phy1_rst_n, phy0_rst_n}));
 
     // the running and the queued scan both complete, because the scan queue is held in core_clk
-    check_scan(2, long_scan, 0, longint'(LONG_ROWS), 1'b0, none, 2000000.0, "long scan across reg_rst");
-    slot_state(5, state);
-    if (state != int'(RES_DONE)) fail($sformatf("queued slot 5 is in state %0d after reg_rst", state));
-    reg_read(16'(32'(R_DESC_BASE) + 32'h400 * 6 + 4 * 200), value);
+    host::check_scan(2, long_scan, 0, longint'(LONG_ROWS), 1'b0, none, 2000000.0, "long scan across reg_rst");
+    host::slot_state(5, state);
+    if (state != int'(RES_DONE)) host::fail($sformatf("queued slot 5 is in state %0d after reg_rst", state));
+    host::reg_read(16'(32'(R_DESC_BASE) + 32'h400 * 6 + 4 * 200), value);
     if (value !== (failed_at < REG_MAX_OPS - 1 ? 32'h0 : 32'h1234_5678))
-      fail($sformatf("slot 6 word 200 reads %h after op %0d failed", value, failed_at));
+      host::fail($sformatf("slot 6 word 200 reads %h after op %0d failed", value, failed_at));
     slot_copy[6][200] = value;
     for (int w = 0; w < 6; w++) begin
-      reg_read(16'(32'(R_DESC_BASE) + 32'h400 * 2 + 4 * w), value);
-      if (value !== long_scan[w]) fail($sformatf("slot 2 word %0d reads %h after reg_rst", w, value));
+      host::reg_read(16'(32'(R_DESC_BASE) + 32'h400 * 2 + 4 * w), value);
+      if (value !== long_scan[w]) host::fail($sformatf("slot 2 word %0d reads %h after reg_rst", w, value));
     end
-    ring('{32'd5});
-    check_scan(5, zero_scan, 0, 0, 1'b0, none, 100000.0, "zero-row scan rung again");
-    end_case();
-  endtask
-
-  function automatic real answer_time(input real since);
-    return ($realtime - since) / 1000.0;
-  endfunction
-
-  task automatic case_core_reset_mid_scan();
-    slot_words_t long_scan;
-    logic [27:0] region;
-    bytes_t original, update, unused;
-    bit found, ok;
-    reply_t reply;
-    logic [7:0] old_session;
-    logic [31:0] words[$];
-    logic [31:0] failed_op;
-    reg_ops_t ops;
-    real released;
-    bit answered;
-    reply_t old_reply;
-
-    if (!begin_case("core_reset_mid_scan")) return;
-    if (skipped()) begin
-      end_case();
-      return;
-    end
-    shadow.delete();
-    load_columns();
-    region = take(LOAD_MAX_BYTES);
-    original = pattern(LOAD_MAX_BYTES, 8'h0B);
-    update = pattern(LOAD_MAX_BYTES, 8'hB0);
-    pool_add(region, original);
-    start_long(2, 3, long_scan);
-    old_session = session;
-
-    // PLL A unlocks for 1 us while a LOAD arrives on port 0
-    answered = 1'b0;
-    ops.push_back(read_op(R_ID));
-    fork
-      load(0, session, load_sequence, region, update, 30000.0, found, reply);
-      begin
-        #6000;
-        dut.u_clocks.u_pll_core.sim_unlock = 1'b1;
-        note("PLL A unlocked during a LOAD and the long scan");
-        #1000;
-        dut.u_clocks.u_pll_core.sim_unlock = 1'b0;
-        @(negedge dut.core_rst);
-        released = $realtime;
-        note("core_rst released");
-
-        // requests of the old session, sent back to back from the release on
-        for (int i = 0; i < 20 && !answered; i++)
-          raw_command(1, old_session, command_sequence, ops, 1000.0, answered, old_reply, words);
-      end
-    join
-    if (found) fail($sformatf("the LOAD cut by the core reset was answered with status %0d", reply.status));
-    if (!answered) fail("no request was answered in the 20 us after core_rst released");
-    else if (old_reply.status != PST_NO_SESSION)
-      fail($sformatf("a request of the old session answered status %0d after the core reset", old_reply.status));
-    else note($sformatf("first answer %0.2f us after core_rst released, no session", answer_time(released)));
-
-    // slots are idle and the session is new
-    open_session(ok, 0, 3, reply_timeout_ns);
-    ops.delete();
-    for (int s = 0; s < SLOTS; s++) ops.push_back(read_op(16'(32'(R_SLOT_BASE) + 16 * s)));
-    command(ops, ok, words, failed_op);
-    if (ok) foreach (words[s]) if (words[s][1:0] != RES_IDLE) fail($sformatf("slot %0d reads %h", s, words[s]));
-    for (int s = 0; s < SLOTS; s++) slot_known[s] = 1'b0;
-
-    // the LOAD sent again lands whole
-    shadow_forget(region, LOAD_MAX_BYTES);
-    load_checked(region, update);
-    check_shadow("after the repeated LOAD");
-    small_scan(3, 3, "scan after the core reset");
-    end_case();
-  endtask
-
-  // read pipeline model cases, at addresses 8 KB aligned so that byte 0x100 is channel 1
-  localparam logic [27:0] PIPE_BASE = 28'h0F3_0000;
-
-  bytes_t pipe_bytes;
-
-  function automatic slot_words_t int64_words(input int lane, input logic [27:0] base, input int count,
-                                              input logic [27:0] bitmap, input logic [27:0] count_address,
-                                              input logic [15:0] tag);
-    slot_words_t words;
-    lane_ctrl_t control;
-    words = int32_words(lane, base, 0, count, 0, bitmap, count_address, tag);
-    control = lane_ctrl_t'(words[D_LANE_BASE + D_LANE_WORDS * lane][27:0]);
-    control.width_m1 = 3'd7;
-    words[D_LANE_BASE + D_LANE_WORDS * lane + L_CTRL] = 32'(control);
-    return words;
-  endfunction
-
-  // GT 0 on int64 values taken from pipe_bytes at a byte offset
-  function automatic bytes_t int64_bitmap(input int offset, input int count, output longint matched);
-    bytes_t bitmap;
-    matched = 0;
-    for (int i = 0; i < (count + 7) / 8; i++) bitmap.push_back(8'h00);
-    for (int i = 0; i < count; i++) begin
-      longint value;
-      for (int b = 0; b < 8; b++) value[8 * b +: 8] = pipe_bytes[offset + 8 * i + b];
-      if (value > 0) begin
-        bitmap[i / 8][i % 8] = 1'b1;
-        matched++;
-      end
-    end
-    return bitmap;
-  endfunction
-
-  // one int64 scan over pipe bytes [first, last), with guards loaded
-  slot_words_t pipe_words [SLOTS];
-  bytes_t      pipe_bitmap [SLOTS];
-  longint      pipe_count [SLOTS];
-
-  task automatic prepare_pipe(input int slot, input int first, input int last, input logic [15:0] tag);
-    logic [27:0] bitmap, count_address;
-    int count;
-    count = (last - first) / 8;
-    guard(16, bitmap);
-    guard(8, count_address);
-    pool_run();
-    pipe_words[slot] = int64_words(0, 28'(PIPE_BASE + 28'(first)), count, bitmap, count_address, tag);
-    pipe_bitmap[slot] = int64_bitmap(first, count, pipe_count[slot]);
-  endtask
-
-  task automatic load_pipe_bytes();
-    pipe_bytes.delete();
-    for (int i = 0; i < 'h240; i++) pipe_bytes.push_back(8'($urandom_range(255)));
-    pool_add(PIPE_BASE, pipe_bytes);
-    pool_run();
-  endtask
-
-  task automatic case_pipeline_scan_tail();
-    bit ok;
-    logic [31:0] slots[$];
-    logic [1:0] earlier, later;
-
-    if (!begin_case("pipeline_scan_tail")) return;
-    if (skipped()) begin
-      end_case();
-      return;
-    end
-    shadow.delete();
-    load_pipe_bytes();
-
-    // A over [0x010, 0x128) ends in a channel 1 burst, B to D stay on channel 0, E repeats A
-    prepare_pipe(0, 'h010, 'h128, 16'hE0A0);
-    for (int s = 1; s < 4; s++) prepare_pipe(s, 'h010, 'h018, 16'(16'hE0A0 + s));
-    prepare_pipe(4, 'h010, 'h128, 16'hE0A4);
-    for (int s = 0; s < 5; s++) begin
-      write_slot(s, pipe_words[s], 1'b0, ok);
-      slots.push_back(s);
-    end
-    read_epoch(earlier);
-    note("five scans rung in one command, the first and last ending inside a channel 1 burst");
-    ring(slots);
-    for (int s = 0; s < 5; s++)
-      check_scan(s, pipe_words[s], 0, pipe_count[s], 1'b1, pipe_bitmap[s], 200000.0, $sformatf("scan %0d", s));
-    read_epoch(later);
-    if (2'(later - earlier) != 2'(5)) fail($sformatf("EPOCH went from %0d to %0d over five scans", earlier, later));
-    end_case();
-  endtask
-
-  task automatic fetch_pair(input bit reset_channel);
-    bit found, other_found;
-    reply_t reply, other_reply;
-    bytes_t data, other_data;
-    logic [31:0] words[$];
-    logic [15:0] first_sequence;
-
-    first_sequence = fetch_sequence;
-    fetch_sequence += 16'd2;
-    fork
-      begin
-        send_request(0, fetch_request(session, first_sequence, 28'(PIPE_BASE + 28'h0F8), 16));
-        send_request(0, fetch_request(session, first_sequence + 16'd1, 28'(PIPE_BASE + 28'h1F8), 16));
-      end
-      if (reset_channel) reg_write(R_CONTROL, 32'h20, 1);
-    join
-    // A channel initialises again for about 100 us after its reset, so the wait is longer.
-    await_reply(0, PKT_FETCH, session, first_sequence, {4'h0, 28'(PIPE_BASE + 28'h0F8)}, 4.0 * reply_timeout_ns,
-                found, reply, words, data);
-    await_reply(0, PKT_FETCH, session, first_sequence + 16'd1, {4'h0, 28'(PIPE_BASE + 28'h1F8)},
-                4.0 * reply_timeout_ns, other_found, other_reply, words, other_data);
-    if (!found || !other_found) begin
-      fail("a FETCH of the pair got no reply");
-    end else begin
-      if (reply.status == PST_OK && data != slice(pipe_bytes, 'h0F8, 16))
-        fail("the first FETCH returned other bytes than those at 0x0F8");
-      if (other_reply.status == PST_OK && other_data != slice(pipe_bytes, 'h1F8, 16))
-        fail("the second FETCH returned other bytes than those at 0x1F8");
-      if (!reset_channel && (reply.status != PST_OK || other_reply.status != PST_OK))
-        fail($sformatf("the FETCH pair answered status %0d and %0d", reply.status, other_reply.status));
-      if (reset_channel && !(reply.status inside {PST_OK, PST_MEM_LOST} &&
-                             other_reply.status inside {PST_OK, PST_MEM_LOST}))
-        fail($sformatf("the FETCH pair across the reset answered status %0d and %0d", reply.status,
-                       other_reply.status));
-      note($sformatf("FETCH pair%s answered status %0d and %0d", reset_channel ? " across the reset" : "",
-                     reply.status, other_reply.status));
-    end
-  endtask
-
-  task automatic case_pipeline_fetch_tail();
-    if (!begin_case("pipeline_fetch_tail")) return;
-    if (skipped()) begin
-      end_case();
-      return;
-    end
-    shadow.delete();
-    load_pipe_bytes();
-    fetch_pair(1'b0);
-
-    // the same pair with channel 1 reset as the first FETCH arrives
-    u_sdram1.refresh_check = 1'b0;
-    fetch_pair(1'b1);
-    wait_status(3, 1'b0, 200000.0);
-    fetch_expect(28'(PIPE_BASE + 28'h1F8), slice(pipe_bytes, 'h1F8, 16), "FETCH after the reset");
-    u_sdram1.refresh_check = 1'b1;
-    clear_memory_lost();
-    end_case();
-  endtask
-
-  task automatic case_pipeline_abort_first_return();
-    reg_ops_t ops;
-    bit ok;
-    logic [31:0] words[$];
-    logic [31:0] failed_op;
-    logic [31:0] result[4];
-    bit done;
-    bytes_t none;
-
-    if (!begin_case("pipeline_abort_first_return")) return;
-    if (skipped()) begin
-      end_case();
-      return;
-    end
-    shadow.delete();
-    load_pipe_bytes();
-    prepare_pipe(0, 'h008, 'h058, 16'hAF00);
-    prepare_pipe(1, 'h048, 'h060, 16'hAF01);
-    write_slot(0, pipe_words[0], 1'b0, ok);
-    write_slot(1, pipe_words[1], 1'b0, ok);
-
-    // the abort follows the doorbell by one register op
-    ops.push_back(write_op(R_DOORBELL, 32'd0));
-    ops.push_back(write_op(R_CONTROL, 32'h1));
-    ops.push_back(write_op(R_DOORBELL, 32'd1));
-    command(ops, ok, words, failed_op);
-    if (ok && failed_op != '1) fail($sformatf("op %0d of doorbell, abort and doorbell failed", failed_op));
-    wait_slot(0, 200000.0, result, done);
-    if (done && result[0][7:4] == ERR_ABORTED) begin
-      note("the first scan was aborted");
-      check_scan(0, pipe_words[0], int'(ERR_ABORTED), 0, 1'b0, none, 200000.0, "aborted scan");
-    end else begin
-      note("the first scan ended before the abort");
-      check_scan(0, pipe_words[0], 0, pipe_count[0], 1'b1, pipe_bitmap[0], 200000.0, "first scan");
-    end
-    check_scan(1, pipe_words[1], 0, pipe_count[1], 1'b1, pipe_bitmap[1], 200000.0, "scan after the abort");
-    end_case();
-  endtask
-
-  task automatic case_pipeline_fetch_scan_start();
-    slot_words_t long_scan;
-    bit found, ok;
-    reply_t reply;
-    bytes_t fetched, none;
-
-    if (!begin_case("pipeline_fetch_scan_start")) return;
-    if (skipped()) begin
-      end_case();
-      return;
-    end
-    shadow.delete();
-    load_pipe_bytes();
-    prepare_pipe(3, 'h048, 'h060, 16'hF503);
-    write_slot(3, pipe_words[3], 1'b0, ok);
-    start_long(2, 0, long_scan, 1);
-    fork
-      fetch(0, 28'(PIPE_BASE + 28'h0F8), 16, 4.0 * reply_timeout_ns, found, reply, fetched);
-      begin
-        #300;
-        abort_and_start(1);
-      end
-    join
-    if (!found || reply.status != PST_OK || fetched != slice(pipe_bytes, 'h0F8, 16))
-      fail($sformatf("the FETCH across the scan start answered status %0d", found ? int'(reply.status) : -1));
-    else note("the FETCH across the scan start returned both words");
-    check_scan(2, long_scan, int'(ERR_ABORTED), 0, 1'b0, none, 400000.0, "aborted long scan");
-    check_scan(3, pipe_words[3], 0, pipe_count[3], 1'b1, pipe_bitmap[3], 200000.0, "scan in the new epoch");
-    end_case();
-  endtask
-
-  task automatic case_rows_0_1_2();
-    string kinds[$];
-    if (!begin_case("rows_0_1_2")) return;
-    kinds = '{"primitive", "bool", "string", "binary", "list", "struct"};
-    foreach (kinds[k])
-      for (int rows = 0; rows < 3; rows++) begin
-        string key;
-        key = $sformatf("%s:%0d", kinds[k], rows);
-        if (rows_failed.exists(key)) fail($sformatf("%0d scans of %0d rows on %s columns failed", rows_failed[key],
-                                                    rows, kinds[k]));
-        else if (!rows_passed.exists(key)) fail($sformatf("no scan of %0d rows on %s columns was replayed", rows,
-                                                          kinds[k]));
-        else note($sformatf("%0d scans of %0d rows on %s columns passed", rows_passed[key], rows, kinds[k]));
-      end
-    end_case();
-  endtask
-
-  task automatic case_return_order();
-    if (!begin_case("return_order")) return;
-    note($sformatf("channel 0: %0d generator returns, %0d order violations", u_order0.returns, u_order0.violations));
-    note($sformatf("channel 1: %0d generator returns, %0d order violations", u_order1.returns, u_order1.violations));
-    if (order_violations() != 0) fail($sformatf("%0d return order violations in the run", order_violations()));
-    if (u_order0.returns == 0 || u_order1.returns == 0) fail("a channel returned no generator reads");
-    case_order_violations = order_violations();
-    end_case();
-  endtask
-
-  // rate runs
-  localparam int          RATE_FRAMES    = 200;
-  localparam logic [27:0] RATE_LOAD_BASE = 28'h800_0000;
-  localparam int          RATE_PORT_SPAN = 32'h10_0000;
-
-  // Take the replies of a run of loads, whichever order they come in.
-  task automatic collect_load_replies(input int port, input logic [15:0] first_sequence, input int step,
-                                      input int frames, output bit acked[$]);
-    real deadline;
-    bytes_t frame, payload, data;
-    bit got;
-    udp_info_t info;
-    string why;
-    reply_t reply;
-    logic [31:0] words[$];
-    int distance, remaining;
-
-    acked.delete();
-    for (int i = 0; i < frames; i++) acked.push_back(1'b0);
-    remaining = frames;
-    deadline = $realtime + reply_timeout_ns;
-    while (remaining > 0 && $realtime < deadline) begin
-      if (port == 0) u_phy0.receive_frame(frame, got, deadline - $realtime);
-      else u_phy1.receive_frame(frame, got, deadline - $realtime);
-      if (!got) break;
-      if (!parse_udp(frame, info, payload, why) || !parse_reply(payload, reply, words, data, why)) begin
-        fail($sformatf("port %0d sent a frame that is not a reply during the loads (%s)", port, why));
-        continue;
-      end
-      check_reply_frame(port, frame, info);
-      distance = int'(16'(reply.sequence_number - first_sequence));
-      if (reply.opcode != PKT_LOAD || reply.session != session || distance % step != 0 || distance / step >= frames) begin
-        stray_replies++;
-        note($sformatf("port %0d set aside a reply to opcode %0d sequence %0d during the loads", port, reply.opcode,
-                       reply.sequence_number));
-        continue;
-      end
-      if (reply.status != PST_OK)
-        fail($sformatf("LOAD %0d on port %0d answered status %0d", reply.sequence_number, port, reply.status));
-      else if (!acked[distance / step]) begin
-        acked[distance / step] = 1'b1;
-        remaining--;
-      end
-    end
-  endtask
-
-  // frames dropped by the receive rings, before and after a run of loads
-  task automatic read_ring_drops(output logic [31:0] drops[2]);
-    for (int port = 0; port < 2; port++) reg_read(16'(32'(R_NET_BASE) + 32'h40 * port + 32'h14), drops[port], port);
-  endtask
-
-  task automatic check_ring_drops(input logic [31:0] earlier[2]);
-    logic [31:0] later[2];
-    read_ring_drops(later);
-    for (int port = 0; port < 2; port++)
-      if (later[port] != earlier[port])
-        fail($sformatf("port %0d ring drops went from %0d to %0d", port, earlier[port], later[port]));
-  endtask
-
-  // Queue full loads on one port back to back, so that they leave at line
-  // rate, then report the payload rate and check every acknowledged byte.
-  task automatic line_load(input int port, input logic [15:0] first_sequence, input int step, input int frames,
-                           input logic [27:0] base, input string label);
-    bytes_t payloads[$];
-    bit acked[$];
-    longint bytes;
-    int dropped;
-    real elapsed;
-
-    for (int i = 0; i < frames; i++) payloads.push_back(pattern(LOAD_MAX_BYTES, 8'(i + 64 * port)));
-    wire_first[port] = -1.0;
-    for (int i = 0; i < frames; i++)
-      send_request(port, load_request(session, 16'(first_sequence + 16'(step * i)),
-                                      28'(base + 28'(LOAD_MAX_BYTES * i)), payloads[i]), 1'b0);
-    note($sformatf("%s: %0d loads of %0d bytes queued on port %0d", label, frames, LOAD_MAX_BYTES, port));
-    if (port == 0) u_phy0.wait_sent();
-    else u_phy1.wait_sent();
-    collect_load_replies(port, first_sequence, step, frames, acked);
-
-    // payload acknowledged OK over the wire time of the frames
-    bytes = 0;
-    dropped = 0;
-    foreach (acked[i]) begin
-      if (acked[i]) bytes += longint'(LOAD_MAX_BYTES);
-      else dropped++;
-    end
-    elapsed = wire_last[port] - wire_first[port] + WIRE_BYTE_NS * real'(1 + WIRE_GAP_BYTES);
-    $display("ovf_top_tb: rate %s bytes %0d ns %0.1f dropped %0d", label, bytes, elapsed, dropped);
-    note($sformatf("%s: %0d of %0d loads acknowledged, %0.2f MB/s of payload, last reply %0.3f us after the wire", label,
-                   frames - dropped, frames, megabytes(bytes, elapsed), ($realtime - wire_last[port]) / 1000.0));
-    if (dropped != 0) fail($sformatf("%s: %0d of %0d loads were not acknowledged", label, dropped, frames));
-
-    foreach (acked[i])
-      if (acked[i]) begin
-        expect_memory(28'(base + 28'(LOAD_MAX_BYTES * i)), payloads[i], $sformatf("%s load %0d", label, i));
-        shadow_set(28'(base + 28'(LOAD_MAX_BYTES * i)), payloads[i]);
-      end
-  endtask
-
-  task automatic case_rate_line_load();
-    logic [31:0] drops[2];
-
-    if (!rate_report || !begin_case("rate_line_load")) return;
-    if (skipped()) begin
-      end_case();
-      return;
-    end
-    shadow.delete();
-    read_ring_drops(drops);
-    line_load(0, load_sequence, 1, RATE_FRAMES, RATE_LOAD_BASE, "line_load_port0");
-    load_sequence += 16'(RATE_FRAMES);
-    check_ring_drops(drops);
-    end_case();
-  endtask
-
-  // Both ports load at line rate while all eight lanes scan the long int64
-  // column. Every lane reads the same column with the same predicate, so the
-  // combined bitmap and count are those of the case file's one-lane scan.
-  task automatic case_rate_loads_during_scan();
-    int rotation, slot, source;
-    bit ok;
-    slot_words_t words;
-    logic [15:0] first_sequence;
-    real start_ns, end_ns;
-    traffic_t first, last;
-    longint scan_bytes, channel_bytes, whole_bytes;
-    real whole_ns;
-    logic [31:0] drops[2];
-
-    if (!rate_report || !begin_case("rate_loads_during_scan")) return;
-    if (skipped()) begin
-      end_case();
-      return;
-    end
-    shadow.delete();
-    replay_load("full_rate_int64", 0, rotation, ok);
-    if (!ok) begin
-      end_case();
-      return;
-    end
-
-    // the loads must not touch the column, its bitmap or its count word
-    for (int r = 0; r < case_region_address.size(); r++)
-      if (case_region_address[r] < RATE_LOAD_BASE + 28'(2 * RATE_PORT_SPAN) &&
-          case_region_address[r] + 28'(case_region_size[r]) > RATE_LOAD_BASE)
-        fail($sformatf("case region at %h overlaps the load area at %h", case_region_address[r], RATE_LOAD_BASE));
-
-    // the case file's lane copied to all eight
-    for (int w = 0; w < SLOT_WORDS; w++) words[w] = case_descriptor[w];
-    source = 0;
-    while (source < NUM_LANES - 1 && !words[D_SCAN_CTRL][source]) source++;
-    for (int lane = 0; lane < NUM_LANES; lane++)
-      for (int w = 0; w < D_LANE_WORDS; w++)
-        words[D_LANE_BASE + D_LANE_WORDS * lane + w] = case_descriptor[D_LANE_BASE + D_LANE_WORDS * source + w];
-    words[D_SCAN_CTRL][7:0] = 8'hFF;
-    slot = case_scan_slot[0];
-    note($sformatf("eight lanes scan the %0d rows of lane %0d of full_rate_int64 while both ports load %0d frames",
-                   words[D_ROW_COUNT], source, RATE_FRAMES));
-
-    // ring, then load on both ports with interleaved sequence numbers
-    read_ring_drops(drops);
-    write_slot(slot, words, 1'b1, ok);
-    if (!ok) begin
-      end_case();
-      return;
-    end
-    first_sequence = load_sequence;
-    fork
-      line_load(0, first_sequence, 2, RATE_FRAMES, RATE_LOAD_BASE, "load_during_scan_port0");
-      line_load(1, first_sequence + 16'd1, 2, RATE_FRAMES, 28'(RATE_LOAD_BASE + 28'(RATE_PORT_SPAN)),
-                "load_during_scan_port1");
-    join
-    load_sequence += 16'(2 * RATE_FRAMES);
-    check_ring_drops(drops);
-    if (at_done[slot].time_ns > at_doorbell[slot].time_ns)
-      fail("the scan ended before the loads did, so the loads ran without it for part of their time");
-
-    // scan reads and result writes while either port loaded
-    start_ns = wire_first[0] < wire_first[1] ? wire_first[0] : wire_first[1];
-    first = wire_first[0] < wire_first[1] ? wire_first_traffic[0] : wire_first_traffic[1];
-    end_ns = wire_last[0] > wire_last[1] ? wire_last[0] : wire_last[1];
-    last = wire_last[0] > wire_last[1] ? wire_last_traffic[0] : wire_last_traffic[1];
-    scan_bytes = 8 * (last.read_words - first.read_words + last.result_words - first.result_words);
-    channel_bytes = scan_bytes + 8 * (last.load_words - first.load_words);
-    $display("ovf_top_tb: rate scan_during_loads bytes %0d ns %0.1f dropped 0", scan_bytes, end_ns - start_ns);
-    note($sformatf("while the ports loaded: scan %0.1f MB/s, all channel traffic %0.1f MB/s (%0.1f%% of the peak), %s",
-                   megabytes(scan_bytes, end_ns - start_ns), megabytes(channel_bytes, end_ns - start_ns),
-                   peak_percent(channel_bytes, end_ns - start_ns),
-                   $sformatf("SDRAM data cycles %0.1f%%", sdram_efficiency(first, last))));
-
-    // the combined result is still checked against the reference model
-    check_scan(slot, words, 0, case_scan_count[0], case_scan_has_bitmap[0],
-               slice(case_bytes, case_bitmap_first[0], case_bitmap_size[0]), scan_timeout_ns(words),
-               "eight-lane scan during the loads");
-    whole_bytes = 0;
-    whole_ns = 0.0;
-    report_scan(slot, words, "eight-lane scan during the loads", whole_bytes, whole_ns);
-    end_case();
-  endtask
-
-  // summary
-  task automatic finish_run();
-    int planned;
-    planned = planned_cases.size();
-    foreach (planned_cases[i]) begin
-      bit seen;
-      seen = 1'b0;
-      foreach (passed_cases[j]) if (passed_cases[j] == planned_cases[i]) seen = 1'b1;
-      foreach (failed_cases[j]) if (failed_cases[j] == planned_cases[i]) seen = 1'b1;
-      if (!seen) $display("ovf_top_tb: case %s FAIL, not run", planned_cases[i]);
-    end
-    $display("ovf_top_tb: %0d stray replies set aside, model errors %0d, return order violations %0d", stray_replies,
-             model_errors(), order_violations());
-    foreach (failed_cases[i]) $display("ovf_top_tb: failed: %s", failed_cases[i]);
-    $display("ovf_top_tb: %0d of %0d cases passed", passed_cases.size(), planned);
-    $finish;
+    host::ring('{32'd5});
+    host::check_scan(5, zero_scan, 0, 0, 1'b0, none, 100000.0, "zero-row scan rung again");
+    host::end_case();
   endtask
 
   // time limit of the whole run
@@ -2834,7 +2854,7 @@ module ovf_top_tb;
     /* verilator lint_on ZERODLY */
     $display("ovf_top_tb: %s: error: simulated time limit of %0.1f ms reached", case_name, limit_ms);
     failed_cases.push_back(case_name);
-    finish_run();
+    host::finish_run();
   end
 
   // plan
@@ -2893,41 +2913,41 @@ module ovf_top_tb;
     foreach (replay_files[i]) planned_cases.push_back({"replay_", replay_files[i]});
     foreach (NAMED_CASES[i]) planned_cases.push_back(NAMED_CASES[i]);
     if (rate_report) foreach (RATE_CASES[i]) planned_cases.push_back(RATE_CASES[i]);
-    for (int i = planned_cases.size() - 1; i >= 0; i--) if (!selected(planned_cases[i])) planned_cases.delete(i);
+    for (int i = planned_cases.size() - 1; i >= 0; i--) if (!host::selected(planned_cases[i])) planned_cases.delete(i);
     $display("ovf_top_tb: form %s, seed %0d, %0d cases planned, case files from %s, PHY drift %0.0f and %0.0f ppm",
              form, seed, planned_cases.size(), cases_folder, u_phy0.ppm, u_phy1.ppm);
     if (refuse_elem_nullable) $display("ovf_top_tb: lists with nullable elements are expected to give ERR_TYPE");
 
-    case_startup();
-    foreach (replay_files[i]) case_replay(replay_files[i], i);
-    case_rows_0_1_2();
-    case_bad_fcs();
-    case_duplicate_command();
-    case_retry_other_port();
-    case_duplicate_open();
-    case_stale_open();
-    case_open_waits_for_load(1'b0);
-    case_open_waits_for_load(1'b1);
-    case_load_replay_overwrite();
-    case_load_window_edge();
-    case_host_restart_mid_load();
-    case_top_of_memory(top_files);
-    case_back_to_back_mid_burst();
-    case_abort_then_scan();
-    case_fetch_across_epoch();
-    case_pipeline_scan_tail();
-    case_pipeline_fetch_tail();
-    case_pipeline_abort_first_return();
-    case_pipeline_fetch_scan_start();
-    case_rx_loss_mid_load();
-    case_sdram_reset_mid_load();
-    case_sdram_reset_mid_scan();
+    host::case_startup();
+    foreach (replay_files[i]) host::case_replay(replay_files[i], i);
+    host::case_rows_0_1_2();
+    host::case_bad_fcs();
+    host::case_duplicate_command();
+    host::case_retry_other_port();
+    host::case_duplicate_open();
+    host::case_stale_open();
+    host::case_open_waits_for_load(1'b0);
+    host::case_open_waits_for_load(1'b1);
+    host::case_load_replay_overwrite();
+    host::case_load_window_edge();
+    host::case_host_restart_mid_load();
+    host::case_top_of_memory(top_files);
+    host::case_back_to_back_mid_burst();
+    host::case_abort_then_scan();
+    host::case_fetch_across_epoch();
+    host::case_pipeline_scan_tail();
+    host::case_pipeline_fetch_tail();
+    host::case_pipeline_abort_first_return();
+    host::case_pipeline_fetch_scan_start();
+    host::case_rx_loss_mid_load();
+    host::case_sdram_reset_mid_load();
+    host::case_sdram_reset_mid_scan();
     case_reg_reset_mid_command();
-    case_core_reset_mid_scan();
-    case_return_order();
-    case_rate_loads_during_scan();
-    case_rate_line_load();
-    finish_run();
+    host::case_core_reset_mid_scan();
+    host::case_return_order();
+    host::case_rate_loads_during_scan();
+    host::case_rate_line_load();
+    host::finish_run();
   end
 
 endmodule

@@ -10,8 +10,13 @@
 | 2 | 7f8dfac | 1,485 s | 166 s | 29 of 38 | a lane's held error from an earlier scan hung or mislabelled the next scan; a dropped-return check in the memory channel fired in the first cycle of an sdram reset |
 | 3 | 02494a1 | 1,026 s | 99 s | 32 of 38 | the held-error fix helped all but one replay; the error was still seen in the cycle of a lane's start pulse |
 | 4 | 8320140 | 1,032 s | 105 s | 34 of 38 | the four remaining failures are the listed known misses below; with the list in place the runner ends `top: PASS, ovf_top_tb: 34 of 38 cases passed, 4 of them known misses` |
+| 5 | 0810850 | about 2,500 s | 105 s | 35 of 38 | after the area cuts of `runs/area_cuts.md`; `core_reset_mid_scan` passed with the refresh fix, so the runner failed on the listed miss, and it left the list |
+| 6 | 24e48f5 | 2,119 s | 105 s | 35 of 38 | `top: PASS, ovf_top_tb: 35 of 38 cases passed, 3 of them known misses` |
+| 7 | 019fb21 with the testbench's host tasks in a class | 55 s | 77 s | 35 of 38 | same verdicts as run 6, line for line |
 
 Build times depend on the load of the machine; run 1 shared it with several synthesis and place-and-route jobs.
+
+Up to run 6 Verilator inlined every testbench task at each of its call sites, and the protocol tasks call one another in deep chains, so the generated C++ reached 176 MB (`await_reply` alone was copied about 72,000 times) and took 20 to 40 minutes to compile. From run 7 the host tasks are static methods of a class inside the testbench module, which Verilator compiles once each: 19 MB of C++, built in about a minute. The three planted testbench faults (`+plant=bitmap`, `+plant=memory`, `+plant=order`) still fail the run, with logs identical to the earlier binary's.
 
 ## Fixes between runs
 
@@ -21,8 +26,9 @@ Run 3 also showed that the testbench still expected a reg-domain reset to drop q
 
 ## Known misses
 
-Four cases stay listed in `tests/run_top.sh` with their reasons, and the runner fails if one of them starts to pass:
+Three cases stay listed in `tests/run_top.sh` with their reasons, and the runner fails if one of them starts to pass:
 
 - `open_waits_for_load` and `repeat_open_busy` (protocol model cases PM-3 and PM-4) need a point at which to hold one channel's writes, which neither the memory channel nor the SDRAM model offers yet.
 - `sdram_reset_mid_load`: the channel reset, placed at three times around the end of a LOAD frame, never met a load in flight, so the rule that such a load is answered `PST_MEM_LOST` is not yet exercised at the top level.
-- `core_reset_mid_scan`: while a core reset flushes the controllers' queues, they stop issuing refresh, and the SDRAM model reports a gap of 8.318 us against its limit of 7.8 us plus 0.5 us. The parts allow refreshes to be postponed, but the controller should keep refreshing through a flush.
+
+`core_reset_mid_scan` was listed up to run 4: while a core reset flushed the controllers' queues they stopped issuing refresh, and the SDRAM model reported a gap of 8.318 us against its limit of 7.8 us plus 0.5 us. The flush no longer blocks refresh, the memory channel testbench holds a core reset for 20 us and checks every refresh interval, and the case passes from run 5 on.
