@@ -222,8 +222,9 @@ the result of its last run.
        32-word packet completes, and the one-bit Gray step asserted
    * - ``tb/mem/ovf_mem_channel_tb.sv``
      - pass: returns per requester in address order, 16 KB read cap, worst
-       write wait 2.05 us behind queued reads, reset of the sdram domain alone
-       in mid-write and mid-read
+       write wait 1.90 us behind queued reads, reset of the sdram domain alone
+       in mid-write and mid-read, refresh at its interval through a 20 us
+       core reset
    * - ``tb/lane/ovf_lane_tb.sv``
      - pass, with 0-, 1- and 2-row scans, invert on null rows and strings
        alternating 9 bytes and empty at one row per cycle. Lists with nullable
@@ -232,16 +233,15 @@ the result of its last run.
      - pass, with the pipeline model's cases 1 and 3 (tail across epochs,
        abort before the first return)
    * - ``tb/top/ovf_top_tb.sv``, its cases and the ``return_order`` assertion
-     - ci form: 34 of 38 cases pass (runs/top_tb_ci.md), among them
-       sdram_reset_mid_scan, abort_then_scan,
+     - ci form: 35 of 38 cases pass (runs/top_tb_ci.md), among them
+       sdram_reset_mid_scan, core_reset_mid_scan, abort_then_scan,
        back_to_back_mid_burst, rows_0_1_2, top_of_memory,
        host_restart_mid_load, fetch_across_epoch, duplicate_open,
        duplicate_command, retry_other_port, bad_fcs,
        reg_reset_mid_command, rx_loss_mid_load and return_order.
        Listed known misses: sdram_reset_mid_load (the reset never meets a
        load in flight, so DR-01's load half is not yet shown at the top
-       level), core_reset_mid_scan (refresh stops during a core reset),
-       and the protocol model's PM-3 and PM-4 (no hold point on one channel's
+       level) and the protocol model's PM-3 and PM-4 (no hold point on one channel's
        writes).
    * - rate runs (``make rate``)
      - 11 of 12 figures meet their bars on the RTL before the area cuts
@@ -251,5 +251,5 @@ the result of its last run.
        ci-size case ``ci_strings_9_empty`` is a listed miss, because its
        3 us scans measure the fixed cost of a scan.
    * - synthesis report of the reorder unit
-     - ``runs/ooc_reader.md``: 4 block RAMs and 658 LUT sites per reader, no
-       scoreboard
+     - ``runs/area_cuts.md``: 4 block RAMs, 656 LUT sites and 377 flip-flops
+       per reader, no scoreboard

@@ -12,6 +12,7 @@ You need Yosys with `read_slang`, nextpnr-ecp5 with ecppack and the Trellis data
 | `make model` | the Murphi models of the UDP command protocol and of the read pipeline (outside CI) |
 | `make ooc` | every unit placed and routed alone at a third above its clock |
 | `make pnr` | full place and route on the committed seed |
+| `make rate` | the full-length Verilator rate runs of the whole design |
 | `make release` | four seeds, crossing delays, rate runs, coverage, the netlist smoke test, the four-state run and the bitstream |
 
 `build/` holds every generated file. Stages that take long rerun only when the content of their inputs changes.
@@ -26,25 +27,33 @@ Figures below come from the runs recorded in `runs/`, on the commits named there
 - The pin and bank plan (`constraints/pins.csv`, generated LPF) and the flow settings pass `flow/check_constraints.py`, which catches eight planted constraint faults (`tests/check_constraints_faults.sh`).
 - The reference model builds every column type with its own code and agrees byte for byte with pyarrow; the ci case set covers 189 of 189 required features (`model/selftest.py`, `model/gen_cases.py`).
 - Both Murphi models pass in `make model`: the protocol model with 808,239 states in 19 s and the pipeline model with 195,963 states in 6 s (`runs/make_model.md`). Their findings are rules of the specification.
-- Unit testbenches, each written from the specification by someone other than the unit's author, pass: crossbar (84 streams, 2,230 beats), core block (10,278 checks), MAC, write packet FIFO (the Gray step of the packet count asserted on every step), memory channel with the SDRAM model (98.4% sequential read efficiency, worst write wait 2.05 us behind 16 KB of queued reads, 123 refreshes without a timing violation), lane compute (439 lane runs) and buffer reader (362 scans).
+- Unit testbenches, each written from the specification by someone other than the unit's author, pass at commit 019fb21: crossbar (84 streams, 2,230 beats), core block (about 10,775 checks), MAC, write packet FIFO (the Gray step of the packet count asserted on every step), memory channel with the SDRAM model (98.5% sequential read efficiency, worst write wait 1.90 us behind 16 KB of queued reads, refresh at its interval through a 20 us core reset), lane compute (439 lane runs) and buffer reader (362 scans).
 - Rates measured at the lane (`tb/lane/ovf_lane_tb.sv`): int8 8 rows per cycle, int64 1 row per cycle (8 bytes), strings of up to 4 bytes 2 rows per cycle, strings alternating 9 bytes and empty 1 row per cycle, so two rows take two beats.
-- Units timed alone with `flow/ooc.sh` at a third above their clock (166 MHz core, 177 MHz SDRAM controller): crossbar 203 to 218 MHz on four seeds, buffer reader 181 to 196 MHz on four seeds, lane compute 167 to 169 MHz on three seeds, SDRAM controller 181 to 200 MHz and channel arbiter 174 to 205 MHz on four seeds, MAC layer 174 to 186 MHz (core) on four seeds, network block 166 to 171 MHz on three of four seeds.
-- The self-checking top-level testbench loads memory over UDP through both ports with PHY clocks drifting by +150 and -150 ppm, runs scans of every column type built over all eight lanes, fetches bitmap and count over UDP and compares them with the reference model, and checks every loaded byte through the SDRAM models. Its ci form passes 34 of 38 cases at commit 8320140 (`runs/top_tb_ci.md`), among them bad FCS, duplicate command, retry on the other port, duplicate and stale OPEN, host restart in mid-load, top of memory, back-to-back scans ending mid-burst, abort then scan, fetch across an epoch change, the pipeline model's four cases, RX clock loss, an SDRAM channel reset in mid-scan, a reg-domain reset in mid-command and the return-order assertion.
-- The four-state Icarus run of the whole top level shows no unknown value on any control output after reset (`tests/four_state.sh`, 51,354 checks).
+- Rates of the whole design in Verilator (`make rate`, `runs/rate_2.md`, commit 46861b3): a one-column int64 scan of 131,072 rows runs at 1,023 MB/s over 135 refresh intervals with the SDRAM data bus busy 95.8% of the time, strings of nine bytes at 808 MB/s, one port loads 1,500-byte frames at 118.986 MB/s of payload (line rate), and both ports keep line rate while an eight-lane scan takes 780 MB/s. Eleven of twelve figures meet their bars; the miss is listed below.
+- Units timed alone with `flow/ooc.sh` at a third above their clock (166 MHz core, 177 MHz SDRAM controller), after the area cuts: crossbar 190 to 211 MHz, lane compute 166.0 to 176.5 MHz and buffer reader 190 to 195 MHz on three seeds each, scheduler 168 to 169 MHz, result writer 179 to 186 MHz, channel arbiter 197 to 219 MHz, SDRAM controller 192 to 203 MHz, MAC layer 172 to 190 MHz, network block 168 to 169 MHz on two of three seeds (`runs/area_cuts.md`).
+- The self-checking top-level testbench loads memory over UDP through both ports with PHY clocks drifting by +150 and -150 ppm, runs scans of every column type built over all eight lanes, fetches bitmap and count over UDP and compares them with the reference model, and checks every loaded byte through the SDRAM models. Its ci form passes 35 of 38 cases at commit 24e48f5 (`runs/top_tb_ci.md`), among them bad FCS, duplicate command, retry on the other port, duplicate and stale OPEN, host restart in mid-load, top of memory, back-to-back scans ending mid-burst, abort then scan, fetch across an epoch change, the pipeline model's four cases, RX clock loss, an SDRAM channel reset in mid-scan, a core reset in mid-scan, a reg-domain reset in mid-command and the return-order assertion.
+- The four-state Icarus run of the whole top level shows no unknown value on any control output after reset (`tests/four_state.sh`).
+- Line coverage of the RTL by the unit testbenches and the ci form of the top-level testbench is 98.4% of 3,749 lines against the release bar of 90% (`tests/coverage.sh` at commit 46861b3).
 - CI plants faults drawn into `tests/faults/faults.csv` and catches each live row; one row was shown equivalent and stays listed.
-
+- The whole design packs into 68,365 of 83,640 LUT sites (81.7%), 46,929 flip-flops (56%), 136 of 208 block RAMs, 2 PLLs and 149 pins at commit 019fb21, and the static placer legalises it on the committed seed (`runs/pnr_full_3.md`).
 ### Known issues
 
-1. **The full design does not fit the device.** After area cuts the packed design needs 80,433 of 83,640 logic cells (96%, commit 7f8dfac); the first full-size attempt needed 113% and failed placement (`runs/pnr_full_1.md`). The requirements' estimates add up to 65%. The overrun is in the lane compute (5,279 LUT sites against 3,450 estimated per lane), the network block (about 3,910 per port against 2,400) and the memory channel (about 2,300 against 1,600). No full-design Fmax, hold figure, crossing delay or bitstream exists, so the release run (`make release`) has not been made, and the placement picture in `runs/` is missing.
+1. **The full design does not route or meet its clocks, and fills more than planned.** At commit 019fb21 it packs into 81.7% of the LUT sites against the requirements' 65%, places on seed 1, but neither router converged (router2's overused wires level off near 30,000 after six iterations), so no routed Fmax, hold figure, crossing delay or bitstream exists and `make release` has not been run (`runs/pnr_full_3.md`). nextpnr's estimates before routing are 55.0 MHz for core_clk against 125 MHz, 74.7 MHz for sdram_clk against 133.33 MHz and 117.1 MHz for rgmii1_rxc against 125 MHz, while every unit alone meets a third above its clock. Without regions the lanes interleave across the die and the memory channels sit far from their pins; the floorplan of `flow/floorplan.py` and register stages on the reader request buses and the scheduler's broadcast to the lanes are the next step. The placement picture in `runs/` is of a HeAP placement without routing.
 2. **Lists with nullable elements are not built.** The lane refuses a list with `elem_nullable` (and its `KIND_ELEMVALID` partner) with `ERR_TYPE`. The lane testbench reports these 39 runs as known misses and fails if they start to pass; the top-level testbench expects `ERR_TYPE` for them.
 3. **Not built yet:** the MDIO master, ICMP echo, the flash controller with the parameter block and the golden-image guard, and the PROGRAMN drive. Their pins are held at idle levels (MDC low, MDIO and PROGRAMN released, flash chip select high).
-4. **Top-level testbench misses.** Four of its 38 cases are listed known misses in `tests/run_top.sh` (`runs/top_tb_ci.md`): the protocol model's cases PM-3 and PM-4 cannot be staged without a point that holds one channel's writes, `sdram_reset_mid_load` never meets a load in flight, and `core_reset_mid_scan` shows that the SDRAM controllers stop refreshing while a core reset flushes their queues (an 8.3 us gap against the model's 7.8 us plus 0.5 us). The ci form replays 14 of the 39 case files; the struct, string-sharing and refusal case files run only at the unit level.
-5. **CI time.** The Verilator build of the whole top level takes 17 to 25 minutes on this machine and synthesis about 13, so CI takes about 35 minutes against its 20-minute aim.
-6. **Unit timing margins.** The network block misses 166 MHz alone on seed 4 (163.8 MHz). The lane compute passes on three seeds with 1.4 to 3.2 MHz to spare. The SDRAM controller's capture delay (`READ_CAPTURE` = 8) is not yet confirmed by the I/O timing budget.
+4. **Top-level testbench misses.** Three of its 38 cases are listed known misses in `tests/run_top.sh` (`runs/top_tb_ci.md`): the protocol model's cases PM-3 and PM-4 cannot be staged without a point that holds one channel's writes, and `sdram_reset_mid_load` never meets a load in flight. The ci form replays 14 of the 39 case files; the struct, string-sharing and refusal case files run only at the unit level.
+5. **CI time.** Whole-design synthesis takes 10 to 13 minutes and sets the length of CI; the top-level testbench now builds in about a minute. CI_MINUTES_PLACEHOLDER
+6. **Unit timing margins.** Alone, the network block misses 166 MHz on one of three seeds (160.2 MHz, in the transmit line-state logic), the lane passes one seed with nothing to spare (166.0 MHz, in the bit realigner) and the scheduler has 2 to 3 MHz. The SDRAM controller's capture delay (`READ_CAPTURE` = 8) is not yet confirmed by the I/O timing budget.
 7. **External timing budget.** The RGMII receive budget is not closed, because the clock-tree delay from the RXC pin to the I/O registers is not in the Trellis database. ECP5 I/O figures come from the Trellis timing database, not yet from the ECP5 data sheet, and the SDRAM figures come from a stand-in -75 data sheet because the board's part is not named (`doc/timing_budget.rst`).
-8. **Not run:** the Verilator rate runs of the whole design (`make rate`), line coverage (`tests/coverage.sh`), the synthesized-netlist smoke test (`tests/netlist_smoke.sh`), the crossing-delay check on routed results (`flow/check_crossings.py`) and the floorplan (`flow/floorplan.py`, which needs a design that fits).
+8. **Not run:** the synthesized-netlist smoke test (`tests/netlist_smoke.sh`), the crossing-delay check on routed results (`flow/check_crossings.py`, which needs a routed design) and the four-seed release run.
 9. **Model limits.** The pipeline model with two generators and the fetch port finished its search without error but its liveness proof was stopped at 1,150 s, so only smaller configurations are counted as passes. Neither model covers string end-address updates, writes or timing (`doc/model_pipeline.rst`, `doc/model_protocol.rst`).
-10. **Area against the estimates.** The offset-to-range calculator (1,067 LUT sites), splitter (766) and predicate unit (1,439) each exceed their 650, 600 and 600-LUT estimates; the crossbar (1,155 against 1,600) and buffer reader (658 against 700) are within theirs.
+10. **Area against the estimates** (`runs/area_cuts.md`). Per lane, the predicate unit takes 1,210 LUT sites against 600 estimated, the offset-to-range calculator 811 against 650 and the splitter 799 against 600, and the lane's own start and address logic about 530 more; the network block takes 6,852 against 4,800 for both ports. The crossbar (971 against 1,600), buffer reader (656 against 700) and core block are within their estimates.
+11. **Rate miss.** `ci_strings_9_empty`, the ci-size case of six 3 us scans, measures 380.4 MB/s against 746.7 MB/s, because the fixed cost of starting a scan and writing its result outweighs its transfer; it is a listed miss in `tests/run_rate.sh`. The 32,768-row case of the same pattern reaches 990.4 MB/s.
+12. **Lane refuses some list element operators.** The specification and the scheduler allow TRUE, IS NULL and IS NOT NULL as `elem_op` of ANY and ALL, but the lane refuses them with `ERR_TYPE` after the scheduler has accepted the scan.
+13. **Test gaps found while cutting area.** The core testbench does not check the performance counters, slot result word 3, SCANS_DONE or the CONTROL[3] flush (a temporary checker compared the counter RAM with plain counters and found one bug, which is fixed). The lane testbench does not catch a fault in the upper half of the length-equality test, a fault that compares bytes 3 to 5 instead of 4 to 6 of a 3-byte list element at byte 4, an offset whose end wraps past memory, or two offsets at or above 2^29 in falling order; its model expects an order error where the calculator reports a range error when both occur in one scan. The reader testbench's idle check can fire falsely on a request raised just before an abort and still waiting for its grant.
+14. **Behaviour that relies on the scheduler's checks.** The predicate unit gives no order result for booleans and treats widths 3, 5, 6 and 7 as big-endian only, which is right for every scan the scheduler accepts but not for a lane driven directly. Write-packet headers and receive status entries carry unused bits above their defined fields, which nothing reads.
+15. **Arbiter latency.** The round-robin token of the channel arbiter reaches a lone requester only every 16 cycles or so, so a stream of one-burst requests from one requester would get about half a channel. Generators issue whole chunks, which hide this: the int64 rate run keeps the bus busy 95.8% of the time after the change.
+16. **Refresh margin in a core reset.** The largest refresh gap around a core reset is 8.21 us against the SDRAM model's 8.31 us limit, because refresh waits for a started request of up to eight bursts.
 
 ## Repository
 
