@@ -211,7 +211,7 @@ the result of its last run.
      - pass in ``make model`` (``runs/make_model.md``). The planted-bug runs
        are in ``runs/model_protocol.md`` and ``runs/model_pipeline.md``.
    * - ``model/gen_cases.py``
-     - pass, 189 of 189 required features. The review cases are the model's
+     - pass, 188 of 188 required features of the ci set. The review cases are the model's
        features ``struct_null_field_valid``, ``invert_null`` and
        ``invert_is_null`` and the case ``ci_strings_9_empty``.
    * - ``flow/check_constraints.py``
