@@ -24,18 +24,6 @@ module ovf_rgmii_tx #(
 
   typedef logic [DEPTH_LOG2:0] pointer_t;
 
-  // Compare with a constant in LUTs, because a carry chain costs more for a fixed limit
-  function automatic logic at_least(input logic [15:0] value, input logic [15:0] limit);
-    logic above, equal;
-    above = 1'b0;
-    equal = 1'b1;
-    for (int i = 15; i >= 0; i--) begin
-      above = above | (equal & value[i] & !limit[i]);
-      equal = equal & (value[i] == limit[i]);
-    end
-    return above | equal;
-  endfunction
-
   // A frame is sent only once it is whole in the buffer, so the line never underruns. The reader and the
   // writer never use one address in the same cycle, so no collision logic is wanted.
   (* no_rw_check *)
@@ -80,7 +68,7 @@ module ovf_rgmii_tx #(
 
   always_ff @(posedge clk) begin
     if (rst) room <= 1'b0;
-    else     room <= !at_least(16'(used), 16'(DEPTH - 2));
+    else     room <= !ovf_pkg::at_least(16'(used), 16'(DEPTH - 2));
   end
 
   assign word_bytes = tx_last ? tx_bytes : 4'd8;
@@ -117,7 +105,7 @@ module ovf_rgmii_tx #(
 
   always_ff @(posedge clk) begin
     if (rst) ready <= 1'b0;
-    else     ready <= ready_next && (discard_next || !at_least(16'(used), 16'(DEPTH - 2)));
+    else     ready <= ready_next && (discard_next || !ovf_pkg::at_least(16'(used), 16'(DEPTH - 2)));
   end
 
   always_comb begin
@@ -162,7 +150,7 @@ module ovf_rgmii_tx #(
               open          <= 1'b1;
               bad           <= reject;
               length_room   <= room_next;
-              near_end      <= !at_least(16'(room_next), 16'd8);
+              near_end      <= !ovf_pkg::at_least(16'(room_next), 16'd8);
               high_half     <= tx_data[63:32];
               last_pending  <= tx_last;
               write_pointer <= write_pointer + 1'b1;

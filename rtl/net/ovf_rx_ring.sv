@@ -27,18 +27,6 @@ module ovf_rx_ring #(
 
   typedef logic [DEPTH_LOG2:0] pointer_t;
 
-  // Compare with a constant in LUTs, because a carry chain costs more for a fixed limit
-  function automatic logic at_least(input logic [15:0] value, input logic [15:0] limit);
-    logic above, equal;
-    above = 1'b0;
-    equal = 1'b1;
-    for (int i = 15; i >= 0; i--) begin
-      above = above | (equal & value[i] & !limit[i]);
-      equal = equal & (value[i] == limit[i]);
-    end
-    return above | equal;
-  endfunction
-
   // Each frame takes a header word holding its length in bits 10:0, then its body words. The reader and the
   // writer never use one address in the same cycle, so no collision logic is wanted.
   (* no_rw_check *)
@@ -97,7 +85,7 @@ module ovf_rx_ring #(
 
   always_ff @(posedge clk) begin
     if (rst) full <= 1'b0;
-    else     full <= at_least(16'(used), 16'(DEPTH - 1));
+    else     full <= ovf_pkg::at_least(16'(used), 16'(DEPTH - 1));
   end
 
   // take the decisions from flip-flops only, apart from the pop itself
@@ -203,8 +191,8 @@ module ovf_rx_ring #(
       if (advance) begin
         stage_valid  <= issue_header || issue_body;
         stage_header <= issue_header;
-        stage_bytes  <= at_least(16'(remaining), 16'd9) ? 4'd8 : remaining[3:0];
-        stage_last   <= !at_least(16'(remaining), 16'd9);
+        stage_bytes  <= ovf_pkg::at_least(16'(remaining), 16'd9) ? 4'd8 : remaining[3:0];
+        stage_last   <= !ovf_pkg::at_least(16'(remaining), 16'd9);
       end
 
       // Take the length from the header as it leaves the pipeline, and start the count a cycle later, so
@@ -223,7 +211,7 @@ module ovf_rx_ring #(
       // count the body down
       if (issue_body) begin
         remaining <= remaining - 11'd8;
-        if (!at_least(16'(remaining), 16'd9))
+        if (!ovf_pkg::at_least(16'(remaining), 16'd9))
           in_body <= 1'b0;
       end
     end

@@ -99,18 +99,6 @@ module ovf_udp_rx
     return {word[16 * index +: 8], word[16 * index + 8 +: 8]};
   endfunction
 
-  // Compare with a constant in LUTs, because a carry chain costs more for a fixed limit
-  function automatic logic at_least(input logic [15:0] value, input logic [15:0] limit);
-    logic above, equal;
-    above = 1'b0;
-    equal = 1'b1;
-    for (int i = 15; i >= 0; i--) begin
-      above = above | (equal & value[i] & !limit[i]);
-      equal = equal & (value[i] == limit[i]);
-    end
-    return above | equal;
-  endfunction
-
   typedef enum logic [3:0] {
     P_RECEIVE,
     P_FLUSH,

@@ -239,6 +239,18 @@ package ovf_pkg;
     logic       last;
   } lane_result_t;
 
+  // Compare with a constant in LUTs, because a carry chain costs more for a fixed limit
+  function automatic logic at_least(input logic [15:0] value, input logic [15:0] limit);
+    logic above, equal;
+    above = 1'b0;
+    equal = 1'b1;
+    for (int i = 15; i >= 0; i--) begin
+      above = above | (equal & value[i] & !limit[i]);
+      equal = equal & (value[i] == limit[i]);
+    end
+    return above | equal;
+  endfunction
+
 endpackage
 /* verilator lint_on UNUSEDSIGNAL */
 /* verilator lint_on UNUSEDPARAM */
