@@ -244,12 +244,12 @@ the result of its last run.
        level) and the protocol model's PM-3 and PM-4 (no hold point on one channel's
        writes).
    * - rate runs (``make rate``)
-     - 11 of 12 figures meet their bars on the RTL before the area cuts
-       (``runs/rate_1.md``), among them full_rate_int64 at 1,022 MB/s over
-       135 refresh intervals, full_rate_string_nine_empty at 990 MB/s and
-       both ports loading at line rate during an eight-lane scan. The
-       ci-size case ``ci_strings_9_empty`` is a listed miss, because its
-       3 us scans measure the fixed cost of a scan.
+     - 11 of 12 figures meet their bars (``runs/rate_2.md``, after the
+       area cuts), among them full_rate_int64 at 1,023 MB/s over 135
+       refresh intervals, full_rate_string_nine_empty at 988 MB/s and both
+       ports loading at line rate during an eight-lane scan. The ci-size
+       case ``ci_strings_9_empty`` is a listed miss, because its 3 us scans
+       measure the fixed cost of a scan.
    * - synthesis report of the reorder unit
      - ``runs/area_cuts.md``: 4 block RAMs, 656 LUT sites and 377 flip-flops
        per reader, no scoreboard

@@ -44,10 +44,10 @@ Neither router converged in the time available:
 |---|---|---|---|
 | commit f4b6ae2, seed 1 | router1 | 1 | 306,609 arcs; 283,861 still unrouted after 55,000 iterations (362 s), stopped |
 | commit f4b6ae2, seed 2 | router2 | 2 | overused wires 104,292, 67,297, 48,688, 39,040, 33,681, 31,666, 30,036 in iterations 1 to 7, stopped |
-| commit 019fb21, seed 1 | router2 | 8 | overused wires 105,092, 66,700, 46,394, 36,232, 31,032, 27,945 in iterations 1 to 6 |
+| commit 019fb21, seed 1 | router2 | 8 | overused wires 105,092, 66,700, 46,394, 36,232, 31,032, 27,945, 26,773, 25,975, 25,757, 25,747, 26,525 in iterations 1 to 11 (about 2.5 minutes each), stopped |
 
-Router2's overuse falls by less each iteration and levels off near 30,000 wires of 1.4 million, which points to hot spots rather than general shortage: the interleaved lanes and the reader buses converging on the two channel arbiters.
+Router2's overuse falls by less each iteration and levels off near 26,000 wires of 1.4 million, rising again in iteration 11, which points to hot spots rather than general shortage: the interleaved lanes and the reader buses converging on the two channel arbiters.
 
 ## What failed and the next step
 
-The design now fits and places, but it neither routes in reasonable time nor comes near its clocks. The next run applies the floorplan regions of `flow/floorplan.py` (memory channels beside their pins, lane pairs in bands beside their block-RAM rows, the network block at the top), which also keeps the reader buses short; its first results are added below when they come in. The RTL side is a register stage on the reader request buses and on the scheduler's broadcast to the lanes, and the remaining area cut towards 65%.
+The design now fits and places, but it neither routes in reasonable time nor comes near its clocks. A run with the floorplan regions of `flow/floorplan.py` (memory channels beside their pins, lane pairs in bands beside their block-RAM rows, the network block at the top) was started on the same netlist and seed. The script constrained 100,261 cells to 17 regions, none of which is fuller than 75% on its own (the network block's region is the fullest), and left 15,916 free; the static placer then spent over FLOORPLAN_MINUTES minutes in strict legalisation without finishing. The lane bands overlap each other and the side and top regions, which is the likely cause, so the regions are to be redrawn without overlaps and with room for the free cells. On the RTL side the next steps are a register stage on the reader request buses and on the scheduler's broadcast to the lanes, and the remaining area cut towards 65%.
