@@ -13,7 +13,7 @@
 | 5 | 0810850 | about 2,500 s | 105 s | 35 of 38 | after the area cuts of `runs/area_cuts.md`; `core_reset_mid_scan` passed with the refresh fix, so the runner failed on the listed miss, and it left the list |
 | 6 | 24e48f5 | 2,119 s | 105 s | 35 of 38 | `top: PASS, ovf_top_tb: 35 of 38 cases passed, 3 of them known misses` |
 | 7 | 019fb21 with the testbench's host tasks in a class | 55 s | 77 s | 35 of 38 | same verdicts as run 6, line for line |
-| 8 | f9ef384 | about 60 s | about 80 s | 35 of 38 | after the network block's shared comparison function; same verdicts |
+| 8 | f9ef384 | 46 s | 95 s | 35 of 38 | after the network block's shared comparison function; same verdicts |
 
 Build times depend on the load of the machine; run 1 shared it with several synthesis and place-and-route jobs.
 
