@@ -50,4 +50,4 @@ Router2's overuse falls by less each iteration and levels off near 26,000 wires 
 
 ## What failed and the next step
 
-The design now fits and places, but it neither routes in reasonable time nor comes near its clocks. A run with the floorplan regions of `flow/floorplan.py` (memory channels beside their pins, lane pairs in bands beside their block-RAM rows, the network block at the top) was started on the same netlist and seed. The script constrained 100,261 cells to 17 regions, none of which is fuller than 75% on its own (the network block's region is the fullest), and left 15,916 free; the static placer then spent over FLOORPLAN_MINUTES minutes in strict legalisation without finishing. The lane bands overlap each other and the side and top regions, which is the likely cause, so the regions are to be redrawn without overlaps and with room for the free cells. On the RTL side the next steps are a register stage on the reader request buses and on the scheduler's broadcast to the lanes, and the remaining area cut towards 65%.
+The design now fits and places, but it neither routes in reasonable time nor comes near its clocks. A run with the floorplan regions of `flow/floorplan.py` (memory channels beside their pins, lane pairs in bands beside their block-RAM rows, the network block at the top) was started on the same netlist and seed. The script constrained 100,261 cells to 17 regions, none of which is fuller than 75% on its own (the network block's region is the fullest), and left 15,916 free; the static placer then spent over 70 minutes in strict legalisation without finishing. The lane bands overlap each other and the side and top regions, which is the likely cause, so the regions are to be redrawn without overlaps and with room for the free cells. On the RTL side the next steps are a register stage on the reader request buses and on the scheduler's broadcast to the lanes, and the remaining area cut towards 65%.
