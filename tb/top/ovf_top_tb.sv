@@ -79,7 +79,12 @@ module ovf_top_tb;
     .we_n(sdram1_we_n), .ba(sdram1_ba), .a(sdram1_a), .dqm(sdram1_dqm), .dq(sdram1_dq)
   );
 
+  // The return order monitors and the probes of channel and scheduler
+  // handshakes below are left out of the netlist build, because the
+  // flattened netlist keeps none of those nets.
+
   // return order of each channel
+`ifndef OVF_NETLIST
   ovf_return_order #(.CHANNEL(0)) u_order0 (
     .clk(dut.core_clk), .core_rst(dut.core_rst), .chan_rst(dut.u_mem0.chan_rst), .scan_epoch(dut.epoch),
     .ret_valid(dut.u_mem0.rd_ret_valid), .ret(dut.u_mem0.rd_ret)
@@ -89,11 +94,13 @@ module ovf_top_tb;
     .clk(dut.core_clk), .core_rst(dut.core_rst), .chan_rst(dut.u_mem1.chan_rst), .scan_epoch(dut.epoch),
     .ret_valid(dut.u_mem1.rd_ret_valid), .ret(dut.u_mem1.rd_ret)
   );
+`endif
 
   // first read request after a channel leaves reset, in core_clk cycles
   int first_read_cycles [2];
   bit first_read_seen [2];
 
+`ifndef OVF_NETLIST
   for (genvar channel = 0; channel < 2; channel++) begin : g_release
     wire chan_in_reset = channel == 0 ? dut.u_mem0.chan_rst : dut.u_mem1.chan_rst;
     wire read_taken    = channel == 0 ? |(dut.u_mem0.rd_req_valid & dut.u_mem0.rd_req_ready)
@@ -119,6 +126,7 @@ module ovf_top_tb;
       end
     end
   end
+`endif
 
   // channel traffic in 8-byte words and SDRAM bus activity since time zero
   typedef struct {
@@ -164,6 +172,7 @@ module ovf_top_tb;
   traffic_t at_doorbell [SLOTS];
   traffic_t at_done [SLOTS];
 
+`ifndef OVF_NETLIST
   always @(posedge dut.core_clk) begin
     if (rate_report) begin
       for (int channel = 0; channel < 2; channel++) begin
@@ -176,6 +185,7 @@ module ovf_top_tb;
       if (dut.results_done) at_done[dut.u_scheduler.slot] = traffic_now();
     end
   end
+`endif
 
   // A load is timed on the wire from the first RX_DV cycle of its first
   // frame to the last RX_DV cycle of its last frame. The last byte and the
@@ -318,7 +328,11 @@ module ovf_top_tb;
     endfunction
 
     static function automatic int order_violations();
+`ifdef OVF_NETLIST
+      return 0;
+`else
       return u_order0.violations + u_order1.violations;
+`endif
     endfunction
 
     static function automatic bit selected(input string name);
@@ -372,6 +386,11 @@ module ovf_top_tb;
       reg_write(R_CONTROL, 32'h8);
       reg_read(R_QUEUE, queue_state);
       if (stuck || queue_state[7] !== 1'b0 || queue_state[3:0] !== 4'h0) begin
+`ifdef OVF_NETLIST
+        // The netlist keeps no handle on PLL A, so the core is not reset and
+        // later cases may fail on the device this one left behind.
+        note($sformatf("recovery: QUEUE reads %h, no core reset in the netlist build", queue_state));
+`else
         note($sformatf("recovery: QUEUE reads %h, resetting the core through PLL A", queue_state));
         dut.u_clocks.u_pll_core.sim_unlock = 1'b1;
         #1000;
@@ -381,6 +400,7 @@ module ovf_top_tb;
         drain_replies();
         open_session(ok, 0, 5, reply_timeout_ns);
         for (int s = 0; s < SLOTS; s++) slot_known[s] = 1'b0;
+`endif
       end
       stuck = 1'b0;
       case_failures = failures;
@@ -2089,6 +2109,9 @@ module ovf_top_tb;
       int state;
       logic [31:0] status;
 
+      // Left out of the netlist build, which can neither unlock PLL B nor
+      // see the write handshake of channel 0.
+`ifndef OVF_NETLIST
       if (!begin_case("sdram_reset_mid_load")) return;
       if (skipped()) begin
         end_case();
@@ -2171,6 +2194,7 @@ module ovf_top_tb;
       u_sdram1.refresh_check = 1'b1;
       clear_memory_lost();
       end_case();
+`endif
     endtask
 
     static task automatic case_sdram_reset_mid_scan();
@@ -2181,6 +2205,9 @@ module ovf_top_tb;
       logic [31:0] failed_op;
       bytes_t none;
 
+      // Left out of the netlist build, which has no probe for the first
+      // read after the channel reset.
+`ifndef OVF_NETLIST
       if (!begin_case("sdram_reset_mid_scan")) return;
       if (skipped()) begin
         end_case();
@@ -2209,6 +2236,7 @@ module ovf_top_tb;
       u_sdram0.refresh_check = 1'b1;
       clear_memory_lost();
       end_case();
+`endif
     endtask
 
     static function automatic real answer_time(input real since);
@@ -2229,6 +2257,8 @@ module ovf_top_tb;
       bit answered;
       reply_t old_reply;
 
+      // Left out of the netlist build, which cannot unlock PLL A.
+`ifndef OVF_NETLIST
       if (!begin_case("core_reset_mid_scan")) return;
       if (skipped()) begin
         end_case();
@@ -2283,6 +2313,7 @@ module ovf_top_tb;
       check_shadow("after the repeated LOAD");
       small_scan(3, 3, "scan after the core reset");
       end_case();
+`endif
     endtask
 
     // read pipeline model cases
@@ -2510,6 +2541,8 @@ module ovf_top_tb;
     endtask
 
     static task automatic case_return_order();
+      // Left out of the netlist build, which has no return order monitors.
+`ifndef OVF_NETLIST
       if (!begin_case("return_order")) return;
       note($sformatf("channel 0: %0d generator returns, %0d order violations", u_order0.returns, u_order0.violations));
       note($sformatf("channel 1: %0d generator returns, %0d order violations", u_order1.returns, u_order1.violations));
@@ -2517,6 +2550,7 @@ module ovf_top_tb;
       if (u_order0.returns == 0 || u_order1.returns == 0) fail("a channel returned no generator reads");
       case_order_violations = order_violations();
       end_case();
+`endif
     endtask
 
     // Take the replies of a run of loads, whichever order they come in.
@@ -2754,6 +2788,9 @@ module ovf_top_tb;
     bytes_t none;
     logic [1:0] phy_reset;
 
+    // Left out of the netlist build, which cannot restart the power-on
+    // count of the clock block.
+`ifndef OVF_NETLIST
     if (!host::begin_case("reg_reset_mid_command")) return;
     if (host::skipped()) begin
       host::end_case();
@@ -2843,6 +2880,7 @@ module ovf_top_tb;
     host::ring('{32'd5});
     host::check_scan(5, zero_scan, 0, 0, 1'b0, none, 100000.0, "zero-row scan rung again");
     host::end_case();
+`endif
   endtask
 
   // time limit of the whole run

@@ -46,7 +46,7 @@ Figures below come from the runs recorded in `runs/`, on the commits named there
 4. **Top-level testbench misses.** Three of its 38 cases are listed known misses in `tests/run_top.sh` (`runs/top_tb_ci.md`): the protocol model's cases PM-3 and PM-4 cannot be staged without a point that holds one channel's writes, and `sdram_reset_mid_load` never meets a load in flight. The ci form replays 14 of the 39 case files; the struct, string-sharing and refusal case files run only at the unit level.
 5. **Unit timing margins.** Alone, the network block misses 166 MHz on one of three seeds (160.2 MHz, in the transmit line-state logic), the lane passes one seed with nothing to spare (166.0 MHz, in the bit realigner) and the scheduler has 2 to 3 MHz. The SDRAM controller's capture delay (`READ_CAPTURE` = 8) is not yet confirmed by the I/O timing budget.
 6. **External timing budget.** The RGMII receive budget is not closed, because the clock-tree delay from the RXC pin to the I/O registers is not in the Trellis database. ECP5 I/O figures come from the Trellis timing database, not yet from the ECP5 data sheet, and the SDRAM figures come from a stand-in -75 data sheet because the board's part is not named (`doc/timing_budget.rst`).
-7. **Not run:** the synthesized-netlist smoke test (`tests/netlist_smoke.sh`), the crossing-delay check on routed results (`flow/check_crossings.py`, which needs a routed design) and the four-seed release run.
+7. **Netlist smoke test fails, and two release checks are not run.** The synthesized netlist builds (in 36 minutes) and runs, but never answers the first OPEN at startup, so 0 of its 8 cases pass; the cause is not yet known (`runs/netlist_smoke_1.md`). The crossing-delay check on routed results (`flow/check_crossings.py`, which needs a routed design) and the four-seed release run have not been run.
 8. **Model limits.** The pipeline model with two generators and the fetch port finished its search without error but its liveness proof was stopped at 1,150 s, so only smaller configurations are counted as passes. Neither model covers string end-address updates, writes or timing (`doc/model_pipeline.rst`, `doc/model_protocol.rst`).
 9. **Area against the estimates** (`runs/area_cuts.md`). Per lane, the predicate unit takes 1,210 LUT sites against 600 estimated, the offset-to-range calculator 811 against 650 and the splitter 799 against 600, and the lane's own start and address logic about 530 more; the network block takes 6,852 against 4,800 for both ports. The crossbar (971 against 1,600), buffer reader (656 against 700) and core block are within their estimates.
 10. **Rate miss.** `ci_strings_9_empty`, the ci-size case of six 3 us scans, measures 380.4 MB/s against 746.7 MB/s, because the fixed cost of starting a scan and writing its result outweighs its transfer; it is a listed miss in `tests/run_rate.sh`. The 32,768-row case of the same pattern reaches 987.6 MB/s.
