@@ -1144,7 +1144,7 @@ an access to the flash or MDIO block before it is built also give a bus error.
 The counters at 0x0040 to 0x007C restart at each scan start, count while the
 scan runs (loads and fetches included) and hold the last scan's values until the
 next scan starts or CONTROL[2] clears them. While a scan runs, a read of a
-counter or of SCANS_DONE can lag its events by up to 15 core_clk cycles, because
+counter or of SCANS_DONE can lag its events by up to 13 core_clk cycles, because
 one adder folds the counts in turn. The values are exact by the time the slot
 reads done. Channel busy counts two sdram_clk cycles for every 8-byte word,
 which is what such a word occupies on the 32-bit bus. Until a slot is done, its

@@ -277,10 +277,11 @@ module ovf_scheduler
   endfunction
 
   // Performance counters and SCANS_DONE are words of one LUT RAM, indexed like their register
-  // addresses (cycles 0 and 1, channel words 2 and 3, channel busy 4 and 5, SCANS_DONE 7, lane
-  // stalls 8 to 15). Each word has a 4-bit pending count of its events, which one shared adder
-  // folds into the RAM once every 15 cycles, visiting 0 to 5, 8 to 15 and 7 in turn. A read
-  // therefore lags its events by up to 15 cycles while a scan runs. The cycle count carries into
+  // addresses (cycles 0 and 1, channel words 2 and 3, SCANS_DONE 7, lane stalls 8 to 15). Each
+  // word has a 4-bit pending count of its events, which one shared adder folds into the RAM once
+  // every 13 cycles, visiting 0 to 3, 8 to 15 and 7 in turn. A read therefore lags its events by
+  // up to 13 cycles while a scan runs. Channel busy is read as twice the channel words, because
+  // each 8-byte word takes two sdram_clk data cycles on the 32-bit bus. The cycle count carries into
   // word 1, which is visited straight after word 0. Both adder inputs are registered, so the
   // word and the pending count of a visit are picked a cycle ahead.
   localparam logic [3:0] PERF_SCANS = 4'd7;
@@ -292,7 +293,7 @@ module ovf_scheduler
   logic [15:0][3:0] perf_pending;
   logic [15:0] perf_event, perf_counted;
   logic [31:0] perf_old;
-  logic [4:0]  perf_add;
+  logic [3:0]  perf_add;
 
   wire running = state == S_RUN;
 
@@ -302,17 +303,16 @@ module ovf_scheduler
     perf_event              = '0;
     perf_event[0]           = running;
     perf_event[3:2]         = running ? chan_word : 2'b00;
-    perf_event[5:4]         = running ? chan_word : 2'b00;
     perf_event[PERF_SCANS]  = state == S_FINISH && finish_ready;
     perf_event[15:8]        = running ? lane_stall : 8'd0;
   end
 
-  wire [32:0] perf_sum = {1'b0, perf_old} + {28'd0, perf_add};
+  wire [32:0] perf_sum = {1'b0, perf_old} + {29'd0, perf_add};
 
   logic [3:0] perf_next;
   always_comb begin
     case (perf_ahead)
-      4'd5:    perf_next = 4'd8;
+      4'd3:    perf_next = 4'd8;
       4'd15:   perf_next = PERF_SCANS;
       4'd7:    perf_next = 4'd0;
       default: perf_next = perf_ahead + 4'd1;
@@ -346,16 +346,13 @@ module ovf_scheduler
                                                                                   : perf_ram[perf_ahead];
 
       // likewise the count that the next visit adds, where word 1 takes the carry of word 0
-      // Channel busy counts sdram_clk data cycles, two for each 8-byte word on the 32-bit bus.
-      if (perf_ahead == 4'd1) perf_add <= {4'd0, perf_sum[32] && !perf_clear};
+      if (perf_ahead == 4'd1) perf_add <= {3'd0, perf_sum[32] && !perf_clear};
       else if (perf_clear && perf_ahead != PERF_SCANS) perf_add <= '0;
-      else if (perf_ahead == 4'd4 || perf_ahead == 4'd5)
-        perf_add <= {perf_pending[perf_ahead] + {3'd0, perf_counted[perf_ahead]}, 1'b0};
-      else perf_add <= {1'b0, perf_pending[perf_ahead] + {3'd0, perf_counted[perf_ahead]}};
+      else perf_add <= perf_pending[perf_ahead] + {3'd0, perf_counted[perf_ahead]};
 
       // pending events, restarted by each visit
       for (int index = 0; index < 16; index++) begin
-        if (index == 1 || index == 6) perf_pending[index] <= '0;
+        if (index == 1 || index == 4 || index == 5 || index == 6) perf_pending[index] <= '0;
         else if (perf_clear && 4'(index) != PERF_SCANS) perf_pending[index] <= '0;
         else if (perf_pointer == 4'(index)) perf_pending[index] <= {3'd0, perf_counted[index]};
         else perf_pending[index] <= perf_pending[index] + {3'd0, perf_counted[index]};
@@ -657,7 +654,10 @@ module ovf_scheduler
                           : {2'd0, slot_state[read_slot] == RES_DONE ? ERR_ABORTED : ERR_NONE};
   wire        read_counted = read_result && result_status[read_slot][3:0] == ERR_NONE;
 
-  wire [31:0] perf_read = perf_stale[reg_req.addr[5:2]] ? 32'd0 : perf_ram[reg_req.addr[5:2]];
+  wire        busy_read  = reg_req.addr[5:3] == 3'b010;
+  wire [3:0]  perf_index = busy_read ? {3'b001, reg_req.addr[2]} : reg_req.addr[5:2];
+  wire [31:0] perf_word  = perf_stale[perf_index] ? 32'd0 : perf_ram[perf_index];
+  wire [31:0] perf_read  = busy_read ? {perf_word[30:0], 1'b0} : perf_word;
 
   // register reads
   logic [31:0] read_data;
