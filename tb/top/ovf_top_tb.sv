@@ -365,12 +365,18 @@ module ovf_top_tb;
       case_model_errors = model_errors();
       case_order_violations = order_violations();
       $display("ovf_top_tb: case %s start at %0.3f us", name, $realtime / 1000.0);
-      if (!device_up && name != "startup") begin
-        fail("not run, the device never answered at startup");
-        return 1'b1;
-      end
+      if (!device_up && name != "startup") fail("not run, the device never answered at startup");
       return 1'b1;
     endfunction
+
+    // begin a case, and end it at once when the device never came up
+    static task automatic start_case(input string name, output bit run);
+      run = begin_case(name);
+      if (run && skipped()) begin
+        end_case();
+        run = 1'b0;
+      end
+    endtask
 
     // After a hang, abort and end queued scans, and reset the core if that is
     // not enough, so that the next case starts from a device that answers.
@@ -1430,6 +1436,7 @@ module ovf_top_tb;
     endtask
 
     static task automatic case_bad_fcs();
+      bit run;
       logic [27:0] address;
       bytes_t first, second;
       logic [31:0] earlier, later;
@@ -1439,11 +1446,8 @@ module ovf_top_tb;
       logic [31:0] words[$];
       bytes_t data;
 
-      if (!begin_case("bad_fcs")) return;
-      if (skipped()) begin
-        end_case();
-        return;
-      end
+      start_case("bad_fcs", run);
+      if (!run) return;
       shadow.delete();
       address = take(64);
       first = pattern(64, 8'h11);
@@ -1505,6 +1509,7 @@ module ovf_top_tb;
     endtask
 
     static task automatic case_duplicate_command();
+      bit run;
       reg_ops_t ops, stale_ops;
       logic [31:0] earlier;
       logic [15:0] sequence_number;
@@ -1512,11 +1517,8 @@ module ovf_top_tb;
       reply_t first, second;
       logic [31:0] first_words[$], second_words[$];
 
-      if (!begin_case("duplicate_command")) return;
-      if (skipped()) begin
-        end_case();
-        return;
-      end
+      start_case("duplicate_command", run);
+      if (!run) return;
       shadow.delete();
       prepare_zero_scan(ops);
       reg_read(R_SCANS_DONE, earlier);
@@ -1544,6 +1546,7 @@ module ovf_top_tb;
     endtask
 
     static task automatic case_retry_other_port();
+      bit run;
       reg_ops_t ops;
       logic [31:0] earlier;
       logic [15:0] sequence_number;
@@ -1551,11 +1554,8 @@ module ovf_top_tb;
       reply_t first, second;
       logic [31:0] first_words[$], second_words[$];
 
-      if (!begin_case("retry_other_port")) return;
-      if (skipped()) begin
-        end_case();
-        return;
-      end
+      start_case("retry_other_port", run);
+      if (!run) return;
       shadow.delete();
       prepare_zero_scan(ops);
       reg_read(R_SCANS_DONE, earlier);
@@ -1575,6 +1575,7 @@ module ovf_top_tb;
 
     // PM-1: a delayed copy of the current OPEN after a command whose reply was lost
     static task automatic case_duplicate_open();
+      bit run;
       reg_ops_t ops, ring_ops;
       logic [31:0] earlier;
       logic [15:0] sequence_number;
@@ -1584,11 +1585,8 @@ module ovf_top_tb;
       bytes_t data;
       logic [7:0] opened;
 
-      if (!begin_case("duplicate_open")) return;
-      if (skipped()) begin
-        end_case();
-        return;
-      end
+      start_case("duplicate_open", run);
+      if (!run) return;
       shadow.delete();
       open_session(ok, 1, 3, reply_timeout_ns);
       opened = session;
@@ -1622,6 +1620,7 @@ module ovf_top_tb;
 
     // PM-2: a delayed OPEN of an earlier session, and session numbers that wrap
     static task automatic case_stale_open();
+      bit run;
       bit found, ok;
       reply_t reply;
       logic [31:0] words[$];
@@ -1629,11 +1628,8 @@ module ovf_top_tb;
       logic [7:0] earlier_session, hops[3];
       logic [31:0] value;
 
-      if (!begin_case("stale_open")) return;
-      if (skipped()) begin
-        end_case();
-        return;
-      end
+      start_case("stale_open", run);
+      if (!run) return;
       shadow.delete();
       open_session(ok, 1, 3, reply_timeout_ns);
       earlier_session = session;
@@ -1678,16 +1674,14 @@ module ovf_top_tb;
 
     // PM-5: a replayed copy of an old LOAD restores the old bytes
     static task automatic case_load_replay_overwrite();
+      bit run;
       logic [27:0] address;
       bytes_t first_data, second_data;
       bit found, ok;
       reply_t reply;
 
-      if (!begin_case("load_replay_overwrite")) return;
-      if (skipped()) begin
-        end_case();
-        return;
-      end
+      start_case("load_replay_overwrite", run);
+      if (!run) return;
       shadow.delete();
       open_session(ok, 0, 3, reply_timeout_ns);
       address = take(64);
@@ -1708,16 +1702,14 @@ module ovf_top_tb;
 
     // PM-6: a LOAD left behind by the whole window
     static task automatic case_load_window_edge();
+      bit run;
       logic [27:0] base, late;
       bit found, ok;
       reply_t reply;
       int wrong;
 
-      if (!begin_case("load_window_edge")) return;
-      if (skipped()) begin
-        end_case();
-        return;
-      end
+      start_case("load_window_edge", run);
+      if (!run) return;
       shadow.delete();
       open_session(ok, 0, 3, reply_timeout_ns);
       base = take(8 * 256);
@@ -1744,6 +1736,7 @@ module ovf_top_tb;
     endtask
 
     static task automatic case_host_restart_mid_load();
+      bit run;
       logic [27:0] regions[4];
       bytes_t data;
       logic [7:0] old_session, new_session;
@@ -1754,11 +1747,8 @@ module ovf_top_tb;
       bytes_t unused;
       reg_ops_t ops;
 
-      if (!begin_case("host_restart_mid_load")) return;
-      if (skipped()) begin
-        end_case();
-        return;
-      end
+      start_case("host_restart_mid_load", run);
+      if (!run) return;
       shadow.delete();
       for (int i = 0; i < 4; i++) regions[i] = take(LOAD_MAX_BYTES);
       for (int i = 0; i < 3; i++) load_checked(regions[i], pattern(256, 8'(16 * i)));
@@ -1831,16 +1821,14 @@ module ovf_top_tb;
     endtask
 
     static task automatic case_top_of_memory(input string top_files[$]);
+      bit run;
       logic [27:0] top, count_address, bitmap;
       slot_words_t words;
       bytes_t none, top_bitmap;
       longint top_count;
 
-      if (!begin_case("top_of_memory")) return;
-      if (skipped()) begin
-        end_case();
-        return;
-      end
+      start_case("top_of_memory", run);
+      if (!run) return;
       shadow.delete();
       load_columns();
       top = 28'(MEMORY_TOP - 16);
@@ -1871,6 +1859,7 @@ module ovf_top_tb;
     endtask
 
     static task automatic case_back_to_back_mid_burst();
+      bit run;
       slot_words_t first_words, second_words;
       bytes_t first_bitmap, second_bitmap;
       longint first_count, second_count;
@@ -1878,11 +1867,8 @@ module ovf_top_tb;
       bit ok;
       logic [31:0] slots[$];
 
-      if (!begin_case("back_to_back_mid_burst")) return;
-      if (skipped()) begin
-        end_case();
-        return;
-      end
+      start_case("back_to_back_mid_burst", run);
+      if (!run) return;
       shadow.delete();
       load_columns();
 
@@ -1927,16 +1913,14 @@ module ovf_top_tb;
     endtask
 
     static task automatic case_abort_then_scan();
+      bit run;
       slot_words_t long_scan;
       logic [1:0] earlier, later;
       bit ok;
       bytes_t none;
 
-      if (!begin_case("abort_then_scan")) return;
-      if (skipped()) begin
-        end_case();
-        return;
-      end
+      start_case("abort_then_scan", run);
+      if (!run) return;
       shadow.delete();
       load_columns();
       prepare_small(5, 0, 1, 45, 16'hAB03);
@@ -1953,6 +1937,7 @@ module ovf_top_tb;
     endtask
 
     static task automatic case_fetch_across_epoch();
+      bit run;
       slot_words_t long_scan;
       logic [27:0] region;
       bytes_t data, fetched, none;
@@ -1960,11 +1945,8 @@ module ovf_top_tb;
       bit ok, found;
       reply_t reply;
 
-      if (!begin_case("fetch_across_epoch")) return;
-      if (skipped()) begin
-        end_case();
-        return;
-      end
+      start_case("fetch_across_epoch", run);
+      if (!run) return;
       shadow.delete();
       load_columns();
       region = take(FETCH_MAX_BYTES);
@@ -1996,6 +1978,7 @@ module ovf_top_tb;
     endtask
 
     static task automatic case_rx_loss_mid_load();
+      bit run;
       logic [27:0] region, other;
       bytes_t original, update, fetched;
       logic [31:0] earlier, later, status;
@@ -2006,11 +1989,8 @@ module ovf_top_tb;
       int answered;
       logic [15:0] fetch_first;
 
-      if (!begin_case("rx_loss_mid_load")) return;
-      if (skipped()) begin
-        end_case();
-        return;
-      end
+      start_case("rx_loss_mid_load", run);
+      if (!run) return;
       shadow.delete();
       region = take(LOAD_MAX_BYTES);
       other = take(256);
@@ -2097,6 +2077,7 @@ module ovf_top_tb;
     endtask
 
     static task automatic case_sdram_reset_mid_load();
+      bit run;
       logic [27:0] regions[$];
       bytes_t payloads[$];
       bit found_list[$];
@@ -2112,11 +2093,8 @@ module ovf_top_tb;
       // Left out of the netlist build, which can neither unlock PLL B nor
       // see the write handshake of channel 0.
 `ifndef OVF_NETLIST
-      if (!begin_case("sdram_reset_mid_load")) return;
-      if (skipped()) begin
-        end_case();
-        return;
-      end
+      start_case("sdram_reset_mid_load", run);
+      if (!run) return;
       shadow.delete();
       load_columns();
       pool_run();
@@ -2198,6 +2176,7 @@ module ovf_top_tb;
     endtask
 
     static task automatic case_sdram_reset_mid_scan();
+      bit run;
       slot_words_t long_scan;
       reg_ops_t ops;
       bit ok;
@@ -2208,11 +2187,8 @@ module ovf_top_tb;
       // Left out of the netlist build, which has no probe for the first
       // read after the channel reset.
 `ifndef OVF_NETLIST
-      if (!begin_case("sdram_reset_mid_scan")) return;
-      if (skipped()) begin
-        end_case();
-        return;
-      end
+      start_case("sdram_reset_mid_scan", run);
+      if (!run) return;
       shadow.delete();
       load_columns();
       prepare_small(0, 1, 9, 47, 16'h5C03);
@@ -2244,6 +2220,7 @@ module ovf_top_tb;
     endfunction
 
     static task automatic case_core_reset_mid_scan();
+      bit run;
       slot_words_t long_scan;
       logic [27:0] region;
       bytes_t original, update, unused;
@@ -2259,11 +2236,8 @@ module ovf_top_tb;
 
       // Left out of the netlist build, which cannot unlock PLL A.
 `ifndef OVF_NETLIST
-      if (!begin_case("core_reset_mid_scan")) return;
-      if (skipped()) begin
-        end_case();
-        return;
-      end
+      start_case("core_reset_mid_scan", run);
+      if (!run) return;
       shadow.delete();
       load_columns();
       region = take(LOAD_MAX_BYTES);
@@ -2364,15 +2338,13 @@ module ovf_top_tb;
     endtask
 
     static task automatic case_pipeline_scan_tail();
+      bit run;
       bit ok;
       logic [31:0] slots[$];
       logic [1:0] earlier, later;
 
-      if (!begin_case("pipeline_scan_tail")) return;
-      if (skipped()) begin
-        end_case();
-        return;
-      end
+      start_case("pipeline_scan_tail", run);
+      if (!run) return;
       shadow.delete();
       load_pipe_bytes();
 
@@ -2434,11 +2406,9 @@ module ovf_top_tb;
     endtask
 
     static task automatic case_pipeline_fetch_tail();
-      if (!begin_case("pipeline_fetch_tail")) return;
-      if (skipped()) begin
-        end_case();
-        return;
-      end
+      bit run;
+      start_case("pipeline_fetch_tail", run);
+      if (!run) return;
       shadow.delete();
       load_pipe_bytes();
       fetch_pair(1'b0);
@@ -2454,6 +2424,7 @@ module ovf_top_tb;
     endtask
 
     static task automatic case_pipeline_abort_first_return();
+      bit run;
       reg_ops_t ops;
       bit ok;
       logic [31:0] words[$];
@@ -2462,11 +2433,8 @@ module ovf_top_tb;
       bit done;
       bytes_t none;
 
-      if (!begin_case("pipeline_abort_first_return")) return;
-      if (skipped()) begin
-        end_case();
-        return;
-      end
+      start_case("pipeline_abort_first_return", run);
+      if (!run) return;
       shadow.delete();
       load_pipe_bytes();
       prepare_pipe(0, 'h008, 'h058, 16'hAF00);
@@ -2493,16 +2461,14 @@ module ovf_top_tb;
     endtask
 
     static task automatic case_pipeline_fetch_scan_start();
+      bit run;
       slot_words_t long_scan;
       bit found, ok;
       reply_t reply;
       bytes_t fetched, none;
 
-      if (!begin_case("pipeline_fetch_scan_start")) return;
-      if (skipped()) begin
-        end_case();
-        return;
-      end
+      start_case("pipeline_fetch_scan_start", run);
+      if (!run) return;
       shadow.delete();
       load_pipe_bytes();
       prepare_pipe(3, 'h048, 'h060, 16'hF503);
@@ -2650,13 +2616,12 @@ module ovf_top_tb;
     endtask
 
     static task automatic case_rate_line_load();
+      bit run;
       logic [31:0] drops[2];
 
-      if (!rate_report || !begin_case("rate_line_load")) return;
-      if (skipped()) begin
-        end_case();
-        return;
-      end
+      if (!rate_report) return;
+      start_case("rate_line_load", run);
+      if (!run) return;
       shadow.delete();
       read_ring_drops(drops);
       line_load(0, load_sequence, 1, RATE_FRAMES, RATE_LOAD_BASE, "line_load_port0");
@@ -2669,6 +2634,7 @@ module ovf_top_tb;
     // column. Every lane reads the same column with the same predicate, so the
     // combined bitmap and count are those of the case file's one-lane scan.
     static task automatic case_rate_loads_during_scan();
+      bit run;
       int rotation, slot, source;
       bit ok;
       slot_words_t words;
@@ -2679,11 +2645,9 @@ module ovf_top_tb;
       real whole_ns;
       logic [31:0] drops[2];
 
-      if (!rate_report || !begin_case("rate_loads_during_scan")) return;
-      if (skipped()) begin
-        end_case();
-        return;
-      end
+      if (!rate_report) return;
+      start_case("rate_loads_during_scan", run);
+      if (!run) return;
       shadow.delete();
       replay_load("full_rate_int64", 0, rotation, ok);
       if (!ok) begin
@@ -2778,7 +2742,7 @@ module ovf_top_tb;
     slot_words_t long_scan, zero_scan, marker;
     logic [27:0] count_address;
     reg_ops_t ops, probe;
-    bit ok, found, probe_found;
+    bit run, ok, found, probe_found;
     reply_t reply, probe_reply;
     logic [31:0] words[$], probe_words[$];
     logic [15:0] sequence_number;
@@ -2791,11 +2755,8 @@ module ovf_top_tb;
     // Left out of the netlist build, which cannot restart the power-on
     // count of the clock block.
 `ifndef OVF_NETLIST
-    if (!host::begin_case("reg_reset_mid_command")) return;
-    if (host::skipped()) begin
-      host::end_case();
-      return;
-    end
+    host::start_case("reg_reset_mid_command", run);
+    if (!run) return;
     shadow.delete();
     host::guard(8, count_address);
     host::pool_run();
