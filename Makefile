@@ -70,7 +70,7 @@ ooc:
 
 # full place and route on the committed seed
 pnr: synth
-	flow/run_stage.sh pnr $(BUILD)/synth/$(TOP).json $(LPF) flow/pnr.sh flow/settings.mk -- \
+	flow/run_stage.sh pnr $(BUILD)/synth/$(TOP).json $(LPF) flow/pnr.sh flow/settings.mk $(FLOORPLAN) -- \
 	  flow/pnr.sh $(BUILD)/synth/$(TOP).json $(BUILD)/pnr/seed$(SEED) $(SEED)
 
 # release: every seed, rate runs, coverage, netlist smoke test, four-state run, bitstream

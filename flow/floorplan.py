@@ -9,48 +9,37 @@ import os
 from collections import Counter, defaultdict
 
 # regions
+# The logic regions do not overlap. Lane logic and the core block stay free, drawn by their block RAMs, because
+# the lanes fill most of the die and a band per lane pair would be fuller than the device.
 REGIONS = {
-    "mem0":       (2, 2, 20, 93),
-    "mem1":       (106, 2, 124, 93),
-    "net":        (14, 2, 90, 13),
-    "core":       (46, 35, 80, 57),
-    "lanes01":    (2, 2, 124, 33),
-    "lanes23":    (2, 35, 124, 57),
-    "lanes45":    (2, 47, 124, 76),
-    "lanes67":    (2, 71, 124, 93),
-    "ebr22_left": (2, 22, 63, 22),
-    "ebr22_right": (64, 22, 124, 22),
-    "ebr46_left": (2, 46, 63, 46),
-    "ebr46_right": (64, 46, 124, 46),
-    "ebr70_left": (2, 70, 63, 70),
-    "ebr70_right": (64, 70, 124, 70),
-    "ebr82_left": (2, 82, 63, 82),
-    "ebr82_right": (64, 82, 124, 82),
-    "ebr22":      (2, 22, 124, 22),
+    "mem0": (2, 11, 7, 89),
+    "mem1": (117, 11, 124, 89),
+    "net":  (8, 2, 116, 13),
 }
+EBR_ROWS = (22, 46, 70, 82)
+for row in EBR_ROWS:
+    REGIONS[f"ebr{row}_left"] = (8, row, 37, row)
+    REGIONS[f"ebr{row}_mid"] = (40, row, 84, row)
+    REGIONS[f"ebr{row}_right"] = (87, row, 116, row)
 
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 EBR = ("DP16KD",)
-PAIR = {0: "01", 1: "01", 2: "23", 3: "23", 4: "45", 5: "45", 6: "67", 7: "67"}
-EBR_ROW = {0: 22, 1: 22, 2: 46, 3: 46, 4: 70, 5: 70, 6: 82, 7: 82}
 
 # rules: cell name pattern, cell types, region; the first matching rule wins
 RULES = []
 for lane in range(8):
-    row = EBR_ROW[lane]
+    row = EBR_ROWS[lane // 2]
     RULES += [
         (f"g_lane[[]{lane}[]].g_reader[[]*[]].u_reader.rob.g_half[[]0[]].memory*", EBR, f"ebr{row}_left"),
         (f"g_lane[[]{lane}[]].g_reader[[]*[]].u_reader.rob.g_half[[]1[]].memory*", EBR, f"ebr{row}_right"),
-        (f"g_lane[[]{lane}[]].*", LOGIC + EBR, f"lanes{PAIR[lane]}"),
+        (f"g_lane[[]{lane}[]].*", EBR, f"ebr{row}_mid"),
     ]
 RULES += [
     ("u_mem0.*", LOGIC + EBR, "mem0"),
     ("u_mem1.*", LOGIC + EBR, "mem1"),
     ("u_net.*", LOGIC, "net"),
-    ("u_net.*", EBR, "ebr22"),
+    ("u_net.*", EBR, "ebr22_mid"),
 ]
-for unit in ("u_scheduler", "u_combiner", "u_writer", "u_reg_bus", "u_desc_ram", "u_reg_bridge", "u_core_bridge"):
-    RULES.append((f"{unit}.*", LOGIC + EBR, "core"))
 
 
 def fail(message):

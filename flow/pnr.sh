@@ -16,7 +16,7 @@ nextpnr-ecp5 --"$DEVICE" --package "$PACKAGE" --speed "$SPEED" \
   --json "$netlist" --lpf constraints/overfall.lpf \
   $PNR_OPTS ${PNR_EXTRA:-} --seed "$seed" \
   --report "$out/report.json" --write "$out/routed.json" --textcfg "$out/overfall.config" \
-  --log "$out/pnr.log" > /dev/null 2>&1 || status=$?
+  --log "$out/pnr.log" > "$out/script.out" 2>&1 || status=$?
 
 # summarise whatever the run reported
 python3 flow/pnr_summary.py "$out" || status=1

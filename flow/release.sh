@@ -24,14 +24,14 @@ if [ ! -s "$netlist" ]; then
 fi
 echo "release: netlist $netlist, seeds $SEED (committed) and $EXTRA_SEEDS, results in $out"
 
-# place and route every seed side by side with the floorplan
+# place and route every seed side by side
 seeds=("$SEED" $EXTRA_SEEDS)
 declare -A pid
 for seed in "${seeds[@]}"; do
   folder=$out/pnr/seed$seed
   rm -rf "$folder"
   mkdir -p "$folder"
-  PNR_EXTRA="--pre-place flow/floorplan.py --detailed-timing-report --sdf $folder/routed.sdf" \
+  PNR_EXTRA="--detailed-timing-report --sdf $folder/routed.sdf" \
     flow/pnr.sh "$netlist" "$folder" "$seed" > "$folder/pnr.out" 2>&1 &
   pid[$seed]=$!
   echo "release: seed $seed placing and routing, log in $folder/pnr.log"
