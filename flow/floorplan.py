@@ -48,6 +48,7 @@ def fail(message):
 
 # bels of each type per region
 sites = defaultdict(Counter)
+ram_sites = defaultdict(list)
 for bel in ctx.getBels():
     kind = ctx.getBelType(bel)
     if kind not in LOGIC + EBR:
@@ -56,6 +57,8 @@ for bel in ctx.getBels():
     for name, (x0, y0, x1, y1) in REGIONS.items():
         if x0 <= location.x <= x1 and y0 <= location.y <= y1:
             sites[name][kind] += 1
+            if kind in EBR:
+                ram_sites[name].append((abs(2 * location.y - y0 - y1), location.x, bel))
 
 # Carry chains and distributed RAM are placed as one cluster, so every cell of a cluster follows the rule of
 # the cell that its chain starts from. Chains are found through their FCI and FCO ports.
@@ -118,15 +121,24 @@ for region in REGIONS:
 if overfull:
     fail("regions over " + f"{100 * limit:.0f}%: " + ", ".join(overfull))
 
-# apply the regions
+# Bind block RAMs to fixed sites, nearest the middle row of their region and then from the left, in the order
+# of their names. The static placer left a third of the block RAMs overlapping when they were only held to
+# their one-row regions.
+for region in REGIONS:
+    cells = sorted(name for name, (owner, kind) in assigned.items() if owner == region and kind in EBR)
+    for name, (_, _, bel) in zip(cells, sorted(ram_sites[region])):
+        ctx.bindBel(bel, ctx.cells[name], STRENGTH_USER)
+
+# apply the regions to the logic
 for name, box in REGIONS.items():
     ctx.createRectangularRegion(name, *box)
 for name, (region, kind) in assigned.items():
-    ctx.constrainCellToRegion(name, region)
+    if kind not in EBR:
+        ctx.constrainCellToRegion(name, region)
 free = Counter()
 for name, cell in ctx.cells:
     if cell.type in LOGIC + EBR and name not in assigned:
         free[name.split(".")[0]] += 1
-print(f"floorplan: {len(assigned)} cells constrained to {len(REGIONS)} regions, {sum(free.values())} left free")
+print(f"floorplan: {len(assigned)} cells constrained to {len(REGIONS)} regions or bound, {sum(free.values())} left free")
 for prefix, count in free.most_common(8):
     print(f"floorplan:   free {prefix}: {count}")
