@@ -34,7 +34,11 @@ Regions
 A cell takes the first rule whose pattern matches its name and whose cell types
 include its own. Cells of a carry chain follow the rule of the chain's first
 cell, so a chain is never split between regions. Cells that no rule takes are
-placed freely.
+placed freely. Block RAMs are not left to the placer inside their region: the
+script binds them to fixed sites, nearest the middle row of the region and then
+from the left, in the order of their names. With one-row regions alone, the
+static placer kept a third of the block RAMs overlapping and did not finish
+legalising.
 
 The logic regions do not overlap. Lane logic and the core block have no region
 of their own. Each lane pair needs about 13,500 LUT sites with its six buffer
