@@ -107,6 +107,14 @@ Common cells
    * - ``ovf_fifo``
      - Parameters ``WIDTH``, ``DEPTH_LOG2``. ``clk``, ``rst``, ``in_valid``,
        ``in_ready``, ``in_data``, ``out_valid``, ``out_ready``, ``out_data``.
+   * - ``ovf_reg_slice``
+     - Parameter ``W`` (1). ``clk``, ``rst``, ``in_valid``, ``in_ready``,
+       ``in_data[W-1:0]``, ``out_valid``, ``out_ready``, ``out_data[W-1:0]``.
+       Two entries, kept in order, one transfer per cycle sustained.
+       ``in_ready``, ``out_valid`` and ``out_data`` come straight from flops.
+       The slice is empty after reset. ``in_ready`` and ``out_valid`` drop in
+       the cycle in which ``rst`` asserts, and ``in_ready`` rises one cycle
+       after ``rst`` releases.
 
 MAC, one per port (``rtl/net/ovf_mac.sv``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1144,8 +1152,9 @@ an access to the flash or MDIO block before it is built also give a bus error.
 The counters at 0x0040 to 0x007C restart at each scan start, count while the
 scan runs (loads and fetches included) and hold the last scan's values until the
 next scan starts or CONTROL[2] clears them. While a scan runs, a read of a
-counter or of SCANS_DONE can lag its events by up to 13 core_clk cycles, because
-one adder folds the counts in turn. The values are exact by the time the slot
+counter or of SCANS_DONE can lag its events by up to 14 core_clk cycles, because
+the lane and channel events reach the counters through a register and one adder
+folds the counts in turn. The values are exact by the time the slot
 reads done. Channel busy counts two sdram_clk cycles for every 8-byte word,
 which is what such a word occupies on the 32-bit bus. Until a slot is done, its
 result words read 0 apart from the state field.

@@ -2,7 +2,9 @@
 
 module ovf_scheduler
   import ovf_pkg::*;
-(
+#(
+  parameter int LANE_STAGES = 1   // register stages each way between the scheduler and a lane
+) (
   input  logic        clk,
   input  logic        rst,
 
@@ -261,12 +263,34 @@ module ovf_scheduler
                       state == S_LANE_CHECK || state == S_RUN ||
                       ((state == S_RANGE || state == S_CHECKED) && range_check != 2'd0);
 
+  // A lane's idle and error reach the scheduler LANE_STAGES cycles late, and its start pulse reaches
+  // the lane LANE_STAGES cycles late, so for the start cycle and 2 x LANE_STAGES cycles after it the
+  // scheduler still sees the lane as it was before the start. Mark those cycles as settling, so that a
+  // stale idle is never taken for a drained lane and a stale error never ends the new scan.
+  logic [7:0] lane_settling;
+
+  if (LANE_STAGES == 0) begin : g_no_stages
+    assign lane_settling = lane_start;
+  end else begin : g_stages
+    logic [2*LANE_STAGES-1:0][7:0] start_history;
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) start_history <= '0;
+      else     start_history <= (2*LANE_STAGES*8)'({start_history, lane_start});
+    end
+
+    always_comb begin
+      lane_settling = lane_start;
+      for (int stage = 0; stage < 2 * LANE_STAGES; stage++) lane_settling = lane_settling | start_history[stage];
+    end
+  end
+
   // A lane holds its error until the cycle after its next start, so only lanes started by this scan
-  // count, and not in the cycle of their start pulse.
+  // count, and not while they settle.
   logic [7:0] lanes_started;
   wire  [7:0] lane_failed;
   for (genvar index = 0; index < NUM_LANES; index++) begin : g_lane_failed
-    assign lane_failed[index] = lanes_started[index] && !lane_start[index] && lane_error[index] != ERR_NONE;
+    assign lane_failed[index] = lanes_started[index] && !lane_settling[index] && lane_error[index] != ERR_NONE;
   end
 
   function automatic logic [3:0] first_lane_error(input logic [NUM_LANES-1:0][3:0] errors,
@@ -616,7 +640,7 @@ module ovf_scheduler
         // stop every reader and wait for its outstanding reads
         S_DRAIN: begin
           scan_abort <= 1'b1;
-          if (scan_abort && lane_idle == 8'hFF && results_idle) begin
+          if (scan_abort && lane_idle == 8'hFF && lane_settling == 8'd0 && results_idle) begin
             scan_abort <= 1'b0;
             state      <= S_FINISH;
           end

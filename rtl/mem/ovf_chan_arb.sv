@@ -41,14 +41,18 @@ module ovf_chan_arb
 );
 
   localparam int IDX_W   = $clog2(READERS);
+  localparam int STEP    = 4;
   localparam int COUNT_W = $clog2(READ_LIMIT + 1);
   localparam int CARRY_W = $bits(rd_req_t) - REQ_ID_W - 3;   // address and epoch
 
   // Grant in four steps, one register stage each: search for a request,
   // read its size, check the room under the read cap, and offer the grant.
-  // The search passes a one-hot token around the requesters, one or two
-  // places a cycle, and stops at a valid request, which gives round-robin
-  // order.
+  // The search passes a one-hot token around the requesters, up to STEP
+  // places a cycle, and stops at the first valid request, which gives
+  // round-robin order. Requests reach the arbiter through a register slice,
+  // one cycle after the requester raises them, so a token that moved two
+  // places a cycle often passed a request just before it arrived and took
+  // 13 cycles to come back. Four places a cycle halve that wait.
   typedef enum logic [1:0] {S_SEARCH, S_SIZE, S_ROOM, S_OFFER} step_e;
 
   step_e              step;
@@ -59,11 +63,18 @@ module ovf_chan_arb
   logic [COUNT_W-1:0] outstanding;
   logic               room, offer, offer_next, grant, granted;
 
-  // step to the next place, or over it when it has no request
+  // step to the first request in the next STEP - 1 places, or STEP places on
+  logic passed;
+
   always_comb begin
     for (int i = 0; i < READERS; i++) begin
-      token_next[i] = (token[(i + READERS - 1) % READERS] & req_valid[i])
-                    | (token[(i + READERS - 2) % READERS] & ~req_valid[(i + READERS - 1) % READERS]);
+      passed        = 1'b1;
+      token_next[i] = 1'b0;
+      for (int d = 1; d < STEP; d++) begin
+        token_next[i] = token_next[i] | (token[(i + READERS - d) % READERS] & req_valid[i] & passed);
+        passed        = passed & ~req_valid[(i + READERS - d) % READERS];
+      end
+      token_next[i] = token_next[i] | (token[(i + READERS - STEP) % READERS] & passed);
     end
   end
 

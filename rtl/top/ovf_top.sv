@@ -69,24 +69,77 @@ module ovf_top
     .sdram_rst, .core_locked, .sdram_locked
   );
 
+  // Give every lane and every other large unit its own copy of core_rst, so
+  // that no reset net spans the die. Each copy asserts with core_rst and
+  // releases one cycle after it, all in the same cycle. The keep attribute
+  // stops synthesis from merging the copies back into one flop.
+  localparam int RESET_COPIES = NUM_LANES + 6;
+  localparam int RST_MEM0 = NUM_LANES, RST_MEM1 = NUM_LANES + 1, RST_NET = NUM_LANES + 2,
+                 RST_SCHEDULER = NUM_LANES + 3, RST_COMBINER = NUM_LANES + 4, RST_WRITER = NUM_LANES + 5;
+
+  logic [RESET_COPIES-1:0] unit_rst;
+
+  for (genvar copy = 0; copy < RESET_COPIES; copy++) begin : g_reset_copy
+    (* keep *)
+    always_ff @(posedge core_clk or posedge core_rst) begin
+      if (core_rst) unit_rst[copy] <= 1'b1;
+      else          unit_rst[copy] <= 1'b0;
+    end
+  end
+
   // read requesters: 24 generators, then the two fetch ports
   localparam int READERS = NUM_GEN + 2;
-  logic    [1:0][READERS-1:0] rd_req_valid, rd_req_ready;
-  rd_req_t [1:0][READERS-1:0] rd_req;
+  logic    [1:0][READERS-1:0] rd_req_valid, rd_req_ready, arb_req_valid, arb_req_ready;
+  rd_req_t [1:0][READERS-1:0] rd_req, arb_req;
   logic    [1:0]              ret_valid;
   rd_ret_t [1:0]              ret;
 
   // writers: load port 0, load port 1, result writer
-  logic      [1:0][2:0] wr_valid, wr_ready, wr_done;
-  wr_entry_t [1:0][2:0] wr_data;
+  logic      [1:0][2:0] wr_valid, wr_ready, wr_done, arb_wr_valid, arb_wr_ready;
+  wr_entry_t [1:0][2:0] wr_data, arb_wr_data;
   logic      [1:0]      chan_rst;
+
+  // Put a register stage in front of every port of the channel arbiters, so
+  // that a request or write word crosses the die in two registered legs. One
+  // entry is enough, because the arbiter grants at most once in four cycles
+  // and a load port at line rate writes a word in eight. The channel still
+  // sees its 16 KB read cap at its own ports. A stage resets with its
+  // channel's core side, because every requester forgets its reads and
+  // writes on a channel reset. The same reset reaches the arbiter as a
+  // synchronous one, while the stages take it asynchronously to drop their
+  // ready outputs in the first cycle of the reset.
+  /* verilator lint_off SYNCASYNCNET */
+  logic [1:0] slice_rst;
+
+  for (genvar channel = 0; channel < 2; channel++) begin : g_slices
+    assign slice_rst[channel] = unit_rst[RST_MEM0 + channel] | chan_rst[channel];
+
+    for (genvar requester = 0; requester < READERS; requester++) begin : g_read
+      ovf_reg_stage #(.W($bits(rd_req_t))) u_slice (
+        .clk(core_clk), .rst(slice_rst[channel]),
+        .in_valid(rd_req_valid[channel][requester]), .in_ready(rd_req_ready[channel][requester]),
+        .in_data(rd_req[channel][requester]), .out_valid(arb_req_valid[channel][requester]),
+        .out_ready(arb_req_ready[channel][requester]), .out_data(arb_req[channel][requester])
+      );
+    end
+
+    for (genvar writer = 0; writer < 3; writer++) begin : g_write
+      ovf_reg_stage #(.W($bits(wr_entry_t))) u_slice (
+        .clk(core_clk), .rst(slice_rst[channel]),
+        .in_valid(wr_valid[channel][writer]), .in_ready(wr_ready[channel][writer]),
+        .in_data(wr_data[channel][writer]), .out_valid(arb_wr_valid[channel][writer]),
+        .out_ready(arb_wr_ready[channel][writer]), .out_data(arb_wr_data[channel][writer])
+      );
+    end
+  end
+  /* verilator lint_on SYNCASYNCNET */
 
   // memory channels, 0 on the left banks and 1 on the right
   ovf_mem_channel u_mem0 (
-    .core_clk, .core_rst, .sdram_clk, .sdram_rst(sdram_rst[0]), .sdram_pin_clk,
-    .rd_req_valid(rd_req_valid[0]), .rd_req_ready(rd_req_ready[0]), .rd_req(rd_req[0]),
+    .core_clk, .core_rst(unit_rst[RST_MEM0]), .sdram_clk, .sdram_rst(sdram_rst[0]), .sdram_pin_clk,
+    .rd_req_valid(arb_req_valid[0]), .rd_req_ready(arb_req_ready[0]), .rd_req(arb_req[0]),
     .rd_ret_valid(ret_valid[0]), .rd_ret(ret[0]),
-    .wr_valid(wr_valid[0]), .wr_ready(wr_ready[0]), .wr_data(wr_data[0]), .wr_done(wr_done[0]),
+    .wr_valid(arb_wr_valid[0]), .wr_ready(arb_wr_ready[0]), .wr_data(arb_wr_data[0]), .wr_done(wr_done[0]),
     .chan_rst(chan_rst[0]),
     .mem_clk(sdram0_clk), .mem_cke(sdram0_cke), .mem_cs_n(sdram0_cs_n), .mem_ras_n(sdram0_ras_n),
     .mem_cas_n(sdram0_cas_n), .mem_we_n(sdram0_we_n), .mem_ba(sdram0_ba), .mem_a(sdram0_a),
@@ -94,10 +147,10 @@ module ovf_top
   );
 
   ovf_mem_channel u_mem1 (
-    .core_clk, .core_rst, .sdram_clk, .sdram_rst(sdram_rst[1]), .sdram_pin_clk,
-    .rd_req_valid(rd_req_valid[1]), .rd_req_ready(rd_req_ready[1]), .rd_req(rd_req[1]),
+    .core_clk, .core_rst(unit_rst[RST_MEM1]), .sdram_clk, .sdram_rst(sdram_rst[1]), .sdram_pin_clk,
+    .rd_req_valid(arb_req_valid[1]), .rd_req_ready(arb_req_ready[1]), .rd_req(arb_req[1]),
     .rd_ret_valid(ret_valid[1]), .rd_ret(ret[1]),
-    .wr_valid(wr_valid[1]), .wr_ready(wr_ready[1]), .wr_data(wr_data[1]), .wr_done(wr_done[1]),
+    .wr_valid(arb_wr_valid[1]), .wr_ready(arb_wr_ready[1]), .wr_data(arb_wr_data[1]), .wr_done(wr_done[1]),
     .chan_rst(chan_rst[1]),
     .mem_clk(sdram1_clk), .mem_cke(sdram1_cke), .mem_cs_n(sdram1_cs_n), .mem_ras_n(sdram1_ras_n),
     .mem_cas_n(sdram1_cas_n), .mem_we_n(sdram1_we_n), .mem_ba(sdram1_ba), .mem_a(sdram1_a),
@@ -111,17 +164,57 @@ module ovf_top
   logic        scan_abort;
   logic [NUM_LANES-1:0]      lane_start, lane_idle, lane_stall;
   logic [NUM_LANES-1:0][3:0] lane_error;
-  logic [NUM_LANES-1:0]      result_valid, result_ready;
-  lane_result_t [NUM_LANES-1:0] lane_result;
+  logic [NUM_LANES-1:0]      result_valid, result_ready, slice_result_valid, slice_result_ready;
+  lane_result_t [NUM_LANES-1:0] lane_result, slice_result;
 
-  // return data fans out through one register stage per lane pair, placed beside its block-RAM row
-  logic    [NUM_LANES/2-1:0][1:0] row_ret_valid;
-  rd_ret_t [NUM_LANES/2-1:0][1:0] row_ret;
-  for (genvar row = 0; row < NUM_LANES / 2; row++) begin : g_ret_stage
+  // Return data and the scheduler's outputs fan out through one register
+  // stage per lane pair, placed beside its block-RAM row. Every output of the
+  // scheduler is delayed alike, so a lane sees the descriptor, range and epoch
+  // of its own start pulse. The channel resets take the same stage on their way
+  // to the readers, which is safe because the slices in front of the arbiters
+  // refuse requests while their channel is in reset.
+  for (genvar row = 0; row < NUM_LANES / 2; row++) begin : g_row_stage
+    logic    [1:0]                    ret_valid_held, start, chan_reset;
+    rd_ret_t [1:0]                    ret_held;
+    logic    [D_LANE_WORDS-1:0][31:0] descriptor;
+    logic    [31:0]                   first, count;
+    logic    [1:0]                    scan_epoch;
+    logic                             abort_held;
+
+    (* keep *)
     always_ff @(posedge core_clk) begin
-      row_ret_valid[row] <= core_rst ? 2'b00 : ret_valid;
-      row_ret[row]       <= ret;
+      ret_held   <= ret;
+      descriptor <= lane_desc;
+      first      <= first_row;
+      count      <= row_count;
+      scan_epoch <= epoch;
     end
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (unit_rst[2 * row]) begin
+        ret_valid_held <= 2'b00;
+        start          <= 2'b00;
+        abort_held     <= 1'b0;
+        chan_reset     <= 2'b11;
+      end else begin
+        ret_valid_held <= ret_valid;
+        start          <= lane_start[2 * row +: 2];
+        abort_held     <= scan_abort;
+        chan_reset     <= chan_rst;
+      end
+    end
+  end
+
+  // lane status back to the scheduler, one register each
+  logic [NUM_LANES-1:0]      lane_idle_now, lane_stall_now;
+  logic [NUM_LANES-1:0][3:0] lane_error_now;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    lane_idle  <= lane_idle_now;
+    lane_error <= lane_error_now;
+    lane_stall <= lane_stall_now;
   end
 
   // column lanes, each with its three buffer readers
@@ -134,9 +227,12 @@ module ovf_top
     logic              lane_busy, lane_done;
     logic [3:0]        compute_error;
 
+    localparam int ROW = lane / 2;
+
     ovf_lane u_lane (
-      .clk(core_clk), .rst(core_rst), .start(lane_start[lane]), .descriptor(lane_desc), .first_row, .row_count,
-      .epoch, .abort(scan_abort),
+      .clk(core_clk), .rst(unit_rst[lane]), .start(g_row_stage[ROW].start[lane % 2]),
+      .descriptor(g_row_stage[ROW].descriptor), .first_row(g_row_stage[ROW].first),
+      .row_count(g_row_stage[ROW].count), .epoch(g_row_stage[ROW].scan_epoch), .abort(g_row_stage[ROW].abort_held),
       .validity_start(reader_start[0]), .validity_start_addr(start_addr[0]), .validity_end_valid(end_valid[0]),
       .validity_end_addr(end_addr[0]), .validity_end_final(end_final[0]), .validity_word_valid(word_valid[0]),
       .validity_word_ready(word_ready[0]), .validity_word_data(word_data[0]),
@@ -157,11 +253,13 @@ module ovf_top
       logic    [1:0] request_valid;
 
       ovf_buffer_reader #(.REQ_ID(5'(REQUESTER))) u_reader (
-        .clk(core_clk), .rst(core_rst), .start(reader_start[buffer]), .start_addr(start_addr[buffer]),
+        .clk(core_clk), .rst(unit_rst[lane]), .start(reader_start[buffer]), .start_addr(start_addr[buffer]),
         .epoch(reader_epoch), .end_valid(end_valid[buffer]), .end_addr(end_addr[buffer]),
-        .end_final(end_final[buffer]), .abort(scan_abort), .chan_rst,
+        .end_final(end_final[buffer]), .abort(g_row_stage[ROW].abort_held),
+        .chan_rst(g_row_stage[ROW].chan_reset),
         .req_valid(request_valid), .req_ready({rd_req_ready[1][REQUESTER], rd_req_ready[0][REQUESTER]}),
-        .req(request), .ret_valid(row_ret_valid[lane / 2]), .ret(row_ret[lane / 2]),
+        .req(request), .ret_valid(g_row_stage[ROW].ret_valid_held),
+        .ret(g_row_stage[ROW].ret_held),
         .word_valid(word_valid[buffer]), .word_ready(word_ready[buffer]), .word_data(word_data[buffer]),
         .word_last(word_last[buffer]), .busy(reader_busy[buffer]), .idle(reader_idle[buffer]),
         .parity_error(parity_error[buffer])
@@ -174,12 +272,24 @@ module ovf_top
     end
 
     // a parity error in any reader ends the scan
-    assign lane_error[lane] = compute_error != ERR_NONE ? compute_error :
-                              (|parity_error ? ERR_PARITY : ERR_NONE);
-    assign lane_idle[lane]  = !lane_busy && &reader_idle;
-    assign lane_stall[lane] = lane_busy && !result_valid[lane];
+    assign lane_error_now[lane] = compute_error != ERR_NONE ? compute_error :
+                                  (|parity_error ? ERR_PARITY : ERR_NONE);
+    assign lane_idle_now[lane]  = !lane_busy && &reader_idle;
+    assign lane_stall_now[lane] = lane_busy && !result_valid[lane];
 
     wire unused_lane = lane_done ^ ^reader_busy ^ ^word_last;
+  end
+
+  // Send each lane's results through a register slice to the combiner. The
+  // slices sit outside the lane blocks, so that they can be placed between a
+  // lane and the combiner. A lane that has seen the abort puts nothing more
+  // into its slice.
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_result_slice
+    ovf_reg_slice #(.W($bits(lane_result_t))) u_slice (
+      .clk(core_clk), .rst(unit_rst[RST_COMBINER]), .in_valid(result_valid[lane] && !g_row_stage[lane / 2].abort_held),
+      .in_ready(result_ready[lane]), .in_data(lane_result[lane]), .out_valid(slice_result_valid[lane]),
+      .out_ready(slice_result_ready[lane]), .out_data(slice_result[lane])
+    );
   end
 
   // register bus in reg_clk, reached from the command sequencer through a handshake
@@ -191,7 +301,7 @@ module ovf_top
   reg_rsp_t bus_rsp;
 
   ovf_handshake #(.REQ_W($bits(reg_req_t)), .RSP_W($bits(reg_rsp_t))) u_reg_bridge (
-    .a_clk(core_clk), .a_rst(core_rst), .a_req_valid(seq_req_valid), .a_req_ready(seq_req_ready),
+    .a_clk(core_clk), .a_rst(unit_rst[RST_SCHEDULER]), .a_req_valid(seq_req_valid), .a_req_ready(seq_req_ready),
     .a_req_data(seq_req), .a_rsp_valid(seq_rsp_valid), .a_rsp_data(seq_rsp), .a_rsp_lost(seq_rsp_lost),
     .b_clk(reg_clk), .b_rst(reg_rst), .b_req_valid(bus_req_valid), .b_req_data(bus_req),
     .b_rsp_valid(bus_rsp_valid), .b_rsp_data(bus_rsp)
@@ -208,8 +318,9 @@ module ovf_top
   logic [7:0]  slot_busy;
 
   ovf_reg_bus u_reg_bus (
-    .clk(reg_clk), .rst(reg_rst), .core_rst, .req_valid(bus_req_valid), .req(bus_req), .rsp_valid(bus_rsp_valid),
-    .rsp(bus_rsp), .core_valid(core_bus_valid), .core_ready(core_bus_ready), .core_req(core_bus_req), .core_rsp_valid,
+    .clk(reg_clk), .rst(reg_rst), .core_rst(unit_rst[RST_SCHEDULER]), .req_valid(bus_req_valid), .req(bus_req),
+    .rsp_valid(bus_rsp_valid), .rsp(bus_rsp), .core_valid(core_bus_valid), .core_ready(core_bus_ready),
+    .core_req(core_bus_req), .core_rsp_valid,
     .core_rsp(core_rsp_lost ? reg_rsp_t'({1'b1, 32'd0}) : core_rsp),
     .desc_write, .desc_addr(desc_reg_addr), .desc_wdata, .desc_rdata(desc_reg_rdata), .slot_busy
   );
@@ -217,7 +328,7 @@ module ovf_top
   ovf_handshake #(.REQ_W($bits(reg_req_t)), .RSP_W($bits(reg_rsp_t))) u_core_bridge (
     .a_clk(reg_clk), .a_rst(reg_rst), .a_req_valid(core_bus_valid), .a_req_ready(core_bus_ready),
     .a_req_data(core_bus_req), .a_rsp_valid(core_rsp_valid), .a_rsp_data(core_rsp), .a_rsp_lost(core_rsp_lost),
-    .b_clk(core_clk), .b_rst(core_rst), .b_req_valid(core_reg_valid), .b_req_data(core_reg_req),
+    .b_clk(core_clk), .b_rst(unit_rst[RST_SCHEDULER]), .b_req_valid(core_reg_valid), .b_req_data(core_reg_req),
     .b_rsp_valid(core_reg_rsp_valid), .b_rsp_data(core_reg_rsp)
   );
 
@@ -241,34 +352,41 @@ module ovf_top
   wr_entry_t   result_wr_data;
   logic [1:0]  chan_word;
 
-  ovf_scheduler u_scheduler (
-    .clk(core_clk), .rst(core_rst), .reg_valid(core_reg_valid), .reg_req(core_reg_req),
+  // The result slices count as part of the result path, so the scheduler
+  // waits for them to empty before it leaves an abort.
+  logic results_quiet;
+
+  assign results_quiet = results_idle && slice_result_valid == '0;
+
+  ovf_scheduler #(.LANE_STAGES(1)) u_scheduler (
+    .clk(core_clk), .rst(unit_rst[RST_SCHEDULER]), .reg_valid(core_reg_valid), .reg_req(core_reg_req),
     .reg_rsp_valid(core_reg_rsp_valid), .reg_rsp(core_reg_rsp), .slot_busy,
     .desc_addr(desc_core_addr), .desc_data(desc_core_data),
     .lane_start, .lane_desc, .first_row, .row_count, .epoch, .scan_abort, .lane_idle, .lane_error,
     .results_start, .bitmap_addr, .count_addr, .no_bitmap, .lane_enable, .lane_invert, .combine_or,
-    .results_done, .results_idle, .match_count, .results_error,
+    .results_done, .results_idle(results_quiet), .match_count, .results_error,
     .chan_rst, .chan_word, .lane_stall, .link_up, .net_status, .chan_reset_request
   );
 
   ovf_combiner u_combiner (
-    .clk(core_clk), .rst(core_rst), .cancel(scan_abort), .lane_enable, .lane_invert, .combine_or,
-    .in_valid(result_valid), .in_ready(result_ready), .in_beat(lane_result),
+    .clk(core_clk), .rst(unit_rst[RST_COMBINER]), .cancel(scan_abort), .lane_enable, .lane_invert, .combine_or,
+    .in_valid(slice_result_valid), .in_ready(slice_result_ready), .in_beat(slice_result),
     .out_valid(bitmap_valid), .out_ready(bitmap_ready), .out_bits(bitmap_bits), .out_rows(bitmap_rows),
     .out_last(bitmap_last)
   );
 
   ovf_result_writer u_writer (
-    .clk(core_clk), .rst(core_rst), .start(results_start), .cancel(scan_abort),
+    .clk(core_clk), .rst(unit_rst[RST_WRITER]), .start(results_start), .cancel(scan_abort),
     .bitmap_addr, .count_addr, .no_bitmap, .row_count,
     .in_valid(bitmap_valid), .in_ready(bitmap_ready), .in_bits(bitmap_bits), .in_last(bitmap_last),
     .wr_valid(result_wr_valid), .wr_ready(result_wr_ready), .wr_data(result_wr_data), .wr_done(result_wr_done),
     .chan_rst, .done(results_done), .idle(results_idle), .match_count, .error(results_error)
   );
 
-  // channel activity for the performance counters
-  for (genvar channel = 0; channel < 2; channel++) begin : g_activity
-    assign chan_word[channel] = ret_valid[channel] || |(wr_valid[channel] & wr_ready[channel]);
+  // channel activity for the performance counters, one register on the way
+  always_ff @(posedge core_clk) begin
+    for (int channel = 0; channel < 2; channel++)
+      chan_word[channel] <= ret_valid[channel] || |(wr_valid[channel] & wr_ready[channel]);
   end
 
   // network ports
@@ -276,18 +394,35 @@ module ovf_top
   rd_req_t   [1:0][1:0] fetch_req;
   wr_entry_t [1:0][1:0] load_wr_data;
 
+  // returns reach the network block through their own register stage
+  logic    [1:0] net_ret_valid;
+  rd_ret_t [1:0] net_ret;
+
+  // The returns are not valid while a channel's core side is in reset, so
+  // this stage needs no reset of its own.
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    net_ret_valid <= ret_valid;
+    net_ret       <= ret;
+  end
+
   ovf_net u_net (
-    .core_clk, .core_rst,
+    .core_clk, .core_rst(unit_rst[RST_NET]),
     .rgmii_rxc({rgmii1_rxc, rgmii0_rxc}), .rgmii_rxd({rgmii1_rxd, rgmii0_rxd}),
     .rgmii_rx_ctl({rgmii1_rx_ctl, rgmii0_rx_ctl}),
     .rgmii_txc({rgmii1_txc, rgmii0_txc}), .rgmii_txd({rgmii1_txd, rgmii0_txd}),
     .rgmii_tx_ctl({rgmii1_tx_ctl, rgmii0_tx_ctl}),
     .reg_req_valid(seq_req_valid), .reg_req_ready(seq_req_ready), .reg_req(seq_req),
     .reg_rsp_valid(seq_rsp_valid), .reg_rsp(seq_rsp), .reg_rsp_lost(seq_rsp_lost),
-    .fetch_req_valid, .fetch_req_ready, .fetch_req, .ret_valid, .ret,
+    .fetch_req_valid, .fetch_req_ready, .fetch_req, .ret_valid(net_ret_valid), .ret(net_ret),
     .load_wr_valid, .load_wr_ready, .load_wr_data, .load_wr_done,
     .chan_rst, .link_up, .net_status
   );
+
+  // write completions come back through one register
+  logic [1:0][2:0] wr_done_held;
+
+  always_ff @(posedge core_clk) wr_done_held <= wr_done;
 
   // fetch ports are requesters 24 and 25, load ports writers 0 and 1, the result writer writer 2
   for (genvar channel = 0; channel < 2; channel++) begin : g_ports
@@ -298,13 +433,52 @@ module ovf_top
       assign wr_valid[channel][port]                = load_wr_valid[port][channel];
       assign wr_data[channel][port]                 = load_wr_data[port][channel];
       assign load_wr_ready[port][channel]           = wr_ready[channel][port];
-      assign load_wr_done[port][channel]            = wr_done[channel][port];
+      assign load_wr_done[port][channel]            = wr_done_held[channel][port];
     end
     assign wr_valid[channel][2]      = result_wr_valid[channel];
     assign wr_data[channel][2]       = result_wr_data;
     assign result_wr_ready[channel]  = wr_ready[channel][2];
-    assign result_wr_done[channel]   = wr_done[channel][2];
+    assign result_wr_done[channel]   = wr_done_held[channel][2];
   end
+
+`ifndef SYNTHESIS
+  // Check that no transfer crosses a unit boundary while the unit on either
+  // side is in reset. The reset copies release in the same cycle, so this can
+  // only fire if a unit is wired to the wrong copy or a copy stays set.
+  /* verilator lint_off SYNCASYNCNET */
+  for (genvar channel = 0; channel < 2; channel++) begin : g_reset_check
+    for (genvar requester = 0; requester < READERS; requester++) begin : g_read
+      localparam int SOURCE = requester < NUM_GEN ? requester / 3 : RST_NET;
+
+      always @(posedge core_clk) begin
+        if ((unit_rst[SOURCE] || slice_rst[channel]) && rd_req_valid[channel][requester]
+            && rd_req_ready[channel][requester])
+          $error("ovf_top: read request of requester %0d taken on channel %0d in reset", requester, channel);
+        if (slice_rst[channel] && arb_req_valid[channel][requester] && arb_req_ready[channel][requester])
+          $error("ovf_top: read request of requester %0d granted on channel %0d in reset", requester, channel);
+      end
+    end
+
+    for (genvar writer = 0; writer < 3; writer++) begin : g_write
+      localparam int SOURCE = writer < 2 ? RST_NET : RST_WRITER;
+
+      always @(posedge core_clk) begin
+        if ((unit_rst[SOURCE] || slice_rst[channel]) && wr_valid[channel][writer] && wr_ready[channel][writer])
+          $error("ovf_top: write word of writer %0d taken on channel %0d in reset", writer, channel);
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_result_check
+    always @(posedge core_clk) begin
+      if ((unit_rst[lane] || unit_rst[RST_COMBINER]) && result_valid[lane] && result_ready[lane])
+        $error("ovf_top: result of lane %0d taken in reset", lane);
+      if (unit_rst[RST_COMBINER] && slice_result_valid[lane] && slice_result_ready[lane])
+        $error("ovf_top: result of lane %0d combined in reset", lane);
+    end
+  end
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
   // MDIO, flash and PROGRAMN idle until their controllers are built
   /* verilator lint_off PROCASSINIT */

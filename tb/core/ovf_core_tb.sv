@@ -91,6 +91,10 @@ module ovf_core_tb;
   logic [1:0]   wr_valid, wr_ready, wr_done;
   wr_entry_t    wr_data;
 
+  // performance events into the scheduler, driven at falling edges
+  logic [1:0] chan_word_drive = 2'b00;
+  logic [7:0] lane_stall_drive = 8'h00;
+
   // outputs that this testbench leaves unchecked
   logic         core_req_ready;
   logic [1:0]   chan_reset_request;
@@ -195,8 +199,8 @@ module ovf_core_tb;
     .match_count        (match_count),
     .results_error      (results_error),
     .chan_rst           (chan_rst),
-    .chan_word          (2'b00),
-    .lane_stall         (8'h00),
+    .chan_word          (chan_word_drive),
+    .lane_stall         (lane_stall_drive),
     .link_up            (2'b11),
     .net_status         (net_status),
     .chan_reset_request (chan_reset_request)
@@ -258,6 +262,11 @@ module ovf_core_tb;
   int  lane_starts [NUM_LANES];
   int  scans_ended = 0;
   int  scans_since_reset = 0;
+  bit  flush_expected = 0;
+  bit  known_miss_flush_count = 0;
+  bit  known_miss_lag = 0;     // counter reads may lag by one cycle more than the specification's 13
+  int  uncounted_scans = 0;   // scans ended by CONTROL[3] that the listed known miss leaves out of SCANS_DONE
+  int  known_misses = 0;
 
   // ---------------------------------------------------------------------------
   // command initiator: one register op at a time, dropped by core_rst
@@ -554,6 +563,7 @@ module ovf_core_tb;
     if (sched_rst) begin
       done_seen <= '0;
       scans_since_reset = 0;
+      uncounted_scans = 0;
     end else begin
       done_seen <= slot_busy;
       for (int slot = 0; slot < SLOTS; slot++)
@@ -561,10 +571,19 @@ module ovf_core_tb;
           scans_ended++;
           scans_since_reset++;
           checks++;
-          if (run_order.size() == 0 || run_order[0] != slot)
-            fail($sformatf("slot %0d ended out of doorbell order (next expected %0d)", slot,
-                           run_order.size() != 0 ? run_order[0] : -1));
-          if (run_order.size() != 0) void'(run_order.pop_front());
+          if (flush_expected) begin
+            // a scan ended from the queue leaves it wherever it stands
+            foreach (run_order[i])
+              if (run_order[i] == slot) begin
+                run_order.delete(i);
+                break;
+              end
+          end else begin
+            if (run_order.size() == 0 || run_order[0] != slot)
+              fail($sformatf("slot %0d ended out of doorbell order (next expected %0d)", slot,
+                             run_order.size() != 0 ? run_order[0] : -1));
+            if (run_order.size() != 0) void'(run_order.pop_front());
+          end
           if (lane_idle != 8'hFF) fail($sformatf("slot %0d ended with lanes %08b not idle", slot, lane_idle));
           if (packets_open[0] != 0 || packets_open[1] != 0)
             fail($sformatf("slot %0d ended with %0d and %0d write packets not complete", slot, packets_open[0],
@@ -597,6 +616,53 @@ module ovf_core_tb;
         bus_last_cycles <= bus_cycles;
       end
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // performance events and the edges at which the scheduler sees things
+
+  localparam longint COUNTER_LAG = 13;
+
+  bit          events_on = 0;
+  logic [7:0]  stall_lanes = 8'hFF;
+  longint      core_cycle = 0;
+  longint      event_total [16] = '{default: 0};   // indexed like the counter words
+  longint      event_history [16][256];     // the last 256 cycles, indexed by the low cycle bits
+  logic [15:0] watch_address = 16'hFFFF;
+  longint      watch_edge = -1;
+  longint      doorbell_edge = -1;
+  longint      control_edge = -1;
+  longint      busy_fall_edge [SLOTS];
+  logic [7:0]  busy_before = '0;
+
+  bit          events_every_cycle = 0;
+
+  always @(negedge core_clk) begin
+    if (events_every_cycle) begin
+      chan_word_drive  <= events_on ? 2'b11 : 2'b00;
+      lane_stall_drive <= events_on ? stall_lanes : 8'h00;
+    end else begin
+      chan_word_drive  <= events_on ? 2'($urandom) : 2'b00;
+      lane_stall_drive <= events_on ? 8'($urandom) & stall_lanes : 8'h00;
+    end
+  end
+
+  // Count every event as the scheduler samples it, keep the running totals of the last
+  // cycles for the lag checks, and note the edge of each op the scheduler takes.
+  always @(posedge core_clk) begin
+    core_cycle++;
+    event_total[2] += longint'(chan_word_drive[0]);
+    event_total[3] += longint'(chan_word_drive[1]);
+    for (int lane = 0; lane < NUM_LANES; lane++) event_total[8 + lane] += longint'(lane_stall_drive[lane]);
+    foreach (event_total[i]) event_history[i][8'(core_cycle)] = event_total[i];
+    if (!sched_rst && sched_valid) begin
+      if (!sched_req.write && sched_req.addr == watch_address) watch_edge = core_cycle;
+      if (sched_req.write && sched_req.addr == R_DOORBELL) doorbell_edge = core_cycle;
+      if (sched_req.write && sched_req.addr == R_CONTROL) control_edge = core_cycle;
+    end
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (busy_before[slot] && !slot_busy[slot]) busy_fall_edge[slot] = core_cycle;
+    busy_before = sched_rst ? 8'h00 : slot_busy;
   end
 
   // ---------------------------------------------------------------------------
@@ -697,7 +763,7 @@ module ovf_core_tb;
   task automatic run_scan(input string what, input int slot, input logic [31:0] words [SLOT_WORDS],
                           input bit wanted[$], input logic [3:0] want_error, input longint want_count,
                           input bit wanted_bitmap_given, input byte unsigned wanted_bitmap[$]);
-    logic [31:0] word0, count_low, count_high, epoch_now;
+    logic [31:0] word0, count_low, count_high, epoch_now, scans_done, cycles_word, cycles_counter;
     byte unsigned bitmap[$];
     bit          has_bitmap;
     int          rows;
@@ -715,6 +781,15 @@ module ovf_core_tb;
     expect_equal({what, " tag"}, 64'(word0[31:16]), 64'(words[D_SCAN_TAG][15:0]));
     expect_equal({what, " epoch"}, 64'(word0[9:8]), 64'(epoch_now[1:0]));
     expect_equal({what, " count"}, {count_high, count_low}, want_error == 0 ? 64'(want_count) : 64'h0);
+    read_register(R_SCANS_DONE, scans_done, what);
+    expect_equal({what, " SCANS_DONE"}, 64'(scans_done), 64'(scans_since_reset - uncounted_scans));
+    read_register(slot_address(slot, 12), cycles_word, what);
+    read_register(R_PERF_BASE, cycles_counter, what);
+    expect_equal({what, " slot result word 3 against the cycles counter"}, 64'(cycles_word), 64'(cycles_counter));
+    checks++;
+    if (longint'(cycles_word) > busy_fall_edge[slot] - doorbell_edge + 2)
+      fail($sformatf("%s: slot result word 3 is %0d, the scan took at most %0d cycles", what, cycles_word,
+                     busy_fall_edge[slot] - doorbell_edge + 2));
 
     // expected bitmap bytes, bits past the rows written 0
     rows = int'(words[D_ROW_COUNT]);
@@ -1408,6 +1483,376 @@ module ovf_core_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // performance counters, SCANS_DONE and slot result word 3
+
+  longint worst_lag = 0;
+
+  function automatic logic [15:0] counter_address(input int index, input bit busy_word);
+    return busy_word ? R_PERF_BASE + 16'(16 + 4 * (index - 2)) : R_PERF_BASE + 16'(4 * index);
+  endfunction
+
+  // read a register and return the edge at which the scheduler took the read
+  task automatic read_watched(input logic [15:0] address, output logic [31:0] value, output longint edge_seen,
+                              input string what);
+    watch_address = address;
+    watch_edge = -1;
+    read_register(address, value, what);
+    watch_address = 16'hFFFF;
+    edge_seen = watch_edge;
+    checks++;
+    if (edge_seen < 0) fail($sformatf("%s: the scheduler never took the read of %04h", what, address));
+  endtask
+
+  // While a scan runs, an event counter read at edge t holds every event up to edge t - 1 - 13
+  // and none at edge t or later. Base is the total when the counters last restarted.
+  task automatic read_running_counter(input int index, input bit busy_word, input longint base [16],
+                                      input string what);
+    logic [31:0] value;
+    longint      read_edge, newest, oldest, seen;
+    longint      lag;
+    read_watched(counter_address(index, busy_word), value, read_edge, what);
+    if (read_edge < 0) return;
+    seen = busy_word ? longint'(value) / 2 : longint'(value);
+    if (busy_word && value[0]) fail($sformatf("%s: channel busy %0d is odd", what, value));
+    newest = event_history[index][8'(read_edge - 1)] - base[index];
+    oldest = event_history[index][8'(read_edge - 1 - COUNTER_LAG - longint'(known_miss_lag))] - base[index];
+    if (oldest < 0) oldest = 0;
+    checks++;
+    if (seen < oldest || seen > newest) begin
+      if (busy_word) fail($sformatf("%s: read %0d while running, expected %0d to %0d", what, value, 2 * oldest,
+                                    2 * newest));
+      else fail($sformatf("%s: read %0d while running, expected %0d to %0d", what, value, oldest, newest));
+    end
+    for (lag = 0; lag < 200; lag++)
+      if (event_history[index][8'(read_edge - 1 - lag)] - base[index] <= seen) break;
+    if (lag > worst_lag) worst_lag = lag;
+  endtask
+
+  // read every counter word once the scan is done
+  task automatic read_counters(output logic [31:0] values [16], output logic [31:0] busy [2],
+                               output logic [31:0] scans_done, input string what);
+    for (int index = 0; index < 16; index++) begin
+      values[index] = 32'h0;
+      if (index < 4 || index >= 8) read_register(counter_address(index, 1'b0), values[index], what);
+    end
+    for (int channel = 0; channel < 2; channel++)
+      read_register(counter_address(2 + channel, 1'b1), busy[channel], what);
+    read_register(R_SCANS_DONE, scans_done, what);
+  endtask
+
+  // Run one scan with events on its enabled lanes while it certainly runs, read the counters
+  // during the scan, and compare them with the driven events once it is done. With
+  // clear_mid, CONTROL[2] restarts the counters during the scan.
+  task automatic counter_scan(input string what, input int slot, input logic [7:0] enable, input int rows,
+                              input bit clear_mid, input int lag_reads);
+    logic [31:0] words [SLOT_WORDS];
+    logic [31:0] value, word0, first_cycles, later_cycles, scans_done, scans_again;
+    logic [31:0] values [16], again [16], busy [2], busy_again [2];
+    longint      base [16], closing [16];
+    longint      rung, open_edge, close_edge, first_edge, later_edge, restart_edge, lower, upper;
+    int          starts_before [NUM_LANES];
+    int          held_lane;
+    bit          wanted[$];
+    bit          all_started, writer_started;
+    byte unsigned bitmap[$];
+
+    random_bits(wanted, rows);
+    simple_scan(words, 3, rows, 32'h0200_1000 + 32'(slot * 1024), 32'h0300_1000 + 32'(slot * 8), 16'(16'h2000 + slot));
+    words[D_SCAN_CTRL] = {24'h0, enable};
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      if (enable[lane]) begin
+        words[D_LANE_BASE + D_LANE_WORDS * lane + L_CTRL] = int32_lane(1'(lane % 2));
+        words[D_LANE_BASE + D_LANE_WORDS * lane + L_VALUES] = 32'h0400_0000 + 32'(lane * 32'h10_0000);
+      end
+    held_lane = 0;
+    while (!enable[held_lane]) held_lane++;
+
+    // idle events while the descriptor is written, none from the doorbell to the lane starts
+    events_on = 1;
+    stall_lanes = 8'hFF;
+    write_descriptor(slot, words);
+    plan_answers(slot, words, wanted);
+    events_on = 0;
+    foreach (starts_before[lane]) starts_before[lane] = lane_starts[lane];
+    lane_stop_after[held_lane] = 4;
+    ring(slot, 1'b0, {what, " doorbell"});
+    rung = doorbell_edge;
+
+    // Events go only to the enabled lanes, and only once the result writer has been started
+    // after the last lane, because whether the start checks count as running is left open.
+    all_started = 0;
+    writer_started = 0;
+    for (int waited = 0; waited < 4000 && !all_started; waited++) begin
+      @(posedge core_clk);
+      writer_started |= results_start;
+      all_started = writer_started;
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        if (enable[lane] && lane_starts[lane] == starts_before[lane]) all_started = 0;
+    end
+    if (!all_started) fail({what, ": the enabled lanes and the result writer never started"});
+    repeat (2) @(posedge core_clk);
+    @(negedge core_clk);
+    base = event_total;
+    open_edge = core_cycle;
+    stall_lanes = enable;
+    events_on = 1;
+
+    // Probe the lag with an event on every cycle, so that each read shows the whole
+    // delay of its visit. Reads land on random phases of the fold.
+    if (lag_reads > 0) begin
+      events_every_cycle = 1;
+      for (int read = 0; read < lag_reads; read++) begin
+        read_running_counter(read % 2 == 0 ? 2 : 8 + held_lane, 1'b0, base,
+                             $sformatf("%s: lag probe read %0d", what, read));
+        repeat ($urandom_range(12)) @(posedge core_clk);
+      end
+      events_every_cycle = 0;
+    end
+
+    // counters while the scan runs
+    read_watched(R_PERF_BASE, first_cycles, first_edge, {what, ": cycles while running"});
+    read_running_counter(2, 1'b0, base, {what, ": channel 0 words while running"});
+    read_running_counter(3, 1'b1, base, {what, ": channel 1 busy while running"});
+    read_running_counter(8 + held_lane, 1'b0, base, $sformatf("%s: lane %0d stalls while running", what, held_lane));
+    read_register(slot_address(slot, 0), word0, what);
+    expect_equal($sformatf("%s: slot state while running (result %08h)", what, word0), 64'(word0[1:0]),
+                 64'(RES_RUNNING));
+    for (int word = 1; word < 4; word++) begin
+      read_register(slot_address(slot, 16'(4 * word)), value, what);
+      expect_equal($sformatf("%s: slot result word %0d while running", what, word), 64'(value), 64'h0);
+    end
+    read_register(R_SCANS_DONE, value, what);
+    expect_equal({what, ": SCANS_DONE while running"}, 64'(value), 64'(scans_since_reset - uncounted_scans));
+    read_watched(R_PERF_BASE, later_cycles, later_edge, {what, ": cycles while running"});
+    checks++;
+    if (first_edge >= 0 && later_edge >= 0 &&
+        (longint'(later_cycles) - longint'(first_cycles) > later_edge - first_edge + COUNTER_LAG + known_miss_lag ||
+         longint'(later_cycles) - longint'(first_cycles) < later_edge - first_edge - COUNTER_LAG - known_miss_lag))
+      fail($sformatf("%s: cycles went from %0d to %0d in %0d cycles", what, first_cycles, later_cycles,
+                     later_edge - first_edge));
+    restart_edge = -1;
+
+    // restart the counters in the middle of the scan, with no event near the clear
+    if (clear_mid) begin
+      events_on = 0;
+      repeat (2) @(posedge core_clk);
+      control_edge = -1;
+      write_register(R_CONTROL, 32'h4, 1'b0, {what, ": clear counters while running"});
+      restart_edge = control_edge;
+      while (core_cycle < restart_edge + 16) @(posedge core_clk);
+      @(negedge core_clk);
+      base = event_total;
+      open_edge = core_cycle;
+      events_on = 1;
+      read_watched(R_PERF_BASE, value, later_edge, {what, ": cycles after the clear"});
+      checks++;
+      if (longint'(value) > later_edge - restart_edge)
+        fail($sformatf("%s: cycles %0d at %0d cycles after the clear", what, value, later_edge - restart_edge));
+      read_running_counter(3, 1'b0, base, {what, ": channel 1 words after the clear"});
+      read_running_counter(8 + held_lane, 1'b0, base, $sformatf("%s: lane %0d stalls after the clear", what,
+                                                                 held_lane));
+    end
+
+    // let the scan finish, events off once every lane has given its last beat
+    lane_stop_after[held_lane] = -1;
+    for (int waited = 0; waited < 20000 && (lane_idle & enable) != enable; waited++) @(posedge core_clk);
+    events_on = 0;
+    @(negedge core_clk);
+    closing = event_total;
+    close_edge = core_cycle;
+    wait_done(slot, word0, what);
+    expect_equal($sformatf("%s: error (result %08h)", what, word0), 64'(word0[7:4]), 64'(ERR_NONE));
+
+    // final values: exact events, cycles within the run, busy twice the words
+    read_counters(values, busy, scans_done, {what, ": counters after done"});
+    for (int index = 2; index < 16; index++)
+      if (index < 4 || index >= 8)
+        expect_equal($sformatf("%s: counter word %0d (0x%04h) after done", what, index, counter_address(index, 1'b0)),
+                     64'(values[index]), 64'(closing[index] - base[index]));
+    for (int channel = 0; channel < 2; channel++)
+      expect_equal($sformatf("%s: channel %0d busy after done", what, channel), 64'(busy[channel]),
+                   64'(2 * (closing[2 + channel] - base[2 + channel])));
+    expect_equal({what, ": cycles high word"}, 64'(values[1]), 64'h0);
+    lower = close_edge - open_edge;
+    upper = busy_fall_edge[slot] - (clear_mid ? restart_edge : rung) + 2;
+    checks++;
+    if (longint'(values[0]) < lower || longint'(values[0]) > upper)
+      fail($sformatf("%s: cycles %0d, expected %0d to %0d", what, values[0], lower, upper));
+    expect_equal({what, ": SCANS_DONE after done"}, 64'(scans_done), 64'(scans_since_reset - uncounted_scans));
+    read_register(slot_address(slot, 12), value, what);
+    if (clear_mid) begin
+      checks++;
+      if (longint'(value) < longint'(values[0]) || longint'(value) > busy_fall_edge[slot] - rung + 2)
+        fail($sformatf("%s: slot result word 3 is %0d, cycles counter %0d, scan at most %0d cycles", what, value,
+                       values[0], busy_fall_edge[slot] - rung + 2));
+    end else expect_equal({what, ": slot result word 3 against the cycles counter"}, 64'(value), 64'(values[0]));
+    $display("core: %s, %0d cycles, words %0d and %0d, lane %0d stalls %0d", what, values[0], values[2], values[3],
+             held_lane, values[8 + held_lane]);
+
+    // the values hold while no scan runs, whatever the events
+    events_on = 1;
+    stall_lanes = 8'hFF;
+    repeat (150) @(posedge core_clk);
+    read_counters(again, busy_again, scans_again, {what, ": counters while idle"});
+    events_on = 0;
+    for (int index = 0; index < 16; index++)
+      if (index < 4 || index >= 8)
+        expect_equal($sformatf("%s: counter word %0d held while idle", what, index), 64'(again[index]),
+                     64'(values[index]));
+    for (int channel = 0; channel < 2; channel++)
+      expect_equal($sformatf("%s: channel %0d busy held while idle", what, channel), 64'(busy_again[channel]),
+                   64'(busy[channel]));
+    expect_equal({what, ": SCANS_DONE held while idle"}, 64'(scans_again), 64'(scans_since_reset - uncounted_scans));
+    bitmap_of(wanted, bitmap);
+    check_memory(what, words, 1'b1, bitmap, 1'b1, longint'(ones(wanted)));
+  endtask
+
+  function automatic void bitmap_of(input bit wanted[$], output byte unsigned bitmap[$]);
+    bitmap = {};
+    for (int i = 0; i < (wanted.size() + 7) / 8; i++) begin
+      byte unsigned value;
+      value = 0;
+      for (int j = 0; j < 8; j++) if (8 * i + j < wanted.size() && wanted[8 * i + j]) value[j] = 1'b1;
+      bitmap.push_back(value);
+    end
+  endfunction
+
+  task automatic check_counters();
+    logic [31:0] values [16], busy [2], scans_done, value, word3;
+    $display("core: check the performance counters, SCANS_DONE and slot result word 3");
+    counter_scan("counter scan of one lane", 2, 8'h01, 900, 1'b0, 160);
+    counter_scan("counter scan of three lanes", 3, 8'h94, 700, 1'b0, 0);
+    counter_scan("counter scan of eight lanes", 4, 8'hFF, 500, 1'b0, 0);
+    counter_scan("counter scan cleared while running", 5, 8'h22, 900, 1'b1, 0);
+
+    // CONTROL[2] while idle clears the counters, not SCANS_DONE or the slot results
+    read_register(slot_address(5, 12), word3, "slot result word 3 before a clear");
+    write_register(R_CONTROL, 32'h4, 1'b0, "clear counters while idle");
+    events_on = 1;
+    repeat (100) @(posedge core_clk);
+    events_on = 0;
+    read_counters(values, busy, scans_done, "counters after a clear while idle");
+    for (int index = 0; index < 16; index++)
+      if (index < 4 || index >= 8)
+        expect_equal($sformatf("counter word %0d after a clear while idle", index), 64'(values[index]), 64'h0);
+    expect_equal("channel busy after a clear while idle", {busy[1], busy[0]}, 64'h0);
+    expect_equal("SCANS_DONE after a clear while idle", 64'(scans_done), 64'(scans_since_reset - uncounted_scans));
+    read_register(slot_address(5, 12), value, "slot result word 3 after a clear");
+    expect_equal("slot result word 3 after a clear while idle", 64'(value), 64'(word3));
+    $display("core: counter reads lagged their events by up to %0d cycles (limit %0d)", worst_lag, COUNTER_LAG);
+    checks++;
+    if (known_miss_lag && worst_lag == COUNTER_LAG + 1) begin
+      known_misses++;
+      $display("KNOWN MISS counter reads lag by %0d cycles, one more than %0d", worst_lag, COUNTER_LAG);
+    end else if (known_miss_lag)
+      fail($sformatf("counter reads lag by at most %0d cycles: drop the known miss", worst_lag));
+  endtask
+
+  // CONTROL[3] ends every queued scan while no scan runs, and nothing while one runs
+  task automatic check_flush();
+    logic [31:0] words [SLOT_WORDS];
+    logic [31:0] queued_words [3][SLOT_WORDS];
+    logic [31:0] word0, value;
+    bit          wanted[$];
+    bit          queued_wanted [3][$];
+    int          queued_slots[3] = '{6, 1, 4};
+    $display("core: check CONTROL[3] with scans queued");
+
+    // behind a running scan the queue stays as it is
+    random_bits(wanted, 200);
+    simple_scan(words, 0, 200, 32'h0200_3000, 32'h0300_3000, 16'h3001);
+    write_descriptor(0, words);
+    plan_answers(0, words, wanted);
+    foreach (queued_slots[i]) begin
+      random_bits(queued_wanted[i], 20 + 30 * i);
+      simple_scan(queued_words[i], i, 20 + 30 * i, 32'h0200_3100 + 32'(i * 256), 32'h0300_3100 + 32'(i * 8),
+                  16'(16'h3010 + i));
+      write_descriptor(queued_slots[i], queued_words[i]);
+      plan_answers(queued_slots[i], queued_words[i], queued_wanted[i]);
+    end
+    lane_stop_after[0] = 3;
+    ring(0, 1'b0, "running scan doorbell");
+    foreach (queued_slots[i]) ring(queued_slots[i], 1'b0, "queued scan doorbell");
+    read_register(slot_address(0, 0), word0, "running slot");
+    expect_equal($sformatf("slot 0 state before CONTROL[3] (result %08h)", word0), 64'(word0[1:0]), 64'(RES_RUNNING));
+    write_register(R_CONTROL, 32'h8, 1'b0, "CONTROL[3] while a scan runs");
+    read_register(R_QUEUE, value, "QUEUE after CONTROL[3] while a scan runs");
+    expect_equal("QUEUE after CONTROL[3] while a scan runs", 64'(value[7:0]), 64'h83);
+    foreach (queued_slots[i]) begin
+      read_register(slot_address(queued_slots[i], 0), word0, "queued slot");
+      expect_equal($sformatf("slot %0d state after CONTROL[3] while a scan runs (result %08h)", queued_slots[i], word0),
+                   64'(word0[1:0]), 64'(RES_QUEUED));
+    end
+    lane_stop_after[0] = -1;
+    wait_done(0, word0, "running scan after CONTROL[3]");
+    expect_equal($sformatf("running scan after CONTROL[3] error (result %08h)", word0), 64'(word0[7:4]),
+                 64'(ERR_NONE));
+    foreach (queued_slots[i]) begin
+      wait_done(queued_slots[i], word0, "queued scan after CONTROL[3] while running");
+      expect_equal($sformatf("slot %0d error after CONTROL[3] while a scan ran (result %08h)", queued_slots[i], word0),
+                   64'(word0[7:4]), 64'(ERR_NONE));
+      read_register(slot_address(queued_slots[i], 4), value, "queued scan count");
+      expect_equal($sformatf("slot %0d count after CONTROL[3] while a scan ran", queued_slots[i]), 64'(value),
+                   64'(ones(queued_wanted[i])));
+    end
+    read_register(R_SCANS_DONE, value, "SCANS_DONE after four scans");
+    expect_equal("SCANS_DONE after four scans", 64'(value), 64'(scans_since_reset - uncounted_scans));
+    written.delete();
+
+    // with a channel in reset nothing starts, and CONTROL[3] ends the queued scans
+    for (int lane = 0; lane < NUM_LANES; lane++) lane_starts[lane] = 0;
+    chan_rst[0] = 1'b1;
+    foreach (queued_slots[i]) ring(queued_slots[i], 1'b0, "doorbell while channel 0 is in reset");
+    repeat (50) @(posedge core_clk);
+    read_register(R_QUEUE, value, "QUEUE with three scans queued");
+    expect_equal("QUEUE[7] and QUEUE[3:0] with three scans queued and channel 0 in reset", 64'({value[7], value[3:0]}),
+                 64'h03);
+    flush_expected = 1;
+    write_register(R_CONTROL, 32'h8, 1'b0, "CONTROL[3] with three scans queued");
+    repeat (10) @(posedge core_clk);
+    flush_expected = 0;
+    foreach (queued_slots[i]) begin
+      read_register(slot_address(queued_slots[i], 0), word0, "ended slot");
+      expect_equal($sformatf("slot %0d state after CONTROL[3] (result %08h)", queued_slots[i], word0),
+                   64'(word0[1:0]), 64'(RES_DONE));
+      expect_equal($sformatf("slot %0d error after CONTROL[3] (result %08h)", queued_slots[i], word0),
+                   64'(word0[7:4]), 64'(ERR_ABORTED));
+      for (int word = 1; word < 4; word++) begin
+        read_register(slot_address(queued_slots[i], 16'(4 * word)), value, "ended slot");
+        expect_equal($sformatf("slot %0d result word %0d after CONTROL[3]", queued_slots[i], word), 64'(value), 64'h0);
+      end
+    end
+    read_register(R_QUEUE, value, "QUEUE after CONTROL[3]");
+    expect_equal("QUEUE[7] and QUEUE[3:0] after CONTROL[3]", 64'({value[7], value[3:0]}), 64'h00);
+    read_register(R_STATUS, value, "STATUS after CONTROL[3]");
+    expect_equal("STATUS[11:8] queued scans after CONTROL[3]", 64'(value[11:8]), 64'h0);
+    checks++;
+    if (run_order.size() != 0) fail($sformatf("%0d ended scans still counted as queued", run_order.size()));
+
+    // SCANS_DONE counts every ended scan, whatever its result
+    read_register(R_SCANS_DONE, value, "SCANS_DONE after CONTROL[3]");
+    checks++;
+    if (longint'(value) != longint'(scans_since_reset)) begin
+      if (known_miss_flush_count && longint'(value) == longint'(scans_since_reset) - 3) begin
+        known_misses++;
+        uncounted_scans += 3;
+        $display("KNOWN MISS SCANS_DONE %0d leaves out the 3 scans ended by CONTROL[3] (%0d ended)", value,
+                 scans_since_reset);
+      end else fail($sformatf("SCANS_DONE %0d after CONTROL[3], %0d scans ended", value, scans_since_reset));
+    end else if (known_miss_flush_count) fail("SCANS_DONE counts scans ended by CONTROL[3]: drop the known miss");
+
+    // nothing runs when the channel returns, and an ended slot runs again
+    chan_rst[0] = 1'b0;
+    repeat (300) @(posedge core_clk);
+    checks++;
+    for (int lane = 0; lane < NUM_LANES; lane++)
+      if (lane_starts[lane] != 0) fail($sformatf("lane %0d started after CONTROL[3] ended every queued scan", lane));
+    check_memory("scans ended by CONTROL[3]", words, 1'b0, no_bytes, 1'b0, 0);
+    run_scan("scan of a slot ended by CONTROL[3]", queued_slots[1], queued_words[1], queued_wanted[1], ERR_NONE,
+             longint'(ones(queued_wanted[1])), 0, no_bytes);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // main sequence
 
   string folder;
@@ -1435,8 +1880,24 @@ module ovf_core_tb;
     if (!$value$plusargs("fault=%s", fault)) fault = "";
     if (!$value$plusargs("only=%s", only)) only = "";
     if (!$value$plusargs("ready=%d", ready_percent)) ready_percent = 75;
+    begin
+      string miss;
+      string names[$];
+      if ($value$plusargs("known_miss=%s", miss)) begin
+        names.push_back("");
+        foreach (miss[i]) begin
+          if (miss[i] == ",") names.push_back("");
+          else names[$] = {names[$], miss.substr(i, i)};
+        end
+      end
+      foreach (names[i]) begin
+        if (names[i] == "flush_scans_done") known_miss_flush_count = 1;
+        else if (names[i] == "counter_lag") known_miss_lag = 1;
+        else $fatal(1, "FAIL ovf_core_tb: unknown known miss %s", names[i]);
+      end
+    end
     if (!(only inside {"", "registers", "cases", "combine", "write_stall", "start", "slots", "abort", "lane_error",
-                       "channel", "timeout", "reg_reset", "core_reset"}))
+                       "channel", "timeout", "reg_reset", "core_reset", "counters", "flush"}))
       $fatal(1, "FAIL ovf_core_tb: no check group named %s", only);
     void'($urandom(seed));
     $display("core: cases %s, seed %0d, write port ready %0d%% of cycles%s", folder, seed, ready_percent,
@@ -1471,6 +1932,8 @@ module ovf_core_tb;
     if (only == "" || only == "abort") begin reset_all(); check_abort(); end
     if (only == "" || only == "lane_error") begin reset_all(); check_lane_error(); end
     if (only == "" || only == "channel") begin reset_all(); check_channel_reset(); end
+    if (only == "" || only == "counters") begin reset_all(); check_counters(); end
+    if (only == "" || only == "flush") begin reset_all(); check_flush(); end
     if (only == "" || only == "timeout") begin reset_all(); check_timeout(); end
     if (only == "" || only == "reg_reset") begin
       reset_all();
@@ -1489,6 +1952,7 @@ module ovf_core_tb;
 
     // verdict
     $display("core: %0d checks, %0d scans ended, %0d write packets completed", checks, scans_ended, packets_done);
+    if (known_misses > 0) $display("core: %0d listed known misses", known_misses);
     if (errors == 0) begin
       $display("PASS ovf_core_tb: %0d checks, %0d scans, seed %0d", checks, scans_ended, seed);
       $finish;

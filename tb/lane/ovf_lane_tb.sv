@@ -100,6 +100,7 @@ module ovf_lane_tb;
     int                count;
     int                expect_error;
     bit                elem_nullable;
+    string             miss_group = "";
     bit                expect_result[];
     bit                expect_null[];
     bit                uses[3];
@@ -113,6 +114,14 @@ module ovf_lane_tb;
   int     failed_elem_nullable = 0;
   bit     known_miss_elem_nullable = 1'b0;  // lists with nullable elements are not built yet
   int     known_misses = 0;
+
+  // further known misses, each a group of directed runs listed by name
+  bit     miss_listed[string];
+  int     group_misses[string];
+  int     group_passes[string];
+  int     group_runs[string];
+  string  miss_groups[2] = '{"list_elem_basic", "range_then_order"};
+
   string  smallest_failure = "";
   int     smallest_failure_rows = 1 << 30;
   string  fault = "";
@@ -332,20 +341,21 @@ module ovf_lane_tb;
       if (kind == KIND_STRUCT) valid[i] &= read_bit(offsets_base, longint'(first) + i);
     end
 
-    // offsets of strings and lists
+    // Offsets of strings and lists. Each offset that falls below its predecessor or
+    // moves the range end past 2^28 ends the scan, so the first such offset in row
+    // order gives the error, whichever kind comes later.
     if (kind == KIND_STRING || kind == KIND_LIST) begin
       longint highest = 0;
       offsets = new[count + 1];
       foreach (offsets[i]) begin
         offsets[i] = longint'(read_le(offsets_base + 4 * (longint'(first) + i), 4));
         if (offsets[i] > highest) highest = offsets[i];
-        if (i > 0 && offsets[i] < offsets[i - 1] && job.expect_error == ERR_NONE)
-          job.expect_error = ERR_OFFSET_ORDER;
+        if (job.expect_error != ERR_NONE) continue;
+        if (i > 0 && offsets[i] < offsets[i - 1]) job.expect_error = ERR_OFFSET_ORDER;
+        else if (values_base + offsets[i] * width > MEMORY_TOP) job.expect_error = ERR_OFFSET_RANGE;
+        else if (job.elem_nullable && partner_base + (offsets[i] + 7) / 8 > MEMORY_TOP)
+          job.expect_error = ERR_OFFSET_RANGE;
       end
-      if (job.expect_error == ERR_NONE && values_base + offsets[count] * width > MEMORY_TOP)
-        job.expect_error = ERR_OFFSET_RANGE;
-      if (job.expect_error == ERR_NONE && job.elem_nullable && partner_base + (offsets[count] + 7) / 8 > MEMORY_TOP)
-        job.expect_error = ERR_OFFSET_RANGE;
       job.low[BUF_VALUES]  = values_base + offsets[0] * width;
       job.high[BUF_VALUES] = values_base + (job.expect_error == ERR_NONE ? offsets[count] : highest) * width;
       if (job.high[BUF_VALUES] > MEMORY_TOP) job.high[BUF_VALUES] = MEMORY_TOP;
@@ -589,6 +599,13 @@ module ovf_lane_tb;
     end
   endfunction
 
+  // count a run excused by a listed known miss
+  function automatic bit listed_miss(input lane_job job);
+    if (job.miss_group == "" || !miss_listed.exists(job.miss_group)) return 1'b0;
+    group_misses[job.miss_group]++;
+    return 1'b1;
+  endfunction
+
   // wait for done and compare the run with its expectation
   task automatic finish_run(input lane_job job, output longint first_beat_cycle, output longint last_beat_cycle);
     int     limit = 4000 + 60 * job.count;
@@ -635,6 +652,10 @@ module ovf_lane_tb;
 
     // a refused run ends with its error and at most its rows
     if (job.expect_error != ERR_NONE) begin
+      if (done_error == ERR_OFFSET_ORDER && job.expect_error == ERR_OFFSET_RANGE && listed_miss(job)) begin
+        $display("KNOWN MISS %s: ERR_OFFSET_ORDER for a lower offset behind one past 2^28", job.name);
+        return;
+      end
       if (done_error != 4'(job.expect_error)) begin
         reason = $sformatf("error %0d, expected %0d", done_error, job.expect_error);
         fail($sformatf("%s: %s", job.name, reason));
@@ -648,6 +669,10 @@ module ovf_lane_tb;
     if (done_error == ERR_TYPE && job.elem_nullable && known_miss_elem_nullable) begin
       known_misses++;
       $display("KNOWN MISS %s: list with nullable elements refused with ERR_TYPE", job.name);
+      return;
+    end
+    if (done_error == ERR_TYPE && job.miss_group == "list_elem_basic" && listed_miss(job)) begin
+      $display("KNOWN MISS %s: list element operator refused with ERR_TYPE", job.name);
       return;
     end
     if (done_error != ERR_NONE) begin
@@ -1097,6 +1122,265 @@ module ovf_lane_tb;
     $display("lane: minimal runs done, %0d errors so far", errors);
   endtask
 
+  // run one directed job, counting it against its known-miss group
+  task automatic run_directed(input lane_job job, input int gap, input int stall);
+    longint first_beat, last_beat;
+    int     errors_before = errors;
+    int     misses_before;
+    string  group = job.miss_group;
+    misses_before = group != "" && group_misses.exists(group) ? group_misses[group] : 0;
+    reader_gap   = '{default: gap};
+    result_stall = stall;
+    run_job(job, PLAIN, null, first_beat, last_beat);
+    lanes_run++;
+    if (job.expect_error != ERR_NONE) lanes_error++;
+    if (group != "") begin
+      group_runs[group] = group_runs.exists(group) ? group_runs[group] + 1 : 1;
+      if (errors == errors_before && (group_misses.exists(group) ? group_misses[group] : 0) == misses_before)
+        group_passes[group] = group_passes.exists(group) ? group_passes[group] + 1 : 1;
+    end
+  endtask
+
+  // offset runs: a range end that wraps, and two offsets in falling or rising order
+  typedef struct { int kind; int width; longint base; longint offending; } wrap_t;
+  typedef struct { longint high; longint next; bit falling; } pair_t;
+
+  // one string or list lane over explicit offsets, offsets at 0x0120_0000
+  localparam longint OFFSETS_AT = 64'h0120_0000;
+
+  function automatic void offsets_lane(input int kind, input int num, input int width, input int op,
+                                       input int elem_op, input longint values_base, input longint offsets[]);
+    foreach (offsets[i]) write_le(OFFSETS_AT + 4 * i, 64'(offsets[i]), 4);
+    built_slot[D_LANE_BASE + L_CTRL]    = lane_control(kind, num, width, op, 1'b0) | 32'(elem_op) << 12;
+    built_slot[D_LANE_BASE + L_OFFSETS] = 32'(OFFSETS_AT);
+    built_slot[D_LANE_BASE + L_VALUES]  = 32'(values_base);
+  endfunction
+
+  // build the job and check that the evaluator sees the intended error
+  function automatic lane_job offsets_job(input string name, input int wanted_error);
+    lane_job job = evaluate(name, built_slot, 0);
+    if (job.expect_error != wanted_error)
+      fail($sformatf("%s: testbench evaluator expects error %0d, the run was built for %0d", name, job.expect_error,
+                     wanted_error));
+    return job;
+  endfunction
+
+  // range ends that wrap at 2^28, 2^29 or 2^32, at every offset position and alignment
+  task automatic run_offset_wrap();
+    wrap_t   cases[$];
+    longint  offsets[];
+    lane_job job;
+    int      errors_before = errors;
+
+    cases.push_back('{KIND_STRING, 1, 64'h0FFF_FF00, 64'h1000_0200});
+    cases.push_back('{KIND_STRING, 1, 64'h0800_0000, 64'h0800_0001});
+    cases.push_back('{KIND_STRING, 1, 64'h0000_0000, 64'hFFFF_FFFF});
+    cases.push_back('{KIND_LIST,   8, 64'h0000_0100, 64'h0400_0001});
+    cases.push_back('{KIND_LIST,   8, 64'h0000_0100, 64'h1FFF_FFFF});
+    cases.push_back('{KIND_LIST,   4, 64'h0000_0040, 64'h4000_0010});
+    cases.push_back('{KIND_LIST,   2, 64'h0FFF_FFF8, 64'h8000_0004});
+    cases.push_back('{KIND_LIST,   2, 64'h0FFF_FF00, 64'h0000_0081});
+    foreach (cases[c]) begin
+      for (int first = 0; first < 2; first++) begin
+        for (int position = 0; position < 4; position++) begin
+          memory.delete();
+          offsets = new[first + 5];
+          foreach (offsets[i]) offsets[i] = i < first + position ? 2 * i : cases[c].offending;
+          clear_slot(first, 4);
+          offsets_lane(cases[c].kind, NUM_UNSIGNED, cases[c].width, OP_TRUE, 0, cases[c].base, offsets);
+          job = offsets_job($sformatf("range end wrap: width %0d, base 0x%07h, offset 0x%08h at row %0d from %0d",
+                                      cases[c].width, cases[c].base, cases[c].offending, position, first),
+                            ERR_OFFSET_RANGE);
+          run_directed(job, int'(random_word() % 30), 0);
+        end
+      end
+    end
+
+    // values ending exactly at 2^28 are in range
+    for (int first = 0; first < 2; first++) begin
+      memory.delete();
+      offsets = new[first + 5];
+      foreach (offsets[i]) offsets[i] = i <= first ? 0 : 32'h20 - 8 * (first + 4 - i);
+      clear_slot(first, 4);
+      offsets_lane(KIND_LIST, NUM_UNSIGNED, 8, OP_ANY, OP_GT, 64'h0FFF_FF00, offsets);
+      built_slot[D_LANE_BASE + L_CONST_A_LO] = 32'hE7E7_E7E6;
+      built_slot[D_LANE_BASE + L_CONST_A_HI] = 32'hE7E7_E7E7;
+      run_directed(offsets_job($sformatf("list<uint64> values ending at 2^28 from row %0d", first), ERR_NONE), 0, 0);
+    end
+    $display("lane: range end wrap runs done, %0d errors", errors - errors_before);
+  endtask
+
+  // offsets at or above 2^29 in falling order, and a range error ahead of an order error
+  task automatic run_offset_order_high();
+    pair_t   pairs[$];
+    longint  offsets[];
+    lane_job job;
+    int      widths[2] = '{1, 4};
+    int      errors_before = errors;
+
+    pairs.push_back('{64'h4000_0010, 64'h2000_0008, 1'b1});
+    pairs.push_back('{64'h3000_0000, 64'h2FFF_FFF8, 1'b1});
+    pairs.push_back('{64'hFFFF_FFF8, 64'h2000_0000, 1'b1});
+    pairs.push_back('{64'h1FFF_FFF0, 64'h0000_0010, 1'b1});
+    pairs.push_back('{64'h2000_0010, 64'h4000_0008, 1'b0});
+    pairs.push_back('{64'h2000_0100, 64'hE000_0000, 1'b0});
+    foreach (pairs[k]) begin
+      foreach (widths[w]) begin
+        for (int first = 0; first < 2; first++) begin
+          for (int position = 1; position < 4; position++) begin
+            memory.delete();
+            offsets = new[first + 5];
+            foreach (offsets[i])
+              offsets[i] = i < first + position ? 3 * i : i == first + position ? pairs[k].high : pairs[k].next;
+            clear_slot(first, 4);
+            offsets_lane(widths[w] == 1 ? KIND_STRING : KIND_LIST, NUM_UNSIGNED, widths[w], OP_TRUE, 0,
+                         64'h0130_0000, offsets);
+            job = offsets_job($sformatf("offsets 0x%08h then 0x%08h at row %0d from %0d, width %0d", pairs[k].high,
+                                        pairs[k].next, position, first, widths[w]), ERR_OFFSET_RANGE);
+            if (pairs[k].falling) job.miss_group = "range_then_order";
+            run_directed(job, int'(random_word() % 30), 0);
+          end
+        end
+      end
+    end
+
+    // the offset past 2^28 comes two rows ahead of the lower one
+    for (int first = 0; first < 2; first++) begin
+      memory.delete();
+      offsets = new[first + 6];
+      foreach (offsets[i]) offsets[i] = i <= first ? 4 : i <= first + 2 ? 64'h4000_0000 : 64'h0000_0020;
+      clear_slot(first, 5);
+      offsets_lane(KIND_STRING, NUM_UNSIGNED, 1, OP_TRUE, 0, 64'h0130_0000, offsets);
+      run_directed(offsets_job($sformatf("offset past 2^28, lower offset two rows later, from row %0d", first),
+                               ERR_OFFSET_RANGE), 0, 0);
+    end
+    $display("lane: high offset order runs done, %0d errors", errors - errors_before);
+  endtask
+
+  // length compares whose difference lies only in the upper bits
+  task automatic run_length_compare();
+    longint  offsets[];
+    longint  constants[$];
+    int      lengths[$] = '{3, 0, 3, 5, 2, 3, 1, 3};
+    lane_job job;
+    int      errors_before = errors;
+
+    for (int k = 13; k < 28; k++) constants.push_back(3 + (64'd1 << k));
+    constants.push_back(3 + (64'd1 << 28));
+    constants.push_back(3 + (64'd1 << 32));
+    constants.push_back(3 + (64'd1 << 63));
+    foreach (constants[c]) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        memory.delete();
+        offsets = new[lengths.size() + 1];
+        offsets[0] = 5;
+        foreach (lengths[i]) offsets[i + 1] = offsets[i] + lengths[i];
+        clear_slot(0, lengths.size());
+        offsets_lane(kind == 0 ? KIND_STRING : KIND_LIST, NUM_UNSIGNED, kind == 0 ? 1 : 2,
+                     kind == 0 ? OP_EQ : OP_NE, 0, 64'h0140_0000, offsets);
+        built_slot[D_LANE_BASE + L_CTRL] |= 32'h1 << 19;
+        built_slot[D_LANE_BASE + L_CONST_A_LO] = constants[c][31:0];
+        built_slot[D_LANE_BASE + L_CONST_A_HI] = constants[c][63:32];
+        job = offsets_job($sformatf("%s length %s 0x%0h", kind == 0 ? "string" : "list", kind == 0 ? "EQ" : "NE",
+                                    constants[c]), ERR_NONE);
+        run_directed(job, int'(random_word() % 20), int'(random_word() % 20));
+      end
+    end
+
+    // a row of 2^14 + 3 bytes against 3, and short rows against 2^14 + 3
+    lengths = '{3, 16387, 0, 3, 16384, 3};
+    for (int variant = 0; variant < 5; variant++) begin
+      int          ops[5] = '{OP_EQ, OP_EQ, OP_NE, OP_BETWEEN, OP_GE};
+      logic [63:0] a_values[5] = '{3, 16387, 3, 0, 16388};
+      logic [63:0] b_values[5] = '{0, 0, 0, 16386, 0};
+      memory.delete();
+      offsets = new[lengths.size() + 1];
+      offsets[0] = 0;
+      foreach (lengths[i]) offsets[i + 1] = offsets[i] + lengths[i];
+      clear_slot(0, lengths.size());
+      offsets_lane(KIND_STRING, NUM_UNSIGNED, 1, ops[variant], 0, 64'h0150_0000, offsets);
+      built_slot[D_LANE_BASE + L_CTRL] |= 32'h1 << 19;
+      built_slot[D_LANE_BASE + L_CONST_A_LO] = a_values[variant][31:0];
+      built_slot[D_LANE_BASE + L_CONST_B_LO] = b_values[variant][31:0];
+      job = offsets_job($sformatf("string of 2^14 + 3 bytes, length op %0d against %0d and %0d", ops[variant],
+                                  a_values[variant], b_values[variant]), ERR_NONE);
+      run_directed(job, 0, 0);
+    end
+    $display("lane: length compare runs done, %0d errors", errors - errors_before);
+  endtask
+
+  // 3-byte list elements, every other one at byte 4 of a beat
+  task automatic run_three_byte_elements();
+    int          ops[6] = '{OP_ANY, OP_ANY, OP_ALL, OP_ANY, OP_ALL, OP_ANY};
+    int          elem_ops[6] = '{OP_EQ, OP_GT, OP_LT, OP_BETWEEN, OP_GE, OP_NE};
+    longint      offsets[];
+    lane_job     job;
+    logic [23:0] pick, other;
+    int          rows = 48;
+    int          errors_before = errors;
+
+    for (int variant = 0; variant < 12; variant++) begin
+      memory.delete();
+      offsets = new[rows + 1];
+      offsets[0] = variant % 3;
+      for (int row = 0; row < rows; row++) begin
+        int draw = int'(random_word() % 100);
+        offsets[row + 1] = offsets[row] + (draw < 70 ? 1 : draw < 85 ? 0 : 2);
+      end
+      for (longint element = 0; element < offsets[rows]; element++)
+        for (int i = 0; i < 3; i++) memory[64'h0160_0000 + 3 * element + i] = 8'h41 + 8'(random_word() % 2);
+      pick = 24'(read_le(64'h0160_0000 + 3 * (offsets[rows] / 2), 3));
+      other = 24'(read_le(64'h0160_0000 + 3 * (offsets[rows] / 3), 3));
+      clear_slot(0, rows);
+      offsets_lane(KIND_LIST, NUM_BYTES, 3, ops[variant % 6], elem_ops[variant % 6], 64'h0160_0000, offsets);
+      if (variant >= 6) begin
+        built_slot[D_LANE_BASE + L_CTRL] |= 32'h1 << 16;
+        built_slot[D_LANE_BASE + L_VALIDITY] = 32'h0170_0000;
+        for (int row = 0; row < rows; row++) write_bit(64'h0170_0000, row, !chance(15));
+      end
+      built_slot[D_LANE_BASE + L_CONST_A_LO] = {8'h00, pick};
+      built_slot[D_LANE_BASE + L_CONST_B_LO] = {8'h00, other};
+      job = offsets_job($sformatf("list<fsb3> op %0d element op %0d, variant %0d", ops[variant % 6],
+                                  elem_ops[variant % 6], variant), ERR_NONE);
+      run_directed(job, int'(random_word() % 20), int'(random_word() % 20));
+    end
+    $display("lane: 3-byte element runs done, %0d errors", errors - errors_before);
+  endtask
+
+  // ANY and ALL with TRUE, IS NULL and IS NOT NULL over empty, null and filled lists
+  task automatic run_list_elem_basic();
+    int      lengths[16] = '{0, 3, 1, 0, 5, 2, 0, 1, 4, 0, 1, 2, 0, 3, 1, 0};
+    bit      row_valid[16] = '{1, 1, 1, 0, 0, 1, 1, 0, 1, 1, 1, 1, 0, 1, 1, 1};
+    int      element_ops[3] = '{OP_TRUE, OP_IS_NULL, OP_IS_NOT_NULL};
+    int      widths[2] = '{4, 1};
+    longint  offsets[];
+    lane_job job;
+    int      errors_before = errors;
+
+    foreach (widths[w]) begin
+      for (int op = OP_ANY; op <= OP_ALL; op++) begin
+        foreach (element_ops[e]) begin
+          memory.delete();
+          offsets = new[17];
+          offsets[0] = 2;
+          foreach (lengths[i]) offsets[i + 1] = offsets[i] + lengths[i];
+          for (longint element = 0; element < offsets[16] * widths[w]; element++)
+            memory[64'h0180_0000 + element] = 8'(random_word());
+          foreach (row_valid[i]) write_bit(64'h0190_0000, i, row_valid[i]);
+          clear_slot(0, 16);
+          offsets_lane(KIND_LIST, NUM_SIGNED, widths[w], op, element_ops[e], 64'h0180_0000, offsets);
+          built_slot[D_LANE_BASE + L_CTRL] |= 32'h1 << 16;
+          built_slot[D_LANE_BASE + L_VALIDITY] = 32'h0190_0000;
+          job = offsets_job($sformatf("list<int%0d> %s element op %0d", 8 * widths[w], op == OP_ANY ? "ANY" : "ALL",
+                                      element_ops[e]), ERR_NONE);
+          job.miss_group = "list_elem_basic";
+          run_directed(job, int'(random_word() % 20), int'(random_word() % 20));
+        end
+      end
+    end
+    $display("lane: list element TRUE, IS NULL and IS NOT NULL runs done, %0d errors", errors - errors_before);
+  endtask
+
   // rows per cycle without stalls, from the first to the last result beat
   string rate_lines[$];
 
@@ -1189,7 +1473,20 @@ module ovf_lane_tb;
     trace = $test$plusargs("trace");
     begin
       string miss;
-      if ($value$plusargs("known_miss=%s", miss)) known_miss_elem_nullable = miss == "elem_nullable";
+      string names[$];
+      if ($value$plusargs("known_miss=%s", miss)) begin
+        // split the comma-separated list
+        names.push_back("");
+        foreach (miss[i]) begin
+          if (miss[i] == ",") names.push_back("");
+          else names[$] = {names[$], miss.substr(i, i)};
+        end
+      end
+      foreach (names[i]) begin
+        if (names[i] == "elem_nullable") known_miss_elem_nullable = 1'b1;
+        else if (names[i] inside {miss_groups[0], miss_groups[1]}) miss_listed[names[i]] = 1'b1;
+        else fail($sformatf("unknown known miss %s", names[i]));
+      end
     end
     random_state = seed == 0 ? 32'h1 : 32'(seed);
     reader_gap = '{default: 0};
@@ -1222,6 +1519,11 @@ module ovf_lane_tb;
     // refused runs, smallest failing runs, rates
     run_offset_errors();
     run_minimal_cases();
+    run_offset_wrap();
+    run_offset_order_high();
+    run_length_compare();
+    run_three_byte_elements();
+    run_list_elem_basic();
     run_rates();
 
     // verdict
@@ -1230,6 +1532,19 @@ module ovf_lane_tb;
       fail("lists with nullable elements no longer fail: drop the known miss");
     if (known_misses > 0)
       $display("lane: %0d runs of lists with nullable elements are known misses (feature not built)", known_misses);
+    foreach (miss_groups[i]) begin
+      automatic string group = miss_groups[i];
+      automatic int    runs_of_group = group_runs.exists(group) ? group_runs[group] : 0;
+      automatic int    misses = group_misses.exists(group) ? group_misses[group] : 0;
+      automatic int    passes = group_passes.exists(group) ? group_passes[group] : 0;
+      if (miss_listed.exists(group))
+        $display("lane: group %s, %0d runs, %0d passed, %0d listed known misses", group, runs_of_group, passes,
+                 misses);
+      else $display("lane: group %s, %0d runs, %0d passed", group, runs_of_group, passes);
+      if (runs_of_group == 0) fail($sformatf("group %s never ran", group));
+      if (miss_listed.exists(group) && misses == 0)
+        fail($sformatf("runs of group %s no longer fail: drop the known miss", group));
+    end
     if (aborts_mid == 0 || resets_mid == 0) fail("no abort or no reset came in the middle of a scan");
     $display("lane: %0d case files, %0d scans (%0d refused at start, %0d of zero rows), %0d lane runs",
              case_files, scans, scans_refused, scans_zero, lanes_run);

@@ -205,6 +205,7 @@ module ovf_reader_tb;
   int         cover_noise = 0;
   int         cover_growth = 0;
   int         cover_noise_bad = 0;
+  int         cover_waiting_abort = 0;
 
   function automatic longint stop_word();
     if (scan_end <= scan_start) return scan_start & ~64'd7;
@@ -230,6 +231,7 @@ module ovf_reader_tb;
     string      name;
     entry_t     entry;
     rd_ret_t    returned;
+    logic [1:0] raised;
 
     position = next_word;
     for (int c = 0; c < 2; c++) held[c] = outstanding(c);
@@ -255,12 +257,17 @@ module ovf_reader_tb;
     end else begin
       reset_cycles = 0;
 
-      // check idle against the reads in flight
+      // check idle against the reads in flight and the requests still waiting for a grant
+      raised = req_valid & ~chan_rst;
       if (idle && held[0] + held[1] != 0)
         fail($sformatf("idle with %0d and %0d entries outstanding on channels 0 and 1", held[0], held[1]));
+      if (idle && raised != 2'b00) fail($sformatf("idle with requests %b raised and not granted", raised));
       if (held[0] > 0 && held[1] > 0) cover_both++;
 
-      if (held[0] + held[1] == 0 && (!scan_open || scan_aborted || scan_complete())) quiet_cycles++;
+      // A request raised before an abort keeps the reader busy until its grant and its returns,
+      // so the idle deadline counts from the cycle in which nothing is raised or outstanding.
+      if (held[0] + held[1] == 0 && req_valid == 2'b00 && (!scan_open || scan_aborted || scan_complete()))
+        quiet_cycles++;
       else quiet_cycles = 0;
       if (quiet_cycles == 0) idle_late_reported = 0;
       if (quiet_cycles > IDLE_LIMIT && !idle && !idle_late_reported) begin
@@ -811,6 +818,54 @@ module ovf_reader_tb;
     run_scan("after an idle abort", 'h7_0005, 'h7_0405, 1);
   endtask
 
+  // abort while a request waits for its grant, grant it long after
+  task automatic test_abort_waiting(input int count);
+    int     waited, busy_cycles;
+    longint next_first;
+    $display("reader: abort with a request waiting for its grant");
+    for (int i = 0; i < count; i++) begin
+      random_profile(i % 2);
+      wait_idle("abort while waiting");
+
+      // hold every grant so that the first request waits
+      ready_percent = '{0, 0};
+      begin_scan(longint'(random_below(1 << 22)) * 8 + random_below(8));
+      send_end(scan_start + 40 + random_below(2000), 1);
+      waited = 0;
+      while (req_valid == 2'b00 && waited < 200) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (req_valid == 2'b00) begin
+        fail("abort while waiting: no request raised");
+        ready_percent = '{50, 50};
+        continue;
+      end
+      if (i % 2 == 1) wait_cycles(random_below(3));
+      pulse_abort();
+
+      // the reader stays busy while the request waits
+      busy_cycles = 0;
+      waited = 4 * IDLE_LIMIT + random_below(20);
+      repeat (waited) begin
+        @(negedge clk);
+        if (!idle) busy_cycles++;
+      end
+      if (req_valid == 2'b00) fail("abort while waiting: the raised request was dropped before its grant");
+      if (busy_cycles != waited)
+        fail($sformatf("abort while waiting: reader idle in %0d of %0d cycles with its request waiting",
+                       waited - busy_cycles, waited));
+      cover_waiting_abort++;
+
+      // grant it, then the reader drains and goes idle
+      for (int c = 0; c < 2; c++) ready_percent[c] = 30 + random_below(71);
+      wait_idle("abort while waiting drain");
+      next_first = longint'(random_below(1 << 20)) + 5;
+      run_scan($sformatf("after abort %0d with a waiting request", i), next_first,
+               next_first + 8 + random_below(3000), 1, 1);
+    end
+  endtask
+
   // tail of a scan held across epochs
   task automatic test_case1();
     logic [1:0] first_epoch;
@@ -1038,6 +1093,7 @@ module ovf_reader_tb;
     test_window();
     test_rate();
     test_abort(40);
+    test_abort_waiting(12);
     test_case1();
     test_case3();
     test_chan_reset();
@@ -1053,6 +1109,7 @@ module ovf_reader_tb;
     if (cover_noise == 0) fail("cover: never a foreign return of the scan epoch");
     if (cover_noise_bad == 0) fail("cover: never a foreign return with bad parity");
     if (cover_growth == 0) fail("cover: never an end that grew while words were due");
+    if (cover_waiting_abort == 0) fail("cover: never an abort with a request waiting for its grant");
     if (planted_word >= 0 && !planted_applied) fail("the planted fault was never applied");
 
     // verdict
