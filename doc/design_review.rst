@@ -6,7 +6,9 @@ it, from the requirements and the plan alone. They worked concrete cases through
 it and recomputed its budgets. The table keeps every fault they showed, with its
 failing case, severity, the fix now in the design, and the test or run that
 covers it. Rows DR-01 to DR-13 come from the first review and S-1 to S-5 from a
-second review of the plan.
+second review of the plan. Rows R-1 to R-5 come from a review of the register
+stages between units, and R-1 to R-4 are faults of the writers and the scheduler
+that the stages do not cause but that this review found.
 
 .. list-table::
    :header-rows: 1
@@ -190,6 +192,70 @@ second review of the plan.
      - An OPEN of the current session is a repeat that resets nothing. The
        host uses a fresh session number for every new session.
      - ``duplicate_open``, ``model/murphi/protocol.m``
+   * - R-1
+     - The last bitmap packet of a scan is out, and the result writer enters
+       COUNT_HEADER. A host abort reaches S_RUN so that ``scan_abort`` (the
+       writer's cancel) first rises in the cycle in which the empty stage takes
+       the count header. The writer counts the header and goes to WAIT without
+       its data word. The arbiter then waits for that word for ever, so the
+       writer never becomes idle, the drain never ends, and no load on that
+       channel is written until the channel or the core is reset.
+     - high
+     - open, RTL not yet changed. COUNT_HEADER should leave for WAIT on cancel
+       only when the header was not taken in that cycle.
+     - none yet. A directed run of the result writer, its stages and both
+       arbiters hangs in WAIT with the arbiter owned by the writer.
+   * - R-2
+     - A channel reset arrives while the count header waits in its stage and
+       the writer is in COUNT_DATA. The stage forgets the header, and after the
+       reset the writer sends the count word alone. The arbiter takes it as a
+       header (32 words at an address made of the match count), so the next
+       scan's bitmap header and words are written there as data. DR-01's packet
+       rule is broken and the writer hangs in the next scan.
+     - high
+     - open, RTL not yet changed. COUNT_DATA should abandon the count on a
+       reset of the count channel, as DATA does for a bitmap packet.
+     - none yet. A directed run shows the count word forwarded as a header and
+       the next header forwarded as data.
+   * - R-3
+     - A load spans both channels. Channel 0 is reset (CONTROL[4]) in the cycle
+       in which channel 1's stage takes the header of the load's next packet.
+       The load port goes to L_DRAIN without sending the packet's data, so the
+       arbiter of channel 1 stays inside that packet. The next load's header
+       and words on channel 1 are forwarded as its data, and later words are
+       taken as headers, so loaded bytes land at wrong addresses and the next
+       load never completes.
+     - high
+     - open, RTL not yet changed. L_HEADER should finish a packet whose
+       header was taken and drain after its last word, as L_DATA already does
+       when ``reset_seen`` is set.
+     - none yet. A directed run of the load port, its stages and both
+       arbiters shows the misframed packets.
+   * - R-4
+     - Lane 0 of an eight-lane scan is started and its readers have reads in
+       flight while the scheduler still walks lanes 1 to 7 (about 130 cycles).
+       A host reset of one channel lasts under 20 core_clk cycles and ends in
+       that walk. The readers forget their reads and stop, but S_RUN never sees
+       ``chan_rst``, so lane 0 waits for words that never come and the scan
+       runs until the host aborts it, instead of ending with
+       ``ERR_CHANNEL_RESET``.
+     - medium
+     - open, RTL not yet changed. The scheduler should latch a channel reset
+       seen while lanes are being started and end the scan with it in S_RUN.
+     - none yet
+   * - R-5
+     - An eight-lane scan holds the read cap on a channel when it is aborted.
+       Each of the 24 generators can have one request in its stage and one
+       more raised, and both must still be granted. The drain then reads 16,608
+       bytes of queue plus 12,288 bytes of held requests, 54 us at
+       533.3 MB/s, against the 30.7 us that the specification gives as the
+       bound of fetch and abort latency. A fetch can wait behind the queue and
+       one request of each other requester, 23,008 bytes or 43 us, with or
+       without the stages.
+     - low
+     - open. The bound in the specification's Rates and sizes table is to be
+       restated. Nothing in the requirements limits abort latency.
+     - none yet
 
 The DR-09 rate of about 650 MB/s counts the result bitmap (1/8 byte per row)
 as well as the validity bitmap. Without it the figure is 637 MB/s, and the

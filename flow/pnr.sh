@@ -5,16 +5,16 @@ set -euo pipefail
 netlist=$1
 out=$2
 seed=$3
-eval "$(make -s -f flow/settings.mk -f - print <<< 'print: ; @echo DEVICE=$(DEVICE) PACKAGE=$(PACKAGE) SPEED=$(SPEED) "PNR_OPTS=\"$(PNR_OPTS)\""')"
+eval "$(make -s -f flow/settings.mk -f - print <<< 'print: ; @echo DEVICE=$(DEVICE) PACKAGE=$(PACKAGE) SPEED=$(SPEED) "PNR_OPTS=\"$(PNR_OPTS)\"" FLOORPLAN=$(FLOORPLAN)')"
 mkdir -p "$out"
 command -v nextpnr-ecp5 > /dev/null || { echo "pnr: nextpnr-ecp5 not found"; exit 2; }
 
-echo "pnr: seed $seed, $PNR_OPTS ${PNR_EXTRA:-}, log in $out/pnr.log"
+echo "pnr: seed $seed, $PNR_OPTS ${FLOORPLAN:+--pre-place $FLOORPLAN} ${PNR_EXTRA:-}, log in $out/pnr.log"
 status=0
 # shellcheck disable=SC2086
 nextpnr-ecp5 --"$DEVICE" --package "$PACKAGE" --speed "$SPEED" \
   --json "$netlist" --lpf constraints/overfall.lpf \
-  $PNR_OPTS ${PNR_EXTRA:-} --seed "$seed" \
+  $PNR_OPTS ${FLOORPLAN:+--pre-place "$FLOORPLAN"} ${PNR_EXTRA:-} --seed "$seed" \
   --report "$out/report.json" --write "$out/routed.json" --textcfg "$out/overfall.config" \
   --log "$out/pnr.log" > "$out/script.out" 2>&1 || status=$?
 

@@ -13,5 +13,5 @@ SYNTH_OPTS := -nowidelut
 PLACER       := static
 SEED         := 1
 EXTRA_SEEDS  := 2 3 4
-FLOORPLAN    := flow/floorplan.py
-PNR_OPTS     := --placer $(PLACER) --pre-place $(FLOORPLAN)
+FLOORPLAN    :=
+PNR_OPTS     := --placer $(PLACER)
