@@ -108,7 +108,7 @@ their own copy of core_rst from a flop that core_rst sets asynchronously and
 that clears one core_clk cycle after core_rst releases. Every copy releases in
 the same cycle, so no transfer between two units can happen while either side
 is still in reset. In simulation the top level flags any transfer into or out of
-a register slice while the unit on either side is in reset.
+a register stage or slice while the unit on either side is in reset.
 
 A loss of PLL B lock resets both channels together. Each channel has its own
 reset signal so that its crossings and requesters handle their own reset, and
@@ -139,11 +139,11 @@ No port accepts a transfer while the logic behind it is in reset.
 * The register handshake between core_clk and reg_clk is reset from either side.
   The command sequencer sees it as not ready and answers any register op that
   it could not complete with a failing op (see below).
-* The register slices in front of each channel arbiter reset with the arbiter,
+* The register stages in front of each channel arbiter reset with the arbiter,
   on the channel's copy of core_rst or on ``chan_rst``, and hold ``in_ready``
-  low from the first cycle of the reset. Requests and write words still in a
-  slice are forgotten with the requester's own count. The slices between the
-  lanes and the combiner reset with the combiner.
+  low from the first cycle of the reset. Requests still in a stage are
+  forgotten with the requester's own count. The slices between the lanes and
+  the combiner reset with the combiner.
 * The descriptor RAM is not written while the register bus is in reset and
   not read while core_rst is asserted.
 * A MAC drops every frame that arrives while its rx domain is in reset and

@@ -253,9 +253,9 @@ that the stages do not cause but that this review found.
        one request of each other requester, 23,008 bytes or 43 us, with or
        without the stages.
      - low
-     - open. The bound in the specification's Rates and sizes table is to be
-       restated. Nothing in the requirements limits abort latency.
-     - none yet
+     - The specification's rates table now gives the abort drain as 54.2 us
+       with this derivation. Nothing in the requirements limits abort latency.
+     - arithmetic only, no run
 
 The DR-09 rate of about 650 MB/s counts the result bitmap (1/8 byte per row)
 as well as the validity bitmap. Without it the figure is 637 MB/s, and the

@@ -107,6 +107,12 @@ Common cells
    * - ``ovf_fifo``
      - Parameters ``WIDTH``, ``DEPTH_LOG2``. ``clk``, ``rst``, ``in_valid``,
        ``in_ready``, ``in_data``, ``out_valid``, ``out_ready``, ``out_data``.
+   * - ``ovf_reg_stage``
+     - Parameter ``W`` (1). Ports as ``ovf_reg_slice``. One entry, so a
+       transfer takes two cycles at best. ``in_ready``, ``out_valid`` and
+       ``out_data`` come straight from flops. The stage is empty after reset.
+       ``in_ready`` and ``out_valid`` drop in the cycle in which ``rst``
+       asserts, and ``in_ready`` rises one cycle after ``rst`` releases.
    * - ``ovf_reg_slice``
      - Parameter ``W`` (1). ``clk``, ``rst``, ``in_valid``, ``in_ready``,
        ``in_data[W-1:0]``, ``out_valid``, ``out_ready``, ``out_data[W-1:0]``.
@@ -1264,9 +1270,9 @@ Rates and sizes
    * - load write wait
      - the current read request (64 cycles), read-to-write turnaround (3), a refresh (18), a row change (6), one packet of each of the two other writers (2 x 70) = 231 cycles at 133.33 MHz
      - under 3 us (1.7 us)
-   * - read cap per channel
-     - 16 KB of queued reads at 533.3 MB/s per channel bounds fetch and abort latency
-     - 30.7 us
+   * - abort drain per channel
+     - 16,608 bytes queued under the 16 KB read cap (the last grant can pass it by 224), one request of up to 256 bytes held in the register stage of each of the 24 generators and one more raised behind it (12,288 bytes), at 533.3 MB/s
+     - 54.2 us
    * - SDRAM pins per channel
      - 32 DQ + 4 DQM + 13 A + 2 BA + CS#, RAS#, CAS#, WE#, CKE, CLK
      - 57
