@@ -12,7 +12,7 @@ shift
 
 # testbenches: unit name, top module, files after the package
 declare -A TOP FILES KNOWN_MISS
-UNITS=(xbar core mac mem_fifo mem_channel lane reader reg_slice)
+UNITS=(xbar core mac mem_fifo mem_channel lane reader reg_slice reg_stage)
 
 TOP[xbar]=ovf_xbar_tb
 FILES[xbar]="rtl/lane/ovf_xbar_bits.sv rtl/lane/ovf_xbar_queue.sv rtl/lane/ovf_xbar.sv
@@ -47,6 +47,9 @@ FILES[reader]="rtl/lane/ovf_gen.sv rtl/lane/ovf_rob.sv rtl/lane/ovf_buffer_reade
 
 TOP[reg_slice]=ovf_reg_slice_tb
 FILES[reg_slice]="rtl/common/ovf_reg_slice.sv tb/common/ovf_reg_slice_tb.sv"
+
+TOP[reg_stage]=ovf_reg_stage_tb
+FILES[reg_stage]="rtl/common/ovf_reg_stage.sv tb/common/ovf_reg_stage_tb.sv"
 
 TOP[mem_fifo]=ovf_wr_pkt_fifo_tb
 FILES[mem_fifo]="rtl/common/ovf_reset_sync.sv rtl/mem/ovf_wr_packet_fifo.sv tb/mem/ovf_wr_pkt_fifo_tb.sv"
