@@ -830,7 +830,9 @@ row's length to the splitter. It issues the range extension for a row no later
 than that row's length, so the splitter never waits for elements that were not
 requested. An offset below its predecessor ends the scan with
 ``ERR_OFFSET_ORDER``. An offset that puts the end of the values range past 2^28 ends
-it with ``ERR_OFFSET_RANGE``.
+it with ``ERR_OFFSET_RANGE``. The offsets are checked in row order, and the first
+offset that fails a check gives the error. If an offset puts the range end past
+2^28 and a later offset falls below it, the scan ends with ``ERR_OFFSET_RANGE``.
 
 Crossbar
 ~~~~~~~~
@@ -1158,12 +1160,13 @@ an access to the flash or MDIO block before it is built also give a bus error.
 The counters at 0x0040 to 0x007C restart at each scan start, count while the
 scan runs (loads and fetches included) and hold the last scan's values until the
 next scan starts or CONTROL[2] clears them. While a scan runs, a read of a
-counter or of SCANS_DONE can lag its events by up to 14 core_clk cycles, because
-the lane and channel events reach the counters through a register and one adder
-folds the counts in turn. The values are exact by the time the slot
-reads done. Channel busy counts two sdram_clk cycles for every 8-byte word,
-which is what such a word occupies on the 32-bit bus. Until a slot is done, its
-result words read 0 apart from the state field.
+counter can lag its events by up to 14 core_clk cycles, because the lane and
+channel events reach the counters through a register and one adder folds the
+counts in turn. The values are exact by the time the slot reads done.
+SCANS_DONE counts every ended scan, those ended by CONTROL[3] included, in the
+cycle in which its slot turns done. Channel busy counts two sdram_clk cycles for
+every 8-byte word, which is what such a word occupies on the 32-bit bus. Until a
+slot is done, its result words read 0 apart from the state field.
 
 .. list-table:: Slot states
    :header-rows: 1

@@ -16,6 +16,7 @@ from ovf_model import scan as scan_model  # noqa: E402
 from ovf_model.arrow_build import Column, build_buffers, parse_type  # noqa: E402
 from ovf_model.casefile import read_case, read_xbar  # noqa: E402
 from ovf_model.cases import CaseBuilder, random_predicate, verify_case_file  # noqa: E402
+from ovf_model.memory import Memory  # noqa: E402
 from ovf_model.pyarrow_check import (  # noqa: E402
     compare_buffers, evaluate_pyarrow, predicate_mismatches, require_pyarrow, roundtrip,
 )
@@ -286,6 +287,46 @@ def check_descriptor_limits():
     return problems
 
 
+# offset errors, where the first offending offset in row order decides
+OFFSET_CASES = [
+    ("rising offsets", 0x01300000, [0, 3, 3, 7, 9], spec.ERR_NONE),
+    ("falling offset", 0x01300000, [0, 3, 2, 7, 9], spec.ERR_OFFSET_ORDER),
+    ("offset past the top, then a lower one in its pair", 0x01300000,
+     [0, 3, 0x40000010, 0x20000008, 0x20000008], spec.ERR_OFFSET_RANGE),
+    ("offset past the top, lower one two rows later", 0x01300000,
+     [4, 0x40000000, 0x40000000, 0x20, 0x20], spec.ERR_OFFSET_RANGE),
+    ("falling offset, then one past the top", 0x01300000, [0, 8, 4, 0x40000000, 0x40000000],
+     spec.ERR_OFFSET_ORDER),
+    ("values ending exactly at the top", MEMORY_TOP - 16, [0, 5, 9, 9, 16], spec.ERR_NONE),
+    ("values passing the top by one, then falling", MEMORY_TOP - 16, [0, 5, 17, 9, 16],
+     spec.ERR_OFFSET_RANGE),
+]
+
+
+def check_offset_errors():
+    problems = []
+    offsets_base = 0x01200000
+    for name, values_base, offsets, expect in OFFSET_CASES:
+        memory = Memory()
+        memory.load(offsets_base, b"".join(offset.to_bytes(4, "little") for offset in offsets))
+        if expect == spec.ERR_NONE:
+            memory.load(values_base + offsets[0], bytes(offsets[-1] - offsets[0]))
+        words = [0] * scan_model.SLOT_WORDS
+        words[scan_model.D_ROW_COUNT] = len(offsets) - 1
+        words[scan_model.D_BITMAP_ADDR] = 0x00100000
+        words[scan_model.D_COUNT_ADDR] = 0x00110000
+        words[scan_model.D_SCAN_CTRL] = 1
+        lane = scan_model.D_LANE_BASE
+        words[lane + scan_model.L_CTRL] = spec.pack_lane_ctrl(
+            kind=spec.KIND_STRING, num=spec.NUM_UNSIGNED, width_m1=0, op=spec.OP_TRUE)
+        words[lane + scan_model.L_OFFSETS] = offsets_base
+        words[lane + scan_model.L_VALUES] = values_base
+        result = scan_model.run_descriptor(memory, words)
+        if result.error != expect:
+            problems.append(f"{name}: error {result.error}, expected {expect}")
+    return problems
+
+
 # beat plans and crossbar replay
 def check_xbar(work_dir):
     problems = []
@@ -365,6 +406,7 @@ def main():
         ("predicates match pyarrow.compute", check_predicates),
         ("hand-worked scans", lambda: check_hand_examples(args.fault, args.work)),
         ("descriptor start checks", check_descriptor_limits),
+        ("offset errors in row order", check_offset_errors),
         ("crossbar plans and streams", lambda: check_xbar(args.work)),
         ("case file read-back catches a wrong count", lambda: check_case_mutation(args.work)),
     ]

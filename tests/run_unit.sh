@@ -23,9 +23,6 @@ FILES[core]="rtl/common/ovf_reset_sync.sv rtl/common/ovf_sync_bit.sv
              rtl/core/ovf_handshake.sv rtl/core/ovf_reg_bus.sv rtl/core/ovf_desc_ram.sv
              rtl/core/ovf_scheduler.sv rtl/core/ovf_combiner.sv rtl/core/ovf_result_writer.sv
              tb/core/ovf_core_tb.sv"
-# Known misses listed in the README: SCANS_DONE leaves out the scans that CONTROL[3] ends, and
-# a counter read while a scan runs can lag its events by 14 cycles against the specification's 13.
-KNOWN_MISS[core]="+known_miss=flush_scans_done,counter_lag"
 
 TOP[mac]=ovf_mac_tb
 FILES[mac]="tb/prims/ecp5_prims.sv tb/models/ovf_host_pkg.sv tb/models/ovf_rgmii_phy.sv
@@ -37,10 +34,8 @@ TOP[lane]=ovf_lane_tb
 FILES[lane]="rtl/lane/ovf_xbar_bits.sv rtl/lane/ovf_xbar_queue.sv rtl/lane/ovf_xbar.sv rtl/lane/ovf_bit_realign.sv
              rtl/lane/ovf_splitter_fifo.sv rtl/lane/ovf_offsets.sv
              rtl/lane/ovf_splitter.sv rtl/lane/ovf_pred.sv rtl/lane/ovf_lane.sv tb/lane/ovf_lane_tb.sv"
-# Known misses listed in the README: lists with nullable elements are not built, the lane
-# refuses TRUE, IS NULL and IS NOT NULL as list element operators, and the offset calculator
-# reports an order error where a lower offset follows one past 2^28 in the same offset pair.
-KNOWN_MISS[lane]="+known_miss=elem_nullable,list_elem_basic,range_then_order"
+# Lists with nullable elements are not built yet; the README lists this known miss.
+KNOWN_MISS[lane]="+known_miss=elem_nullable"
 
 TOP[reader]=ovf_reader_tb
 FILES[reader]="rtl/lane/ovf_gen.sv rtl/lane/ovf_rob.sv rtl/lane/ovf_buffer_reader.sv tb/lane/ovf_reader_tb.sv"

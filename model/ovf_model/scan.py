@@ -427,6 +427,19 @@ def _compare_memory(ctrl, op, value, prim):
     return compare(op, value, const_a, const_b)
 
 
+def offset_error(offsets, values_base, width, elem_validity=None):
+    """Error of the first offset, in row order, that falls below its predecessor
+    or puts the values range past the top of memory."""
+    for index, offset in enumerate(offsets):
+        if index and offset < offsets[index - 1]:
+            return ERR_OFFSET_ORDER
+        if values_base + offset * width > MEMORY_TOP:
+            return ERR_OFFSET_RANGE
+        if elem_validity is not None and elem_validity + (offset + 7) // 8 > MEMORY_TOP:
+            return ERR_OFFSET_RANGE
+    return ERR_NONE
+
+
 def run_lane(memory, words, lane_index, first, count):
     ctrl = lane_fields(words, lane_index)
     kind, op = ctrl["kind"], ctrl["op"]
@@ -464,21 +477,20 @@ def run_lane(memory, words, lane_index, first, count):
         offsets = read_offsets(memory.read(start, end - start), count + 1)
         reads.append(("offsets", start, end))
         offsets = [value & 0xFFFFFFFF for value in offsets]
-        if any(later < earlier for earlier, later in zip(offsets, offsets[1:])):
-            return None, None, ERR_OFFSET_ORDER, reads, info
         width = ctrl["width"]
+        error = offset_error(offsets, ctrl["values"], width,
+                             lane_fields(words, lane_index + 1)["validity"]
+                             if ctrl["elem_nullable"] else None)
+        if error:
+            return None, None, error, reads, info
         value_start = ctrl["values"] + offsets[0] * width
         value_end = ctrl["values"] + offsets[-1] * width
-        if value_end > MEMORY_TOP:
-            return None, None, ERR_OFFSET_RANGE, reads, info
         data = memory.read(value_start, value_end - value_start)
         if value_end > value_start:
             reads.append(("values", value_start, value_end))
         element_valid = [1] * (offsets[-1] - offsets[0])
         if ctrl["elem_nullable"]:
             partner = lane_fields(words, lane_index + 1)
-            if partner["validity"] + (offsets[-1] + 7) // 8 > MEMORY_TOP:
-                return None, None, ERR_OFFSET_RANGE, reads, info
             element_valid = _read_bits(memory, partner["validity"], offsets[0],
                                        offsets[-1] - offsets[0], reads, "elem_validity")
         lengths = []

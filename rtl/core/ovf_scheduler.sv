@@ -209,7 +209,10 @@ module ovf_scheduler
   wire [33:0] range_addend_b  = range_base_step ? {2'd0, range_acc[31:0]}
                                                 : (range_digits[6] ? {1'b0, row_end} : 34'd0);
   wire [33:0] range_sum       = range_addend_a + range_addend_b;
-  wire        range_over      = range_tight_held ? range_acc > 34'h0_7FFF_FFE0 : range_acc > 34'h0_8000_0000;
+  // Build the limit from the held flag, so that one compare serves both limits and no multiplexer
+  // follows it.
+  wire [33:0] range_limit     = {2'd0, !range_tight_held, {26{range_tight_held}}, 5'd0};
+  wire        range_over      = range_acc > range_limit;
   wire        range_bad       = range_wanted_held && (range_base_outside || range_big || range_over);
 
   // the descriptor word stays addressed for the whole check, so the base is read every cycle
@@ -300,19 +303,35 @@ module ovf_scheduler
       if (failed[index]) first_lane_error = errors[index];
   endfunction
 
-  // Performance counters and SCANS_DONE are words of one LUT RAM, indexed like their register
-  // addresses (cycles 0 and 1, channel words 2 and 3, SCANS_DONE 7, lane stalls 8 to 15). Each
-  // word has a 4-bit pending count of its events, which one shared adder folds into the RAM once
-  // every 13 cycles, visiting 0 to 3, 8 to 15 and 7 in turn. A read therefore lags its events by
-  // up to 13 cycles while a scan runs. Channel busy is read as twice the channel words, because
-  // each 8-byte word takes two sdram_clk data cycles on the 32-bit bus. The cycle count carries into
-  // word 1, which is visited straight after word 0. Both adder inputs are registered, so the
-  // word and the pending count of a visit are picked a cycle ahead.
-  localparam logic [3:0] PERF_SCANS = 4'd7;
-  localparam logic [15:0] PERF_CLEARED = 16'hFF7F;
+  // Register the lane verdict, so that the settling masks and the search over the lanes stay out
+  // of the run state's decision. A lane error then ends the run a cycle later, which is still
+  // long before the result writer could finish the rows that the failed lane never delivers.
+  logic       run_lane_failed;
+  logic [3:0] run_lane_error;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      run_lane_failed <= 1'b0;
+      run_lane_error  <= ERR_NONE;
+    end else begin
+      run_lane_failed <= lane_failed != '0;
+      run_lane_error  <= first_lane_error(lane_error, lane_failed);
+    end
+  end
+
+  // Performance counters are words of one LUT RAM, indexed like their register addresses
+  // (cycles 0 and 1, channel words 2 and 3, lane stalls 8 to 15). Each word has a 4-bit pending
+  // count of its events, which one shared adder folds into the RAM once every 12 cycles, visiting
+  // 0 to 3 and 8 to 15 in turn. Both adder inputs are registered, so the word and the pending
+  // count of a visit are picked a cycle ahead, and a read lags its events by up to 13 cycles
+  // while a scan runs. Channel busy is read as twice the channel words, because each 8-byte word
+  // takes two sdram_clk data cycles on the 32-bit bus. The cycle count carries into word 1, which
+  // is visited straight after word 0.
+  localparam logic [3:0] PERF_LAST = 4'd15;
 
   logic [31:0] perf_ram [16];
   logic [3:0]  perf_pointer, perf_ahead;
+  logic        perf_at_first, perf_at_last;   // perf_pointer is 0, or PERF_LAST
   logic [15:0] perf_stale;
   logic [15:0][3:0] perf_pending;
   logic [15:0] perf_event, perf_counted;
@@ -322,13 +341,12 @@ module ovf_scheduler
   wire running = state == S_RUN;
 
   // the last cycle of the run must be counted before the visit of word 0 ends the scan
-  wire finish_ready = perf_pointer == 4'd0 && !perf_counted[0];
+  wire finish_ready = perf_at_first && !perf_counted[0];
   always_comb begin
-    perf_event              = '0;
-    perf_event[0]           = running;
-    perf_event[3:2]         = running ? chan_word : 2'b00;
-    perf_event[PERF_SCANS]  = state == S_FINISH && finish_ready;
-    perf_event[15:8]        = running ? lane_stall : 8'd0;
+    perf_event       = '0;
+    perf_event[0]    = running;
+    perf_event[3:2]  = running ? chan_word : 2'b00;
+    perf_event[15:8] = running ? lane_stall : 8'd0;
   end
 
   wire [32:0] perf_sum = {1'b0, perf_old} + {29'd0, perf_add};
@@ -336,10 +354,9 @@ module ovf_scheduler
   logic [3:0] perf_next;
   always_comb begin
     case (perf_ahead)
-      4'd3:    perf_next = 4'd8;
-      4'd15:   perf_next = PERF_SCANS;
-      4'd7:    perf_next = 4'd0;
-      default: perf_next = perf_ahead + 4'd1;
+      4'd3:      perf_next = 4'd8;
+      PERF_LAST: perf_next = 4'd0;
+      default:   perf_next = perf_ahead + 4'd1;
     endcase
   end
 
@@ -351,38 +368,53 @@ module ovf_scheduler
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      perf_pointer <= '0;
-      perf_ahead   <= 4'd1;
-      perf_stale   <= '1;
-      perf_pending <= '0;
-      perf_old     <= '0;
-      perf_add     <= '0;
-      perf_clear   <= 1'b0;
-      perf_counted <= '0;
+      perf_pointer  <= '0;
+      perf_ahead    <= 4'd1;
+      perf_at_first <= 1'b1;
+      perf_at_last  <= 1'b0;
+      perf_stale    <= '1;
+      perf_pending  <= '0;
+      perf_old      <= '0;
+      perf_add      <= '0;
+      perf_clear    <= 1'b0;
+      perf_counted  <= '0;
     end else begin
-      perf_clear   <= clear_counters || state == S_START;
-      perf_counted <= perf_event;
-      perf_pointer <= perf_ahead;
-      perf_ahead   <= perf_next;
+      perf_clear    <= clear_counters || state == S_START;
+      perf_counted  <= perf_event;
+      perf_pointer  <= perf_ahead;
+      perf_ahead    <= perf_next;
+      perf_at_first <= perf_ahead == 4'd0;
+      perf_at_last  <= perf_ahead == PERF_LAST;
 
       // read the word of the next visit a cycle early, the visit in between writes another word
-      perf_old <= perf_stale[perf_ahead] || (perf_clear && perf_ahead != PERF_SCANS) ? 32'd0
-                                                                                  : perf_ram[perf_ahead];
+      perf_old <= perf_stale[perf_ahead] || perf_clear ? 32'd0 : perf_ram[perf_ahead];
 
       // likewise the count that the next visit adds, where word 1 takes the carry of word 0
       if (perf_ahead == 4'd1) perf_add <= {3'd0, perf_sum[32] && !perf_clear};
-      else if (perf_clear && perf_ahead != PERF_SCANS) perf_add <= '0;
+      else if (perf_clear) perf_add <= '0;
       else perf_add <= perf_pending[perf_ahead] + {3'd0, perf_counted[perf_ahead]};
 
       // pending events, restarted by each visit
       for (int index = 0; index < 16; index++) begin
-        if (index == 1 || index == 4 || index == 5 || index == 6) perf_pending[index] <= '0;
-        else if (perf_clear && 4'(index) != PERF_SCANS) perf_pending[index] <= '0;
+        if (index == 1 || (index >= 4 && index <= 7)) perf_pending[index] <= '0;
+        else if (perf_clear) perf_pending[index] <= '0;
         else if (perf_pointer == 4'(index)) perf_pending[index] <= {3'd0, perf_counted[index]};
         else perf_pending[index] <= perf_pending[index] + {3'd0, perf_counted[index]};
       end
-      perf_stale <= (perf_stale & ~(16'd1 << perf_pointer)) | (perf_clear ? PERF_CLEARED : 16'd0);
+      perf_stale <= (perf_stale & ~(16'd1 << perf_pointer)) | {16{perf_clear}};
     end
+  end
+
+  // Count ended scans in a register of their own, so that SCANS_DONE is exact as soon as a slot
+  // reads done. CONTROL[3] ends every queued scan at once.
+  logic [31:0] scans_done;
+  wire         scans_flushed = state == S_IDLE && flush_queue;
+  wire         scan_settled  = state == S_SETTLE && perf_at_last;
+  wire  [31:0] scans_next    = scans_done + (state == S_IDLE ? {28'd0, queue_count} : 32'd1);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) scans_done <= '0;
+    else if (scans_flushed || scan_settled) scans_done <= scans_next;
   end
 
   // slot results and queue entries
@@ -626,8 +658,8 @@ module ovf_scheduler
           end else if (abort_request) begin
             scan_error <= ERR_ABORTED;
             state      <= S_DRAIN;
-          end else if (lane_failed != '0) begin
-            scan_error <= first_lane_error(lane_error, lane_failed);
+          end else if (run_lane_failed) begin
+            scan_error <= run_lane_error;
             state      <= S_DRAIN;
           end else if (results_error != ERR_NONE) begin
             scan_error <= results_error;
@@ -647,14 +679,14 @@ module ovf_scheduler
         end
 
         // store the result when the cycle count is folded in, and post done once every
-        // counter, SCANS_DONE last, holds its final value
+        // counter holds its final value
         S_FINISH: begin
           abort_request <= 1'b0;
           if (finish_ready) state <= S_SETTLE;
         end
 
         S_SETTLE: begin
-          if (perf_pointer == PERF_SCANS) begin
+          if (scan_settled) begin
             slot_state[slot]  <= RES_DONE;
             slot_result[slot] <= 1'b1;
             state             <= S_IDLE;
@@ -680,8 +712,12 @@ module ovf_scheduler
 
   wire        busy_read  = reg_req.addr[5:3] == 3'b010;
   wire [3:0]  perf_index = busy_read ? {3'b001, reg_req.addr[2]} : reg_req.addr[5:2];
-  wire [31:0] perf_word  = perf_stale[perf_index] ? 32'd0 : perf_ram[perf_index];
+  wire [31:0] perf_word  = perf_ram[perf_index];
   wire [31:0] perf_read  = busy_read ? {perf_word[30:0], 1'b0} : perf_word;
+
+  // A word not yet folded since a clear reads 0. Apply this last, to keep the lookup of its stale
+  // bit out of the read multiplexer.
+  wire        perf_hidden = reg_req.addr[15:6] == R_PERF_BASE[15:6] && perf_stale[perf_index];
 
   // register reads
   logic [31:0] read_data;
@@ -711,10 +747,11 @@ module ovf_scheduler
         R_DOORBELL:   read_data = '0;
         R_QUEUE:      read_data = {24'd0, state != S_IDLE, slot, queue_count};
         R_EPOCH:      read_data = {30'd0, epoch};
-        R_SCANS_DONE: read_data = perf_read;
+        R_SCANS_DONE: read_data = scans_done;
         default:      read_error = 1'b1;
       endcase
     end
+    if (perf_hidden) read_data = '0;
     if (reg_req.write) begin
       read_data  = '0;
       read_error = !(reg_req.addr == R_CONTROL || doorbell_ok);

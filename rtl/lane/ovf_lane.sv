@@ -56,10 +56,12 @@ module ovf_lane
 
   logic       phase_decode, phase_check, phase_multiply, phase_go, phase_ends;
   logic       type_bad, count_zero;
-  logic [3:0] settle;
+  logic [9:0] settle;
 
   // hold the scan settings
-  // The invert bit is applied by the combiner, so the lane never reads it.
+  // The invert bit is applied by the combiner, so the lane never reads it. List elements are never
+  // null, so the element op IS NOT NULL is held as TRUE, and IS NULL, which the predicate decodes to
+  // no outcome, passes no element.
   /* verilator lint_off UNUSEDSIGNAL */
   lane_ctrl_t  control;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -72,6 +74,7 @@ module ovf_lane
   always_ff @(posedge clk) begin
     if (start) begin
       control       <= lane_ctrl_t'(descriptor[L_CTRL][27:0]);
+      if (descriptor[L_CTRL][15:12] == OP_IS_NOT_NULL) control.elem_op <= OP_TRUE;
       validity_base <= descriptor[L_VALIDITY][27:0];
       offsets_base  <= descriptor[L_OFFSETS][27:0];
       values_base   <= descriptor[L_VALUES][27:0];
@@ -137,8 +140,7 @@ module ovf_lane
       OP_STARTS_WITH:
         if (!decode_string || control.by_length) type_error = 1'b1;
       OP_ANY, OP_ALL:
-        if (!decode_list || control.by_length || control.elem_op < OP_EQ || control.elem_op > OP_BETWEEN)
-          type_error = 1'b1;
+        if (!decode_list || control.by_length || control.elem_op > OP_IS_NOT_NULL) type_error = 1'b1;
       default: type_error = 1'b1;
     endcase
     if (decode_string && !control.by_length && const_a[5:0] > 6'd32) type_error = 1'b1;
@@ -158,7 +160,7 @@ module ovf_lane
       phase_decode   <= start;
       phase_check    <= phase_decode;
       phase_multiply <= phase_check && !type_bad && !count_zero;
-      phase_go       <= settle == 4'd1;
+      phase_go       <= settle[9];
       phase_ends     <= phase_go;
     end
     if (rst || abort || start) begin
@@ -170,26 +172,26 @@ module ovf_lane
     count_zero <= count == 32'd0;
   end
 
-  // give the predicate time to lay out its constants
+  // give the predicate ten cycles to lay out its constants
   always_ff @(posedge clk) begin
     if (rst || abort || start) begin
-      settle <= 4'd0;
+      settle <= '0;
     end else if (phase_multiply) begin
-      settle <= 4'd10;
-    end else if (settle != 4'd0) begin
-      settle <= settle - 4'd1;
+      settle <= 10'd1;
+    end else begin
+      settle <= settle << 1;
     end
   end
 
-  // Shift the first and last rows left once per step after the check, so that the values range
-  // adds one shifted row per width bit. A list shifts five times and fills the last row with ones,
-  // which turns the bitmap terms below into the offset terms 4 first and 4 last + 4. A row range
+  // Shift the first and last rows left once per step after the check, six times, so that the values
+  // range adds one shifted row per width bit. A list fills the last row with ones, which turns the
+  // bitmap terms below into the offset terms 4 first and 4 last + 4 after the fifth shift. A row range
   // that the scheduler accepts ends at or below 2^31, so 31 bits hold the last row.
   logic [30:0] first_shift, last_shift;
   logic        shifting;
   wire         unused_first_top = first_row[31];
 
-  assign shifting = step[4:0] != 5'd0;
+  assign shifting = step != 6'd0;
 
   always_ff @(posedge clk) begin
     if (start)
@@ -213,10 +215,9 @@ module ovf_lane
     return sum[28:1];
   endfunction
 
-  logic [27:0] start_term, end_term;
+  logic [27:0] end_term;
   logic        end_carry;
 
-  assign start_term = {first_shift[30:6], 3'b000};
   assign end_term   = last_shift[30:3];
   assign end_carry  = last_shift[2:0] != 3'd0;
 
@@ -243,9 +244,11 @@ module ovf_lane
     end
   end
 
-  // Accumulate the values range one width bit per step, starting from the base, so that shifted
-  // adds share one adder per end. Every base is 8-byte aligned, so the low bits of the start are
-  // the crossbar's byte offset.
+  // Accumulate the values range one term per step, starting from the base, so that shifted adds
+  // share one adder per end. Both ends take the window [30:3] of the shifted rows, which holds a
+  // boolean's byte term before the first shift and the row times 1, 2, 4 or 8 after three to six
+  // shifts. A boolean's start term keeps whole words, as the bitmap starts do. Every base is 8-byte
+  // aligned, so the low bits of the start are the crossbar's byte offset.
   logic [27:0] first_term, last_term;
   logic [27:0] values_first, values_last;
   logic        width_bit, bool_step, accumulate;
@@ -256,27 +259,14 @@ module ovf_lane
       width_bit <= 1'b0;
       bool_step <= 1'b0;
     end else begin
-      width_bit <= ({step[2:0], phase_check} & width) != 4'd0;
+      width_bit <= !is_bool && (step[5:2] & width) != 4'd0;
       bool_step <= phase_check && is_bool;
     end
   end
 
   assign accumulate = phase_check || bool_step || width_bit;
-
-  always_comb begin
-    first_term = '0;
-    last_term  = '0;
-    if (phase_check) begin
-      first_term = values_base;
-      last_term  = values_base;
-    end else if (bool_step) begin
-      first_term = start_term;
-      last_term  = end_term;
-    end else if (width_bit) begin
-      first_term = first_shift[27:0];
-      last_term  = last_shift[27:0];
-    end
-  end
+  assign first_term = phase_check ? values_base : {first_shift[30:6], bool_step ? 3'd0 : first_shift[5:3]};
+  assign last_term  = phase_check ? values_base : end_term;
 
   // drive the values reader
   logic        calc_values_start;

@@ -96,17 +96,25 @@ module ovf_offsets
   // register the group
   // Offsets at or above 2^29 always end past memory, so only their low 29 bits are subtracted
   // and multiplied. The high bits are kept apart for the order of the two offsets of a pair.
-  logic        s1_valid, s1_start, s1_pair, s1_last;
+  // When the second offset of a pair falls, the first one passes through again on its own in
+  // place of the next group, so that its range is checked as well. The scan ends at that pair
+  // either way, so the group dropped here never matters.
+  logic        s1_valid, s1_start, s1_pair, s1_last, s1_fall, s1_again;
   logic [2:0]  s1_a_high, s1_b_high;
   logic [28:0] s1_a, s1_b;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
       s1_valid <= 1'b0;
+      s1_again <= 1'b0;
     end else begin
-      s1_valid <= take;
+      s1_valid <= take || s1_fall;
+      s1_again <= s1_fall;
     end
-    if (take) begin
+    if (s1_fall) begin
+      s1_start <= 1'b0;
+      s1_pair  <= 1'b0;
+    end else if (take) begin
       s1_start <= first_pending;
       s1_pair  <= take_pair;
       s1_last  <= take_pair ? left_two : left_one;
@@ -120,7 +128,8 @@ module ovf_offsets
   // subtract and start the multiply
   // The borrow of each subtraction is the order check. A large offset fails the range check on
   // its own, and so does every group behind it, so only the offsets of a pair are compared in
-  // full.
+  // full. A first offset that passes through again lies above its predecessor, so it never
+  // fails the order check.
   logic [28:0] previous, s1_max;
   logic        s1_a_big, s1_big;
   // The high bits of a difference only reach its borrow.
@@ -133,8 +142,9 @@ module ovf_offsets
   assign s1_big   = s1_pair ? s1_b_high != 3'd0 : s1_a_big;
   assign s1_diff0 = {1'b0, s1_a} - {1'b0, previous};
   assign s1_diff1 = {1'b0, s1_b_high, s1_b} - {1'b0, s1_a_high, s1_a};
+  assign s1_fall  = s1_valid && s1_pair && s1_diff1[32];
 
-  logic        s2_valid, s2_start, s2_pair, s2_last, s2_order, s2_big;
+  logic        s2_valid, s2_start, s2_pair, s2_last, s2_order, s2_fall, s2_again, s2_big;
   logic [27:0] s2_len0, s2_len1;
   logic [30:0] s2_low;
 
@@ -151,8 +161,9 @@ module ovf_offsets
       s2_last  <= s1_last;
       s2_len0  <= s1_diff0[27:0];
       s2_len1  <= s1_diff1[27:0];
-      s2_order <= (!s1_start && !s1_a_big && s1_diff0[29])
-               || (s1_pair && s1_diff1[32]);
+      s2_order <= !s1_start && !s1_a_big && s1_diff0[29];
+      s2_fall  <= s1_fall;
+      s2_again <= s1_again;
       s2_big   <= s1_big;
       s2_low   <= (width[0] ? {2'd0, s1_max} : 31'd0) + (width[1] ? {1'd0, s1_max, 1'b0} : 31'd0);
     end
@@ -233,7 +244,7 @@ module ovf_offsets
   assign s2_flags0 = length_flags(s2_len0);
   assign s2_flags1 = length_flags(s2_len1);
 
-  logic        s3_valid, s3_start, s3_order, s3_big;
+  logic        s3_valid, s3_start, s3_order, s3_fall, s3_again, s3_big;
   entry_t      s3_entry;
   logic [1:0]  s3_zero0, s3_zero1;
   logic [31:0] s3_product;
@@ -247,6 +258,8 @@ module ovf_offsets
     if (s2_valid) begin
       s3_start   <= s2_start;
       s3_order   <= s2_order;
+      s3_fall    <= s2_fall;
+      s3_again   <= s2_again;
       s3_big     <= s2_big;
       s3_entry.pair   <= s2_pair;
       s3_entry.last   <= s2_last;
@@ -263,7 +276,7 @@ module ovf_offsets
   end
 
   // add the base and check the range, where an end of exactly 2^28 is allowed
-  logic        s4_valid, s4_start, s4_order, s4_range, s4_last;
+  logic        s4_valid, s4_start, s4_order, s4_fall, s4_again, s4_range, s4_last;
   logic [27:0] s4_addr;
   logic [29:0] s3_end;
   assign s3_end = {1'b0, s3_product[28:0]} + {2'd0, values_base};
@@ -277,6 +290,8 @@ module ovf_offsets
     if (s3_valid) begin
       s4_start <= s3_start;
       s4_order <= s3_order;
+      s4_fall  <= s3_fall;
+      s4_again <= s3_again;
       s4_last  <= s3_entry.last;
       s4_addr  <= s3_end[27:0];
       s4_range <= s3_big || s3_product[31:29] != 3'd0 || s3_end[29]
@@ -287,7 +302,7 @@ module ovf_offsets
   // Commit lengths and extend the range in the same cycle. The lane registers these outputs.
   logic s4_good, push;
 
-  assign s4_good = s4_valid && error == ERR_NONE && !s4_order && !s4_range;
+  assign s4_good = s4_valid && error == ERR_NONE && !s4_order && !s4_range && !s4_fall && !s4_again;
   assign push    = s4_good && !s4_start;
 
   assign values_start      = s4_good && s4_start;
@@ -301,8 +316,10 @@ module ovf_offsets
     if (rst || start) begin
       error <= ERR_NONE;
     end else if (s4_valid && error == ERR_NONE) begin
+      // A falling pair whose second offset is in range waits for the verdict on its first.
       if (s4_order) error <= ERR_OFFSET_ORDER;
       else if (s4_range) error <= ERR_OFFSET_RANGE;
+      else if (s4_again) error <= ERR_OFFSET_ORDER;
     end
   end
 
