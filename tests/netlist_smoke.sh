@@ -21,45 +21,127 @@ echo "netlist_smoke: writing $out/$top.v from $netlist"
 yosys -q -l "$out/yosys.log" -p "read_json $netlist; write_verilog -noattr $out/$top.v" \
   || { echo "netlist_smoke: FAIL, yosys could not write the netlist"; exit 1; }
 
-# Yosys ships no simulation model of the PLL or the DDR cells, so those come from the project's primitive
-# models. The cells that cells_sim.v defines are taken from there and dropped from the project's file,
-# except the pad. The pad of cells_sim.v compares its T input with z, which Verilator takes for a tristate
-# top-level port and refuses, so the project's pad is used and cells_sim.v is copied without it.
-python3 - "$cells" tb/prims/ecp5_prims.sv "$out/cells_sim.v" "$out/prims_extra.sv" <<'EOF'
-import re, sys
+# Yosys ships no simulation model of the PLL or the DDR cells, and its DP16KD is an empty blackbox, so
+# those come from the project's primitive models. The other cells are taken from cells_sim.v, which
+# includes the flip-flop and pad files twice, so only the first copy of each module is kept. The pad of
+# cells_sim.v compares its T input with z, which Verilator takes for a tristate top-level port and
+# refuses, so the project's pad is used instead.
+python3 - "$cells" tb/prims/ecp5_prims.sv "$netlist" "$out/cells_sim.v" "$out/prims_extra.sv" <<'EOF' || exit 1
+import json, re, sys
 from pathlib import Path
 
-cells, prims, cells_copy, target = (Path(name) for name in sys.argv[1:])
+cells, prims, netlist, cells_copy, target = (Path(name) for name in sys.argv[1:])
 own = {"TRELLIS_IO"}
-module = r"^module\s+(\w+).*?^endmodule\b"
+module = re.compile(r"^((?:\(\*[^\n]*?\*\)\s*)*)module\s+(\\\S+|\w+).*?\bendmodule\b", re.M | re.S)
 
 # inline the included files
 def expand(path):
     return re.sub(r'^\s*`include\s+"([^"]+)"', lambda m: expand(path.parent / m.group(1)), path.read_text(),
                   flags=re.M)
 
-library = expand(cells)
-library = re.sub(r"^(\(\*\s*keep\s*\*\)\s*)?module\s+(\w+).*?^endmodule\b",
-                 lambda m: "" if m.group(2) in own else m.group(0), library, flags=re.M | re.S)
-cells_copy.write_text(library)
-defined = set(re.findall(r"^\s*module\s+(\w+)", library, re.M))
+# drop blackboxes, repeated modules and the pad
+defined = set()
+blackboxes = set()
+def keep(match):
+    name = match.group(2)
+    if "blackbox" in match.group(1):
+        blackboxes.add(name)
+        return ""
+    if name in own or name in defined:
+        return ""
+    defined.add(name)
+    return match.group(0)
+
+cells_copy.write_text(module.sub(keep, expand(cells)))
 
 # keep the project's models of the other cells
-kept = []
-for match in re.finditer(module, prims.read_text(), re.M | re.S):
-    if match.group(1) not in defined:
-        kept.append(match.group(0))
-target.write_text("`timescale 1ns / 1ps\n" + "\n\n".join(kept) + "\n")
-print(f"netlist_smoke: {len(kept)} primitive models from {prims.name}, the rest from {cells.name}")
+kept = {}
+for match in module.finditer(prims.read_text()):
+    if match.group(2) not in defined:
+        kept[match.group(2)] = match.group(0)
+target.write_text("`timescale 1ns / 1ps\n" + "\n\n".join(kept.values()) + "\n")
+print(f"netlist_smoke: {len(kept)} models from {prims.name} ({' '.join(kept)}), {len(defined)} from {cells.name},"
+      f" blackboxes left out: {' '.join(sorted(blackboxes)) or 'none'}")
+
+# every cell type of the netlist needs a model with a body, apart from the
+# scope records that write_verilog leaves out
+design = json.loads(netlist.read_text())["modules"]
+top = next(body for body in design.values() if "top" in body.get("attributes", {}))
+types = sorted({cell["type"] for cell in top["cells"].values()} - {"$scopeinfo"})
+missing = [name for name in types if name not in defined and name not in kept]
+if missing:
+    print(f"netlist_smoke: FAIL, no simulation model of {' '.join(missing)}")
+    sys.exit(1)
+print(f"netlist_smoke: all {len(types)} cell types of the netlist have a model")
 EOF
 
-# build the top-level testbench around the netlist
-echo "netlist_smoke: building with Verilator"
+# NETLIST_PROBE_US wraps the testbench in a probe that writes the pins and the receive path of port 0 to
+# $out/probe.vcd for that many microseconds. Verilator's own --trace stops with an internal error on this
+# testbench (a hashed name missing from its reverse map), so the probe writes the file itself.
+top_module=ovf_top_tb
+sources=("$out/cells_sim.v" "$out/prims_extra.sv" rtl/pkg/ovf_pkg.sv "$out/$top.v" tb/models/ovf_host_pkg.sv
+         tb/models/ovf_rgmii_phy.sv tb/models/ovf_sdram_model.sv tb/top/ovf_top_tb.sv)
+if [ -n "${NETLIST_PROBE_US:-}" ]; then
+  echo "netlist_smoke: probing the first $NETLIST_PROBE_US us into $out/probe.vcd"
+  python3 - "$out/probe.vcd" "$out/probe_top.sv" "$NETLIST_PROBE_US" <<'EOF' || exit 1
+import sys
+
+vcd, target, stop_us = sys.argv[1:]
+port = "u_net.g_port[0]."
+pins = [("rgmii0_rxc", 1), ("rgmii0_rx_ctl", 1), ("rgmii0_rxd", 4),
+        ("rgmii0_txc", 1), ("rgmii0_tx_ctl", 1), ("rgmii0_txd", 4)]
+nets = [("u_clocks.core_locked", 1), ("u_clocks.sdram_locked", 1), ("core_rst", 1), ("reg_rst", 1),
+        ("u_mac.rx_rst", 1), ("u_mac.link_up", 1),
+        ("u_mac.u_rgmii_rx.ctl_rise", 1), ("u_mac.u_rgmii_rx.ctl_fall", 1),
+        ("u_mac.u_rgmii_rx.rxd_rise", 4), ("u_mac.u_rgmii_rx.rxd_fall", 4),
+        ("u_mac.u_rgmii_rx.line_dv", 1), ("u_mac.u_rgmii_rx.line_byte", 8),
+        ("u_mac.u_rgmii_rx.out_valid", 1), ("u_mac.u_rgmii_rx.status_good", 1), ("u_mac.core_entry", 65),
+        ("u_mac.u_rx_ring.in_entry", 65), ("u_mac.u_rx_ring.in_ready", 1),
+        ("u_mac.u_rx_ring.write_enable", 1), ("u_mac.u_rx_ring.write_address", 10),
+        ("u_mac.u_rx_ring.write_data", 64), ("u_mac.u_rx_ring.frame_good", 1), ("u_mac.u_rx_ring.frame_bad", 1),
+        ("u_mac.u_rx_ring.commit", 11), ("u_mac.u_rx_ring.advance", 1), ("u_mac.u_rx_ring.read_pointer", 11),
+        ("u_mac.u_rx_ring.read_data", 64), ("u_mac.u_rx_ring.stage_valid", 1),
+        ("u_mac.u_rx_ring.stage_header", 1), ("u_mac.u_rx_ring.remaining", 11),
+        ("rx_data", 64), ("rx_len", 11), ("rx_last", 1), ("rx_ready", 1),
+        ("u_rx.in_valid", 1), ("u_rx.state", 10), ("u_rx.is_open", 1), ("u_rx.frame_ok", 1),
+        ("u_rx.write_enable", 1), ("u_rx.write_address", 9), ("u_rx.read_stage", 64),
+        ("rejected", 32), ("reply_valid", 1), ("reply_status", 8), ("frames_good", 32), ("fcs_errors", 32),
+        ("tx_valid", 1)]
+probes = [(name, width, f"tb.{name}") for name, width in pins]
+for name, width in nets:
+    name = name if name.startswith(("u_clocks", "core_rst", "reg_rst")) else port + name
+    probes.append((name, width, f"tb.dut.\\{name} "))
+
+lines = ["module ovf_netlist_probe;", "  ovf_top_tb tb ();", "", "  integer file;", "  longint last = -1;", "",
+         "  function automatic void stamp();",
+         "    longint now = longint'($realtime * 1000.0);",
+         '    if (now != last) $fwrite(file, "#%0d\\n", now);',
+         "    last = now;", "  endfunction", ""]
+lines += [f"  wire [{width - 1}:0] probe{index} = {path};" for index, (_, width, path) in enumerate(probes)]
+lines += ["", "  initial begin", f'    file = $fopen("{vcd}", "w");',
+          '    $fwrite(file, "$timescale 1ps $end\\n$scope module probe $end\\n");']
+lines += [f'    $fwrite(file, "$var wire {width} p{index} {name.replace("[", "(").replace("]", ")")} $end\\n");'
+          for index, (name, width, _) in enumerate(probes)]
+lines += ['    $fwrite(file, "$upscope $end\\n$enddefinitions $end\\n");', f"    #({stop_us} * 1us);",
+          "    $fclose(file);", "    file = 0;", "  end", ""]
+lines += [f'  always @(probe{index}) if (file != 0) begin stamp(); $fwrite(file, "b%b p{index}\\n", probe{index}); end'
+          for index in range(len(probes))]
+lines.append("endmodule")
+open(target, "w").write("\n".join(lines) + "\n")
+EOF
+  sources+=("$out/probe_top.sv")
+  top_module=ovf_netlist_probe
+fi
+
+# Build the testbench around the netlist. The netlist's settle and update code is split into small
+# functions and compiled at low gcc levels, because gcc spends its time on the few huge functions and
+# the short run gains little from optimisation.
+jobs=${NETLIST_JOBS:-$(nproc)}
+echo "netlist_smoke: building with Verilator, $jobs jobs"
 started=$(date +%s)
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j "$(nproc)" \
-     -DOVF_NETLIST --top-module ovf_top_tb -Mdir "$out/obj" -o ovf_top_tb \
-     "$out/cells_sim.v" "$out/prims_extra.sv" rtl/pkg/ovf_pkg.sv "$out/$top.v" \
-     tb/models/ovf_host_pkg.sv tb/models/ovf_rgmii_phy.sv tb/models/ovf_sdram_model.sv tb/top/ovf_top_tb.sv \
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j "$jobs" \
+     --output-split 20000 --output-split-cfuncs 2000 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" \
+     -DOVF_NETLIST --top-module "$top_module" -Mdir "$out/obj" -o ovf_top_tb "${sources[@]}" \
      > "$out/build.log" 2>&1; then
   grep -E "%Error" "$out/build.log" | head -n 20
   echo "netlist_smoke: FAIL, the netlist testbench does not build, see $out/build.log"

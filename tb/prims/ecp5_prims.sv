@@ -489,6 +489,10 @@ endmodule
 // write enables. Narrower ports address 9, 4, 2 or 1 bits. Ports of 4, 2 and
 // 1 bits reach only the eight data bits of each nine-bit byte, in order from
 // bit 0; the model assumes this layout for mixed widths.
+//
+// A width of 36 is the pseudo dual-port shape that synthesis and the packer
+// give PDPW16KD. Port A then writes DIB:DIA at ADA[13:5] with ADA[3:0] as
+// byte enables, and port B reads ADB[13:5] onto DOB:DOA.
 module DP16KD #(
   parameter int DATA_WIDTH_A = 18,
   parameter int DATA_WIDTH_B = 18,
@@ -544,7 +548,12 @@ module DP16KD #(
   localparam bit OLD_DATA_A   = WRITEMODE_A == "READBEFOREWRITE";
   localparam bit OLD_DATA_B   = WRITEMODE_B == "READBEFOREWRITE";
   localparam bit ASYNC_RESET  = RESETMODE == "ASYNC";
+  localparam bit INVERT_A     = CLKAMUX == "INV";
+  localparam bit INVERT_B     = CLKBMUX == "INV";
   /* verilator lint_on WIDTHEXPAND */
+
+  localparam bit WIDE_WRITE = DATA_WIDTH_A == 36;
+  localparam bit WIDE_READ  = DATA_WIDTH_B == 36;
 
   // Bit 0 of each character of "0bXYZ" is that chip-select bit.
   localparam logic [2:0] SELECT_A = {CSDECODE_A[16], CSDECODE_A[8], CSDECODE_A[0]};
@@ -668,6 +677,7 @@ module DP16KD #(
   logic [17:0] data_in_a, data_in_b;
   logic [13:0] address_a, address_b;
   logic        selected_a, selected_b;
+  logic        clock_a, clock_b;
 
   assign data_in_a = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
                       DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
@@ -677,6 +687,17 @@ module DP16KD #(
   assign address_b = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0};
   assign selected_a = {CSA2, CSA1, CSA0} == SELECT_A;
   assign selected_b = {CSB2, CSB1, CSB0} == SELECT_B;
+  assign clock_a = INVERT_A ? !CLKA : CLKA;
+  assign clock_b = INVERT_B ? !CLKB : CLKB;
+
+  // write data and byte enables of each port
+  logic [35:0] write_data_a, write_data_b;
+  logic [3:0]  byte_enable_a, byte_enable_b;
+
+  assign write_data_a  = WIDE_WRITE ? {data_in_b, data_in_a} : 36'(data_in_a);
+  assign byte_enable_a = WIDE_WRITE ? address_a[3:0] : DATA_WIDTH_A == 18 ? {2'b00, address_a[1:0]} : 4'hF;
+  assign write_data_b  = 36'(data_in_b);
+  assign byte_enable_b = DATA_WIDTH_B == 18 ? {2'b00, address_b[1:0]} : 4'hF;
 
   // port A: write, then the read data of the write mode
   logic [17:0] latch_a, register_a;
@@ -686,18 +707,20 @@ module DP16KD #(
     register_a = '0;
   end
 
-  always @(posedge CLKA) begin
+  always @(posedge clock_a) begin
     logic [35:0] old_value, new_value;
     if (CEA && selected_a) begin
       old_value = read_ram(DATA_WIDTH_A, address_a);
       if (WEA)
-        write_ram(DATA_WIDTH_A, address_a, 36'(data_in_a), DATA_WIDTH_A == 18 ? {2'b00, address_a[1:0]} : 4'hF);
+        write_ram(DATA_WIDTH_A, address_a, write_data_a, byte_enable_a);
       new_value = read_ram(DATA_WIDTH_A, address_a);
       if (!WEA || THROUGH_A) latch_a <= new_value[17:0];
       else if (OLD_DATA_A) latch_a <= old_value[17:0];
     end
-    if (RSTA && !ASYNC_RESET) latch_a <= '0;
-    if (RSTA && !ASYNC_RESET) register_a <= '0;
+
+    // A held reset keeps the read data low in the asynchronous mode as well.
+    if (RSTA) latch_a <= '0;
+    if (RSTA) register_a <= '0;
     else if (OCEA) register_a <= latch_a;
   end
 
@@ -707,26 +730,27 @@ module DP16KD #(
       register_a <= '0;
     end
 
-  // port B
-  logic [17:0] latch_b, register_b;
+  // port B, which holds all 36 bits in the wide shape
+  logic [35:0] latch_b, register_b;
 
   initial begin
     latch_b = '0;
     register_b = '0;
   end
 
-  always @(posedge CLKB) begin
+  always @(posedge clock_b) begin
     logic [35:0] old_value, new_value;
     if (CEB && selected_b) begin
       old_value = read_ram(DATA_WIDTH_B, address_b);
-      if (WEB)
-        write_ram(DATA_WIDTH_B, address_b, 36'(data_in_b), DATA_WIDTH_B == 18 ? {2'b00, address_b[1:0]} : 4'hF);
+      if (WEB && !WIDE_READ)
+        write_ram(DATA_WIDTH_B, address_b, write_data_b, byte_enable_b);
       new_value = read_ram(DATA_WIDTH_B, address_b);
-      if (!WEB || THROUGH_B) latch_b <= new_value[17:0];
-      else if (OLD_DATA_B) latch_b <= old_value[17:0];
+      if (!WEB || WIDE_READ || THROUGH_B) latch_b <= new_value;
+      else if (OLD_DATA_B) latch_b <= old_value;
     end
-    if (RSTB && !ASYNC_RESET) latch_b <= '0;
-    if (RSTB && !ASYNC_RESET) register_b <= '0;
+
+    if (RSTB) latch_b <= '0;
+    if (RSTB) register_b <= '0;
     else if (OCEB) register_b <= latch_b;
   end
 
@@ -737,13 +761,14 @@ module DP16KD #(
     end
 
   // output pins
-  logic [17:0] data_out_a, data_out_b;
+  logic [17:0] data_out_a;
+  logic [35:0] data_out_b;
   assign data_out_a = REGISTERED_A ? register_a : latch_a;
   assign data_out_b = REGISTERED_B ? register_b : latch_b;
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
-          DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = data_out_a;
+          DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = WIDE_READ ? data_out_b[17:0] : data_out_a;
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
-          DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = data_out_b;
+          DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = WIDE_READ ? data_out_b[35:18] : data_out_b[17:0];
 
 endmodule
 
