@@ -923,7 +923,8 @@ produces one result bit and one null bit per row.
   result is the row's null state (IS NULL) or its inverse (IS NOT NULL). The
   combiner's invert therefore applies to every row of such a lane.
 * Floats compare by value, not by IEEE total order. A NaN on either side makes
-  every op false except NE, which is true. -0 equals +0.
+  EQ to BETWEEN false and NE true. TRUE, IS NULL and IS NOT NULL do not look at
+  the value, so a NaN passes TRUE. -0 equals +0.
 * Strings compare bytewise as unsigned bytes, and a proper prefix is less than
   the longer string. EQ and NE need equal lengths. STARTS WITH is true when the
   constant is a prefix of the row, and an empty constant matches every non-null

@@ -35,6 +35,9 @@ class CaseRecord:
 
 
 # predicate choice
+ELEMENT_TESTS = (OP_TRUE, OP_IS_NULL, OP_IS_NOT_NULL)
+
+
 def _pick(values, rng, prim):
     if values and rng.random() < 0.8:
         return rng.choice(values)
@@ -50,7 +53,7 @@ def _ordered(first, second):
     return first, second
 
 
-def random_predicate(column, rng, field=0, op=None, invert=None):
+def random_predicate(column, rng, field=0, op=None, invert=None, elem_op=None):
     ctype = column.ctype
     layout = ctype.layout
     values = valid_values(column, field)
@@ -78,8 +81,7 @@ def random_predicate(column, rng, field=0, op=None, invert=None):
 
     op = op if op is not None else rng.choice((OP_ANY, OP_ALL))
     elements = [item for row in values for item in row if item is not None]
-    elem_op = rng.choice(COMPARE_OPS + (OP_IS_NULL, OP_IS_NOT_NULL) if ctype.elem_nullable
-                         else COMPARE_OPS)
+    elem_op = elem_op if elem_op is not None else rng.choice(COMPARE_OPS + ELEMENT_TESTS)
     const_a, const_b = _pick(elements, rng, ctype.prim), _pick(elements, rng, ctype.prim)
     if elem_op == OP_BETWEEN:
         const_a, const_b = _ordered(const_a, const_b)
@@ -326,7 +328,10 @@ def scan_features(builder, scan, result):
         nulls = info["row_null"]
         op = info["op"]
         features.add(f"op.{OP_NAMES.get(op, op)}")
-        if op in (OP_ANY, OP_ALL):
+        # Count an element operator only on a list the lane accepts. Lists with
+        # nullable elements are refused with ERR_TYPE by this build.
+        column = builder.columns[scan.lanes[lane_index].column]
+        if op in (OP_ANY, OP_ALL) and not column.ctype.elem_nullable:
             features.add(f"elem_op.{OP_NAMES.get(info['elem_op'], info['elem_op'])}")
         if _longest_run(nulls) >= 8:
             features.add("null_run")
@@ -435,6 +440,12 @@ def type_case(set_name, type_name, index, params, rng):
         builder.add_scan(_mid_byte(rng, rows), half,
                          lanes(predicate=random_predicate(column, rng, op=OP_ALL)))
         builder.add_scan(_mid_byte(rng, rows), half, lanes(predicate=length_predicate(rng)))
+
+        # run TRUE, IS NULL and IS NOT NULL over the elements
+        for elem_op in ELEMENT_TESTS:
+            predicate = random_predicate(column, rng, op=rng.choice((OP_ANY, OP_ALL)),
+                                         elem_op=elem_op)
+            builder.add_scan(_mid_byte(rng, rows), half, lanes(predicate=predicate))
     elif layout == "struct":
         ops = [Predicate(OP_IS_NULL)] + [random_predicate(column, rng, number)
                                           for number in range(1, len(column.ctype.fields))]

@@ -237,10 +237,11 @@ module ovf_lane_tb;
     endcase
   endfunction
 
+  // TRUE passes every non-null value, NaN included
   function automatic bit apply_op(input int op, input int to_a, input int to_b);
+    if (op == OP_TRUE) return 1'b1;
     if (to_a == UNORDERED || (op == OP_BETWEEN && to_b == UNORDERED)) return op == OP_NE;
     case (op)
-      OP_TRUE:    return 1'b1;
       OP_EQ:      return to_a == 0;
       OP_NE:      return to_a != 0;
       OP_LT:      return to_a < 0;
@@ -1381,6 +1382,67 @@ module ovf_lane_tb;
     $display("lane: list element TRUE, IS NULL and IS NOT NULL runs done, %0d errors", errors - errors_before);
   endtask
 
+  // ANY and ALL over float lists holding NaN elements, which are not null and pass TRUE
+  task automatic run_list_elem_float_nan();
+    int          lengths[16] = '{2, 3, 0, 1, 4, 2, 0, 3, 1, 5, 2, 0, 1, 3, 2, 1};
+    bit          only_nan[16] = '{1, 0, 0, 1, 0, 1, 0, 0, 1, 1, 0, 0, 0, 1, 0, 0};
+    bit          row_valid[16] = '{1, 1, 1, 1, 1, 0, 1, 1, 1, 1, 0, 1, 1, 1, 1, 1};
+    logic [31:0] nan32[4] = '{32'h7FC0_0000, 32'h7F80_0001, 32'hFFC0_0000, 32'hFFFF_FFFF};
+    logic [63:0] nan64[4] = '{64'h7FF8_0000_0000_0000, 64'h7FF0_0000_0000_0001, 64'hFFF8_0000_0000_0000,
+                              64'hFFFF_FFFF_FFFF_FFFF};
+    logic [31:0] other32[4] = '{32'h7F80_0000, 32'h3F80_0000, 32'h8000_0000, 32'hC2F6_E979};
+    logic [63:0] other64[4] = '{64'h7FF0_0000_0000_0000, 64'h3FF0_0000_0000_0000, 64'h8000_0000_0000_0000,
+                                64'hC05E_DD2F_1A9F_BE77};
+    int          element_ops[3] = '{OP_TRUE, OP_IS_NULL, OP_IS_NOT_NULL};
+    int          widths[2] = '{4, 8};
+    longint      offsets[];
+    lane_job     job;
+    int          errors_before = errors;
+
+    foreach (widths[w]) begin
+      for (int op = OP_ANY; op <= OP_ALL; op++) begin
+        foreach (element_ops[e]) begin
+          string name = $sformatf("list<float%0d> with NaN elements, %s element op %0d", 8 * widths[w],
+                                  op == OP_ANY ? "ANY" : "ALL", element_ops[e]);
+
+          // write the rows, some of NaN elements only
+          memory.delete();
+          offsets = new[17];
+          offsets[0] = 3;
+          foreach (lengths[i]) offsets[i + 1] = offsets[i] + lengths[i];
+          for (int row = 0; row < 16; row++) begin
+            for (longint element = offsets[row]; element < offsets[row + 1]; element++) begin
+              bit          nan = only_nan[row] || chance(50);
+              int          pick = int'(random_word() % 4);
+              logic [63:0] bits = widths[w] == 4 ? 64'(nan ? nan32[pick] : other32[pick])
+                                                 : (nan ? nan64[pick] : other64[pick]);
+              write_le(64'h01A0_0000 + element * widths[w], bits, widths[w]);
+            end
+          end
+          foreach (row_valid[i]) write_bit(64'h01B0_0000, i, row_valid[i]);
+
+          // A NaN constant must not matter either, so the float64 runs carry one in A.
+          clear_slot(0, 16);
+          offsets_lane(KIND_LIST, NUM_FLOAT, widths[w], op, element_ops[e], 64'h01A0_0000, offsets);
+          built_slot[D_LANE_BASE + L_CTRL] |= 32'h1 << 16;
+          built_slot[D_LANE_BASE + L_VALIDITY] = 32'h01B0_0000;
+          if (widths[w] == 8) begin
+            built_slot[D_LANE_BASE + L_CONST_A_LO] = nan64[0][31:0];
+            built_slot[D_LANE_BASE + L_CONST_A_HI] = nan64[0][63:32];
+          end
+          job = offsets_job(name, ERR_NONE);
+
+          // check the evaluator on row 0, whose two elements are both NaN
+          if (job.expect_result[0] != (element_ops[e] != OP_IS_NULL))
+            fail($sformatf("%s: testbench evaluator gives %0d for a row of NaN elements", name,
+                           job.expect_result[0]));
+          run_directed(job, int'(random_word() % 20), int'(random_word() % 20));
+        end
+      end
+    end
+    $display("lane: float list runs with NaN elements done, %0d errors", errors - errors_before);
+  endtask
+
   // rows per cycle without stalls, from the first to the last result beat
   string rate_lines[$];
 
@@ -1524,6 +1586,7 @@ module ovf_lane_tb;
     run_length_compare();
     run_three_byte_elements();
     run_list_elem_basic();
+    run_list_elem_float_nan();
     run_rates();
 
     // verdict
