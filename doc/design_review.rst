@@ -201,10 +201,10 @@ that the stages do not cause but that this review found.
        writer never becomes idle, the drain never ends, and no load on that
        channel is written until the channel or the core is reset.
      - high
-     - open, RTL not yet changed. COUNT_HEADER should leave for WAIT on cancel
-       only when the header was not taken in that cycle.
-     - none yet. A directed run of the result writer, its stages and both
-       arbiters hangs in WAIT with the arbiter owned by the writer.
+     - A count header that the stage has taken always leads to COUNT_DATA;
+       cancel leaves COUNT_HEADER for WAIT only when nothing was taken.
+     - ``writer_stage`` (cancel and either channel's reset at every cycle of a
+       scan split over both channels; failed on the RTL before the fix)
    * - R-2
      - A channel reset arrives while the count header waits in its stage and
        the writer is in COUNT_DATA. The stage forgets the header, and after the
@@ -213,10 +213,9 @@ that the stages do not cause but that this review found.
        scan's bitmap header and words are written there as data. DR-01's packet
        rule is broken and the writer hangs in the next scan.
      - high
-     - open, RTL not yet changed. COUNT_DATA should abandon the count on a
-       reset of the count channel, as DATA does for a bitmap packet.
-     - none yet. A directed run shows the count word forwarded as a header and
-       the next header forwarded as data.
+     - COUNT_DATA abandons the count on a reset of the count's channel, as
+       DATA does for a bitmap packet.
+     - ``writer_stage`` (arbiters between packets after every sweep point)
    * - R-3
      - A load spans both channels. Channel 0 is reset (CONTROL[4]) in the cycle
        in which channel 1's stage takes the header of the load's next packet.
@@ -226,11 +225,10 @@ that the stages do not cause but that this review found.
        taken as headers, so loaded bytes land at wrong addresses and the next
        load never completes.
      - high
-     - open, RTL not yet changed. L_HEADER should finish a packet whose
-       header was taken and drain after its last word, as L_DATA already does
-       when ``reset_seen`` is set.
-     - none yet. A directed run of the load port, its stages and both
-       arbiters shows the misframed packets.
+     - L_HEADER finishes a packet whose header was taken and drains after its
+       last word, as L_DATA does when ``reset_seen`` is set.
+     - ``load_stage`` (a reset of either channel at every cycle of a 1,464-byte
+       load; failed on the RTL before the fix)
    * - R-4
      - Lane 0 of an eight-lane scan is started and its readers have reads in
        flight while the scheduler still walks lanes 1 to 7 (about 130 cycles).
@@ -277,7 +275,7 @@ the result of its last run.
      - pass in ``make model`` (``runs/make_model.md``). The planted-bug runs
        are in ``runs/model_protocol.md`` and ``runs/model_pipeline.md``.
    * - ``model/gen_cases.py``
-     - pass, 188 of 188 required features of the ci set. The review cases are the model's
+     - pass, 189 of 189 required features of the ci set. The review cases are the model's
        features ``struct_null_field_valid``, ``invert_null`` and
        ``invert_is_null`` and the case ``ci_strings_9_empty``.
    * - ``flow/check_constraints.py``
@@ -309,6 +307,10 @@ the result of its last run.
        load in flight, so DR-01's load half is not yet shown at the top
        level) and the protocol model's PM-3 and PM-4 (no hold point on one channel's
        writes).
+   * - ``tb/core/ovf_writer_stage_tb.sv``, ``tb/net/ovf_load_stage_tb.sv``
+     - pass, with R-1 to R-3: a cancel or a reset of either channel at every
+       cycle of a scan's result writes and of a load across both channels,
+       each followed by a clean scan or load through the same arbiters
    * - rate runs (``make rate``)
      - 11 of 12 figures meet their bars (``runs/rate_2.md``, after the
        area cuts), among them full_rate_int64 at 1,023 MB/s over 135

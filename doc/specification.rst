@@ -1045,8 +1045,10 @@ Errors
 An error after start, and an abort, stop every generator. The scheduler then
 waits until every outstanding read has returned or been forgotten by a channel
 reset, and until every bitmap write already issued has completed. The slot then
-reads done with the error. Bitmap bytes can be partly written, and the count is
-not written. The next scan uses the next epoch. An abort when no scan runs has no
+reads done with the error. Bitmap bytes can be partly written. The count word
+is written only when the writer had already handed its header on when the error
+or abort reached it, because a write packet is never left without its data. The
+next scan uses the next epoch. An abort when no scan runs has no
 effect, and queued scans stay queued.
 
 Registers

@@ -12,7 +12,7 @@ shift
 
 # testbenches: unit name, top module, files after the package
 declare -A TOP FILES KNOWN_MISS
-UNITS=(xbar core mac mem_fifo mem_channel lane reader reg_slice reg_stage)
+UNITS=(xbar core mac mem_fifo mem_channel lane reader reg_slice reg_stage writer_stage load_stage)
 
 TOP[xbar]=ovf_xbar_tb
 FILES[xbar]="rtl/lane/ovf_xbar_bits.sv rtl/lane/ovf_xbar_queue.sv rtl/lane/ovf_xbar.sv
@@ -45,6 +45,14 @@ FILES[reg_slice]="rtl/common/ovf_reg_slice.sv tb/common/ovf_reg_slice_tb.sv"
 
 TOP[reg_stage]=ovf_reg_stage_tb
 FILES[reg_stage]="rtl/common/ovf_reg_stage.sv tb/common/ovf_reg_stage_tb.sv"
+
+TOP[writer_stage]=ovf_writer_stage_tb
+FILES[writer_stage]="rtl/common/ovf_reg_stage.sv rtl/mem/ovf_chan_arb.sv rtl/core/ovf_result_writer.sv
+                     tb/core/ovf_writer_stage_tb.sv"
+
+TOP[load_stage]=ovf_load_stage_tb
+FILES[load_stage]="rtl/common/ovf_reg_stage.sv rtl/mem/ovf_chan_arb.sv rtl/net/ovf_load_port.sv
+                   tb/net/ovf_load_stage_tb.sv"
 
 TOP[mem_fifo]=ovf_wr_pkt_fifo_tb
 FILES[mem_fifo]="rtl/common/ovf_reset_sync.sv rtl/mem/ovf_wr_packet_fifo.sv tb/mem/ovf_wr_pkt_fifo_tb.sv"

@@ -168,10 +168,16 @@ module ovf_result_writer
           end
         end
 
-        COUNT_HEADER: if (cancel) state <= WAIT;
-                      else if (sent) state <= COUNT_DATA;
+        // Follow a count header that its stage has taken with the count word, even when cancel rises in
+        // the same cycle, because the arbiter then waits for that word.
+        COUNT_HEADER: if (sent) state <= COUNT_DATA;
+                      else if (cancel) state <= WAIT;
 
-        COUNT_DATA: if (sent) state <= WAIT;
+        // A reset of the count's channel drops the header from its stage, so the word must not follow it.
+        COUNT_DATA: if (chan_rst[count_addr[8]]) begin
+          abandoned <= 1'b1;
+          state     <= WAIT;
+        end else if (sent) state <= WAIT;
 
         WAIT: if (outstanding[0] == 0 && outstanding[1] == 0) begin
           done  <= !cancel && !abandoned;

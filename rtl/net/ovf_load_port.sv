@@ -135,9 +135,11 @@ module ovf_load_port
           else                              state <= L_HEADER;
         end
 
+        // Finish a packet whose header its stage took, even when the other channel resets in that cycle,
+        // because the arbiter of the packet's channel then waits for its words. The drain follows the last word.
         L_HEADER:
-          if (reset_seen || chan_reset_now) state <= L_DRAIN;
-          else if (wr_ready[channel]) state <= L_DATA;
+          if (wr_ready[channel]) state <= L_DATA;
+          else if (reset_seen || chan_reset_now) state <= L_DRAIN;
 
         L_DATA:
           if (chan_rst[channel]) begin
