@@ -68,8 +68,6 @@ module ovf_splitter
     logic       r0;
     logic       r0_a;
     logic       r1;
-    logic       r1_a;
-    logic       r1_b;
     logic [2:0] flags0;
     logic [2:0] flags1;
     logic       takes;
@@ -95,19 +93,18 @@ module ovf_splitter
 
   // A loaded row can pair at its tail when its length is at most one beat plus a half beat. Only
   // the low bits count, because the pairing also needs the row to end in its second beat.
-  // Hold this sum in a register, as it sits ahead of a compare on the refill path and its
-  // inputs only change between scans.
+  // Hold this sum in a register, as it sits ahead of a compare and its inputs only change
+  // between scans.
   logic [4:0] cap_half, cap_two, cap_three;
 
   always_ff @(posedge clk) begin
     cap_half  <= {1'b0, cap} + {2'b0, half};
     cap_two   <= {cap, 1'b0};
-    cap_three <= {cap, 1'b0} + {1'b0, cap};
+    cap_three <= 5'd3 << cap_shift;
   end
 
   typedef struct packed {
     logic        last;
-    logic        short_tail;
     logic [27:0] len;
     logic [3:0]  kind;
     logic [2:0]  flags;
@@ -125,8 +122,8 @@ module ovf_splitter
   assign {len_pair, len_last, len0, len1, class0, class1, flags0, flags1} = pop_pending ? len_next : len_head;
   assign len_pop = pop_pending;
 
-  assign entry_row0 = {len_last && !len_pair, at_most(len0[4:0], cap_half), len0, class0, flags0};
-  assign entry_row1 = {len_last, at_most(len1[4:0], cap_half), len1, class1, flags1};
+  assign entry_row0 = {len_last && !len_pair, len0, class0, flags0};
+  assign entry_row1 = {len_last, len1, class1, flags1};
 
   // line up the two rows after the window, the leftover row of an entry first
   logic lo_valid;
@@ -152,13 +149,13 @@ module ovf_splitter
   // choice between leftover, head and next entry stays off its path.
   logic        h0_valid, h1_valid;
   row_t        window0, window1;
-  logic        h0_last, h1_last, h0_short_tail, h1_short_tail;
+  logic        h0_last, h1_last;
   logic [27:0] h0_len, h1_len;
   logic [3:0]  h0_class, h1_class;
   logic [2:0]  h0_flags, h1_flags;
 
-  assign {h0_last, h0_short_tail, h0_len, h0_class, h0_flags} = window0;
-  assign {h1_last, h1_short_tail, h1_len, h1_class, h1_flags} = window1;
+  assign {h0_last, h0_len, h0_class, h0_flags} = window0;
+  assign {h1_last, h1_len, h1_class, h1_flags} = window1;
 
   // track the row in progress
   logic        p_active, p_last, p_tail, p_small;
@@ -182,12 +179,13 @@ module ovf_splitter
   logic        can;
   meta_t       meta;
   logic [2:0]  a_source;
-  logic        b_h1, f0_tail, f1_h1;
+  logic        b_small, b_h1, f0_tail, f1_h1;
 
   always_comb begin
     can      = 1'b0;
     meta     = '0;
     a_source = A_CAP;
+    b_small  = 1'b0;
     b_h1     = 1'b1;
     f0_tail  = 1'b0;
     f1_h1    = 1'b1;
@@ -213,7 +211,7 @@ module ovf_splitter
             meta.final_row = h0_last;
           end else if (h0_class[SMALL]) begin
             meta.r1        = 1'b1;
-            meta.r1_b      = 1'b1;
+            b_small        = 1'b1;
             b_h1           = 1'b0;
             f1_h1          = 1'b0;
             meta.final_row = h0_last;
@@ -234,7 +232,6 @@ module ovf_splitter
             meta.first    = 1'b1;
             a_source      = A_H1;
             meta.r1       = 1'b1;
-            meta.r1_a     = 1'b1;
           end else begin
             meta.elements  = 1'b1;
             meta.first     = 1'b1;
@@ -255,7 +252,7 @@ module ovf_splitter
             meta.final_row = h1_last;
           end else if (h1_class[SMALL]) begin
             meta.r1        = 1'b1;
-            meta.r1_b      = 1'b1;
+            b_small        = 1'b1;
             meta.final_row = h1_last;
           end
         end
@@ -272,16 +269,21 @@ module ovf_splitter
   assign fire = can && !done && room;
 
   // Track whether the rows left fit one beat as a register, because the next value is only
-  // needed once a full beat has gone.
+  // needed once a full beat has gone. The first test runs in the cycle after start, where room
+  // is still low, so that it shares the compare that follows each beat.
+  logic settle;
+
   always_ff @(posedge clk) begin
+    settle <= start;
     if (rst) begin
       done <= 1'b1;
     end else if (start) begin
-      done       <= 1'b0;
-      rows_small <= row_count[31:4] == '0 && at_most({1'b0, row_count[3:0]}, {1'b0, cap});
+      done <= 1'b0;
     end else if (fire) begin
       done <= meta.final_row;
-      if (!list_mode) rows_small <= remaining[31:5] == '0 && at_most(remaining[4:0], cap_two);
+    end
+    if (settle || (fire && !list_mode)) begin
+      rows_small <= remaining[31:5] == '0 && at_most(remaining[4:0], settle ? {1'b0, cap} : cap_two);
     end
   end
 
@@ -305,27 +307,24 @@ module ovf_splitter
   logic [27:0] load_len;
   logic [2:0]  load_flags;
   logic        load_last, load_tail, load_small;
-  logic        small_owed, small_plain, tail_owed, tail_plain;
+  logic [31:0] stepped;
 
   assign load_len   = load_h1 ? h1_len : h0_len;
   assign load_flags = load_h1 ? h1_flags : h0_flags;
   assign load_last  = load_h1 ? h1_last : h0_last;
   assign load_tail  = load_h1 ? h1_class[FITS2] : h0_class[FITS2];
-  assign load_small = load_h1 ? h1_short_tail : h0_short_tail;
+  assign load_small = at_most(load_len[4:0], cap_half);
   assign p_count    = remaining[3:0] - (p_owed ? cap : 4'd0);
 
-  // Test the next row state for both values of the owed beat and pick at the end, because the
-  // owed flag would otherwise lead the subtractions and compares.
-  assign small_owed  = at_most({1'b0, 4'(remaining[3:0] - cap_two[3:0])}, {2'b0, half});
-  assign small_plain = at_most({1'b0, 4'(remaining[3:0] - cap)}, {2'b0, half});
-  assign tail_owed   = at_most(remaining[4:0], cap_three);
-  assign tail_plain  = at_most(remaining[4:0], cap_two);
+  // The small test reads the low bits of the step's own difference, which leave the carry
+  // chain early.
+  assign stepped = remaining - (p_owed ? {27'd0, cap_two} : {28'd0, cap});
 
   always_ff @(posedge clk) begin
     if (start) begin
       remaining <= row_count;
     end else if (load || step || (fire && !list_mode)) begin
-      remaining <= load ? {4'd0, load_len} : remaining - (p_owed ? {27'd0, cap_two} : {28'd0, cap});
+      remaining <= load ? {4'd0, load_len} : stepped;
     end
   end
 
@@ -343,8 +342,8 @@ module ovf_splitter
         p_last   <= load_last;
       end else if (step) begin
         p_owed  <= 1'b0;
-        p_small <= p_owed ? small_owed : small_plain;
-        p_tail  <= remaining[27:5] == 23'd0 && (p_owed ? tail_owed : tail_plain);
+        p_small <= at_most({1'b0, stepped[3:0]}, {2'b0, half});
+        p_tail  <= remaining[27:5] == 23'd0 && at_most(remaining[4:0], p_owed ? cap_three : cap_two);
       end else if (go && p_active) begin
         p_active <= 1'b0;
       end
@@ -404,7 +403,7 @@ module ovf_splitter
 
   // Register each decision with the raw counts and flags before the queues, because the LUT
   // RAM write setup is long. Every queue then keeps room for one more entry than it is asked for.
-  logic       fire_held, b_h1_held, f0_tail_held, f1_h1_held;
+  logic       fire_held, b_small_held, b_h1_held, f0_tail_held, f1_h1_held;
   meta_t      decided;
   logic [2:0] a_source_held;
   logic [3:0] rows_count, tail_count, h0_count, h1_count;
@@ -419,6 +418,7 @@ module ovf_splitter
     if (fire) begin
       decided       <= meta;
       a_source_held <= a_source;
+      b_small_held  <= b_small;
       b_h1_held     <= b_h1;
       f0_tail_held  <= f0_tail;
       f1_h1_held    <= f1_h1;
@@ -445,27 +445,28 @@ module ovf_splitter
       A_H1:    meta_held.count_a = h1_count;
       default: meta_held.count_a = decided.elements ? cap : 4'd0;
     endcase
-    meta_held.count_b = !decided.r1_b ? 3'd0 : b_h1_held ? h1_count[2:0] : h0_count[2:0];
+    meta_held.count_b = !b_small_held ? 3'd0 : b_h1_held ? h1_count[2:0] : h0_count[2:0];
     meta_held.flags0  = f0_tail_held ? tail_flags : h0_flags_held;
     meta_held.flags1  = f1_h1_held ? h1_flags_held : h0_flags_held;
     meta_held.takes   = row_bits && (list_mode ? decided.r0 : 1'b1);
     take_held         = list_mode ? (decided.r1 ? 4'd2 : 4'd1) : meta_held.count_a;
   end
 
-  // queue plans, takes and records
+  // Queue plans, takes and records. A plan or take leaves its queue before the record of the
+  // same beat, so neither queue holds more entries than the record queue and only that one is
+  // counted. Each queue is as deep as the record queue, which costs no more LUT RAM.
   logic [7:0] plan_bits;
   logic       plan_out_valid;
-  logic [3:0] plan_level, take_level;
   logic [4:0] meta_level;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  ovf_splitter_fifo #(.WIDTH(8), .DEPTH(8), .OUTPUT_FLOP(1'b1)) plan_queue (
+  ovf_splitter_fifo #(.WIDTH(8), .DEPTH(16), .OUTPUT_FLOP(1'b1), .BOUNDED(1'b1)) plan_queue (
     .clk,
     .rst      (rst || start),
     .push     (fire_held && meta_held.elements),
     .push_data({meta_held.count_a, meta_held.count_b, meta_held.final_row}),
     .space    (),
-    .level    (plan_level),
+    .level    (),
     .pop      (plan_out_valid && plan_ready),
     .out_valid(plan_out_valid),
     .out_data (plan_bits)
@@ -474,13 +475,13 @@ module ovf_splitter
   assign plan_valid = plan_out_valid;
   assign plan       = beat_plan_t'(plan_bits);
 
-  ovf_splitter_fifo #(.WIDTH(4), .DEPTH(8), .OUTPUT_FLOP(1'b1)) take_queue (
+  ovf_splitter_fifo #(.WIDTH(4), .DEPTH(16), .OUTPUT_FLOP(1'b1), .BOUNDED(1'b1)) take_queue (
     .clk,
     .rst      (rst || start),
     .push     (fire_held && meta_held.takes),
     .push_data(take_held),
     .space    (),
-    .level    (take_level),
+    .level    (),
     .pop      (take_valid && take_ready),
     .out_valid(take_valid),
     .out_data (take_count)
@@ -490,7 +491,7 @@ module ovf_splitter
   logic  meta_valid, pair;
 
   // The oldest plan sits in a register, because the crossbar's ready path starts there.
-  ovf_splitter_fifo #(.WIDTH($bits(meta_t)), .DEPTH(16), .OUTPUT_FLOP(1'b1)) meta_queue (
+  ovf_splitter_fifo #(.WIDTH($bits(meta_t)), .DEPTH(16), .OUTPUT_FLOP(1'b1), .BOUNDED(1'b1)) meta_queue (
     .clk,
     .rst      (rst || start),
     .push     (fire_held),
@@ -503,12 +504,12 @@ module ovf_splitter
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // register the room checks, one entry lower to cover their delay
+  // register the room check, three entries lower to cover its delay and the decision register
   always_ff @(posedge clk) begin
     if (rst || start) begin
       room <= 1'b0;
     end else begin
-      room <= plan_level <= 4'd5 && take_level <= 4'd5 && meta_level <= 5'd13;
+      room <= meta_level <= 5'd13;
     end
   end
 
@@ -588,8 +589,10 @@ module ovf_splitter
       beat_r0      <= meta_head.r0;
       beat_r0_a    <= meta_head.r0_a;
       beat_r1      <= meta_head.r1;
-      beat_r1_a    <= meta_head.r1_a;
-      beat_r1_b    <= meta_head.r1_b;
+      // Rebuild the second row's element flags, which keeps the record at 20 bits. Its elements
+      // sit at byte 0 only behind an empty first row, and at byte 4 exactly when count_b is set.
+      beat_r1_a    <= meta_head.r1 && meta_head.elements && !meta_head.r0_a;
+      beat_r1_b    <= meta_head.count_b != 3'd0;
       beat_flags0  <= meta_head.flags0;
       beat_flags1  <= meta_head.flags1;
       beat_present <= meta_head.takes && list_mode ? bits_head[1:0] : 2'b11;
