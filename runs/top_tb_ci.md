@@ -14,6 +14,8 @@
 | 6 | 24e48f5 | 2,119 s | 105 s | 35 of 38 | `top: PASS, ovf_top_tb: 35 of 38 cases passed, 3 of them known misses` |
 | 7 | 019fb21 with the testbench's host tasks in a class | 55 s | 77 s | 35 of 38 | same verdicts as run 6, line for line |
 | 8 | f9ef384 | 46 s | 95 s | 35 of 38 | after the network block's shared comparison function; same verdicts |
+| 9 | e99fbda | 95 s | 111 s | 35 of 38 | after the register stages between units, the writer fixes and the lane, offset calculator and scheduler changes; the top level's check of transfers into a stage during reset fired 0 times; same verdicts |
+| 10 | ed1055b | 60 s | 108 s | 35 of 38 | with the smaller splitter; same verdicts |
 
 Build times depend on the load of the machine; run 1 shared it with several synthesis and place-and-route jobs.
 
