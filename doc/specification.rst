@@ -497,9 +497,11 @@ reader holds back the word that holds end_addr - 1 until the end grows past it
 or is final, so that word_last always marks the right word. The 8 KB window is
 counted from the reorder-buffer read position, which runs up to four words
 ahead of the word port, so a request can reach 32 bytes further than 8 KB past
-the word on the port. A request, once raised, stays unchanged until its channel
-grants it, even across an abort, and is then counted as outstanding. Only a
-channel reset withdraws it.
+the word on the port. A request, once raised, stays unchanged until the
+register stage in front of its channel's arbiter takes it, even across an
+abort, and is counted as outstanding from then on. The arbiter grants it from
+the stage later. Only a channel reset withdraws a raised request or one held in
+a stage.
 
 The pipeline model document gives ten rules that the generators, readers,
 arbiters, scheduler and fetch ports follow, and they are part of this
@@ -1274,8 +1276,8 @@ Rates and sizes
      - 5 frames of 1,528 bytes fit in 8 KB (190 words of a 1,514-byte frame plus a status word), 5 x 1,538 wire bytes at 125 MB/s
      - 61 us of write latency
    * - load write wait
-     - the current read request (64 cycles), read-to-write turnaround (3), a refresh (18), a row change (6), one packet of each of the two other writers (2 x 70) = 231 cycles at 133.33 MHz
-     - under 3 us (1.7 us)
+     - the current read request (64 cycles), read-to-write turnaround (3), a refresh (18), a row change (6), one packet of each of the two other writers (2 x 70) = 231 cycles at 133.33 MHz, plus 66 core_clk cycles for a 33-entry packet to cross its one-entry stage at one entry every two cycles
+     - under 3 us (1.7 us + 0.5 us)
    * - abort drain per channel
      - 16,608 bytes queued under the 16 KB read cap (the last grant can pass it by 224), one request of up to 256 bytes held in the register stage of each of the 24 generators and one more raised behind it (12,288 bytes), at 533.3 MB/s
      - 54.2 us
