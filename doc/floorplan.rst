@@ -9,10 +9,16 @@ its row and its channel-1 half in the right part, so return data from each
 controller is written only on its own side of the die.
 
 ``flow/floorplan.py`` applies the regions. nextpnr-ecp5 runs it after packing
-(``--pre-place``, set by ``FLOORPLAN`` in ``flow/settings.mk``, so every run of
-``flow/pnr.sh`` uses it), and it creates each region with
-``ctx.createRectangularRegion`` and binds cells to it by hierarchical name with
-``ctx.constrainCellToRegion``.
+(``--pre-place``) when ``FLOORPLAN`` in ``flow/settings.mk`` names it, and it
+creates each region with ``ctx.createRectangularRegion`` and binds cells to it
+by hierarchical name with ``ctx.constrainCellToRegion``.
+
+``FLOORPLAN`` is empty at present, so the placer places every cell freely. With
+the logic regions below, the static placer did not finish legalising, and with
+only the block RAMs bound, each lane stretched across its row and nextpnr's
+estimate of core_clk after placement fell from 52.5 to 44.5 MHz (the fourth
+full-size run). The regions are kept for the next attempt, which needs the
+design closer to its planned 65% fill.
 
 The die
 -------
