@@ -252,7 +252,7 @@ stage. The design has no multicycle or false path inside one clock.
      - Stages
      - Routed bound
    * - rx\ *p* to core, frames
-     - ``ovf_async_fifo`` of 64-bit words and end-of-frame status, Gray pointers
+     - ``ovf_async_fifo`` of 4-byte halves and end-of-frame status, Gray pointers
      - 2
      - 8.0 ns
    * - rx\ *p* to core, RXC activity

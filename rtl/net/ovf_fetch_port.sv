@@ -44,7 +44,7 @@ module ovf_fetch_port
   logic        phase;
   logic        reset_seen;
   logic [9:0]  start_word;
-  logic [1:0][7:0] outstanding;
+  logic [7:0]  outstanding;
   logic        drained;
 
   // a fetch spans at most 7 chunks, so chunks are counted from the first one
@@ -150,17 +150,16 @@ module ovf_fetch_port
     end
   end
 
-  // count entries from the grant, held at zero while the channel is in reset
-  for (genvar c = 0; c < 2; c++) begin : g_count
-    logic granted, returned;
-    assign granted  = req_valid[c] && req_ready[c];
-    assign returned = ret_valid[c] && ret[c].req_id == REQ_ID;
+  // Count entries from the grant, held at zero while the channel is in reset. The fetch asks one channel at a
+  // time and moves to the other only once drained, so one count serves both.
+  logic granted, returned;
 
-    always_ff @(posedge clk) begin
-      if (rst || chan_rst[c]) outstanding[c] <= '0;
-      else outstanding[c] <= outstanding[c] + (granted ? {3'd0, bursts_m1, 2'b11} + 8'd1 : 8'd0)
-                                            - 8'(returned);
-    end
+  assign granted  = req_valid[channel] && req_ready[channel];
+  assign returned = ret_valid[channel] && ret[channel].req_id == REQ_ID;
+
+  always_ff @(posedge clk) begin
+    if (rst || chan_rst[channel]) outstanding <= '0;
+    else outstanding <= outstanding + (granted ? {3'd0, bursts_m1, 2'b11} + 8'd1 : 8'd0) - 8'(returned);
   end
 
   // Test for no outstanding entries a cycle late, to keep the compare out of the state logic. The flag can
@@ -168,12 +167,25 @@ module ovf_fetch_port
   always_ff @(posedge clk)
     drained <= outstanding == '0;
 
-  // write the returns of the channel being read at their place in the span
+  // Write the returns of the channel being read at their place in the span. The data is cleared in every
+  // cycle without a write, because the port buffer ORs its writers' data. The clear comes from a stage of
+  // its own, because the return test is too late to reach 64 flip-flops in the same cycle.
+  logic        return_valid;
+  logic [8:0]  return_address;
+  logic [63:0] return_data;
+
   always_ff @(posedge clk) begin
-    if (rst) wr_en <= 1'b0;
-    else     wr_en <= state != F_IDLE && ret_valid[channel] && ret[channel].req_id == REQ_ID;
-    wr_addr <= 9'(ret[channel].addr - start_word);
-    wr_data <= ret[channel].data;
+    if (rst) begin
+      return_valid <= 1'b0;
+      wr_en        <= 1'b0;
+    end else begin
+      return_valid <= state != F_IDLE && returned;
+      wr_en        <= return_valid;
+    end
+    return_address <= 9'(ret[channel].addr - start_word);
+    return_data    <= ret[channel].data;
+    wr_addr        <= return_address;
+    wr_data        <= return_valid ? return_data : 64'd0;
   end
 
   wire unused_fetch = ^last_in_span[11] ^ ^last_in_span[4:0] ^ ^ret[0].parity ^ ^ret[1].parity ^ ^ret[0].epoch ^ ^ret[1].epoch;

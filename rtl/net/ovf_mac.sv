@@ -59,7 +59,7 @@ module ovf_mac (
   // receive in the RXC domain
   logic        rx_entry_valid;
   logic        rx_entry_ready;
-  logic [64:0] rx_entry;
+  logic [32:0] rx_entry;
 
   ovf_rgmii_rx u_rgmii_rx (
     .rx_clk       (rgmii_rxc),
@@ -71,12 +71,12 @@ module ovf_mac (
     .out_entry    (rx_entry)
   );
 
-  // cross words and end status into core_clk
+  // cross 4-byte halves and end status into core_clk
   logic        core_entry_valid;
   logic        core_entry_ready;
-  logic [64:0] core_entry;
+  logic [32:0] core_entry;
 
-  ovf_async_fifo #(.WIDTH(65), .DEPTH_LOG2(4)) u_rx_fifo (
+  ovf_async_fifo #(.WIDTH(33), .DEPTH_LOG2(4)) u_rx_fifo (
     .wr_clk   (rgmii_rxc),
     .wr_rst   (rx_rst),
     .wr_valid (rx_entry_valid),

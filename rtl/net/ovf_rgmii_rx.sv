@@ -7,7 +7,7 @@ module ovf_rgmii_rx (
   input  logic        rgmii_rx_ctl,
   output logic        out_valid,
   input  logic        out_ready,
-  output logic [64:0] out_entry
+  output logic [32:0] out_entry
 );
 
   localparam logic [10:0] MIN_FRAME   = 11'd64;
@@ -49,7 +49,7 @@ module ovf_rgmii_rx (
   logic [31:0] crc;
   logic [31:0] delay;
   logic [2:0]  lane;
-  logic [63:0] word;
+  logic [31:0] half;
   logic        word_pending;
   logic        status_pending;
   logic        status_good;
@@ -109,22 +109,22 @@ module ovf_rgmii_rx (
             if (count == MAX_FRAME)
               over <= 1'b1;
 
-            // pack body bytes, byte 0 in bits 7:0
+            // pack body bytes into 4-byte halves, byte 0 in bits 7:0
             if (emit) begin
-              word[8*lane +: 8] <= delay[31:24];
-              lane              <= lane + 3'd1;
-              if (lane == 3'd7 && !over) begin
+              half[8*lane[1:0] +: 8] <= delay[31:24];
+              lane                   <= lane + 3'd1;
+              if (lane[1:0] == 2'd3 && !over) begin
                 word_pending <= 1'b1;
                 out_valid    <= 1'b1;
               end
             end
           end else begin
-            // end of frame, flush a partial word ahead of the status
+            // end of frame, flush a partial half ahead of the status
             state          <= S_IDLE;
             status_pending <= 1'b1;
             status_good    <= !over && !er_seen && count >= MIN_FRAME && crc == CRC_RESIDUE;
             out_valid      <= 1'b1;
-            if (lane != 3'd0 && !over)
+            if (lane[1:0] != 2'd0 && !over)
               word_pending <= 1'b1;
           end
 
@@ -135,16 +135,16 @@ module ovf_rgmii_rx (
     end
   end
 
-  // Present data words ahead of the status, which holds the body length and its word count. The bits above
-  // them are not read from a status, so they carry the word unselected. The count holds until the status
-  // has gone, because a new frame waits for that.
+  // Present data halves ahead of the status, which holds the body length and its count of 8-byte words. The
+  // bits above them are not read from a status, so they carry the half unselected. The count holds until the
+  // status has gone, because a new frame waits for that.
   logic [10:0] status_length;
   logic [7:0]  status_words;
 
   assign status_length = count - 11'd4;
   assign status_words  = 8'((count + 11'd3) >> 3);
 
-  assign out_entry = {!word_pending, word[63:20],
-                      word_pending ? word[19:0] : {status_words, status_good && !lost, status_length}};
+  assign out_entry = {!word_pending, half[31:20],
+                      word_pending ? half[19:0] : {status_words, status_good && !lost, status_length}};
 
 endmodule

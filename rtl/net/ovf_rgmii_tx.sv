@@ -33,6 +33,9 @@ module ovf_rgmii_tx #(
   pointer_t write_pointer;
   pointer_t read_pointer;
 
+  // keep commit + 1 in a register of its own, loaded from the write pointer's incrementer
+  pointer_t restart;
+
   // write side, a 64-bit word as two halves
   typedef enum logic [1:0] {
     W_READY,
@@ -136,6 +139,7 @@ module ovf_rgmii_tx #(
     if (rst) begin
       write_state   <= W_READY;
       commit        <= '0;
+      restart       <= pointer_t'(1);
       write_pointer <= pointer_t'(1);
       open          <= 1'b0;
       discard       <= 1'b0;
@@ -163,7 +167,7 @@ module ovf_rgmii_tx #(
           if (bad) begin
             open          <= !last_pending;
             discard       <= !last_pending;
-            write_pointer <= commit + 1'b1;
+            write_pointer <= restart;
             write_state   <= W_READY;
           end else begin
             write_pointer <= write_pointer + 1'b1;
@@ -173,6 +177,7 @@ module ovf_rgmii_tx #(
 
         default: begin
           commit        <= write_pointer;
+          restart       <= write_pointer + 1'b1;
           write_pointer <= write_pointer + 1'b1;
           open          <= 1'b0;
           write_state   <= W_READY;
@@ -210,10 +215,25 @@ module ovf_rgmii_tx #(
   logic [7:0]  next_byte;
   logic        next_enable;
 
-  // The last pair of a frame may hold an unused word, which is fetched and never sent
+  // The last pair of a frame may hold an unused word, which is fetched and never sent. The end test is
+  // registered, which is safe because read_pointer moves only by a fetch, and a fetch blocks the next cycle,
+  // or in states that cannot fetch in the cycle after.
+  logic more_words;
+
+  always_ff @(posedge clk)
+    more_words <= read_pointer != frame_end;
+
   assign fetch = (line_state == T_PREAMBLE || line_state == T_DATA)
-                 && read_pointer != frame_end && !next_valid && !fetch_pending;
-  assign header_fetch = line_state == T_IDLE && read_pointer != commit;
+                 && more_words && !next_valid && !fetch_pending;
+
+  // Test for a waiting frame a cycle ahead, against the commit of the next cycle. read_pointer holds in
+  // T_IDLE and in the state before it, so the registered test is exact where it is used.
+  logic frame_waiting;
+
+  always_ff @(posedge clk)
+    frame_waiting <= read_pointer != (write_state == W_HEADER ? write_pointer : commit);
+
+  assign header_fetch = line_state == T_IDLE && frame_waiting;
 
   // Read every cycle, because a read enable costs a hold multiplexer behind the block RAM
   always_ff @(posedge clk)

@@ -9,7 +9,7 @@ module ovf_rx_ring #(
 
   input  logic        in_valid,
   output logic        in_ready,
-  input  logic [64:0] in_entry,
+  input  logic [32:0] in_entry,
 
   output logic        rx_valid,
   input  logic        rx_ready,
@@ -36,37 +36,57 @@ module ovf_rx_ring #(
   pointer_t write_pointer;
   pointer_t read_pointer;
 
-  // Take data words straight from the FIFO, whose output is a register. A status is registered with the
-  // test of its word count against the words that came before it, and handled a cycle later, so the pop
-  // after a status is held off for that cycle.
+  // Take 4-byte halves from the FIFO into a register stage, so that the ring's write enable starts at a
+  // flip-flop, and pair them into words. Every word starts with a low half, so the low halves count the words.
+  // A status writes a low half still waiting as a word of its own. It is registered with the test of its word
+  // count and handled a cycle later, so the pop after a status is held off for that cycle.
+  logic        pop;
   logic        entry_valid;
+  logic [32:0] entry;
+  logic        is_status;
   logic        data_valid;
+  logic        have_low;
+  logic [31:0] low_half;
   logic [7:0]  arrived;
   logic        status_valid;
   logic        status_good;
   logic [10:0] status_length;
   logic        words_match;
 
-  assign entry_valid = in_valid && in_ready;
-  assign data_valid  = entry_valid && !in_entry[64];
+  assign pop = in_valid && in_ready;
 
-  // Register the pop permission, because it feeds the FIFO's pointer logic. An entry popped in the first cycle
+  // Register the pop permission, because it feeds the FIFO's pointer logic. An entry taken in the first cycle
   // of a flush is dropped, as the clock loss empties the FIFO anyway.
   always_ff @(posedge clk)
-    in_ready <= !rst && !flush && !(entry_valid && in_entry[64]);
+    in_ready <= !rst && !flush && !(pop && in_entry[32]);
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) entry_valid <= 1'b0;
+    else              entry_valid <= pop;
+    entry <= in_entry;
+  end
+
+  assign is_status  = entry[32];
+  assign data_valid = entry_valid && have_low;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       arrived      <= '0;
+      have_low     <= 1'b0;
       status_valid <= 1'b0;
     end else begin
-      status_valid <= entry_valid && in_entry[64];
-      if (entry_valid)
-        arrived <= in_entry[64] ? 8'd0 : arrived + 8'd1;
+      status_valid <= entry_valid && is_status;
+      if (entry_valid) begin
+        have_low <= !is_status && !have_low;
+        if (is_status)      arrived <= 8'd0;
+        else if (!have_low) arrived <= arrived + 8'd1;
+      end
     end
-    status_good   <= in_entry[11];
-    status_length <= in_entry[10:0];
-    words_match   <= arrived == in_entry[19:12];
+    if (entry_valid && !is_status && !have_low)
+      low_half <= entry[31:0];
+    status_good   <= entry[11];
+    status_length <= entry[10:0];
+    words_match   <= arrived == entry[19:12];
   end
 
   // write side
@@ -99,11 +119,11 @@ module ovf_rx_ring #(
     if (status_valid) begin
       write_enable  = status_commit;
       write_address = commit[DEPTH_LOG2-1:0];
-      write_data    = {in_entry[63:11], status_length};
+      write_data    = {entry[31:0], low_half[31:11], status_length};
     end else begin
       write_enable  = data_valid && data_write;
       write_address = write_pointer[DEPTH_LOG2-1:0];
-      write_data    = in_entry[63:0];
+      write_data    = {entry[31:0], low_half};
     end
   end
 

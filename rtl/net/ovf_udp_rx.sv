@@ -226,20 +226,23 @@ module ovf_udp_rx
       end
     end else if (go_deferred) begin
       req_opcode <= PKT_OPEN;
+      req_arg    <= '0;
+    end else if (out_valid && out_cache && (state == P_REQUEST || state == P_WAIT)) begin
+      req_arg <= {1'b0, out_words, 24'd0};
     end
   end
 
-  // Keep the reply addresses, session and sequence in two LUT-RAM banks. A held OPEN keeps its bank, and
-  // later frames are parsed into the other one. The read bank is a flip-flop of its own, which is the parse
-  // bank except while a held OPEN is answered.
+  // Keep the reply addresses, session and sequence in two flip-flop banks, which take fewer LUTs than LUT RAM
+  // at this depth. A held OPEN keeps its bank, and later frames are parsed into the other one. The read bank is
+  // a flip-flop of its own, which is the parse bank except while a held OPEN is answered.
   logic parse_bank;
   logic read_bank;
 
-  (* ram_style = "distributed" *) logic [15:0] mac_high_bank [2];
-  (* ram_style = "distributed" *) logic [31:0] mac_low_bank [2];
-  (* ram_style = "distributed" *) logic [31:0] ip_bank [2];
-  (* ram_style = "distributed" *) logic [15:0] port_bank [2];
-  (* ram_style = "distributed" *) logic [23:0] sequence_bank [2];
+  logic [1:0][15:0] mac_high_bank;
+  logic [1:0][31:0] mac_low_bank;
+  logic [1:0][31:0] ip_bank;
+  logic [1:0][15:0] port_bank;
+  logic [1:0][23:0] sequence_bank;
 
   logic [47:0] source_mac;
   logic [31:0] source_ip;
@@ -320,30 +323,35 @@ module ovf_udp_rx
   logic [8:0]  read_address;
   logic [63:0] read_stage;
 
-  // pick one writer a cycle, the parser first
-  logic fetch_write;
+  // Stage the parser's write, cleared whenever it does not write. The fetch port clears its own write data in
+  // the same way, and writes only in P_FETCH, so the writers' data meet in an OR with only the reply cache masked.
+  logic        parse_stage_valid;
+  logic [8:0]  parse_stage_address;
+  logic [63:0] parse_stage_data;
 
-  assign fetch_write = state == P_FETCH && fetch_wr_en;
+  always_ff @(posedge clk) begin
+    if (rst) parse_stage_valid <= 1'b0;
+    else     parse_stage_valid <= parse_write;
+    parse_stage_address <= payload_address;
+    parse_stage_data    <= parse_write ? parse_data : 64'd0;
+  end
+
+  // pick one writer a cycle, the parser first
+  logic cache_write;
+
+  assign cache_write = cache_wr_valid && !parse_stage_valid && !fetch_wr_en;
 
   always_comb begin
-    write_enable  = 1'b1;
-    write_address = payload_address;
-    write_data    = parse_data;
-    if (!parse_write) begin
-      if (fetch_write) begin
-        write_address = fetch_wr_addr;
-        write_data    = fetch_wr_data;
-      end else begin
-        write_enable  = cache_wr_valid;
-        write_address = CACHE_BASE | 9'(cache_wr_addr);
-        write_data    = cache_wr_data;
-      end
-    end
+    write_enable  = parse_stage_valid || fetch_wr_en || cache_wr_valid;
+    write_address = CACHE_BASE | 9'(cache_wr_addr);
+    if (parse_stage_valid) write_address = parse_stage_address;
+    else if (fetch_wr_en)  write_address = fetch_wr_addr;
+    write_data = parse_stage_data | fetch_wr_data | (cache_write ? cache_wr_data : 64'd0);
   end
 
   always_ff @(posedge clk) begin
     if (rst) cache_written <= 1'b0;
-    else     cache_written <= cache_wr_valid && !parse_write && !fetch_write;
+    else     cache_written <= cache_write;
   end
 
   always_ff @(posedge clk) begin
@@ -368,6 +376,8 @@ module ovf_udp_rx
       $error("ovf_udp_rx: buffer read enabled outside the reader's own state");
     if (!rst && go_deferred && in_valid)
       $error("ovf_udp_rx: a held OPEN reply started with a word in the input stage");
+    if (!rst && fetch_wr_en && (state != P_FETCH || parse_stage_valid))
+      $error("ovf_udp_rx: fetch write outside P_FETCH or beside a parser write");
   end
 `endif
 
@@ -402,7 +412,7 @@ module ovf_udp_rx
   logic [17:0] udp_part;
   logic        pair_valid, pair_first, pair_header;
   logic [25:0] udp_sum;
-  logic        part_valid, part_first, part_header;
+  logic        part_valid, part_header;
   logic        header_summed;
 
   // Count the UDP bytes left after word 4. The tests for the next word are taken from the count before its
@@ -465,7 +475,6 @@ module ovf_udp_rx
       part_valid <= pair_valid;
     end
     pair_first  <= sum_first;
-    part_first  <= pair_first;
     pair_header <= sum_header;
     part_header <= pair_header;
     udp_low     <= 17'(pair(sum_bytes, 0)) + 17'(pair(sum_bytes, 1));
@@ -473,47 +482,57 @@ module ovf_udp_rx
     udp_part    <= 18'(udp_low) + 18'(udp_high);
   end
 
+  // Load the start value while word 0 is in the pair stage, because a multiplexer ahead of the adder costs a
+  // LUT per bit. The previous frame's sums are read long before.
   always_ff @(posedge clk) begin
-    if (part_valid)
-      udp_sum <= (part_first ? 26'(STATION_IP[15:0]) : udp_sum) + 26'(udp_part);
+    if (pair_first)
+      udp_sum <= 26'(STATION_IP[15:0]);
+    else if (part_valid)
+      udp_sum <= udp_sum + 26'(udp_part);
     header_summed <= part_valid && part_header;
   end
 
-  // Fold each sum to 17 bits, which is all ones exactly when the sum is zero
-  logic [16:0] ip_fold, udp_fold;
+  // A sum folds to 16'hFFFF exactly when its low half is the complement of its high part, so each check is an
+  // equality test rather than an adder
+  logic ip_fold_ok, udp_fold_ok;
 
   always_ff @(posedge clk) begin
-    if (header_summed) ip_fold <= 17'(udp_sum[15:0]) + 17'(udp_sum[19:16]);
-    if (state == P_SUM) udp_fold <= 17'(udp_sum[15:0]) + 17'(udp_sum[25:16]);
+    if (header_summed) ip_fold_ok <= udp_sum[15:0] == ~16'(udp_sum[19:16]);
+    if (state == P_SUM) udp_fold_ok <= udp_sum[15:0] == ~16'(udp_sum[25:16]);
   end
 
   // Settle the datagram lengths while the sums drain, to keep the checks short
   logic [10:0] data_length;
   logic [16:0] ip_room;
   logic [11:0] frame_room;
+  logic [8:0]  op_words;
   logic        open_length_ok, register_length_ok, load_length_ok, fetch_length_ok;
   logic [11:0] range_low, span_end;
   logic        spans_chunks;
   logic        is_open;
 
-  assign data_length = {udp_length[10:4] - 7'd1, udp_length[3:0]};
+  // take the payload length and the length that the range test adds a state ahead of their sums
+  logic [10:0] range_length;
 
   always_ff @(posedge clk) begin
     if (state == P_FLUSH) begin
-      ip_room     <= 17'(ip_total) - 17'(udp_length);
-      frame_room  <= 12'(frame_length) - 12'(ip_total[10:0]);
+      ip_room      <= 17'(ip_total) - 17'(udp_length);
+      frame_room   <= 12'(frame_length) - 12'(ip_total[10:0]);
+      op_words     <= udp_length[11:3] - 9'd2;
+      data_length  <= {udp_length[10:4] - 7'd1, udp_length[3:0]};
+      range_length <= req_opcode == PKT_FETCH ? fetch_length_field[10:0]
+                                              : {udp_length[10:4] - 7'd1, udp_length[3:0]};
     end
     if (state == P_SUM) begin
       open_length_ok     <= udp_length == 16'd16;
       register_length_ok <= op_count != 8'd0 && !at_least(16'(op_count), 16'(REG_MAX_OPS + 1)) &&
                             udp_length[2:0] == 3'd0 && udp_length[15:12] == 4'd0 &&
-                            udp_length[11:3] == 9'(op_count) + 9'd2;
+                            op_words == 9'(op_count);
       load_length_ok     <= at_least(udp_length, 16'd17) && !at_least(udp_length, 16'(LOAD_MAX_BYTES + 17));
       fetch_length_ok    <= udp_length == 16'd20 && fetch_length_field != 16'd0 &&
                             !at_least(fetch_length_field, 16'(FETCH_MAX_BYTES + 1));
       span_end           <= 12'(req_arg[7:0]) + 12'(data_length);
-      range_low          <= {1'b0, req_arg[10:0]} + (req_opcode == PKT_FETCH ? {1'b0, fetch_length_field[10:0]}
-                                                                            : {1'b0, data_length});
+      range_low          <= {1'b0, req_arg[10:0]} + {1'b0, range_length};
     end
   end
 
@@ -524,8 +543,8 @@ module ovf_udp_rx
 
   always_ff @(posedge clk) begin
     if (state == P_CHECK) begin
-      ip_checksum_ok  <= ip_fold == 17'h0FFFF;
-      udp_checksum_ok <= checksum_zero || udp_fold == 17'h0FFFF;
+      ip_checksum_ok  <= ip_fold_ok;
+      udp_checksum_ok <= checksum_zero || udp_fold_ok;
       length_ok       <= at_least(udp_length, 16'd8) && !ip_room[16] && at_least(ip_room[15:0], 16'd20) &&
                          at_least(ip_total, 16'd28) && ip_total[15:11] == 5'd0 && !frame_room[11] &&
                          at_least(16'(frame_room[10:0]), 16'd14);
@@ -562,7 +581,6 @@ module ovf_udp_rx
 
   // port control
   logic [2:0]  settle;
-  logic        arg_cached, arg_zero;
   logic        detail_ones;
   logic [10:0] detail_low;
 
@@ -588,7 +606,6 @@ module ovf_udp_rx
             reply_arp      <= 1'b0;
             reply_status   <= PST_OK;
             reply_expected <= 16'd1;
-            arg_zero       <= 1'b1;
             detail_ones    <= 1'b0;
             detail_low     <= '0;
             reply_bytes    <= '0;
@@ -634,8 +651,6 @@ module ovf_udp_rx
             detail_low     <= out_detail[10:0];
             reply_base     <= CACHE_BASE;
             if (out_cache) reply_bytes <= {2'd0, out_words, 2'd0};
-            arg_cached     <= out_cache;
-            arg_zero       <= 1'b0;
             if (state == P_WAIT) begin
               state <= P_REPLY;
             end else if (out_action == ACT_WAIT && is_open) begin
@@ -687,8 +702,9 @@ module ovf_udp_rx
   assign reply_ip       = source_ip;
   assign reply_udp_port = source_port;
 
-  // A cached reply carries its word count in the argument, and a detail is a length, an op index or all ones
-  assign reply_arg    = arg_zero ? 32'd0 : arg_cached ? {1'b0, reply_bytes[8:2], 24'd0} : req_arg;
+  // The argument is echoed once the sequencer has read it, except that a held OPEN answers 0 and a cached reply
+  // its word count. A detail is a length, an op index or all ones.
+  assign reply_arg    = req_arg;
   assign reply_detail = {{21{detail_ones}}, detail_low};
 
   wire unused_rx = ^fetch_length_field[15:11] ^ ^out_detail[30:11];

@@ -78,12 +78,6 @@ module ovf_udp_tx
   logic        in_body;
   logic [15:0] previous;
 
-  // reply_bytes and reply_arp hold for the whole reply
-  assign ip_length     = 16'(12'd44 + 12'(reply_bytes));
-  assign udp_length    = 16'(12'd24 + 12'(reply_bytes));
-  assign payload_words = 8'((reply_bytes + 11'd7) >> 3);
-  assign last_bytes    = reply_arp ? 4'd2 : {1'b0, 3'(reply_bytes + 11'd57)} + 4'd1;
-
   // Add the header checksum terms one per cycle with the carry brought round a cycle later. Two last steps
   // add only the carry, which leaves none.
   always_comb begin
@@ -104,8 +98,13 @@ module ovf_udp_tx
   // Keep the payload test in a register, because it gates the block-RAM clock enable
   logic need_payload;
 
+  // T_SEND has a flip-flop of its own (sending), so that the send test reads flip-flops only
+  logic sending;
+  logic send;
+
   assign load         = !tx_valid || tx_ready;
-  assign consume      = state == T_SEND && load && need_payload && stage2_valid;
+  assign send         = sending && load && (!need_payload || stage2_valid);
+  assign consume      = sending && load && need_payload && stage2_valid;
   assign advance      = !stage2_valid || consume;
   assign issue        = active && advance && issued != payload_words;
   assign rd_en        = active && advance;
@@ -177,6 +176,7 @@ module ovf_udp_tx
     reply_done <= 1'b0;
     if (rst) begin
       state    <= T_IDLE;
+      sending  <= 1'b0;
       active   <= 1'b0;
       tx_valid <= 1'b0;
     end else begin
@@ -190,16 +190,10 @@ module ovf_udp_tx
               reply_done <= 1'b1;
               state      <= T_END;
             end else begin
-              payload_left  <= 8'((reply_bytes + 11'd7) >> 3);
-              need_payload  <= 1'b0;
-              at_last       <= 1'b0;
-              in_body       <= 1'b0;
-              words_left    <= reply_arp ? 8'd5 : 8'((reply_bytes + 11'd57) >> 3);
-              step          <= 8'd1;
-              sum           <= {1'b0, HEADER_WORD};
-              sum_step      <= '0;
-              active        <= 1'b1;
-              state         <= T_SUM;
+              sum      <= {1'b0, HEADER_WORD};
+              sum_step <= '0;
+              active   <= 1'b1;
+              state    <= T_SUM;
             end
           end
 
@@ -207,29 +201,22 @@ module ovf_udp_tx
         T_SUM: begin
           sum      <= 17'(sum[15:0]) + 17'(sum_term) + 17'(sum[16]);
           sum_step <= sum_step + 3'd1;
-          if (sum_step == 3'd4) state <= T_SEND;
+          if (sum_step == 3'd4) begin
+            sending <= 1'b1;
+            state   <= T_SEND;
+          end
         end
 
         T_SEND:
-          if (load && (!need_payload || stage2_valid)) begin
-            tx_valid   <= 1'b1;
-            tx_data    <= word;
-            tx_last    <= at_last;
-            tx_bytes   <= at_last ? last_bytes : 4'd8;
-            words_left <= words_left - 8'd1;
-            at_last    <= words_left == 8'd1;
-            step <= step << 1;
-            if (step[7]) in_body <= 1'b1;
-            if (step[6]) begin
-              need_payload <= !reply_arp && payload_left != 8'd0;
-            end else if (consume) begin
-              previous     <= rd_data[63:48];
-              payload_left <= payload_left - 8'd1;
-              need_payload <= payload_left != 8'd1;
-            end
+          if (send) begin
+            tx_valid <= 1'b1;
+            tx_data  <= word;
+            tx_last  <= at_last;
+            tx_bytes <= at_last ? last_bytes : 4'd8;
             if (at_last) begin
               reply_done <= 1'b1;
               active     <= 1'b0;
+              sending    <= 1'b0;
               state      <= T_END;
             end
           end
@@ -237,6 +224,35 @@ module ovf_udp_tx
         default:
           state <= T_IDLE;
       endcase
+    end
+  end
+
+  // Load the lengths, frame counters and flags in every cycle outside T_SEND. The reply holds its fields from
+  // its first cycle in T_IDLE, so every value is right from T_SUM on.
+  always_ff @(posedge clk) begin
+    if (!sending) begin
+      ip_length     <= 16'(12'd44 + 12'(reply_bytes));
+      udp_length    <= 16'(12'd24 + 12'(reply_bytes));
+      payload_words <= 8'((reply_bytes + 11'd7) >> 3);
+      last_bytes    <= reply_arp ? 4'd2 : {1'b0, 3'(reply_bytes + 11'd57)} + 4'd1;
+      payload_left  <= 8'((reply_bytes + 11'd7) >> 3);
+      need_payload  <= 1'b0;
+      at_last       <= 1'b0;
+      in_body       <= 1'b0;
+      words_left    <= reply_arp ? 8'd5 : 8'((reply_bytes + 11'd57) >> 3);
+      step          <= 8'd1;
+    end else if (send) begin
+      words_left <= words_left - 8'd1;
+      at_last    <= words_left == 8'd1;
+      step       <= step << 1;
+      if (step[7]) in_body <= 1'b1;
+      if (step[6]) begin
+        need_payload <= !reply_arp && payload_left != 8'd0;
+      end else if (consume) begin
+        previous     <= rd_data[63:48];
+        payload_left <= payload_left - 8'd1;
+        need_payload <= payload_left != 8'd1;
+      end
     end
   end
 

@@ -45,11 +45,11 @@ Figures below come from the runs recorded in `runs/`, on the commits named there
 2. **Lists with nullable elements are not built.** The lane refuses a list with `elem_nullable` (and its `KIND_ELEMVALID` partner) with `ERR_TYPE`. The lane testbench reports these 45 runs as known misses and fails if they start to pass, and the top-level testbench expects `ERR_TYPE` for them. The case feature `wide_scan` is met only by scans that include such a list, so no combined result of six or more lanes is checked end to end.
 3. **Not built yet:** the MDIO master, ICMP echo, the flash controller with the parameter block and the golden-image guard, and the PROGRAMN drive. Their pins are held at idle levels (MDC low, MDIO and PROGRAMN released, flash chip select high).
 4. **Top-level testbench misses.** Three of its 38 cases are listed known misses in `tests/run_top.sh` (`runs/top_tb_ci.md`): the protocol model's cases PM-3 and PM-4 cannot be staged without a point that holds one channel's writes, and `sdram_reset_mid_load` never meets a load in flight. The ci form replays 14 of the 39 case files; the struct, string-sharing and refusal case files run only at the unit level.
-5. **Unit timing margins.** Alone, the network block misses 166 MHz on some seeds: 165.1, 167.7 and 166.4 MHz on seeds 1 to 3 before the load-port fix and 169.7, 158.6 and 158.4 MHz after it (170.9 and 168.1 on seeds 4 and 5), with the worst paths in the UDP receive and reply logic, so three of five seeds pass. The lane passes its three seeds at 168.5 to 175.7 MHz, but equivalent versions of its last change failed one seed each, so its margin is within the seed-to-seed spread of about 5 MHz (`runs/ooc_stages.md`). Timing a unit alone leaves out the paths that start at its input ports. The SDRAM controller's capture delay (`READ_CAPTURE` = 8) is not yet confirmed by the I/O timing budget.
+5. **Unit timing margins.** Alone, the network block misses 166 MHz on two of three seeds (162.7, 170.6 and 161.2 MHz after its area cut), with its worst paths in the UDP receiver's control logic; every version measured this session passed one to three seeds (`runs/ooc_stages.md`). The lane passes its three seeds at 168.5 to 175.7 MHz, but equivalent versions of its last change failed one seed each, so its margin is within the seed-to-seed spread of about 5 MHz (`runs/ooc_stages.md`). Timing a unit alone leaves out the paths that start at its input ports. The SDRAM controller's capture delay (`READ_CAPTURE` = 8) is not yet confirmed by the I/O timing budget.
 6. **External timing budget.** The RGMII receive budget is not closed, because the clock-tree delay from the RXC pin to the I/O registers is not in the Trellis database. ECP5 I/O figures come from the Trellis timing database, not yet from the ECP5 data sheet, and the SDRAM figures come from a stand-in -75 data sheet because the board's part is not named (`doc/timing_budget.rst`).
 7. **Release checks not run.** The crossing-delay check on routed results (`flow/check_crossings.py`, which needs a routed design) and the four-seed release run have not been run, because nothing routes yet.
 8. **Model limits.** The pipeline model with two generators and the fetch port finished its search without error but its liveness proof was stopped at 1,150 s, so only smaller configurations are counted as passes. Neither model covers string end-address updates, writes or timing (`doc/model_pipeline.rst`, `doc/model_protocol.rst`). The pipeline model has not been brought up to the register stages: it still takes issue and grant as one step, and its rule that a request withdrawn by an abort is never counted no longer describes the RTL, where a raised request stays up across an abort and a request is counted when its stage takes it. It has not been run again since the stages.
-9. **Area against the estimates** (`runs/area_cuts.md`, `runs/ooc_stages.md`). Per lane, the predicate unit takes 1,210 LUT sites against 600 estimated, the offset-to-range calculator 814 against 650 and the splitter 729 against 600, and the lane's own start and address logic about 526 more; the network block takes about 6,300 against 4,800 for both ports. The register stages between units add about 500 LUT sites and 5,300 flip-flops. The crossbar (971 against 1,600), buffer reader (656 against 700) and core block are within their estimates.
+9. **Area against the estimates** (`runs/area_cuts.md`, `runs/ooc_stages.md`). Per lane, the predicate unit takes 1,210 LUT sites against 600 estimated, the offset-to-range calculator 814 against 650 and the splitter 729 against 600, and the lane's own start and address logic about 526 more; the network block takes 6,314 against 4,800 for both ports. The register stages between units add about 500 LUT sites and 5,300 flip-flops. The crossbar (971 against 1,600), buffer reader (656 against 700) and core block are within their estimates.
 10. **Rate miss.** `ci_strings_9_empty`, the ci-size case of six 3 us scans, measures 380.3 MB/s against 746.7 MB/s, because the fixed cost of starting a scan and writing its result outweighs its transfer; it is a listed miss in `tests/run_rate.sh`. The 32,768-row case of the same pattern reaches 987.1 MB/s.
 11. **Short channel reset while lanes start** (`doc/design_review.rst`, R-4). A channel reset of about 14 cycles that starts and ends while the scheduler is still starting lanes can leave the scan running until the host aborts it, instead of ending with `ERR_CHANNEL_RESET`. This was worked by hand from the RTL and has no run yet. The review's other writer faults (R-1 to R-3) are fixed and covered by the `writer_stage` and `load_stage` testbenches.
 12. **Test gaps.** The core testbench does not check that SCANS_DONE is exact at the moment a slot reads done, or the counter lag after a CONTROL[3] flush, and no test places an abort inside the two-cycle settle window after a lane start. The lane testbench evaluates IS NULL and IS NOT NULL outside its operator function, so only its TRUE runs would catch a wrong NaN rule there. The register slice testbench checks the release from reset loosely and skips the output comparison in the cycle `rst` changes. The primitive self-test has no case of the 36-bit pseudo dual-port DP16KD shape that the netlist uses, and under Verilator it prints a `%Fatal` line after its PASS line although it exits 0. The register stage testbench runs two-state only, so it cannot see an unknown output after reset.
