@@ -238,9 +238,14 @@ that the stages do not cause but that this review found.
        runs until the host aborts it, instead of ending with
        ``ERR_CHANNEL_RESET``.
      - medium
-     - open, RTL not yet changed. The scheduler should latch a channel reset
-       seen while lanes are being started and end the scan with it in S_RUN.
-     - none yet
+     - The scheduler holds a channel reset seen in any cycle after the first
+       lane of the scan has started, and S_RUN ends the scan with
+       ``ERR_CHANNEL_RESET`` through the usual drain even when ``chan_rst`` has
+       already fallen. A reset that is over before the first lane starts costs
+       the scan no read, so the scan runs on.
+     - ``short_channel_reset_in_start`` in the core testbench (a reset of
+       either channel, 1 to 20 cycles long, at every cycle of the lane starts,
+       each scan followed by a clean one; failed on the RTL before the fix)
    * - R-5
      - An eight-lane scan holds the read cap on a channel when it is aborted.
        Each of the 24 generators can have one request in its stage and one

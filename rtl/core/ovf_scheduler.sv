@@ -89,6 +89,7 @@ module ovf_scheduler
   logic        bitmap_misaligned, count_misaligned, count_outside;
   logic        memory_lost;
   logic        abort_request;
+  logic        reset_after_start;
 
   // slots that refuse descriptor writes
   for (genvar index = 0; index < SLOTS; index++) begin : g_slot_busy
@@ -459,6 +460,7 @@ module ovf_scheduler
       lane_invert        <= '0;
       scan_abort         <= 1'b0;
       abort_request      <= 1'b0;
+      reset_after_start  <= 1'b0;
       memory_lost        <= 1'b0;
       queue_head         <= '0;
       queue_tail         <= '0;
@@ -494,6 +496,12 @@ module ovf_scheduler
         memory_lost        <= 1'b1;
         chan_reset_request <= '0;
       end
+
+      // Hold a channel reset once any lane of the scan has started, until the next scan starts. A
+      // short reset can begin and end while later lanes are still being started, and the lanes
+      // already started lose their reads to it, so the run state must still end the scan.
+      if (state == S_START) reset_after_start <= 1'b0;
+      else if (chan_rst != 2'b00 && lanes_started != 8'd0) reset_after_start <= 1'b1;
 
       // steps 8 and 9 of an extent check, decoded a cycle early
       range_base_step <= state == S_RANGE && range_step == 4'd7;
@@ -652,7 +660,7 @@ module ovf_scheduler
         end
 
         S_RUN: begin
-          if (chan_rst != 2'b00) begin
+          if (chan_rst != 2'b00 || reset_after_start) begin
             scan_error <= ERR_CHANNEL_RESET;
             state      <= S_DRAIN;
           end else if (abort_request) begin

@@ -265,6 +265,7 @@ module ovf_core_tb;
   bit  flush_expected = 0;
   bit  known_miss_flush_count = 0;
   bit  known_miss_lag = 0;     // counter reads may lag by one cycle more than the specification's 13
+  bit  known_miss_short_reset = 0;
   int  uncounted_scans = 0;   // scans ended by CONTROL[3] that the listed known miss leaves out of SCANS_DONE
   int  known_misses = 0;
 
@@ -1294,6 +1295,179 @@ module ovf_core_tb;
     written.delete();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // short channel reset while the lanes of a scan start
+
+  // eight int32 lanes at their own bases
+  function automatic void eight_lane_scan(output logic [31:0] words [SLOT_WORDS], input int rows,
+                                          input logic [31:0] bitmap, input logic [31:0] count_at,
+                                          input logic [15:0] tag);
+    simple_scan(words, 0, rows, bitmap, count_at, tag);
+    words[D_SCAN_CTRL] = 32'hFF;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      words[D_LANE_BASE + D_LANE_WORDS * lane + L_CTRL] = int32_lane(1'(lane % 2));
+      words[D_LANE_BASE + D_LANE_WORDS * lane + L_VALUES] = 32'h0400_0000 + 32'(lane * 32'h10_0000);
+    end
+  endfunction
+
+  // wait for the edge that starts lane 0; 0 if it never comes
+  task automatic wait_lane_zero(output bit started);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge core_clk);
+      waited++;
+    end while (!lane_start[0] && waited < 4000);
+    started = lane_start[0];
+  endtask
+
+  // The lane models drain within 20 cycles of a reset, so a scan still running 3000 cycles
+  // after the reset has missed it.
+  localparam int RESET_END_LIMIT = 3000;
+
+  // One point of the sweep: hold chan_rst[channel] for length edges, the first of them offset + 1
+  // edges after the edge that starts lane 0. Missed is set when the scan ran on and had to be aborted.
+  task automatic short_reset_point(input int slot, input logic [31:0] words [SLOT_WORDS], input bit wanted[$],
+                                   input int channel, input int offset, input int length, output bit missed,
+                                   output string what);
+    logic [31:0] word0, count_low, count_high;
+    bit          started;
+    int          waited, count_byte, bitmap_byte;
+
+    what = $sformatf("channel %0d reset of %0d cycles from %0d cycles after lane 0 starts", channel, length, offset);
+    missed = 0;
+    started = 0;
+    write_descriptor(slot, words);
+    plan_answers(slot, words, wanted);
+
+    // ring, and place the reset against the start of lane 0
+    fork
+      ring(slot, 1'b0, {what, ": doorbell"});
+      begin
+        wait_lane_zero(started);
+        if (started) begin
+          repeat (offset) @(posedge core_clk);
+          @(negedge core_clk);
+          chan_rst[channel] = 1'b1;
+          repeat (length) @(posedge core_clk);
+          @(negedge core_clk);
+          chan_rst[channel] = 1'b0;
+        end
+      end
+    join
+    checks++;
+    if (!started) fail({what, ": lane 0 never started"});
+
+    // the scan must end by itself
+    for (waited = 0; waited < RESET_END_LIMIT && slot_busy[slot]; waited++) @(posedge core_clk);
+    if (slot_busy[slot]) begin
+      missed = 1;
+      write_register(R_CONTROL, 32'h1, 1'b0, {what, ": abort"});
+      wait_done(slot, word0, {what, ": aborted scan"});
+      expect_equal($sformatf("%s: error after the abort (result %08h)", what, word0), 64'(word0[7:4]),
+                   64'(ERR_ABORTED));
+    end else begin
+      read_register(slot_address(slot, 0), word0, what);
+      expect_equal($sformatf("%s: state (result %08h)", what, word0), 64'(word0[1:0]), 64'(RES_DONE));
+      expect_equal($sformatf("%s: error (result %08h)", what, word0), 64'(word0[7:4]), 64'(ERR_CHANNEL_RESET));
+    end
+    expect_equal({what, ": tag"}, 64'(word0[31:16]), 64'(words[D_SCAN_TAG][15:0]));
+    read_register(slot_address(slot, 4), count_low, what);
+    read_register(slot_address(slot, 8), count_high, what);
+    expect_equal({what, ": count words"}, {count_high, count_low}, 64'h0);
+
+    // bitmap bytes may be written, but never the count, because lane 0 never gives its last beat
+    count_byte = int'(words[D_COUNT_ADDR]);
+    bitmap_byte = int'(words[D_BITMAP_ADDR]);
+    checks++;
+    foreach (written[address])
+      if (address >= count_byte && address < count_byte + 8) fail({what, ": count word written"});
+      else if (address < bitmap_byte || address >= bitmap_byte + (int'(words[D_ROW_COUNT]) + 7) / 8)
+        fail($sformatf("%s: byte at %07h written outside the bitmap", what, address));
+    written.delete();
+  endtask
+
+  // Sweep a short reset of either channel over the lane starts of an eight-lane scan, and run a
+  // normal eight-lane scan after every point.
+  task automatic check_short_channel_reset();
+    logic [31:0] words [SLOT_WORDS];
+    logic [31:0] normal [SLOT_WORDS];
+    bit          wanted[$], normal_wanted[$];
+    bit          started, missed;
+    int          walk, points, missed_points, missed_inside, tag;
+    int          lengths[5] = '{1, 3, 8, 14, 20};
+    string       what, first_miss;
+    $display("core: check a short channel reset while the lanes of an eight-lane scan start");
+    random_bits(wanted, 40);
+    random_bits(normal_wanted, 40);
+    eight_lane_scan(words, 40, 32'h0200_5000, 32'h0300_5000, 16'h5000);
+    eight_lane_scan(normal, 40, 32'h0200_5100, 32'h0300_5008, 16'h5100);
+
+    // measure the walk from the start of lane 0 to the start of lane 7
+    walk = -1;
+    fork
+      run_scan("eight-lane scan before the sweep", 3, normal, normal_wanted, ERR_NONE, longint'(ones(normal_wanted)), 0,
+               no_bytes);
+      begin
+        wait_lane_zero(started);
+        for (int cycle = 1; started && cycle < 1000 && walk < 0; cycle++) begin
+          @(posedge core_clk);
+          if (lane_start[NUM_LANES - 1]) walk = cycle;
+        end
+      end
+    join
+    checks++;
+    if (walk < NUM_LANES) begin
+      fail($sformatf("lane starts of an eight-lane scan not seen (walk %0d)", walk));
+      return;
+    end
+    $display("core: lane 7 starts %0d cycles after lane 0", walk);
+
+    // The run state is entered as lane 7 is started and samples chan_rst first at the edge that
+    // starts lane 7, so only a reset that ends before that edge is over before the run state.
+    points = 0;
+    missed_points = 0;
+    missed_inside = 0;
+    tag = 32'h5001;
+    first_miss = "";
+    for (int channel = 0; channel < 2; channel++)
+      foreach (lengths[i]) begin
+        int missed_here;
+        missed_here = 0;
+        for (int offset = 0; offset < walk; offset++) begin
+          words[D_SCAN_TAG] = 32'(16'(tag));
+          tag++;
+          short_reset_point(2, words, wanted, channel, offset, lengths[i], missed, what);
+          points++;
+          if (missed) begin
+            missed_points++;
+            missed_here++;
+            if (offset + lengths[i] < walk) missed_inside++;
+            if (first_miss == "") first_miss = what;
+            if (!known_miss_short_reset)
+              fail($sformatf("%s: scan still running %0d cycles after the reset, ended by an abort", what,
+                             RESET_END_LIMIT));
+          end
+          run_scan({what, ": next scan"}, 3, normal, normal_wanted, ERR_NONE, longint'(ones(normal_wanted)), 0,
+                   no_bytes);
+        end
+        $display("core: channel %0d, resets of %0d cycles at %0d offsets: %0d scans ran on", channel, lengths[i], walk,
+                 missed_here);
+      end
+
+    // verdict of the sweep
+    $display("core: %0d of %0d scans ran on after a short channel reset, %0d of them with the reset over %s",
+             missed_points, points, missed_inside, "before lane 7 started");
+    if (first_miss != "") $display("core: first scan that ran on: %s", first_miss);
+    checks++;
+    if (known_miss_short_reset && missed_points != 0) begin
+      known_misses++;
+      $display("KNOWN MISS short_channel_reset_in_start: %0d of %0d scans ran on after a short channel reset",
+               missed_points, points);
+    end else if (known_miss_short_reset)
+      fail("every scan ended with ERR_CHANNEL_RESET after a short channel reset: drop the known miss");
+  endtask
+
   // the core side never answers: the bus gives an error after 64 cycles
   task automatic check_timeout();
     logic [31:0] value;
@@ -1893,11 +2067,13 @@ module ovf_core_tb;
       foreach (names[i]) begin
         if (names[i] == "flush_scans_done") known_miss_flush_count = 1;
         else if (names[i] == "counter_lag") known_miss_lag = 1;
+        else if (names[i] == "short_channel_reset_in_start") known_miss_short_reset = 1;
         else $fatal(1, "FAIL ovf_core_tb: unknown known miss %s", names[i]);
       end
     end
     if (!(only inside {"", "registers", "cases", "combine", "write_stall", "start", "slots", "abort", "lane_error",
-                       "channel", "timeout", "reg_reset", "core_reset", "counters", "flush"}))
+                       "channel", "short_channel_reset_in_start", "timeout", "reg_reset", "core_reset", "counters",
+                       "flush"}))
       $fatal(1, "FAIL ovf_core_tb: no check group named %s", only);
     void'($urandom(seed));
     $display("core: cases %s, seed %0d, write port ready %0d%% of cycles%s", folder, seed, ready_percent,
@@ -1932,6 +2108,7 @@ module ovf_core_tb;
     if (only == "" || only == "abort") begin reset_all(); check_abort(); end
     if (only == "" || only == "lane_error") begin reset_all(); check_lane_error(); end
     if (only == "" || only == "channel") begin reset_all(); check_channel_reset(); end
+    if (only == "" || only == "short_channel_reset_in_start") begin reset_all(); check_short_channel_reset(); end
     if (only == "" || only == "counters") begin reset_all(); check_counters(); end
     if (only == "" || only == "flush") begin reset_all(); check_flush(); end
     if (only == "" || only == "timeout") begin reset_all(); check_timeout(); end

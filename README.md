@@ -51,14 +51,14 @@ Figures below come from the runs recorded in `runs/`, on the commits named there
 8. **Model limits.** The pipeline model with two generators and the fetch port finished its search without error but its liveness proof was stopped at 1,150 s, so only smaller configurations are counted as passes. Neither model covers string end-address updates, writes or timing (`doc/model_pipeline.rst`, `doc/model_protocol.rst`). The pipeline model has not been brought up to the register stages: it still takes issue and grant as one step, and its rule that a request withdrawn by an abort is never counted no longer describes the RTL, where a raised request stays up across an abort and a request is counted when its stage takes it. It has not been run again since the stages.
 9. **Area against the estimates** (`runs/area_cuts.md`, `runs/ooc_stages.md`). Per lane, the predicate unit takes 1,210 LUT sites against 600 estimated, the offset-to-range calculator 814 against 650 and the splitter 729 against 600, and the lane's own start and address logic about 526 more; the network block takes 6,314 against 4,800 for both ports. The register stages between units add about 500 LUT sites and 5,300 flip-flops. The crossbar (971 against 1,600), buffer reader (656 against 700) and core block are within their estimates.
 10. **Rate miss.** `ci_strings_9_empty`, the ci-size case of six 3 us scans, measures 380.3 MB/s against 746.7 MB/s, because the fixed cost of starting a scan and writing its result outweighs its transfer; it is a listed miss in `tests/run_rate.sh`. The 32,768-row case of the same pattern reaches 987.1 MB/s.
-11. **Short channel reset while lanes start** (`doc/design_review.rst`, R-4). A channel reset of about 14 cycles that starts and ends while the scheduler is still starting lanes can leave the scan running until the host aborts it, instead of ending with `ERR_CHANNEL_RESET`. This was worked by hand from the RTL and has no run yet. The review's other writer faults (R-1 to R-3) are fixed and covered by the `writer_stage` and `load_stage` testbenches.
+11. **Scheduler margin.** Alone, the scheduler reaches 178.7, 166.3 and 178.5 MHz on seeds 1 to 3 after the fix of review row R-4 (a short channel reset while lanes start now ends the scan with `ERR_CHANNEL_RESET`), and 163.0 MHz on an extra seed 5; its worst paths run through the extent check (`runs/ooc_stages.md`).
 12. **Test gaps.** The core testbench does not check that SCANS_DONE is exact at the moment a slot reads done, or the counter lag after a CONTROL[3] flush, and no test places an abort inside the two-cycle settle window after a lane start. The lane testbench evaluates IS NULL and IS NOT NULL outside its operator function, so only its TRUE runs would catch a wrong NaN rule there. The register slice testbench checks the release from reset loosely and skips the output comparison in the cycle `rst` changes. The primitive self-test has no case of the 36-bit pseudo dual-port DP16KD shape that the netlist uses, and under Verilator it prints a `%Fatal` line after its PASS line although it exits 0. The register stage testbench runs two-state only, so it cannot see an unknown output after reset.
 13. **Behaviour that relies on the scheduler's checks.** The predicate unit gives no order result for booleans and treats widths 3, 5, 6 and 7 as big-endian only, which is right for every scan the scheduler accepts but not for a lane driven directly. A lane driven directly and restarted after an offset error ends the new scan at once with the old error, because the calculator clears its error only on reset or abort, and two lane starts one cycle apart add the values base twice. Write-packet headers and receive status entries carry unused bits above their defined fields, which nothing reads.
 14. **Arbiter latency.** The round-robin token of the channel arbiter moves up to four places a cycle and stops at the first request; by hand count a lone requester is served about every 10 cycles, which has not been measured. Generators issue whole chunks, so the int64 rate run kept the bus busy 95.8% of the time at commit 46861b3 (`runs/rate_2.md`) and scans at the same 1,022 MB/s at e99fbda.
 15. **Refresh margin in a core reset.** The largest refresh gap around a core reset is 8.21 us against the SDRAM model's 8.31 us limit, because refresh waits for a started request of up to eight bursts.
 16. **Channel activity counters.** The top level counts a write-packet header as an 8-byte word, counts at most one event per cycle when a return and a write word meet, and since the stages counts writes at the stage input, one cycle early, so channel busy can differ slightly from the data cycles on the bus.
 17. **Receive ring read past committed data.** With a broken block-RAM model in the netlist simulation, the ring's reader moved its read pointer 1,943 times while 54 words were committed, which suggests that a corrupt header is not bounded by the commit pointer. It has not been seen with a correct model, and no test plants a corrupt header.
-18. **Specification gaps.** The specification does not say whether the start checks and the drain count toward a scan's cycle counter (the scheduler counts neither), what tag or epoch a slot ended by CONTROL[3] reports, or what slot result word 3 holds after a counter clear during the scan.
+18. **Specification gaps.** The specification does not say whether the start checks and the drain count toward a scan's cycle counter (the scheduler counts neither), what tag or epoch a slot ended by CONTROL[3] reports, what slot result word 3 holds after a counter clear during the scan, or whether a scan runs during its start and header checks. In the RTL a channel reset that ends before the first lane start is not counted against the scan, an abort during the header checks is dropped, and a channel reset wins over an abort pending at the same time.
 
 ## Repository
 

@@ -9,6 +9,7 @@
 | ovf_offsets | first failing offset in row order gives the error | 181.1 / 181.5 / 180.5 MHz | 181.5 / 184.5 / 181.6 MHz | 811 / 814 |
 | ovf_scheduler | SCANS_DONE register, 12-word counter fold, four control paths registered | 170.2 / 168.2 / 165.0 MHz | 174.5 / 170.8 / 173.5 MHz | 1,891 / 1,937 |
 | ovf_net | checksum folds as equality tests, reply banks in flip-flops, receive crossing in 4-byte halves, one fetch counter, registered compares | 165.1 / 167.7 / 166.4 MHz at ea626a4; 169.7 / 158.6 / 158.4 MHz with the load-port fix of e99fbda | 162.7 / 170.6 / 161.2 MHz, with the load-port fix | 6,843 / 6,314 |
+| ovf_scheduler | a channel reset after the first lane start is held until S_RUN ends the scan (review row R-4) | 174.5 / 170.8 / 173.5 MHz | 178.7 / 166.3 / 178.5 MHz; 166.4 and 163.0 MHz on extra seeds 4 and 5 | 1,938 / 1,923 |
 | ovf_splitter | narrower record queue, bounded plan and take queues, shared compares, tail pairing decided at load | 193.3 / 198.3 / 199.8 MHz | 193.1 / 191.9 / 184.7 MHz | 799 / 729 |
 
 The scheduler of commit 657e2d3, which had gained the settle window for the register stages and was not timed alone then, missed 166 MHz on seed 3 (165.0 MHz), where `runs/area_cuts.md` had given 168 to 169 MHz before it. Its worst paths were control paths (the lane error verdict, the range check's compares and the fold position tests), which are now registered.
