@@ -312,6 +312,10 @@ the result of its last run.
        load in flight, so DR-01's load half is not yet shown at the top
        level) and the protocol model's PM-3 and PM-4 (no hold point on one channel's
        writes).
+   * - ``tb/core/ovf_core_tb.sv``
+     - pass, with R-4: a channel reset of 1 to 20 cycles at every cycle of the
+       lane-start walk on both channels ends the scan with
+       ``ERR_CHANNEL_RESET``, and the next scan runs normally
    * - ``tb/core/ovf_writer_stage_tb.sv``, ``tb/net/ovf_load_stage_tb.sv``
      - pass, with R-1 to R-3: a cancel or a reset of either channel at every
        cycle of a scan's result writes and of a load across both channels,

@@ -27,7 +27,7 @@ Figures below come from the runs recorded in `runs/`, on the commits named there
 - The pin and bank plan (`constraints/pins.csv`, generated LPF) and the flow settings pass `flow/check_constraints.py`, which catches eight planted constraint faults (`tests/check_constraints_faults.sh`).
 - The reference model builds every column type with its own code and agrees byte for byte with pyarrow; the ci case set covers 189 of 189 required features and the full set 196 of 196 (`model/selftest.py`, `model/gen_cases.py`).
 - Both Murphi models pass in `make model`: the protocol model with 808,239 states in 19 s and the pipeline model with 195,963 states in 6 s (`runs/make_model.md`). Their findings are rules of the specification.
-- Unit testbenches, each written from the specification by someone other than the unit's author, pass at commit e99fbda (the lane testbench again at ed1055b, 669 runs): crossbar (84 streams, 2,230 beats), core block (14,034 checks, among them the performance counters against the lag bound, SCANS_DONE, slot result word 3 and the CONTROL[3] flush), MAC, write packet FIFO (the Gray step of the packet count asserted on every step), memory channel with the SDRAM model (98.4% sequential read efficiency, worst write wait 1.944 us behind 16 KB of queued reads, refresh at its interval through a 20 us core reset), lane compute, buffer reader (386 scans), register slice and register stage, and the result writer and load port behind their stages with a cancel or channel reset at every cycle.
+- Unit testbenches, each written from the specification by someone other than the unit's author, pass at commit e99fbda (the lane testbench again at ed1055b, 669 runs): crossbar (84 streams, 2,230 beats), core block (among them the performance counters against the lag bound, SCANS_DONE, slot result word 3, the CONTROL[3] flush, and at commit 31d8bc7 74,369 checks with a short channel reset swept over the lane starts), MAC, write packet FIFO (the Gray step of the packet count asserted on every step), memory channel with the SDRAM model (98.4% sequential read efficiency, worst write wait 1.944 us behind 16 KB of queued reads, refresh at its interval through a 20 us core reset), lane compute, buffer reader (386 scans), register slice and register stage, and the result writer and load port behind their stages with a cancel or channel reset at every cycle.
 - Rates measured at the lane (`tb/lane/ovf_lane_tb.sv`): int8 8 rows per cycle, int64 1 row per cycle (8 bytes), strings of up to 4 bytes 2 rows per cycle, strings alternating 9 bytes and empty 1 row per cycle, so two rows take two beats.
 - Rates of the whole design in Verilator (`make rate`, `runs/rate_3.md`, commit e99fbda): a one-column int64 scan of 131,072 rows runs at 1,022 MB/s over 135 refresh intervals, strings of nine bytes at 807 MB/s, one port loads 1,500-byte frames at 118.986 MB/s of payload (line rate), and both ports keep line rate while an eight-lane scan takes 780 MB/s with the SDRAM data bus busy 97.6% of the time. Eleven of twelve figures meet their bars; the miss is listed below.
 - Units timed alone with `flow/ooc.sh` at a third above their clock (166 MHz core, 177 MHz SDRAM controller): crossbar 190 to 211 MHz and buffer reader 190 to 195 MHz on three seeds each, result writer 179 to 186 MHz, SDRAM controller 192 to 203 MHz and MAC layer 172 to 190 MHz (`runs/area_cuts.md`); lane compute 168.5 to 175.7 MHz, splitter 184.7 to 193.1 MHz, offset calculator 181.5 to 184.5 MHz, scheduler 170.8 to 174.5 MHz and channel arbiter 188.5 to 203.7 MHz on three seeds each after the register stages (`runs/ooc_stages.md`).
@@ -37,11 +37,11 @@ Figures below come from the runs recorded in `runs/`, on the commits named there
 - Line coverage of the RTL by the unit testbenches and the ci form of the top-level testbench is 98.7% of 3,833 lines against the release bar of 90% (`tests/coverage.sh` at commit ed1055b).
 - CI plants faults drawn into `tests/faults/faults.csv` and catches each live row; one row was shown equivalent and stays listed.
 - `make ci` passes in a fresh clone with an empty HOME in 16 min 35 s at commit ed1055b, on this machine while a place-and-route run and other jobs shared it; whole-design synthesis and the planted-fault runs are the longest steps.
-- The whole design packs into 68,476 of 83,640 LUT sites (81.9%), 52,408 flip-flops (62%), 136 of 208 block RAMs, 2 PLLs and 149 pins at commit ac5b1a5, and the static placer legalises it on the committed seed (`runs/pnr_full_4.md`).
+- The whole design packs into 67,143 of 83,640 LUT sites (80.3%), 53,142 flip-flops (63.5%), 136 of 208 block RAMs, 2 PLLs and 149 pins at commit 1febc9d, and the static placer legalises the netlist of commit 657e2d3 on the committed seed (`runs/pnr_full_4.md`).
 
 ### Known issues
 
-1. **The full design does not route or meet its clocks, and fills more than planned.** It packs into 68,476 of 83,640 LUT sites (81.9%) at commit ac5b1a5 against the requirements' 65%. On seed 1 the static placer legalises it, but no router has finished: router2's overused wires level off near 33,000 to 37,000 and then rise again, with or without timing weights, and router1 was still routing when this was written (`runs/pnr_full_4.md`). So no routed Fmax, worst path, hold figure, crossing delay or bitstream exists, and `make release` has not been run. After the register stages between units, nextpnr's estimates before routing (commit 657e2d3) are 69.6 MHz for core_clk against 125 MHz, 92.7 MHz for sdram_clk against 133.33 MHz, and above target for both receive clocks and clk50, while every unit alone meets a third above its clock. The congestion is spread over the whole die, so the next step is area. The floorplan of `flow/floorplan.py` is not applied: its logic regions keep the static placer from finishing legalisation, and binding the reorder-buffer halves to opposite sides of each row gave a worse estimate than free placement (44.5 against 52.5 MHz for core_clk).
+1. **The full design does not route or meet its clocks, and fills more than planned.** It packs into 67,143 of 83,640 LUT sites (80.3%) at commit 1febc9d against the requirements' 65%. On seed 1 the static placer legalises it, but no router has finished: router2's overused wires level off near 33,000 to 37,000 and then rise again, with or without timing weights, and router1 was still routing when this was written (`runs/pnr_full_4.md`). So no routed Fmax, worst path, hold figure, crossing delay or bitstream exists, and `make release` has not been run. After the register stages between units, nextpnr's estimates before routing (commit 657e2d3) are 69.6 MHz for core_clk against 125 MHz, 92.7 MHz for sdram_clk against 133.33 MHz, and above target for both receive clocks and clk50, while every unit alone meets a third above its clock. The congestion is spread over the whole die, so the next step is area. The floorplan of `flow/floorplan.py` is not applied: its logic regions keep the static placer from finishing legalisation, and binding the reorder-buffer halves to opposite sides of each row gave a worse estimate than free placement (44.5 against 52.5 MHz for core_clk).
 2. **Lists with nullable elements are not built.** The lane refuses a list with `elem_nullable` (and its `KIND_ELEMVALID` partner) with `ERR_TYPE`. The lane testbench reports these 45 runs as known misses and fails if they start to pass, and the top-level testbench expects `ERR_TYPE` for them. The case feature `wide_scan` is met only by scans that include such a list, so no combined result of six or more lanes is checked end to end.
 3. **Not built yet:** the MDIO master, ICMP echo, the flash controller with the parameter block and the golden-image guard, and the PROGRAMN drive. Their pins are held at idle levels (MDC low, MDIO and PROGRAMN released, flash chip select high).
 4. **Top-level testbench misses.** Three of its 38 cases are listed known misses in `tests/run_top.sh` (`runs/top_tb_ci.md`): the protocol model's cases PM-3 and PM-4 cannot be staged without a point that holds one channel's writes, and `sdram_reset_mid_load` never meets a load in flight. The ci form replays 14 of the 39 case files; the struct, string-sharing and refusal case files run only at the unit level.
