@@ -36,12 +36,12 @@ Figures below come from the runs recorded in `runs/`, on the commits named there
 - The four-state Icarus run of the whole top level shows no unknown value on any control output after reset (`tests/four_state.sh`, commit e99fbda).
 - Line coverage of the RTL by the unit testbenches and the ci form of the top-level testbench is 98.7% of 3,833 lines against the release bar of 90% (`tests/coverage.sh` at commit ed1055b).
 - CI plants faults drawn into `tests/faults/faults.csv` and catches each live row; one row was shown equivalent and stays listed.
-- `make ci` passes in a fresh clone with an empty HOME in 16 min 35 s at commit ed1055b, on this machine while a place-and-route run and other jobs shared it; whole-design synthesis and the planted-fault runs are the longest steps.
+- `make ci` passes in a fresh clone with an empty HOME in 19 min 14 s at commit 1e6588a, on this machine while two place-and-route runs and other jobs shared it; whole-design synthesis and the planted-fault runs are the longest steps.
 - The whole design packs into 67,143 of 83,640 LUT sites (80.3%), 53,142 flip-flops (63.5%), 136 of 208 block RAMs, 2 PLLs and 149 pins at commit 1febc9d, and the static placer legalises the netlist of commit 657e2d3 on the committed seed (`runs/pnr_full_4.md`).
 
 ### Known issues
 
-1. **The full design does not route or meet its clocks, and fills more than planned.** It packs into 67,143 of 83,640 LUT sites (80.3%) at commit 1febc9d against the requirements' 65%. On seed 1 the static placer legalises it, but no router has finished: router2's overused wires level off near 33,000 to 37,000 and then rise again, with or without timing weights, and router1 was still routing when this was written (`runs/pnr_full_4.md`). So no routed Fmax, worst path, hold figure, crossing delay or bitstream exists, and `make release` has not been run. After the register stages between units, nextpnr's estimates before routing (commit 657e2d3) are 69.6 MHz for core_clk against 125 MHz, 92.7 MHz for sdram_clk against 133.33 MHz, and above target for both receive clocks and clk50, while every unit alone meets a third above its clock. The congestion is spread over the whole die, so the next step is area. The floorplan of `flow/floorplan.py` is not applied: its logic regions keep the static placer from finishing legalisation, and binding the reorder-buffer halves to opposite sides of each row gave a worse estimate than free placement (44.5 against 52.5 MHz for core_clk).
+1. **The full design does not route or meet its clocks, and fills more than planned.** It packs into 67,143 of 83,640 LUT sites (80.3%) at commit 1febc9d against the requirements' 65%. On seed 1 the static placer legalises it, but no router has finished: router2's overused wires level off near 33,000 to 37,000 and then rise again, with or without timing weights, and router1 was still routing when this was written, with 95,655 of 311,278 arcs left after two hours (`runs/pnr_full_4.md`). So no routed Fmax, worst path, hold figure, crossing delay or bitstream exists, and `make release` has not been run. After the register stages between units, nextpnr's estimates before routing (commit 657e2d3) are 69.6 MHz for core_clk against 125 MHz, 92.7 MHz for sdram_clk against 133.33 MHz, and above target for both receive clocks and clk50, while every unit alone meets a third above its clock. The congestion is spread over the whole die, so the next step is area. The floorplan of `flow/floorplan.py` is not applied: its logic regions keep the static placer from finishing legalisation, and binding the reorder-buffer halves to opposite sides of each row gave a worse estimate than free placement (44.5 against 52.5 MHz for core_clk).
 2. **Lists with nullable elements are not built.** The lane refuses a list with `elem_nullable` (and its `KIND_ELEMVALID` partner) with `ERR_TYPE`. The lane testbench reports these 45 runs as known misses and fails if they start to pass, and the top-level testbench expects `ERR_TYPE` for them. The case feature `wide_scan` is met only by scans that include such a list, so no combined result of six or more lanes is checked end to end.
 3. **Not built yet:** the MDIO master, ICMP echo, the flash controller with the parameter block and the golden-image guard, and the PROGRAMN drive. Their pins are held at idle levels (MDC low, MDIO and PROGRAMN released, flash chip select high).
 4. **Top-level testbench misses.** Three of its 38 cases are listed known misses in `tests/run_top.sh` (`runs/top_tb_ci.md`): the protocol model's cases PM-3 and PM-4 cannot be staged without a point that holds one channel's writes, and `sdram_reset_mid_load` never meets a load in flight. The ci form replays 14 of the 39 case files; the struct, string-sharing and refusal case files run only at the unit level.

@@ -51,7 +51,7 @@ Routing of the same placement:
 |---|---|---|
 | timing-driven | router2, 4 threads | overused wires 110,094, 72,014, 52,951, 43,750, 39,936, 37,654, 37,212, 38,455, 40,196 in iterations 1 to 9, rising again, stopped |
 | `--no-tmdriv` | router2, 4 threads | 109,466, 67,434, 46,968, 37,763, 34,412, 33,414, 33,574, 35,169, 37,342 in iterations 1 to 9, stopped |
-| timing-driven | router1 (the committed flow) | 311,278 arcs; 257,724 left after 367 s, 195,139 after 988 s, 132,157 after 3,020 s, 102,489 after 6,210 s (515,000 iterations), still running when this was written |
+| timing-driven | router1 (the committed flow) | 311,278 arcs; 257,724 left after 367 s, 195,139 after 988 s, 132,157 after 3,020 s, 102,489 after 6,210 s, 95,655 after 7,627 s (545,000 iterations), still running when this was written |
 
 Without timing weights router2 levels off at the same overuse, so the shortage is in the wires themselves, not in the criticality that router2 gives long paths.
 
@@ -59,4 +59,4 @@ Without timing weights router2 levels off at the same overuse, so the shortage i
 
 ## What failed and the next step
 
-No run finished routing, so there is still no routed Fmax, worst path, hold figure or crossing delay. The congestion is general, not local, and the device is 82% full in LUT sites against the requirements' 65%, so the next step is area: the predicate unit (1,210 sites against 600 per lane), the network block (about 6,300 against 4,800) and the splitter and offset calculator are over their estimates by about 11,000 sites in all. Router1 is the only router whose unrouted count kept falling in every run, but more slowly each hour. A router1 run on the netlist of commit 1febc9d, which packs into 67,143 LUT sites (80.3%) after the splitter and network block cuts, was started on the committed seed as this record was written.
+No run finished routing, so there is still no routed Fmax, worst path, hold figure or crossing delay. The congestion is general, not local, and the device is 82% full in LUT sites against the requirements' 65%, so the next step is area: the predicate unit (1,210 sites against 600 per lane), the network block (about 6,300 against 4,800) and the splitter and offset calculator are over their estimates by about 11,000 sites in all. Router1 is the only router whose unrouted count kept falling in every run, but more slowly each hour. A router1 run on the netlist of commit 1febc9d, which packs into 67,143 LUT sites (80.3%) after the splitter and network block cuts, was started on the committed seed as this record was written. Its estimates after placement are 71.23 MHz for core_clk, 95.67 MHz for sdram_clk, 185.39 and 153.92 MHz for the receive clocks and 179.05 MHz for clk50, and router1 had 240,021 arcs left after 374 s, against 257,724 after 367 s on the netlist of 657e2d3.
