@@ -2,9 +2,7 @@
 
 module ovf_scheduler
   import ovf_pkg::*;
-#(
-  parameter int LANE_STAGES = 1   // register stages each way between the scheduler and a lane
-) (
+(
   input  logic        clk,
   input  logic        rst,
 
@@ -267,27 +265,19 @@ module ovf_scheduler
                       state == S_LANE_CHECK || state == S_RUN ||
                       ((state == S_RANGE || state == S_CHECKED) && range_check != 2'd0);
 
-  // A lane's idle and error reach the scheduler LANE_STAGES cycles late, and its start pulse reaches
-  // the lane LANE_STAGES cycles late, so for the start cycle and 2 x LANE_STAGES cycles after it the
+  // A lane's idle and error reach the scheduler a cycle late, through the top level's register, and
+  // its start pulse reaches the lane a cycle late, so for the start cycle and two cycles after it the
   // scheduler still sees the lane as it was before the start. Mark those cycles as settling, so that a
   // stale idle is never taken for a drained lane and a stale error never ends the new scan.
   logic [7:0] lane_settling;
+  logic [1:0][7:0] start_history;
 
-  if (LANE_STAGES == 0) begin : g_no_stages
-    assign lane_settling = lane_start;
-  end else begin : g_stages
-    logic [2*LANE_STAGES-1:0][7:0] start_history;
-
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst) start_history <= '0;
-      else     start_history <= (2*LANE_STAGES*8)'({start_history, lane_start});
-    end
-
-    always_comb begin
-      lane_settling = lane_start;
-      for (int stage = 0; stage < 2 * LANE_STAGES; stage++) lane_settling = lane_settling | start_history[stage];
-    end
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) start_history <= '0;
+    else     start_history <= {start_history[0], lane_start};
   end
+
+  assign lane_settling = lane_start | start_history[0] | start_history[1];
 
   // A lane holds its error until the cycle after its next start, so only lanes started by this scan
   // count, and not while they settle.

@@ -49,7 +49,7 @@ module ovf_chan_arb
   // read its size, check the room under the read cap, and offer the grant.
   // The search passes a one-hot token around the requesters, up to STEP
   // places a cycle, and stops at the first valid request, which gives
-  // round-robin order. Requests reach the arbiter through a register slice,
+  // round-robin order. Requests reach the arbiter through a register stage,
   // one cycle after the requester raises them, so a token that moved two
   // places a cycle often passed a request just before it arrived and took
   // 13 cycles to come back. Four places a cycle halve that wait.

@@ -109,14 +109,14 @@ module ovf_top
   // synchronous one, while the stages take it asynchronously to drop their
   // ready outputs in the first cycle of the reset.
   /* verilator lint_off SYNCASYNCNET */
-  logic [1:0] slice_rst;
+  logic [1:0] stage_rst;
 
-  for (genvar channel = 0; channel < 2; channel++) begin : g_slices
-    assign slice_rst[channel] = unit_rst[RST_MEM0 + channel] | chan_rst[channel];
+  for (genvar channel = 0; channel < 2; channel++) begin : g_stages
+    assign stage_rst[channel] = unit_rst[RST_MEM0 + channel] | chan_rst[channel];
 
     for (genvar requester = 0; requester < READERS; requester++) begin : g_read
-      ovf_reg_stage #(.W($bits(rd_req_t))) u_slice (
-        .clk(core_clk), .rst(slice_rst[channel]),
+      ovf_reg_stage #(.W($bits(rd_req_t))) u_stage (
+        .clk(core_clk), .rst(stage_rst[channel]),
         .in_valid(rd_req_valid[channel][requester]), .in_ready(rd_req_ready[channel][requester]),
         .in_data(rd_req[channel][requester]), .out_valid(arb_req_valid[channel][requester]),
         .out_ready(arb_req_ready[channel][requester]), .out_data(arb_req[channel][requester])
@@ -124,8 +124,8 @@ module ovf_top
     end
 
     for (genvar writer = 0; writer < 3; writer++) begin : g_write
-      ovf_reg_stage #(.W($bits(wr_entry_t))) u_slice (
-        .clk(core_clk), .rst(slice_rst[channel]),
+      ovf_reg_stage #(.W($bits(wr_entry_t))) u_stage (
+        .clk(core_clk), .rst(stage_rst[channel]),
         .in_valid(wr_valid[channel][writer]), .in_ready(wr_ready[channel][writer]),
         .in_data(wr_data[channel][writer]), .out_valid(arb_wr_valid[channel][writer]),
         .out_ready(arb_wr_ready[channel][writer]), .out_data(arb_wr_data[channel][writer])
@@ -171,7 +171,7 @@ module ovf_top
   // stage per lane pair, placed beside its block-RAM row. Every output of the
   // scheduler is delayed alike, so a lane sees the descriptor, range and epoch
   // of its own start pulse. The channel resets take the same stage on their way
-  // to the readers, which is safe because the slices in front of the arbiters
+  // to the readers, which is safe because the stages in front of the arbiters
   // refuse requests while their channel is in reset.
   for (genvar row = 0; row < NUM_LANES / 2; row++) begin : g_row_stage
     logic    [1:0]                    ret_valid_held, start, chan_reset;
@@ -358,7 +358,7 @@ module ovf_top
 
   assign results_quiet = results_idle && slice_result_valid == '0;
 
-  ovf_scheduler #(.LANE_STAGES(1)) u_scheduler (
+  ovf_scheduler u_scheduler (
     .clk(core_clk), .rst(unit_rst[RST_SCHEDULER]), .reg_valid(core_reg_valid), .reg_req(core_reg_req),
     .reg_rsp_valid(core_reg_rsp_valid), .reg_rsp(core_reg_rsp), .slot_busy,
     .desc_addr(desc_core_addr), .desc_data(desc_core_data),
@@ -451,10 +451,10 @@ module ovf_top
       localparam int SOURCE = requester < NUM_GEN ? requester / 3 : RST_NET;
 
       always @(posedge core_clk) begin
-        if ((unit_rst[SOURCE] || slice_rst[channel]) && rd_req_valid[channel][requester]
+        if ((unit_rst[SOURCE] || stage_rst[channel]) && rd_req_valid[channel][requester]
             && rd_req_ready[channel][requester])
           $error("ovf_top: read request of requester %0d taken on channel %0d in reset", requester, channel);
-        if (slice_rst[channel] && arb_req_valid[channel][requester] && arb_req_ready[channel][requester])
+        if (stage_rst[channel] && arb_req_valid[channel][requester] && arb_req_ready[channel][requester])
           $error("ovf_top: read request of requester %0d granted on channel %0d in reset", requester, channel);
       end
     end
@@ -463,7 +463,7 @@ module ovf_top
       localparam int SOURCE = writer < 2 ? RST_NET : RST_WRITER;
 
       always @(posedge core_clk) begin
-        if ((unit_rst[SOURCE] || slice_rst[channel]) && wr_valid[channel][writer] && wr_ready[channel][writer])
+        if ((unit_rst[SOURCE] || stage_rst[channel]) && wr_valid[channel][writer] && wr_ready[channel][writer])
           $error("ovf_top: write word of writer %0d taken on channel %0d in reset", writer, channel);
       end
     end
