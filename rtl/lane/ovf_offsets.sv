@@ -95,21 +95,24 @@ module ovf_offsets
 
   // register the group
   // Offsets at or above 2^29 always end past memory, so only their low 29 bits are subtracted
-  // and multiplied. The high bits are kept apart for the order of the two offsets of a pair.
+  // and multiplied. The high bits are only kept as flags.
   // When the second offset of a pair falls, the first one passes through again on its own in
   // place of the next group, so that its range is checked as well. The scan ends at that pair
   // either way, so the group dropped here never matters.
-  logic        s1_valid, s1_start, s1_pair, s1_last, s1_fall, s1_again;
-  logic [2:0]  s1_a_high, s1_b_high;
+  logic        s1_valid, s1_start, s1_pair, s1_last, s1_fall, s1_again, s1_a_big, s1_b_big;
+  logic        s1_may_fall;
   logic [28:0] s1_a, s1_b;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
-      s1_valid <= 1'b0;
-      s1_again <= 1'b0;
+      s1_valid    <= 1'b0;
+      s1_again    <= 1'b0;
+      s1_may_fall <= 1'b0;
     end else begin
-      s1_valid <= take || s1_fall;
-      s1_again <= s1_fall;
+      s1_valid    <= take || s1_fall;
+      s1_again    <= s1_fall;
+      // settle the fall conditions that do not need the subtraction
+      s1_may_fall <= take && !s1_fall && take_pair && word_data[63:61] == 3'd0;
     end
     if (s1_fall) begin
       s1_start <= 1'b0;
@@ -118,35 +121,35 @@ module ovf_offsets
       s1_start <= first_pending;
       s1_pair  <= take_pair;
       s1_last  <= take_pair ? left_two : left_one;
-      s1_a      <= take_a[28:0];
-      s1_a_high <= take_a[31:29];
-      s1_b      <= word_data[60:32];
-      s1_b_high <= word_data[63:61];
+      s1_a     <= take_a[28:0];
+      s1_a_big <= take_a[31:29] != 3'd0;
+      s1_b     <= word_data[60:32];
+      s1_b_big <= word_data[63:61] != 3'd0;
     end
   end
 
   // subtract and start the multiply
   // The borrow of each subtraction is the order check. A large offset fails the range check on
-  // its own, and so does every group behind it, so only the offsets of a pair are compared in
-  // full. A first offset that passes through again lies above its predecessor, so it never
-  // fails the order check.
+  // its own, and so does every group behind it, so the subtractions take only the low 29 bits.
+  // A pair with a large second offset never falls, because that offset fails the range check in
+  // the same cycle. A pair with only its first offset large always falls, so that the first one
+  // passes through again and fails its own range check. A first offset that passes through
+  // again lies above its predecessor, so it never fails the order check.
   logic [28:0] previous, s1_max;
-  logic        s1_a_big, s1_big;
+  logic        s1_big;
   // The high bits of a difference only reach its borrow.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [29:0] s1_diff0;
-  logic [32:0] s1_diff1;
+  logic [29:0] s1_diff0, s1_diff1;
   /* verilator lint_on UNUSEDSIGNAL */
   assign s1_max   = s1_pair ? s1_b : s1_a;
-  assign s1_a_big = s1_a_high != 3'd0;
-  assign s1_big   = s1_pair ? s1_b_high != 3'd0 : s1_a_big;
+  assign s1_big   = s1_pair ? s1_b_big : s1_a_big;
   assign s1_diff0 = {1'b0, s1_a} - {1'b0, previous};
-  assign s1_diff1 = {1'b0, s1_b_high, s1_b} - {1'b0, s1_a_high, s1_a};
-  assign s1_fall  = s1_valid && s1_pair && s1_diff1[32];
+  assign s1_diff1 = {1'b0, s1_b} - {1'b0, s1_a};
+  assign s1_fall  = s1_may_fall && (s1_a_big || s1_diff1[29]);
 
   logic        s2_valid, s2_start, s2_pair, s2_last, s2_order, s2_fall, s2_again, s2_big;
   logic [27:0] s2_len0, s2_len1;
-  logic [30:0] s2_low;
+  logic [28:0] s2_one, s2_two;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -165,14 +168,25 @@ module ovf_offsets
       s2_fall  <= s1_fall;
       s2_again <= s1_again;
       s2_big   <= s1_big;
-      s2_low   <= (width[0] ? {2'd0, s1_max} : 31'd0) + (width[1] ? {1'd0, s1_max, 1'b0} : 31'd0);
     end
   end
 
+  // Copy the maximum once for each low width bit. The copy of a clear bit is held at zero by the
+  // flip-flop reset, so the low partial product adds two registers with no logic in front.
+  always_ff @(posedge clk) begin
+    s2_one <= width[0] ? s1_max : 29'd0;
+    s2_two <= width[1] ? s1_max : 29'd0;
+  end
+
+  // form the low partial product, and the high one with the base
   // The group maximum stays in previous until the next group moves up, so the high partial
   // product is taken from there. An element width of 1 to 8 never sets bits 2 and 3 together.
+  // A sum of 2^29 or more is only kept as a flag, because its end lies past memory.
   logic [31:0] s2_high;
-  assign s2_high = width[3] ? {previous, 3'b0} : width[2] ? {1'b0, previous, 2'b0} : 32'd0;
+  logic [29:0] s2_low_sum, s2_high_sum;
+  assign s2_high     = width[3] ? {previous, 3'b0} : width[2] ? {1'b0, previous, 2'b0} : 32'd0;
+  assign s2_low_sum  = {1'b0, s2_one} + {1'b0, s2_two[27:0], 1'b0};
+  assign s2_high_sum = {1'b0, s2_high[28:0]} + {2'd0, values_base};
 
   // classify lengths for the splitter and against the constants
   typedef struct packed {
@@ -187,20 +201,25 @@ module ovf_offsets
   } entry_t;
 
   // Hold the beat capacity in a register, as the element width only changes between scans.
-  logic [4:0] cap_rows;
+  logic [1:0] capacity_shift;
 
   always_ff @(posedge clk) begin
-    cap_rows <= 5'd1 << cap_shift;
+    capacity_shift <= cap_shift;
   end
 
   // The classes share one zero test of the high length bits. A small row takes at most half a
-  // beat, and an empty row counts as small.
+  // beat, and an empty row counts as small. A beat holds 2^capacity_shift rows, so the tests
+  // against the powers of two cover both capacity classes.
   function automatic logic [3:0] row_class(input logic [27:0] length, input logic [2:0] half_rows);
-    logic high_zero, zero, fits, fits_two, small_row;
+    logic       high_zero, zero, fits, fits_two, small_row;
+    logic [4:0] at_most;
+    logic [3:0] at_most_two;
     high_zero = length[27:5] == 23'd0;
     zero      = high_zero && length[4:0] == 5'd0;
-    fits      = high_zero && (length[4:0] <= cap_rows);
-    fits_two  = high_zero && (length[4:0] <= {cap_rows[3:0], 1'b0});
+    for (int k = 0; k < 5; k++) at_most[k] = length[4:0] >> k == 5'd0 || length[4:0] == 5'd1 << k;
+    at_most_two = at_most[4:1];
+    fits      = high_zero && at_most[3'(capacity_shift)];
+    fits_two  = high_zero && at_most_two[capacity_shift];
     small_row = high_zero && length[4:3] == 2'd0 && length[2:0] <= half_rows;
     return {fits_two, small_row, fits, zero};
   endfunction
@@ -221,15 +240,18 @@ module ovf_offsets
       a_short <= !by_length;
     end
     if (settle) begin
-      limit_a <= {const_a[27:6] & {22{!a_short}}, const_a[5:0]};
-      limit_b <= const_b[27:0];
+      limit_a[5:0] <= const_a[5:0];
+      limit_b      <= const_b[27:0];
     end
+    // clear the high bits of A by the flip-flop reset
+    if (a_short) limit_a[27:6] <= '0;
+    else if (settle) limit_a[27:6] <= const_a[27:6];
   end
 
   // Compare by subtraction, because a borrow maps to one carry chain. Equality is a zero test of
-  // the difference, which is split over the register behind, because the whole test does not
-  // fit behind the chain in one cycle.
-  function automatic logic [3:0] length_flags(input logic [27:0] length);
+  // the difference, which is split in four over the register behind, because the whole test does
+  // not fit behind the chain in one cycle.
+  function automatic logic [5:0] length_flags(input logic [27:0] length);
     logic [28:0] to_a;
     // Only the borrow of the second difference is read.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -237,17 +259,19 @@ module ovf_offsets
     /* verilator lint_on UNUSEDSIGNAL */
     to_a = {1'b0, length} - {1'b0, limit_a};
     to_b = {1'b0, limit_b} - {1'b0, length};
-    return {!b_large && to_b[28], to_a[27:14] == 14'd0, to_a[13:0] == 14'd0, a_large || to_a[28]};
+    return {!b_large && to_b[28], to_a[27:21] == 7'd0, to_a[20:14] == 7'd0, to_a[13:7] == 7'd0,
+            to_a[6:0] == 7'd0, a_large || to_a[28]};
   endfunction
 
-  logic [3:0] s2_flags0, s2_flags1;
+  logic [5:0] s2_flags0, s2_flags1;
   assign s2_flags0 = length_flags(s2_len0);
   assign s2_flags1 = length_flags(s2_len1);
 
   logic        s3_valid, s3_start, s3_order, s3_fall, s3_again, s3_big;
   entry_t      s3_entry;
-  logic [1:0]  s3_zero0, s3_zero1;
-  logic [31:0] s3_product;
+  logic [3:0]  s3_zero0, s3_zero1;
+  logic [28:0] s3_low, s3_high;
+  logic        s3_low_big, s3_high_big;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -267,19 +291,22 @@ module ovf_offsets
       s3_entry.len1   <= s2_len1;
       s3_entry.class0 <= row_class(s2_len0, half);
       s3_entry.class1 <= row_class(s2_len1, half);
-      s3_entry.flags0 <= {s2_flags0[3], 1'b0, s2_flags0[0]};
-      s3_entry.flags1 <= {s2_flags1[3], 1'b0, s2_flags1[0]};
-      s3_zero0   <= s2_flags0[2:1];
-      s3_zero1   <= s2_flags1[2:1];
-      s3_product <= {1'b0, s2_low} + s2_high;
+      s3_entry.flags0 <= {s2_flags0[5], 1'b0, s2_flags0[0]};
+      s3_entry.flags1 <= {s2_flags1[5], 1'b0, s2_flags1[0]};
+      s3_zero0   <= s2_flags0[4:1];
+      s3_zero1   <= s2_flags1[4:1];
+      s3_low      <= s2_low_sum[28:0];
+      s3_low_big  <= s2_low_sum[29] || s2_two[28];
+      s3_high     <= s2_high_sum[28:0];
+      s3_high_big <= s2_high_sum[29] || s2_high[31:29] != 3'd0;
     end
   end
 
-  // add the base and check the range, where an end of exactly 2^28 is allowed
+  // add the partial sums and check the range, where an end of exactly 2^28 is allowed
   logic        s4_valid, s4_start, s4_order, s4_fall, s4_again, s4_range, s4_last;
   logic [27:0] s4_addr;
   logic [29:0] s3_end;
-  assign s3_end = {1'b0, s3_product[28:0]} + {2'd0, values_base};
+  assign s3_end = {1'b0, s3_low} + {1'b0, s3_high};
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -294,7 +321,7 @@ module ovf_offsets
       s4_again <= s3_again;
       s4_last  <= s3_entry.last;
       s4_addr  <= s3_end[27:0];
-      s4_range <= s3_big || s3_product[31:29] != 3'd0 || s3_end[29]
+      s4_range <= s3_big || s3_low_big || s3_high_big || s3_end[29]
                || (s3_end[28] && s3_end[27:0] != 28'd0);
     end
   end
@@ -324,16 +351,25 @@ module ovf_offsets
   end
 
   // store lengths in two block RAMs
-  entry_t     memory [DEPTH];
+  // A write never meets a read of the same entry, because the space check keeps at least one
+  // entry free. Tell Yosys so, or it adds collision logic around the block RAMs.
+  (* no_rw_check *) entry_t memory [DEPTH];
   logic [8:0] write_pointer, read_pointer;
   logic [9:0] stored;
   logic       read, q_valid, stored_any;
   entry_t     q;
-  logic [9:0] stored_up, stored_down;
+  logic [9:0] stored_step;
 
-  // prepare both counts early, because the read decision arrives late
-  assign stored_up   = stored + 10'd1;
-  assign stored_down = stored - 10'd1;
+  // Prepare the count step early, because the read decision arrives late. It only applies when
+  // a push and a read do not cancel.
+  assign stored_step = stored + (push ? 10'd1 : 10'h3ff);
+
+  // Step the pointers through all 512 addresses in a fixed order, without a carry chain. The
+  // shift register feeds back bits 8 and 4, and the zero test of bits 7 to 0 adds the all-zero
+  // state to its cycle.
+  function automatic logic [8:0] next_address(input logic [8:0] address);
+    return {address[7:0], address[8] ^ address[4] ^ (address[7:0] == 8'd0)};
+  endfunction
 
   // Write each group a cycle ahead of its checks, and count it as stored only when it passes
   // them. After a failed check nothing more is stored until the next start.
@@ -344,8 +380,8 @@ module ovf_offsets
 
   always_comb begin
     write_entry           = s3_entry;
-    write_entry.flags0[1] = !a_large && s3_zero0 == 2'b11;
-    write_entry.flags1[1] = !a_large && s3_zero1 == 2'b11;
+    write_entry.flags0[1] = !a_large && s3_zero0 == 4'hf;
+    write_entry.flags1[1] = !a_large && s3_zero1 == 4'hf;
   end
 
   always_ff @(posedge clk) begin
@@ -379,12 +415,12 @@ module ovf_offsets
       len_valid     <= 1'b0;
       held_valid    <= 1'b0;
     end else begin
-      if (write) write_pointer <= write_pointer + 9'd1;
-      if (read) read_pointer <= read_pointer + 9'd1;
-      if (push && !read) stored <= stored_up;
-      else if (read && !push) stored <= stored_down;
-      stored_any <= push || (read ? stored_down != 10'd0 : stored != 10'd0);
-      space      <= stored <= 10'(DEPTH - 8);
+      if (write) write_pointer <= next_address(write_pointer);
+      if (read) read_pointer <= next_address(read_pointer);
+      if (push != read) stored <= stored_step;
+      stored_any <= push || stored[9:1] != 9'd0 || (stored[0] && !read);
+      // room while at most DEPTH - 8 are stored
+      space      <= !stored[9] && (stored[8:3] != 6'h3f || stored[2:0] == 3'd0);
       q_valid    <= read || (q_valid && !move_held);
       if (move_head) len_valid <= held_valid;
       if (move_held) held_valid <= q_valid;
@@ -392,6 +428,18 @@ module ovf_offsets
     if (move_head) head <= held;
     if (move_held) held <= q;
   end
+
+`ifndef SYNTHESIS
+  // flag a write over an entry that was not read yet
+  logic [9:0] unread;
+
+  always_ff @(posedge clk) begin
+    if (rst || start) unread <= '0;
+    else unread <= unread + 10'(write) - 10'(read);
+    if (!rst && !start && write && unread == 10'(DEPTH))
+      $error("ovf_offsets: write over an unread entry at %0h", write_pointer);
+  end
+`endif
 
   assign len_head       = head;
   assign len_next_valid = held_valid;
