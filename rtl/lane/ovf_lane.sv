@@ -147,7 +147,8 @@ module ovf_lane
   end
 
   // sequence the start
-  logic [5:0] step;
+  // walk[k] is set in the cycle k + 2 after start and times the range sums below.
+  logic [10:0] walk;
 
   always_ff @(posedge clk) begin
     if (rst || abort) begin
@@ -164,9 +165,9 @@ module ovf_lane
       phase_ends     <= phase_go;
     end
     if (rst || abort || start) begin
-      step <= '0;
+      walk <= '0;
     end else begin
-      step <= {step[4:0], phase_check};
+      walk <= {walk[9:0], phase_decode};
     end
     type_bad   <= type_error;
     count_zero <= count == 32'd0;
@@ -183,15 +184,15 @@ module ovf_lane
     end
   end
 
-  // Shift the first and last rows left once per step after the check, six times, so that the values
-  // range adds one shifted row per width bit. A list fills the last row with ones, which turns the
-  // bitmap terms below into the offset terms 4 first and 4 last + 4 after the fifth shift. A row range
-  // that the scheduler accepts ends at or below 2^31, so 31 bits hold the last row.
+  // Shift the first and last rows left once per cycle in steps 4 to 9 of the walk, so that the values
+  // range adds one shifted row per width bit. A list fills the last row with ones,
+  // which turns the bitmap terms below into the offset terms 4 first and 4 last + 4 after the fifth
+  // shift. A row range that the scheduler accepts ends at or below 2^31, so 31 bits hold the last row.
   logic [30:0] first_shift, last_shift;
   logic        shifting;
   wire         unused_first_top = first_row[31];
 
-  assign shifting = step != 6'd0;
+  assign shifting = walk[9:4] != 6'd0;
 
   always_ff @(posedge clk) begin
     if (start)
@@ -205,7 +206,7 @@ module ovf_lane
   end
 
   // compute reader starts and fixed ends
-  // A bitmap end rounds up, so the low row bits enter as the carry of the base addition.
+  // A bitmap end rounds up, so the low row bits enter as the carry of the addition.
   function automatic logic [27:0] add_carry(input logic [27:0] a, input logic [27:0] b, input logic carry);
     // Bit 0 of the sum only carries the extra one into bit 1.
     /* verilator lint_off UNUSEDSIGNAL */
@@ -225,6 +226,15 @@ module ovf_lane
   assign use_validity = control.nullable;
   assign use_offsets  = list_mode || is_struct;
 
+  // Form every range in one pair of sums, a base and then its terms, and copy each finished pair
+  // out. The bitmap terms are taken before the first shift and a list's offset terms after the
+  // fifth. A boolean's values range is a bitmap range and stays in the sums.
+  logic [27:0] sum_first, sum_last;
+  logic        copy_validity, copy_offsets;
+
+  assign copy_validity = walk[2];
+  assign copy_offsets  = walk[5] || (walk[10] && list_mode);
+
   always_ff @(posedge clk) begin
     validity_start     <= phase_go && use_validity;
     offsets_start      <= phase_go && use_offsets;
@@ -233,40 +243,51 @@ module ovf_lane
     validity_end_final <= 1'b1;
     offsets_end_final  <= 1'b1;
 
-    // take the bitmap terms before the first shift, and a list's offset terms after the fifth
-    if (phase_check) begin
-      validity_start_addr <= {validity_base[27:3] + first_shift[30:6], validity_base[2:0]};
-      validity_end_addr   <= add_carry(validity_base, end_term, end_carry);
+    if (copy_validity) begin
+      validity_start_addr <= sum_first;
+      validity_end_addr   <= sum_last;
     end
-    if (list_mode ? step[5] : phase_check) begin
-      offsets_start_addr  <= {offsets_base[27:3] + first_shift[30:6], offsets_base[2:0]};
-      offsets_end_addr    <= add_carry(offsets_base, end_term, end_carry);
+    if (copy_offsets) begin
+      offsets_start_addr  <= sum_first;
+      offsets_end_addr    <= sum_last;
     end
   end
 
-  // Accumulate the values range one term per step, starting from the base, so that shifted adds
-  // share one adder per end. Both ends take the window [30:3] of the shifted rows, which holds a
-  // boolean's byte term before the first shift and the row times 1, 2, 4 or 8 after three to six
-  // shifts. A boolean's start term keeps whole words, as the bitmap starts do. Every base is 8-byte
-  // aligned, so the low bits of the start are the crossbar's byte offset.
-  logic [27:0] first_term, last_term;
-  logic [27:0] values_first, values_last;
-  logic        width_bit, bool_step, accumulate;
+  // Walk the sums: the validity base and bitmap terms in steps 0 and 1, the offsets base (a
+  // boolean's values base) and bitmap terms in steps 3 and 4, then the values base (a list's offsets
+  // base) in step 6 and one shifted row per width bit in steps 7 to 10, or a list's offset terms in
+  // step 9. The sums clear after each copy. Both ends take the window [30:3] of the shifted rows,
+  // which holds the row times 1, 2, 4 or 8 after three to six shifts. A bitmap start term keeps whole
+  // words. Every base is 8-byte aligned, so the low bits of the values start are the crossbar's byte
+  // offset.
+  logic [27:0] base, first_term, last_term;
+  logic        add_base, bitmap_term, width_term, accumulate, clear;
 
-  // register the step choice ahead of the adders
+  // register the step choices and the next base ahead of the adders
   always_ff @(posedge clk) begin
     if (rst || abort || start) begin
-      width_bit <= 1'b0;
-      bool_step <= 1'b0;
+      add_base    <= 1'b0;
+      bitmap_term <= 1'b0;
+      width_term  <= 1'b0;
+      clear       <= 1'b0;
     end else begin
-      width_bit <= !is_bool && (step[5:2] & width) != 4'd0;
-      bool_step <= phase_check && is_bool;
+      add_base    <= phase_decode || walk[2] || (walk[5] && !is_bool);
+      bitmap_term <= walk[0] || walk[3] || (walk[8] && list_mode);
+      width_term  <= !is_bool && !list_mode && (walk[9:6] & width) != 4'd0;
+      clear       <= walk[1] || (walk[4] && !is_bool);
     end
+    if (phase_decode)
+      base <= validity_base;
+    else if (walk[2] ? is_bool : !list_mode)
+      base <= values_base;
+    else
+      base <= offsets_base;
   end
 
-  assign accumulate = phase_check || bool_step || width_bit;
-  assign first_term = phase_check ? values_base : {first_shift[30:6], bool_step ? 3'd0 : first_shift[5:3]};
-  assign last_term  = phase_check ? values_base : end_term;
+  assign accumulate = add_base || bitmap_term || width_term;
+
+  assign first_term = add_base ? base : {first_shift[30:6], bitmap_term ? 3'd0 : first_shift[5:3]};
+  assign last_term  = add_base ? base : end_term;
 
   // drive the values reader
   logic        calc_values_start;
@@ -295,20 +316,20 @@ module ovf_lane
       values_end_addr   <= calc_end_addr;
       xbar_val_start    <= {3'd0, calc_values_byte};
     end else begin
-      values_start_addr <= {values_first[27:3], 3'b000};
-      values_end_addr   <= values_last;
-      xbar_val_start    <= is_bool ? first_low : {3'd0, values_first[2:0]};
+      values_start_addr <= {sum_first[27:3], 3'b000};
+      values_end_addr   <= sum_last;
+      xbar_val_start    <= is_bool ? first_low : {3'd0, sum_first[2:0]};
     end
   end
 
-  // sum the values range ends
+  // sum the range ends
   always_ff @(posedge clk) begin
-    if (start) begin
-      values_first <= '0;
-      values_last  <= '0;
+    if (start || clear) begin
+      sum_first <= '0;
+      sum_last  <= '0;
     end else if (accumulate) begin
-      values_first <= values_first + first_term;
-      values_last  <= add_carry(values_last, last_term, bool_step && end_carry);
+      sum_first <= sum_first + first_term;
+      sum_last  <= add_carry(sum_last, last_term, bitmap_term && end_carry);
     end
   end
 
@@ -426,7 +447,6 @@ module ovf_lane
     .list_mode    (list_mode),
     .row_bits     (row_bits),
     .cap_shift    (cap_shift),
-    .half         (half),
     .row_count    (count),
     .len_valid,
     .len_head,

@@ -10,7 +10,6 @@ module ovf_splitter
   input  logic        list_mode,
   input  logic        row_bits,
   input  logic [1:0]  cap_shift,
-  input  logic [2:0]  half,
   input  logic [31:0] row_count,
 
   input  logic        len_valid,
@@ -81,45 +80,52 @@ module ovf_splitter
     cap <= 4'd1 << cap_shift;
   end
 
-  // Compare small counts by the borrow of a subtraction, which maps to a short carry chain.
-  function automatic logic at_most(input logic [4:0] value, input logic [4:0] limit);
-    // Only the borrow is read.
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [5:0] difference;
-    /* verilator lint_on UNUSEDSIGNAL */
-    difference = {1'b0, limit} - {1'b0, value};
-    return !difference[5];
+  // Compare a small count with a limit of a few half beats. Each call names a fixed number of
+  // half beats and cap_shift only changes between scans, so every test is a small function of
+  // the count and cap_shift without a carry chain. Half a beat of one element rounds down to 0.
+  function automatic logic at_most(input logic [4:0] value, input logic [2:0] halves);
+    case (cap_shift)
+      2'd0:    return {1'b0, value} <= {4'd0, halves[2:1]};
+      2'd1:    return {1'b0, value} <= {3'd0, halves};
+      2'd2:    return {1'b0, value} <= {2'd0, halves, 1'b0};
+      default: return {1'b0, value} <= {1'b0, halves, 2'b0};
+    endcase
   endfunction
 
-  // A loaded row can pair at its tail when its length is at most one beat plus a half beat. Only
-  // the low bits count, because the pairing also needs the row to end in its second beat.
-  // Hold this sum in a register, as it sits ahead of a compare and its inputs only change
-  // between scans.
-  logic [4:0] cap_half, cap_two, cap_three;
+  // limits in half beats
+  localparam logic [2:0] HALF_BEAT     = 3'd1;
+  localparam logic [2:0] ONE_BEAT      = 3'd2;
+  localparam logic [2:0] BEAT_AND_HALF = 3'd3;
+  localparam logic [2:0] TWO_BEATS     = 3'd4;
+  localparam logic [2:0] THREE_BEATS   = 3'd6;
 
-  always_ff @(posedge clk) begin
-    cap_half  <= {1'b0, cap} + {2'b0, half};
-    cap_two   <= {cap, 1'b0};
-    cap_three <= 5'd3 << cap_shift;
-  end
+  logic [4:0] cap_two;
+  assign cap_two = {cap, 1'b0};
 
+  // A row carries only the low length bits. The high bits matter only to a row longer than
+  // two beats, so they are kept once for the window and not per row.
   typedef struct packed {
-    logic        last;
-    logic [27:0] len;
-    logic [3:0]  kind;
-    logic [2:0]  flags;
+    logic       last;
+    logic [4:0] len;
+    logic [3:0] kind;
+    logic [2:0] flags;
   } row_t;
 
   // Use the next entry while the calculator has not yet removed the one taken last cycle.
   logic        pop_pending;
   logic        entry_valid, len_pair, len_last;
-  logic [27:0] len0, len1;
+  logic [4:0]  len0, len1;
+  // The high length bits are read from the head a cycle later.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [22:0] len0_high, len1_high;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]  class0, class1;
   logic [2:0]  flags0, flags1;
   row_t        entry_row0, entry_row1;
 
   assign entry_valid = pop_pending ? len_next_valid : len_valid;
-  assign {len_pair, len_last, len0, len1, class0, class1, flags0, flags1} = pop_pending ? len_next : len_head;
+  assign {len_pair, len_last, len0_high, len0, len1_high, len1, class0, class1, flags0, flags1}
+         = pop_pending ? len_next : len_head;
   assign len_pop = pop_pending;
 
   assign entry_row0 = {len_last && !len_pair, len0, class0, flags0};
@@ -145,12 +151,25 @@ module ovf_splitter
     end
   end
 
+  // Let at most one row longer than two beats into the window until it is loaded, as only
+  // one set of high length bits is kept there. The rows behind it wait at the source. This
+  // costs no beat, because the decision never looks past such a row in h0 or h1, and the row
+  // behind it comes in during the row's own three or more beats.
+  logic        high_valid, high_fresh;
+  logic [22:0] high, high_taken;
+  logic        source0_long, source1_long, source0_ok, source1_ok, admit_long;
+
+  assign source0_long = !source0.kind[FITS2];
+  assign source1_long = !source1.kind[FITS2];
+  assign source0_ok   = source0_valid && !(source0_long && high_valid);
+  assign source1_ok   = source1_valid && source0_ok && !(source1_long && (high_valid || source0_long));
+
   // Hold the next two rows in registers, so that the decision starts from flops and the
   // choice between leftover, head and next entry stays off its path.
   logic        h0_valid, h1_valid;
   row_t        window0, window1;
   logic        h0_last, h1_last;
-  logic [27:0] h0_len, h1_len;
+  logic [4:0]  h0_len, h1_len;
   logic [3:0]  h0_class, h1_class;
   logic [2:0]  h0_flags, h1_flags;
 
@@ -169,16 +188,15 @@ module ovf_splitter
 
   // Plan one cycle. The decision only names where the counts and flags come from, and the
   // values are picked after the register that follows, to keep the decision path short.
-  localparam logic [2:0] A_CAP  = 3'd0;
-  localparam logic [2:0] A_ROWS = 3'd1;
-  localparam logic [2:0] A_TAIL = 3'd2;
-  localparam logic [2:0] A_H0   = 3'd3;
-  localparam logic [2:0] A_H1   = 3'd4;
+  localparam logic [1:0] A_CAP  = 2'd0;
+  localparam logic [1:0] A_TAIL = 2'd1;
+  localparam logic [1:0] A_H0   = 2'd2;
+  localparam logic [1:0] A_H1   = 2'd3;
 
   logic        done;
   logic        can;
   meta_t       meta;
-  logic [2:0]  a_source;
+  logic [1:0]  a_source;
   logic        b_small, b_h1, f0_tail, f1_h1;
 
   always_comb begin
@@ -193,7 +211,7 @@ module ovf_splitter
     if (!list_mode) begin
       can            = 1'b1;
       meta.elements  = 1'b1;
-      a_source       = rows_small ? A_ROWS : A_CAP;
+      a_source       = rows_small ? A_TAIL : A_CAP;
       meta.final_row = rows_small;
     end else if (p_active) begin
       can           = 1'b1;
@@ -270,7 +288,7 @@ module ovf_splitter
 
   // Track whether the rows left fit one beat as a register, because the next value is only
   // needed once a full beat has gone. The first test runs in the cycle after start, where room
-  // is still low, so that it shares the compare that follows each beat.
+  // is still low.
   logic settle;
 
   always_ff @(posedge clk) begin
@@ -283,7 +301,8 @@ module ovf_splitter
       done <= meta.final_row;
     end
     if (settle || (fire && !list_mode)) begin
-      rows_small <= remaining[31:5] == '0 && at_most(remaining[4:0], settle ? {1'b0, cap} : cap_two);
+      rows_small <= remaining[31:5] == '0
+                 && (settle ? at_most(remaining[4:0], ONE_BEAT) : at_most(remaining[4:0], TWO_BEATS));
     end
   end
 
@@ -304,7 +323,7 @@ module ovf_splitter
   // Advance the row in progress. A loaded row owes the subtraction of its first beat until its
   // next step, so that no subtractor sits behind the head selection.
   logic        p_owed;
-  logic [27:0] load_len;
+  logic [4:0]  load_len;
   logic [2:0]  load_flags;
   logic        load_last, load_tail, load_small;
   logic [31:0] stepped;
@@ -313,18 +332,20 @@ module ovf_splitter
   assign load_flags = load_h1 ? h1_flags : h0_flags;
   assign load_last  = load_h1 ? h1_last : h0_last;
   assign load_tail  = load_h1 ? h1_class[FITS2] : h0_class[FITS2];
-  assign load_small = at_most(load_len[4:0], cap_half);
+  assign load_small = at_most(load_len, BEAT_AND_HALF);
   assign p_count    = remaining[3:0] - (p_owed ? cap : 4'd0);
 
   // The small test reads the low bits of the step's own difference, which leave the carry
   // chain early.
   assign stepped = remaining - (p_owed ? {27'd0, cap_two} : {28'd0, cap});
 
+  // A row of at most two beats is loaded with its tail flag set and never steps, so only the
+  // low bits of its count are read and the high bits may hold those of another row.
   always_ff @(posedge clk) begin
     if (start) begin
       remaining <= row_count;
     end else if (load || step || (fire && !list_mode)) begin
-      remaining <= load ? {4'd0, load_len} : stepped;
+      remaining <= load ? {4'd0, high_fresh ? high_taken : high, load_len} : stepped;
     end
   end
 
@@ -342,8 +363,9 @@ module ovf_splitter
         p_last   <= load_last;
       end else if (step) begin
         p_owed  <= 1'b0;
-        p_small <= at_most({1'b0, stepped[3:0]}, {2'b0, half});
-        p_tail  <= remaining[27:5] == 23'd0 && at_most(remaining[4:0], p_owed ? cap_three : cap_two);
+        p_small <= at_most({1'b0, stepped[3:0]}, HALF_BEAT);
+        p_tail  <= remaining[27:5] == 23'd0
+                && (p_owed ? at_most(remaining[4:0], THREE_BEATS) : at_most(remaining[4:0], TWO_BEATS));
       end else if (go && p_active) begin
         p_active <= 1'b0;
       end
@@ -363,24 +385,25 @@ module ovf_splitter
 
   always_comb begin
     taken = 2'd0;
-    if (keep_one) taken = {1'b0, source0_valid};
-    if (keep_none) taken = {1'b0, source0_valid} + {1'b0, source1_valid};
+    if (keep_one) taken = {1'b0, source0_ok};
+    if (keep_none) taken = {1'b0, source0_ok} + {1'b0, source1_ok};
   end
 
   assign pop_entry = taken != 2'd0 && (!lo_valid || taken == 2'd2);
 
   // Load the leftover row whenever it is free or the window takes a row. A second source row
-  // implies a first, so the window takes a row unless it keeps two, and the test needs no sum.
+  // implies a first, so the window takes a row unless it keeps two or the leftover row waits
+  // for the high bits, and the test needs no sum.
   logic lo_load;
-  assign lo_load = !lo_valid || !h0_valid || !h1_valid || take_one;
+  assign lo_load = !lo_valid || ((!h0_valid || !h1_valid || take_one) && !(!lo.kind[FITS2] && high_valid));
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
       h0_valid <= 1'b0;
       h1_valid <= 1'b0;
     end else begin
-      h0_valid <= !keep_none || source0_valid;
-      h1_valid <= keep_two || (keep_one && source0_valid) || (keep_none && source1_valid);
+      h0_valid <= !keep_none || source0_ok;
+      h1_valid <= keep_two || (keep_one && source0_ok) || (keep_none && source1_ok);
     end
     if (keep_none) window0 <= source0;
     else if (move_up) window0 <= window1;
@@ -401,12 +424,55 @@ module ovf_splitter
     if (lo_load) lo <= entry_row1;
   end
 
+  // Take the high bits of a row from the calculator head in the cycle after the row is taken,
+  // because the entry used in a cycle is always at the head in the next, whether it was read as
+  // head or as next entry. So no high bit passes the choice between the two.
+  logic [22:0] head_high0, head_high1, lo_high;
+  logic        lo_fresh, high_from_lo, high_from_row1;
+
+  // take len0[27:5] and len1[27:5] of the head entry
+  assign head_high0 = len_head[69:47];
+  assign head_high1 = len_head[41:19];
+
+  always_ff @(posedge clk) begin
+    lo_fresh <= lo_load;
+    if (lo_fresh) lo_high <= head_high1;
+  end
+
+  // Keep the high bits of the long row let into the window, and free them when it is loaded.
+  // A row loaded in the cycle after it came in takes them on the way to the register.
+  assign high_taken = high_from_lo ? lo_high : high_from_row1 ? head_high1 : head_high0;
+  assign admit_long = (source0_ok && source0_long && !keep_two) || (source1_ok && source1_long && keep_none);
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      high_valid <= 1'b0;
+      high_fresh <= 1'b0;
+    end else begin
+      high_valid <= high_valid ? !(load && !load_tail) : admit_long;
+      high_fresh <= !high_valid && admit_long;
+    end
+    if (!high_valid) begin
+      high_from_lo   <= lo_valid && source0_long;
+      high_from_row1 <= !lo_valid && !source0_long;
+    end
+    if (high_fresh) high <= high_taken;
+  end
+
+  // flag a long row loaded without its high bits
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && load && !load_tail && !high_valid)
+      $error("ovf_splitter: row longer than two beats loaded without its high length bits");
+  end
+`endif
+
   // Register each decision with the raw counts and flags before the queues, because the LUT
   // RAM write setup is long. Every queue then keeps room for one more entry than it is asked for.
   logic       fire_held, b_small_held, b_h1_held, f0_tail_held, f1_h1_held;
   meta_t      decided;
-  logic [2:0] a_source_held;
-  logic [3:0] rows_count, tail_count, h0_count, h1_count;
+  logic [1:0] a_source_held;
+  logic [3:0] tail_count, h0_count, h1_count;
   logic [2:0] tail_flags, h0_flags_held, h1_flags_held;
 
   always_ff @(posedge clk) begin
@@ -422,7 +488,6 @@ module ovf_splitter
       b_h1_held     <= b_h1;
       f0_tail_held  <= f0_tail;
       f1_h1_held    <= f1_h1;
-      rows_count    <= remaining[3:0];
       tail_count    <= p_count;
       h0_count      <= h0_len[3:0];
       h1_count      <= h1_len[3:0];
@@ -439,7 +504,6 @@ module ovf_splitter
   always_comb begin
     meta_held = decided;
     case (a_source_held)
-      A_ROWS:  meta_held.count_a = rows_count;
       A_TAIL:  meta_held.count_a = tail_count;
       A_H0:    meta_held.count_a = h0_count;
       A_H1:    meta_held.count_a = h1_count;
@@ -513,67 +577,13 @@ module ovf_splitter
     end
   end
 
-  // Take crossbar beats and row bits into short queues, so that both ready signals come
-  // straight from queue state and the crossbar's own ready path is not lengthened here.
-  logic [7:0]  bits_head;
-  logic        element_valid, element_space, row_bits_valid, row_bits_space;
+  // Pair rows with their elements and validity. The crossbar and the bit realigner each end in
+  // an output queue, so their beats are taken straight from there and held for the predicate.
+  assign pair = meta_valid && beat_space && (!meta_head.elements || elem_valid)
+             && (!meta_head.takes || bits_valid);
 
-  // Keep the two crossbar beats in place and hand on the data of the paired one from its slot
-  // in the next cycle, because the predicate registers the data without logic in front. A
-  // slot freed by the pairing is written again at the earliest at the end of that next cycle.
-  logic [63:0] element_data0, element_data1;
-  logic [7:0]  element_mask0, element_mask1;
-  logic        element_write, element_read, element_push, element_pop, beat_slot;
-  logic [1:0]  element_count;
-
-  assign element_valid = element_count != 2'd0;
-  assign element_space = element_count != 2'd2;
-  assign element_push  = elem_valid && element_space;
-  assign element_pop   = pair && meta_head.elements;
-
-  always_ff @(posedge clk) begin
-    if (rst || start) begin
-      element_write <= 1'b0;
-      element_read  <= 1'b0;
-      element_count <= 2'd0;
-    end else begin
-      if (element_push) element_write <= !element_write;
-      if (element_pop) element_read <= !element_read;
-      element_count <= element_count + 2'(element_push) - 2'(element_pop);
-    end
-    if (element_push && !element_write) begin
-      element_data0 <= elem.data;
-      element_mask0 <= elem.valid;
-    end
-    if (element_push && element_write) begin
-      element_data1 <= elem.data;
-      element_mask1 <= elem.valid;
-    end
-    if (pair) beat_slot <= element_read;
-  end
-
-  assign beat_data = beat_slot ? element_data1 : element_data0;
-
-  /* verilator lint_off PINCONNECTEMPTY */
-  ovf_splitter_fifo #(.WIDTH(8), .DEPTH(2)) bits_queue (
-    .clk,
-    .rst      (rst || start),
-    .push     (bits_valid && row_bits_space),
-    .push_data(bits),
-    .space    (row_bits_space),
-    .level    (),
-    .pop      (pair && meta_head.takes),
-    .out_valid(row_bits_valid),
-    .out_data (bits_head)
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
-
-  assign elem_ready = element_space;
-  assign bits_ready = row_bits_space;
-
-  // pair rows with their elements and validity
-  assign pair = meta_valid && beat_space && (!meta_head.elements || element_valid)
-             && (!meta_head.takes || row_bits_valid);
+  assign elem_ready = pair && meta_head.elements;
+  assign bits_ready = pair && meta_head.takes;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -582,7 +592,8 @@ module ovf_splitter
       beat_valid <= pair;
     end
     if (pair) begin
-      beat_mask    <= list_mode ? 8'hFF : (element_read ? element_mask1 : element_mask0) & (meta_head.takes ? bits_head : 8'hFF);
+      beat_data    <= elem.data;
+      beat_mask    <= list_mode ? 8'hFF : elem.valid & (meta_head.takes ? bits : 8'hFF);
       beat_count_a <= meta_head.count_a;
       beat_count_b <= meta_head.count_b;
       beat_first   <= meta_head.first;
@@ -595,7 +606,7 @@ module ovf_splitter
       beat_r1_b    <= meta_head.count_b != 3'd0;
       beat_flags0  <= meta_head.flags0;
       beat_flags1  <= meta_head.flags1;
-      beat_present <= meta_head.takes && list_mode ? bits_head[1:0] : 2'b11;
+      beat_present <= meta_head.takes && list_mode ? bits[1:0] : 2'b11;
       beat_final   <= meta_head.final_row;
     end
   end
