@@ -102,6 +102,12 @@ module ovf_buffer_reader
     end
   end
 
+  // pick out the returns of this reader, whatever their epoch
+  logic [1:0] own_return;
+
+  assign own_return[0] = ret_valid[0] && ret[0].req_id == REQ_ID;
+  assign own_return[1] = ret_valid[1] && ret[1].req_id == REQ_ID;
+
   // burst-request generator
   logic [9:0] read_burst;
   logic [1:0] end_distant;
@@ -124,7 +130,7 @@ module ovf_buffer_reader
     .req_valid,
     .req_ready,
     .req,
-    .ret_valid,
+    .own_return,
     .ret,
     .idle
   );
@@ -143,7 +149,7 @@ module ovf_buffer_reader
     .end_partial,
     .end_beyond,
     .end_final  (range_final),
-    .ret_valid,
+    .own_return,
     .ret,
     .read_burst,
     .end_behind,

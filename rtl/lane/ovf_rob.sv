@@ -20,7 +20,7 @@ module ovf_rob
   input  logic          end_beyond,
   input  logic          end_final,
 
-  input  logic [1:0]    ret_valid,
+  input  logic [1:0]    own_return,
   input  rd_ret_t [1:0] ret,
 
   output logic [9:0]    read_burst,
@@ -59,7 +59,7 @@ module ovf_rob
 
     // write a return of this reader and scan straight into the block RAM
     // The returns arrive from a register stage beside the block-RAM row.
-    assign write       = ret_valid[half] && ret[half].req_id == REQ_ID && ret[half].epoch == epoch
+    assign write       = own_return[half] && ret[half].epoch == epoch
                       && running && !start;
     assign write_index = {ret[half].addr[12:9], ret[half].addr[7:3]};
 
@@ -137,50 +137,43 @@ module ovf_rob
   // Each half's flags lag by the word taken in the previous cycle. That word
   // counts against the half it came from, unless it ended a chunk and the
   // reader has moved to the other half.
-  logic took, crossed, arrived;
+  logic took, took_half, arrived;
 
   always_ff @(posedge clk) begin
-    took    <= take;
-    crossed <= take && position[4:0] == 5'd31;
+    took      <= take;
+    took_half <= position[5];
   end
 
-  assign arrived = took && !crossed ? present_2[position[5]] : present_1[position[5]];
+  assign arrived = took && took_half == position[5] ? present_2[position[5]] : present_1[position[5]];
 
   // measure the words left before the end
-  // The end is measured in bursts from the read burst, which the generator
-  // shares, and registered for it as its sign and ORed groups of its high
-  // bits. Within one burst of the end the words left are worked out from the
-  // low bits. The partial end word counts unless it is the first word and the
-  // end does not pass the start. The reader registers only whether at least
-  // one, two or three words are left. These flags lag the position by the
-  // word taken in the previous cycle and the end by one update. Subtracting
-  // that word keeps them exact for a fixed end and short for a growing one.
-  // The final flag is registered with them, so it is never seen against an
-  // older end.
-  logic [24:0] distance;
-  logic [4:0]  near;
-  logic [3:1]  near_left;
+  // The end is measured in words from the read position and registered for
+  // the generator as its sign and two ORed groups, which flag an end 2048
+  // words or more ahead. The partial end word counts unless it is the first
+  // word and the end does not pass the start. The reader registers only
+  // whether at least one, two or three words are left. These flags lag the
+  // position by the word taken in the previous cycle and the end by one
+  // update. Subtracting that word keeps them exact for a fixed end and short
+  // for a growing one. The final flag is registered with them, so it is
+  // never seen against an older end.
+  logic [26:0] distance;
   logic        partial_here, behind, beyond_near;
   logic        left_final, at_first;
   logic        left_1, left_2, left_3, in_range, before_last;
 
-  assign distance     = {1'b0, end_word[25:2]} - {1'b0, position[25:2]};
-  assign near         = {2'b00, distance[0], end_word[1:0]} - {3'b000, position[1:0]};
+  assign distance     = {1'b0, end_word} - {1'b0, position};
   assign partial_here = end_partial && (end_beyond || !at_first);
 
-  assign behind       = !end_known || start || distance[24];
-  assign beyond_near  = |distance[23:1];
-  assign near_left[1] = !near[4] && (near[3:0] != 4'd0 || partial_here);
-  assign near_left[2] = !near[4] && (near[3:1] != 3'd0 || (near[0] && end_partial));
-  assign near_left[3] = !near[4] && (near[3:2] != 2'd0 || near[1:0] == 2'd3 || (near[1] && end_partial));
+  assign behind      = !end_known || start || distance[26];
+  assign beyond_near = |distance[25:2];
 
   always_ff @(posedge clk) begin
     end_behind  <= behind;
-    end_distant <= {|distance[23:17], |distance[16:10]};
+    end_distant <= {|distance[25:19], |distance[18:11]};
     left_final  <= end_final && !start;
-    left_1      <= !behind && (beyond_near || near_left[1]);
-    left_2      <= !behind && (beyond_near || near_left[2]);
-    left_3      <= !behind && (beyond_near || near_left[3]);
+    left_1      <= !behind && (beyond_near || distance[1:0] != 2'd0 || partial_here);
+    left_2      <= !behind && (beyond_near || distance[1] || (distance[0] && end_partial));
+    left_3      <= !behind && (beyond_near || distance[1:0] == 2'd3 || (distance[1] && end_partial));
   end
 
   assign in_range    = took ? left_2 : left_1;
@@ -239,38 +232,36 @@ module ovf_rob
   end
 
   // output queue
-  // Two words in LUT RAM let a word leave the half registers before
-  // word_ready is known. The port reads the queue directly. The last flags
-  // sit in registers beside it, which saves a LUT RAM and keeps word_last
-  // defined after reset.
-  (* ram_style = "distributed" *) logic [71:0] queue [2];
-  logic [1:0]  queue_last;
-  logic        write_slot, read_slot;
-  logic [71:0] out;
+  // Two words in flip-flops let a word leave the half registers before
+  // word_ready is known. The port reads the head register directly. The
+  // second register takes every word pushed, but it is read only when the
+  // queue holds two, and then its word moves up as the head leaves.
+  logic [71:0] out, second;
+  logic        second_last, head_loads;
+
+  assign head_loads = count[1] ? pop : stage_moves && (count == 2'd0 || pop);
 
   always_ff @(posedge clk) begin
     if (rst || start || !running) begin
-      count      <= 2'd0;
-      write_slot <= 1'b0;
-      read_slot  <= 1'b0;
+      count <= 2'd0;
     end else begin
-      count      <= count + 2'(stage_moves) - 2'(pop);
-      write_slot <= write_slot ^ stage_moves;
-      read_slot  <= read_slot ^ pop;
+      count <= count + 2'(stage_moves) - 2'(pop);
     end
 
+    if (head_loads) out <= count[1] ? second : stage_word;
     if (rst) begin
-      queue_last <= 2'b00;
-    end else if (stage_moves) begin
-      queue_last[write_slot] <= stage_last;
+      word_last <= 1'b0;
+    end else if (head_loads) begin
+      word_last <= count[1] ? second_last : stage_last;
     end
 
-    if (stage_moves) queue[write_slot] <= stage_word;
+    if (stage_moves) begin
+      second      <= stage_word;
+      second_last <= stage_last;
+    end
   end
 
-  assign out        = queue[read_slot];
   assign word_valid = count != 2'd0;
-  assign word_last  = queue_last[read_slot];
   assign word_data  = out[63:0];
 
   // check even parity of every byte handed on
