@@ -129,7 +129,7 @@ module ovf_cmd_seq
   assign pick     = eligible[turn] ? turn : !turn;
 
   // The chosen port holds its request until the outcome, so the request is read through a multiplexer. The
-  // sequence number is latched, because its compares are the longest paths.
+  // sequence number and session are latched, because their compares are the longest paths.
   logic [7:0]  r_opcode, r_session;
   logic [15:0] r_seq;
   logic [31:0] r_arg;
@@ -142,15 +142,16 @@ module ovf_cmd_seq
   logic        op_open, op_register, op_load;
 
   assign r_opcode  = req_opcode[selected];
-  assign r_session = req_session[selected];
   assign r_arg     = req_arg[selected];
   assign r_bad     = req_bad[selected];
   assign r_range   = req_range[selected];
   assign r_needs   = req_needs[selected];
 
   always_ff @(posedge clk) begin
-    if (decide_state == D_IDLE)
-      r_seq <= req_seq[pick];
+    if (decide_state == D_IDLE) begin
+      r_seq     <= req_seq[pick];
+      r_session <= req_session[pick];
+    end
     // take the differences a step ahead of their compares
     if (decide_state == D_MEASURE) begin
       session_distance <= r_session - current;
@@ -262,9 +263,6 @@ module ovf_cmd_seq
       seq_state       <= SEQ_IDLE;
       seq_port        <= 1'b0;
       current         <= '0;
-      expected        <= 16'd1;
-      expected_before <= 16'd0;
-      high            <= '0;
       cache_valid     <= 1'b0;
       cache_words     <= '0;
       cache_detail    <= '0;
@@ -280,8 +278,6 @@ module ovf_cmd_seq
       case (decide_state)
         D_IDLE:
           if (exec_done && !exec_ack) begin
-            expected        <= expected + 16'd1;
-            expected_before <= expected;
             cache_valid     <= 1'b1;
             cache_words     <= exec_count;
             cache_detail    <= exec_detail;
@@ -327,10 +323,7 @@ module ovf_cmd_seq
           end
           if (res_open_new) begin
             current         <= r_session;
-            expected        <= 16'd1;
-            expected_before <= 16'd0;
             cache_valid     <= 1'b0;
-            high            <= '0;
             seq_state       <= SEQ_OPEN;
             seq_port        <= selected;
           end
@@ -340,13 +333,35 @@ module ovf_cmd_seq
             exec_start <= 1'b1;
           end
           if (res_load) begin
-            if (res_load_ahead) high <= r_seq;
             load_pending[selected] <= 1'b1;
             load_session[selected] <= r_session;
           end
         end
       endcase
     end
+  end
+
+  // Keep the sequence window apart from the decision, with the session's reset ahead of the updates, so that
+  // it maps to the flip-flops' own reset
+  logic exec_commit, open_commit, ahead_commit;
+
+  assign exec_commit  = !rst && decide_state == D_IDLE && exec_done && !exec_ack;
+  assign open_commit  = !rst && decide_state == D_DECIDE && res_open_new;
+  assign ahead_commit = !rst && decide_state == D_DECIDE && res_load && res_load_ahead;
+
+  always_ff @(posedge clk) begin
+    if (rst || open_commit) begin
+      expected        <= 16'd1;
+      expected_before <= 16'd0;
+    end else if (exec_commit) begin
+      expected        <= expected + 16'd1;
+      expected_before <= expected;
+    end
+
+    if (rst || open_commit)
+      high <= '0;
+    else if (ahead_commit)
+      high <= r_seq;
   end
 
   assign out_detail = {{24{detail[7]}}, detail};
@@ -382,20 +397,21 @@ module ovf_cmd_seq
   assign reg_req.wdata = {op_word[39:32], op_word[47:40], op_word[55:48], op_word[63:56]};
   assign reg_req_valid = exec_state == E_REQUEST;
 
-  assign cache_wr_valid = exec_state == E_CACHE;
+  // cache_wr_valid marks E_CACHE in a flip-flop of its own, because the ports' cache stages wait on it
   assign cache_wr_addr  = op_index[5:1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      exec_state <= E_IDLE;
-      op_reading <= 1'b0;
-      exec_done  <= 1'b0;
-      exec_port  <= 1'b0;
-      exec_count <= 7'd1;
-      last_op    <= 1'b0;
-      failed     <= 1'b0;
-      op_index   <= '0;
-      written    <= '0;
+      exec_state     <= E_IDLE;
+      cache_wr_valid <= 1'b0;
+      op_reading     <= 1'b0;
+      exec_done      <= 1'b0;
+      exec_port      <= 1'b0;
+      exec_count     <= 7'd1;
+      last_op        <= 1'b0;
+      failed         <= 1'b0;
+      op_index       <= '0;
+      written        <= '0;
     end else begin
       if (exec_ack) exec_done <= 1'b0;
 
@@ -449,13 +465,15 @@ module ovf_cmd_seq
             if (failed) exec_state <= E_STORE;
             else        exec_state <= E_READ;
           end else begin
-            written    <= '0;
-            exec_state <= E_CACHE;
+            written        <= '0;
+            cache_wr_valid <= 1'b1;
+            exec_state     <= E_CACHE;
           end
 
         default: begin
           written <= written | cache_written;
           if ((written | cache_written) == 2'b11) begin
+            cache_wr_valid <= 1'b0;
             if (last_op) begin
               if (!failed) exec_detail <= '1;
               exec_done  <= 1'b1;
@@ -475,14 +493,24 @@ module ovf_cmd_seq
   end
 
   // Pair the results into cache words in wire order. Each read result goes straight into its half, and
-  // every pair starts from zero, so that a write, a failed op or a skipped one reads 0.
+  // every pair starts from zero, so that a write, a failed op or a skipped one reads 0. The clear and the
+  // result never meet, so the clear is written first and maps to the flip-flops' own reset.
+  logic pair_clear, result_take;
+
+  assign pair_clear  = exec_state == E_IDLE || (exec_state == E_CACHE && (written | cache_written) == 2'b11);
+  assign result_take = exec_state == E_RESPONSE && reg_rsp_valid && !reg_rsp.error && !reg_rsp_lost &&
+                       !reg_req.write;
+
   always_ff @(posedge clk) begin
-    if (exec_state == E_IDLE || (exec_state == E_CACHE && (written | cache_written) == 2'b11))
-      cache_wr_data <= '0;
-    if (exec_state == E_RESPONSE && reg_rsp_valid && !reg_rsp.error && !reg_rsp_lost && !reg_req.write) begin
-      if (op_index[0]) cache_wr_data[63:32] <= wire_order(reg_rsp.rdata);
-      else             cache_wr_data[31:0]  <= wire_order(reg_rsp.rdata);
-    end
+    if (pair_clear)
+      cache_wr_data[63:32] <= '0;
+    else if (result_take && op_index[0])
+      cache_wr_data[63:32] <= wire_order(reg_rsp.rdata);
+
+    if (pair_clear)
+      cache_wr_data[31:0] <= '0;
+    else if (result_take && !op_index[0])
+      cache_wr_data[31:0] <= wire_order(reg_rsp.rdata);
   end
 
   // the reserved op bits were checked on receive

@@ -10,7 +10,7 @@ module ovf_fetch_port
 
   input  logic            start,
   input  logic [27:0]     addr,      // 8-byte aligned
-  input  logic [10:0]     len,       // 1 to 1,456 bytes
+  input  logic [11:0]     span_end,  // addr[7:0] plus the length of 1 to 1,456 bytes
   output logic            done,
   output logic            lost,
 
@@ -23,10 +23,12 @@ module ovf_fetch_port
 
   input  logic [1:0]      chan_rst,
 
-  // returned words into the port buffer, word 0 at the first burst
+  // Returned words into the port buffer, each at its address modulo 256 words, with one data output per
+  // channel. wr_next is high in the cycle before wr_en.
+  output logic            wr_next,
   output logic            wr_en,
   output logic [8:0]      wr_addr,
-  output logic [63:0]     wr_data
+  output logic [1:0][63:0] wr_data
 );
 
   typedef enum logic [1:0] {
@@ -39,28 +41,28 @@ module ovf_fetch_port
   fetch_state_e state;
   logic [19:0] first_chunk, chunk;
   logic [3:0]  offset, last_offset;
-  logic [2:0]  first_burst, last_burst;
+  logic [2:0]  last_burst;
   logic [2:0]  bursts_m1;
   logic        phase;
   logic        reset_seen;
-  logic [9:0]  start_word;
   logic [7:0]  outstanding;
   logic        drained;
 
-  // a fetch spans at most 7 chunks, so chunks are counted from the first one
-  logic [11:0] last_in_span;
-  assign last_in_span = 12'(addr[7:0]) + 12'(len) - 12'd1;
+  // A fetch spans at most 7 chunks, so chunks are counted from the first one. Only the chunk and burst of
+  // the last byte are wanted, so the decrement starts at bit 5.
+  logic [10:5] last_in_span;
+  assign last_in_span = span_end[10:5] - 6'(span_end[4:0] == 5'd0);
 
   // The port buffer has one write port, so the fetch reads the channel of its first chunk, waits for those
-  // returns, and then reads the other channel.
+  // returns, and then reads the other channel. The channel (first_chunk[0] ^ phase) has a flip-flop of its
+  // own, because the grant and return tests wait on it.
   logic channel;
-  assign channel = first_chunk[0] ^ phase;
 
+  // the start burst is that of the address in the first chunk and 0 after it
   logic [2:0] start_burst, end_burst;
   // flags of the chunk at offset, kept in registers so that the compares stay out of the state logic
-  logic at_first, at_last, beyond, several;
+  logic at_last, beyond, several;
 
-  assign start_burst = at_first ? first_burst : 3'd0;
   assign end_burst   = at_last ? last_burst : 3'd7;
 
   rd_req_t request;
@@ -99,13 +101,12 @@ module ovf_fetch_port
           chunk       <= addr[27:8];
           offset      <= 4'd0;
           last_offset <= {1'b0, last_in_span[10:8]};
-          at_first    <= 1'b1;
           at_last     <= last_in_span[10:8] == 3'd0;
           beyond      <= 1'b0;
           several     <= last_in_span[10:8] != 3'd0;
-          first_burst <= addr[7:5];
+          start_burst <= addr[7:5];
           last_burst  <= last_in_span[7:5];
-          start_word  <= {addr[12:5], 2'b00};
+          channel     <= addr[8];
           phase       <= 1'b0;
           reset_seen  <= 1'b0;
           if (start) state <= F_PLAN;
@@ -123,18 +124,19 @@ module ovf_fetch_port
           if (reset_seen) begin
             state <= F_WAIT;
           end else if (req_ready[channel]) begin
-            chunk    <= next_chunk;
-            offset   <= next_offset;
-            at_first <= 1'b0;
-            at_last  <= offset + 4'd2 == last_offset;
-            beyond   <= offset + 4'd2 > last_offset;
-            state  <= F_PLAN;
+            chunk       <= next_chunk;
+            offset      <= next_offset;
+            start_burst <= 3'd0;
+            at_last     <= offset + 4'd2 == last_offset;
+            beyond      <= offset + 4'd2 > last_offset;
+            state       <= F_PLAN;
           end
 
         default:
           if (drained) begin
             if (!phase && !reset_seen && several) begin
               phase   <= 1'b1;
+              channel <= !channel;
               chunk   <= next_chunk;
               offset  <= next_offset;
               at_last <= last_offset == 4'd1;
@@ -167,12 +169,17 @@ module ovf_fetch_port
   always_ff @(posedge clk)
     drained <= outstanding == '0;
 
-  // Write the returns of the channel being read at their place in the span. The data is cleared in every
-  // cycle without a write, because the port buffer ORs its writers' data. The clear comes from a stage of
-  // its own, because the return test is too late to reach 64 flip-flops in the same cycle.
-  logic        return_valid;
-  logic [8:0]  return_address;
-  logic [63:0] return_data;
+  // Write the returns of the channel being read at A[10:3]. A span is below 256 words, so no two of its words
+  // meet, and the reply cache above word 256 is never written. The address and data are cleared in every
+  // cycle without a write, because the port buffer ORs its writers' addresses and data. The clear comes from
+  // a stage of its own, because the return test is too late to reach 64 flip-flops in the same cycle. Both
+  // channels' data are staged and cleared apart, which leaves the channel choice to the buffer's OR.
+  logic              return_valid;
+  logic              return_channel;
+  logic [8:0]        return_address;
+  logic [1:0][63:0]  return_data;
+
+  assign wr_next = return_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -182,12 +189,24 @@ module ovf_fetch_port
       return_valid <= state != F_IDLE && returned;
       wr_en        <= return_valid;
     end
-    return_address <= 9'(ret[channel].addr - start_word);
-    return_data    <= ret[channel].data;
-    wr_addr        <= return_address;
-    wr_data        <= return_valid ? return_data : 64'd0;
+    return_channel <= channel;
+    return_address <= {1'b0, ret[channel].addr[10:3]};
+    return_data[0] <= ret[0].data;
+    return_data[1] <= ret[1].data;
+    wr_addr        <= return_valid ? return_address : 9'd0;
+    wr_data[0]     <= return_valid && !return_channel ? return_data[0] : 64'd0;
+    wr_data[1]     <= return_valid && return_channel ? return_data[1] : 64'd0;
   end
 
-  wire unused_fetch = ^last_in_span[11] ^ ^last_in_span[4:0] ^ ^ret[0].parity ^ ^ret[1].parity ^ ^ret[0].epoch ^ ^ret[1].epoch;
+  wire unused_fetch = ^addr[4:0] ^ span_end[11] ^ ^ret[0].parity ^ ^ret[1].parity ^ ^ret[0].epoch ^
+                      ^ret[1].epoch ^ ^ret[0].addr[12:11] ^ ^ret[1].addr[12:11];
+
+`ifndef SYNTHESIS
+  // flag a span of 256 words or more, whose words would meet in the port buffer
+  always @(posedge clk) begin
+    if (!rst && state == F_IDLE && start && span_end[11])
+      $error("ovf_fetch_port: span end %0d reaches 256 words", span_end);
+  end
+`endif
 
 endmodule

@@ -39,9 +39,8 @@ module ovf_load_port
   load_state_e state;
   logic [27:3] cursor;
   logic [8:0]  words_left;
-  logic [8:0]  base;
+  logic [8:0]  read_address;
   logic [5:0]  packet_words;
-  logic [4:0]  packet_words_m1;
   logic [5:0]  issued;
   logic [5:0]  send_left;
   logic        send_last;
@@ -64,7 +63,7 @@ module ovf_load_port
   assign advance = !stage2_valid || pop;
   assign issue   = advance && (state[2] || state[3]) && issue_open;
   assign rd_en   = advance && (state[2] || state[3]);
-  assign rd_addr = base + 9'(issued);
+  assign rd_addr = read_address;
 
   always_ff @(posedge clk) begin
     if (rst || state == L_IDLE) begin
@@ -82,7 +81,7 @@ module ovf_load_port
   logic [7:0] byte_enable;
 
   assign header.addr     = cursor;
-  assign header.words_m1 = packet_words_m1;
+  assign header.words_m1 = 5'(packet_words - 6'd1);
   assign header.writer   = WR_LOAD0;
 
   // The header takes only the low bits of its entry, so the data bits above it pass through unselected
@@ -112,8 +111,7 @@ module ovf_load_port
         L_IDLE: begin
           cursor     <= addr[27:3];
           room_words <= 6'd32 - {1'b0, addr[7:3]};
-          words_left <= 9'((len + 11'd7) >> 3);
-          base       <= '0;
+          words_left <= 9'(len[10:3]) + 9'(len[2:0] != 3'd0);
           end_mask   <= len[2:0] == 3'd0 ? 8'hFF : 8'hFF >> (4'd8 - {1'b0, len[2:0]});
           needs      <= channels;
           reset_seen <= 1'b0;
@@ -126,7 +124,6 @@ module ovf_load_port
           issued          <= '0;
           final_packet    <= words_left <= 9'(room_words);
           packet_words    <= words_left <= 9'(room_words) ? words_left[5:0] : room_words;
-          packet_words_m1 <= words_left <= 9'(room_words) ? 5'(words_left - 9'd1) : 5'(room_words - 6'd1);
           send_left       <= words_left <= 9'(room_words) ? words_left[5:0] : room_words;
           send_last       <= words_left <= 9'(room_words) ? words_left == 9'd1 : room_words == 6'd1;
           issue_open      <= 1'b1;
@@ -150,7 +147,6 @@ module ovf_load_port
             // a packet that is not the last one ends at a chunk boundary
             if (send_last) begin
               cursor     <= {cursor[27:8] + 20'd1, 5'd0};
-              base       <= base + 9'(packet_words);
               words_left <= words_left - 9'(packet_words);
               if (final_packet || reset_seen) state <= L_DRAIN;
               else                            state <= L_PLAN;
@@ -164,6 +160,13 @@ module ovf_load_port
             state <= L_IDLE;
           end
       endcase
+
+      // Every word of a packet is read before its last word is sent, so the read address runs on across
+      // packets without a base
+      if (state == L_IDLE)
+        read_address <= '0;
+      else if (issue)
+        read_address <= read_address + 9'd1;
 
       if (issue) begin
         issued     <= issued + 6'd1;

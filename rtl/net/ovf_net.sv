@@ -94,7 +94,8 @@ module ovf_net
     // receive and port control
     logic        load_start, fetch_start, load_lost, fetch_done, fetch_lost;
     logic [27:0] mem_addr;
-    logic [10:0] load_len, fetch_len;
+    logic [10:0] load_len;
+    logic [11:0] span_end;
     logic        reply_valid, reply_arp;
     logic [7:0]  reply_opcode, reply_session;
     logic [15:0] reply_seq;
@@ -106,9 +107,9 @@ module ovf_net
     logic [10:0] reply_bytes;
     logic        load_rd_en, tx_rd_en;
     logic [8:0]  load_rd_addr, tx_rd_addr;
-    logic        fetch_wr_en;
+    logic        fetch_wr_next, fetch_wr_en;
     logic [8:0]  fetch_wr_addr;
-    logic [63:0] fetch_wr_data;
+    logic [1:0][63:0] fetch_wr_data;
 
     ovf_udp_rx #(.STATION_MAC(STATION_MAC), .STATION_IP(STATION_IP)) u_rx (
       .clk(core_clk), .rst(core_rst),
@@ -117,14 +118,14 @@ module ovf_net
       .req_arg(req_arg[p]), .req_bad(req_bad[p]), .req_range(req_range[p]), .req_needs(req_needs[p]),
       .out_valid(out_valid[p]), .out_action, .out_status, .out_expected, .out_detail, .out_cache, .out_words,
       .open_done(open_done[p]),
-      .load_start, .fetch_start, .mem_addr, .load_len, .fetch_len, .load_done(load_done[p]), .load_lost,
-      .fetch_done, .fetch_lost,
+      .load_start, .fetch_start, .mem_addr, .load_len, .span_end, .load_done(load_done[p]),
+      .load_lost, .fetch_done, .fetch_lost,
       .reply_valid, .reply_arp, .reply_opcode, .reply_session, .reply_seq, .reply_mac, .reply_ip,
       .reply_udp_port, .reply_status, .reply_expected,
       .reply_arg, .reply_detail, .reply_base, .reply_bytes, .reply_done(reply_done[p]),
       .load_rd_en, .load_rd_addr, .seq_rd_en(seq_rd_en[p]), .seq_rd_addr, .tx_rd_en, .tx_rd_addr,
       .rd_data(rd_data[p]),
-      .fetch_wr_en, .fetch_wr_addr, .fetch_wr_data,
+      .fetch_wr_next, .fetch_wr_en, .fetch_wr_addr, .fetch_wr_data,
       .cache_wr_valid, .cache_wr_addr, .cache_wr_data, .cache_written(cache_written[p]),
       .rejected
     );
@@ -151,10 +152,10 @@ module ovf_net
 
     ovf_fetch_port #(.REQ_ID(p == 0 ? REQ_FETCH0 : REQ_FETCH1)) u_fetch (
       .clk(core_clk), .rst(core_rst),
-      .start(fetch_start), .addr(mem_addr), .len(fetch_len), .done(fetch_done), .lost(fetch_lost),
+      .start(fetch_start), .addr(mem_addr), .span_end, .done(fetch_done), .lost(fetch_lost),
       .req_valid(fetch_req_valid[p]), .req_ready(fetch_req_ready[p]), .req(fetch_req[p]),
       .ret_valid, .ret, .chan_rst,
-      .wr_en(fetch_wr_en), .wr_addr(fetch_wr_addr), .wr_data(fetch_wr_data)
+      .wr_next(fetch_wr_next), .wr_en(fetch_wr_en), .wr_addr(fetch_wr_addr), .wr_data(fetch_wr_data)
     );
 
     // status words of the port

@@ -45,7 +45,7 @@ module ovf_rgmii_rx (
   } state_e;
 
   state_e      state;
-  logic [10:0] count;
+  logic [11:0] count;
   logic [31:0] crc;
   logic [31:0] delay;
   logic [2:0]  lane;
@@ -61,9 +61,11 @@ module ovf_rgmii_rx (
 
   ovf_crc32 u_crc (.crc_in(crc), .data(line_byte), .crc_out(crc_next));
 
-  // The FCS is held back four bytes in the delay line and never reaches the word packer
+  // Count the body bytes from -4, so that the count leaves out the FCS, which is held back four bytes in the
+  // delay line and never reaches the word packer. A 12-bit count does not wrap before the frame is over
+  // length, after which nothing but the bad status is sent.
   logic emit;
-  assign emit = state == S_BODY && line_dv && count >= 11'd4;
+  assign emit = state == S_BODY && line_dv && !count[11];
 
   always_ff @(posedge rx_clk) begin
     if (rx_rst) begin
@@ -89,7 +91,7 @@ module ovf_rgmii_rx (
           if (line_dv) begin
             if (line_byte == SFD && !status_pending && out_ready) begin
               state   <= S_BODY;
-              count   <= '0;
+              count   <= -12'sd4;
               crc     <= '1;
               lane    <= '0;
               er_seen <= 1'b0;
@@ -103,10 +105,10 @@ module ovf_rgmii_rx (
         S_BODY:
           if (line_dv) begin
             crc     <= crc_next;
-            count   <= count + 11'd1;
+            count   <= count + 12'd1;
             delay   <= {delay[23:0], line_byte};
             er_seen <= er_seen | line_er;
-            if (count == MAX_FRAME)
+            if (count == 12'(MAX_FRAME - 11'd4))
               over <= 1'b1;
 
             // pack body bytes into 4-byte halves, byte 0 in bits 7:0
@@ -122,7 +124,8 @@ module ovf_rgmii_rx (
             // end of frame, flush a partial half ahead of the status
             state          <= S_IDLE;
             status_pending <= 1'b1;
-            status_good    <= !over && !er_seen && count >= MIN_FRAME && crc == CRC_RESIDUE;
+            status_good    <= !over && !er_seen && !count[11] && count[10:0] >= MIN_FRAME - 11'd4 &&
+                              crc == CRC_RESIDUE;
             out_valid      <= 1'b1;
             if (lane[1:0] != 2'd0 && !over)
               word_pending <= 1'b1;
@@ -141,8 +144,8 @@ module ovf_rgmii_rx (
   logic [10:0] status_length;
   logic [7:0]  status_words;
 
-  assign status_length = count - 11'd4;
-  assign status_words  = 8'((count + 11'd3) >> 3);
+  assign status_length = count[10:0];
+  assign status_words  = count[10:3] + 8'(count[2:0] != 3'd0);
 
   assign out_entry = {!word_pending, half[31:20],
                       word_pending ? half[19:0] : {status_words, status_good && !lost, status_length}};

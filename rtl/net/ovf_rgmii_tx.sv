@@ -46,8 +46,9 @@ module ovf_rgmii_tx #(
   write_state_e write_state;
   logic         open;
   logic         discard;
-  logic [10:0]  length_room;
+  logic [10:0]  length_used;
   logic         near_end;
+  logic [3:0]   room_low;
   logic [31:0]  high_half;
   logic         last_pending;
   logic         bad;
@@ -55,7 +56,7 @@ module ovf_rgmii_tx #(
   pointer_t    used;
   logic        room;
   logic [3:0]  word_bytes;
-  logic [10:0] room_next;
+  logic [10:0] used_next;
   logic        too_long;
   logic        accept;
   logic        ready;
@@ -75,13 +76,14 @@ module ovf_rgmii_tx #(
   end
 
   assign word_bytes = tx_last ? tx_bytes : 4'd8;
-  assign room_next  = (open ? length_room : MAX_FRAME) - 11'(word_bytes);
+  assign used_next  = (open ? length_used : 11'd0) + 11'(word_bytes);
   assign tx_ready   = ready && !rst;
   assign accept     = tx_valid && tx_ready;
 
-  // Test the length against the room left rather than the new sum. A bad word is still written and taken
-  // back from the W_HIGH step, so that the test only reaches a flip-flop.
-  assign too_long = open && near_end && (!tx_last || tx_bytes > length_room[3:0]);
+  // Test the length against the room left rather than the new sum. Near the end the room is below 8, so its
+  // low four bits (room_low) are the whole room. A bad word is still written and taken back from the W_HIGH
+  // step, so that the test only reaches a flip-flop.
+  assign too_long = open && near_end && (!tx_last || tx_bytes > room_low);
   assign reject   = too_long || (!open && tx_last && tx_bytes == 4'd0);
 
   // Register tx_ready from the state and room of the next cycle, because the reply builder's buffer read
@@ -121,11 +123,11 @@ module ovf_rgmii_tx #(
         write_enable = 1'b1;
         write_data   = high_half;
       end
-      // the header holds the frame length, which is the room taken, and where the next frame starts
+      // the header holds the frame length and where the next frame starts
       default: begin
         write_enable  = 1'b1;
         write_address = commit[DEPTH_LOG2-1:0];
-        write_data    = 32'({write_pointer, MAX_FRAME - length_room});
+        write_data    = 32'({write_pointer, length_used});
       end
     endcase
   end
@@ -153,8 +155,9 @@ module ovf_rgmii_tx #(
             end else begin
               open          <= 1'b1;
               bad           <= reject;
-              length_room   <= room_next;
-              near_end      <= !ovf_pkg::at_least(16'(room_next), 16'd8);
+              length_used   <= used_next;
+              near_end      <= ovf_pkg::at_least(16'(used_next), 16'(MAX_FRAME - 11'd7));
+              room_low      <= MAX_FRAME[3:0] - used_next[3:0];
               high_half     <= tx_data[63:32];
               last_pending  <= tx_last;
               write_pointer <= write_pointer + 1'b1;
@@ -200,7 +203,8 @@ module ovf_rgmii_tx #(
 
   line_state_e  line_state;
   logic [3:0]   step;
-  logic [10:0]  data_left;
+  logic [10:0]  frame_length;
+  logic [10:0]  data_sent;
   logic [5:0]   pad_left;
   logic [1:0]   byte_lane;
   logic [31:0]  line_word;
@@ -215,9 +219,10 @@ module ovf_rgmii_tx #(
   logic [7:0]  next_byte;
   logic        next_enable;
 
-  // The last pair of a frame may hold an unused word, which is fetched and never sent. The end test is
-  // registered, which is safe because read_pointer moves only by a fetch, and a fetch blocks the next cycle,
-  // or in states that cannot fetch in the cycle after.
+  // The last pair of a frame may hold an unused word, which is fetched and never sent. Each word is fetched
+  // in the first byte of the word before it, so read_pointer reaches frame_end by the last data byte. The
+  // end test is registered, which is safe because read_pointer moves only by a fetch, and a fetch blocks the
+  // next cycle, or in states that cannot fetch in the cycle after.
   logic more_words;
 
   always_ff @(posedge clk)
@@ -277,7 +282,7 @@ module ovf_rgmii_tx #(
 
         // Register the header before using it because block-RAM clock-to-out takes most of the cycle
         T_WAIT: begin
-          data_left    <= read_data[10:0];
+          frame_length <= read_data[10:0];
           frame_end    <= read_data[11 +: DEPTH_LOG2 + 1];
           line_state   <= T_HEADER;
         end
@@ -299,9 +304,8 @@ module ovf_rgmii_tx #(
           end
         end
 
-        // count down the data and the 60-byte minimum
+        // count the data and the 60-byte minimum
         T_DATA, T_PAD: begin
-          data_left <= data_left - 11'd1;
           if (pad_left != '0)
             pad_left <= pad_left - 6'd1;
           byte_lane <= byte_lane + 2'd1;
@@ -311,8 +315,7 @@ module ovf_rgmii_tx #(
           end
 
           // pad short frames to 60 bytes, then append the FCS
-          if (line_state == T_PAD || data_left == 11'd1) begin
-            read_pointer <= frame_end;
+          if (line_state == T_PAD || data_sent == frame_length) begin
             if (pad_left == '0) begin
               step       <= '0;
               line_state <= T_FCS;
@@ -339,6 +342,20 @@ module ovf_rgmii_tx #(
       endcase
     end
   end
+
+  // Count the data bytes up from a reset in T_HEADER, to be matched against the frame length
+  always_ff @(posedge clk)
+    if (line_state == T_HEADER)
+      data_sent <= 11'd1;
+    else if (line_state == T_DATA || line_state == T_PAD)
+      data_sent <= data_sent + 11'd1;
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (!rst && line_state == T_DATA && data_sent == frame_length && read_pointer + pointer_t'(fetch) != frame_end)
+      $error("ovf_rgmii_tx: read pointer short of the frame end after the last data byte");
+  end
+`endif
 
   // register the chosen byte
   logic [7:0] stage_byte;

@@ -50,7 +50,6 @@ module ovf_rx_ring #(
   logic [7:0]  arrived;
   logic        status_valid;
   logic        status_good;
-  logic [10:0] status_length;
   logic        words_match;
 
   assign pop = in_valid && in_ready;
@@ -71,21 +70,24 @@ module ovf_rx_ring #(
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
-      arrived      <= '0;
       have_low     <= 1'b0;
       status_valid <= 1'b0;
     end else begin
       status_valid <= entry_valid && is_status;
-      if (entry_valid) begin
+      if (entry_valid)
         have_low <= !is_status && !have_low;
-        if (is_status)      arrived <= 8'd0;
-        else if (!have_low) arrived <= arrived + 8'd1;
-      end
     end
-    if (entry_valid && !is_status && !have_low)
+
+    // clear the count as the flip-flops' own reset
+    if (rst || flush || (entry_valid && is_status))
+      arrived <= '0;
+    else if (entry_valid && !have_low)
+      arrived <= arrived + 8'd1;
+
+    // take a status into the low half as well, where the header write finds its length
+    if (entry_valid && (is_status || !have_low))
       low_half <= entry[31:0];
     status_good   <= entry[11];
-    status_length <= entry[10:0];
     words_match   <= arrived == entry[19:12];
   end
 
@@ -116,14 +118,13 @@ module ovf_rx_ring #(
   assign data_write    = !dropping && !full;
 
   always_comb begin
+    write_data = {entry[31:0], low_half};
     if (status_valid) begin
       write_enable  = status_commit;
       write_address = commit[DEPTH_LOG2-1:0];
-      write_data    = {entry[31:0], low_half[31:11], status_length};
     end else begin
       write_enable  = data_valid && data_write;
       write_address = write_pointer[DEPTH_LOG2-1:0];
-      write_data    = {entry[31:0], low_half};
     end
   end
 

@@ -40,7 +40,7 @@ module ovf_udp_rx
   output logic        fetch_start,
   output logic [27:0] mem_addr,
   output logic [10:0] load_len,
-  output logic [10:0] fetch_len,
+  output logic [11:0] span_end,
   input  logic        load_done,
   input  logic        load_lost,
   input  logic        fetch_done,
@@ -73,9 +73,10 @@ module ovf_udp_rx
   output logic [63:0] rd_data,
 
   // buffer writes from the fetch port and the reply cache
+  input  logic        fetch_wr_next,
   input  logic        fetch_wr_en,
   input  logic [8:0]  fetch_wr_addr,
-  input  logic [63:0] fetch_wr_data,
+  input  logic [1:0][63:0] fetch_wr_data,
   input  logic        cache_wr_valid,
   input  logic [4:0]  cache_wr_addr,
   input  logic [63:0] cache_wr_data,
@@ -169,15 +170,19 @@ module ovf_udp_rx
     end
   end
 
-  // capture header fields and their checks as the words pass
-  logic        dst_station, dst_broadcast;
+  // Capture header fields and their checks as the words pass. The 48-bit compares are kept as two halves, to
+  // keep their trees short.
+  localparam logic [47:0] STATION_WIRE = {STATION_MAC[7:0], STATION_MAC[15:8], STATION_MAC[23:16],
+                                          STATION_MAC[31:24], STATION_MAC[39:32], STATION_MAC[47:40]};
+
+  logic [1:0]  dst_station, dst_broadcast;
   logic        is_arp, is_ipv4, version_ok;
   logic [15:0] ip_total;
   logic        fragment_ok, protocol_ok;
   logic        dst_ip_high_ok, dst_ip_ok;
   logic [15:0] udp_length;
   logic        port_ok, checksum_zero;
-  logic        arp_fixed_ok, arp_target_high_ok, arp_target_ok;
+  logic        arp_fixed_ok, arp_fixed_high_ok, arp_target_high_ok, arp_target_ok;
   logic [10:0] frame_length;
   logic [7:0]  op_count;
   logic [15:0] fetch_length_field;
@@ -188,9 +193,8 @@ module ovf_udp_rx
       // rx_len holds for the whole frame, so it is taken a cycle after word 0
       if (at_word[0]) begin
         frame_length  <= rx_len;
-        dst_station   <= in_data[47:0] == {STATION_MAC[7:0], STATION_MAC[15:8], STATION_MAC[23:16],
-                                             STATION_MAC[31:24], STATION_MAC[39:32], STATION_MAC[47:40]};
-        dst_broadcast <= &in_data[47:0];
+        dst_station   <= {in_data[47:24] == STATION_WIRE[47:24], in_data[23:0] == STATION_WIRE[23:0]};
+        dst_broadcast <= {&in_data[47:24], &in_data[23:0]};
       end
       if (at_word[1]) begin
         is_arp       <= pair(in_data, 2) == 16'h0806;
@@ -202,7 +206,8 @@ module ovf_udp_rx
         ip_total     <= pair(in_data, 0);
         fragment_ok  <= !in_data[39] && in_data[37:32] == 6'd0 && in_data[47:40] == 8'd0;
         protocol_ok  <= lane(in_data, 7) == 8'd17;
-        arp_fixed_ok <= arp_fixed_ok && in_data[47:0] == 48'h0100_0406_0008;
+        arp_fixed_ok      <= arp_fixed_ok && in_data[23:0] == 24'h06_0008;
+        arp_fixed_high_ok <= in_data[47:24] == 24'h01_0004;
       end
       if (at_word[3])
         dst_ip_high_ok <= pair(in_data, 3) == STATION_IP[31:16];
@@ -323,8 +328,8 @@ module ovf_udp_rx
   logic [8:0]  read_address;
   logic [63:0] read_stage;
 
-  // Stage the parser's write, cleared whenever it does not write. The fetch port clears its own write data in
-  // the same way, and writes only in P_FETCH, so the writers' data meet in an OR with only the reply cache masked.
+  // Stage the parser's write, cleared whenever it does not write. The fetch port clears its own write address
+  // and data in the same way, and writes only in P_FETCH, so the writers meet in an OR.
   logic        parse_stage_valid;
   logic [8:0]  parse_stage_address;
   logic [63:0] parse_stage_data;
@@ -332,26 +337,35 @@ module ovf_udp_rx
   always_ff @(posedge clk) begin
     if (rst) parse_stage_valid <= 1'b0;
     else     parse_stage_valid <= parse_write;
-    parse_stage_address <= payload_address;
+    parse_stage_address <= parse_write ? payload_address : 9'd0;
     parse_stage_data    <= parse_write ? parse_data : 64'd0;
   end
 
-  // pick one writer a cycle, the parser first
-  logic cache_write;
+  // Stage a reply cache write, cleared like the others, and take it only in a cycle whose next cycle has no
+  // parser or fetch write, so that every writer is staged and the buffer ORs four cleared inputs. The parser
+  // test is taken from flip-flops (a payload word or P_FLUSH, which has its own flip-flop, flushing), because
+  // the take clears 73 flip-flops.
+  logic        flushing;
+  logic        cache_take;
+  logic        cache_stage_valid;
+  logic [8:0]  cache_stage_address;
+  logic [63:0] cache_stage_data;
 
-  assign cache_write = cache_wr_valid && !parse_stage_valid && !fetch_wr_en;
-
-  always_comb begin
-    write_enable  = parse_stage_valid || fetch_wr_en || cache_wr_valid;
-    write_address = CACHE_BASE | 9'(cache_wr_addr);
-    if (parse_stage_valid) write_address = parse_stage_address;
-    else if (fetch_wr_en)  write_address = fetch_wr_addr;
-    write_data = parse_stage_data | fetch_wr_data | (cache_write ? cache_wr_data : 64'd0);
-  end
+  assign cache_take = cache_wr_valid && !(in_valid && in_payload) && !flushing && !fetch_wr_next;
 
   always_ff @(posedge clk) begin
-    if (rst) cache_written <= 1'b0;
-    else     cache_written <= cache_write;
+    if (rst) cache_stage_valid <= 1'b0;
+    else     cache_stage_valid <= cache_take;
+    cache_stage_address <= cache_take ? CACHE_BASE | 9'(cache_wr_addr) : 9'd0;
+    cache_stage_data    <= cache_take ? cache_wr_data : 64'd0;
+  end
+
+  assign cache_written = cache_stage_valid;
+
+  always_comb begin
+    write_enable  = parse_stage_valid || fetch_wr_en || cache_stage_valid;
+    write_address = parse_stage_address | fetch_wr_addr | cache_stage_address;
+    write_data    = parse_stage_data | fetch_wr_data[0] | fetch_wr_data[1] | cache_stage_data;
   end
 
   always_ff @(posedge clk) begin
@@ -378,6 +392,8 @@ module ovf_udp_rx
       $error("ovf_udp_rx: a held OPEN reply started with a word in the input stage");
     if (!rst && fetch_wr_en && (state != P_FETCH || parse_stage_valid))
       $error("ovf_udp_rx: fetch write outside P_FETCH or beside a parser write");
+    if (!rst && cache_stage_valid && (parse_stage_valid || fetch_wr_en))
+      $error("ovf_udp_rx: reply cache write beside a parser or fetch write");
   end
 `endif
 
@@ -403,7 +419,6 @@ module ovf_udp_rx
   logic        sum_valid;
   logic        sum_first, sum_header;
   logic [63:0] sum_word;
-  logic [7:0]  sum_mask;
   logic        sum_flush;
   logic [7:0]  udp_mask;
   logic [11:0] udp_left;
@@ -449,21 +464,28 @@ module ovf_udp_rx
     else     sum_valid <= in_valid || state == P_FLUSH;
     sum_first  <= in_valid && at_word[0];
     sum_header <= in_valid && at_word[3];
-    // Register the word and its byte mask apart and apply the mask at the adders, because the mask logic is
-    // deep. The flush word goes in at the same point.
-    sum_word  <= in_data;
-    sum_mask  <= udp_mask;
     sum_flush <= state == P_FLUSH;
   end
 
+  // Mask the word bytes by the flip-flops' own reset, so that the deep mask logic meets no data path. The mask
+  // is empty in P_FLUSH, where the flush word goes in at the adders.
+  always_ff @(posedge clk)
+    for (int i = 0; i < 8; i++)
+      sum_word[8 * i +: 8] <= udp_mask[i] ? lane(in_data, i) : 8'h00;
+
   logic [63:0] flush_word;
   logic [63:0] sum_bytes;
+  logic [31:0] pseudo_ip;
 
-  assign flush_word = {swap(PSEUDO_WORD), swap(udp_length), swap(source_ip[15:0]), swap(source_ip[31:16])};
+  // keep the source address of word 3 for the pseudo header, apart from the reply banks
+  always_ff @(posedge clk)
+    if (in_valid && at_word[3]) pseudo_ip <= {lane(in_data, 2), lane(in_data, 3), lane(in_data, 4), lane(in_data, 5)};
+
+  assign flush_word = {swap(PSEUDO_WORD), swap(udp_length), swap(pseudo_ip[15:0]), swap(pseudo_ip[31:16])};
 
   always_comb
     for (int i = 0; i < 8; i++)
-      sum_bytes[8 * i +: 8] = (sum_mask[i] ? lane(sum_word, i) : 8'h00) | (sum_flush ? lane(flush_word, i) : 8'h00);
+      sum_bytes[8 * i +: 8] = lane(sum_word, i) | (sum_flush ? lane(flush_word, i) : 8'h00);
 
   // add the four 16-bit words of a word in two stages
   always_ff @(posedge clk) begin
@@ -507,7 +529,7 @@ module ovf_udp_rx
   logic [11:0] frame_room;
   logic [8:0]  op_words;
   logic        open_length_ok, register_length_ok, load_length_ok, fetch_length_ok;
-  logic [11:0] range_low, span_end;
+  logic [11:0] range_low;
   logic        spans_chunks;
   logic        is_open;
 
@@ -531,35 +553,37 @@ module ovf_udp_rx
       load_length_ok     <= at_least(udp_length, 16'd17) && !at_least(udp_length, 16'(LOAD_MAX_BYTES + 17));
       fetch_length_ok    <= udp_length == 16'd20 && fetch_length_field != 16'd0 &&
                             !at_least(fetch_length_field, 16'(FETCH_MAX_BYTES + 1));
-      span_end           <= 12'(req_arg[7:0]) + 12'(data_length);
+      span_end           <= 12'(req_arg[7:0]) + 12'(range_length);
       range_low          <= {1'b0, req_arg[10:0]} + {1'b0, range_length};
     end
   end
 
-  // register every verdict term, so that the decision reads flip-flops only
-  logic ip_checksum_ok, udp_checksum_ok;
+  // Register the verdict terms while the sums drain, and the datagram verdict from them in P_CHECK, so that
+  // the decision reads single flip-flops. Only the UDP fold still moves in P_SUM. A reply that comes back in
+  // to us is dropped rather than answered, so two stations never answer each other.
   logic frame_ok, arp_ok, length_ok;
   logic datagram_ok;
 
   always_ff @(posedge clk) begin
-    if (state == P_CHECK) begin
-      ip_checksum_ok  <= ip_fold_ok;
-      udp_checksum_ok <= checksum_zero || udp_fold_ok;
+    if (state == P_SUM) begin
       length_ok       <= at_least(udp_length, 16'd8) && !ip_room[16] && at_least(ip_room[15:0], 16'd20) &&
                          at_least(ip_total, 16'd28) && ip_total[15:11] == 5'd0 && !frame_room[11] &&
                          at_least(16'(frame_room[10:0]), 16'd14);
-      frame_ok        <= dst_station && is_ipv4 && version_ok && fragment_ok && protocol_ok && dst_ip_ok && port_ok;
-      arp_ok          <= (dst_station || dst_broadcast) && is_arp && arp_fixed_ok && arp_target_ok &&
-                         at_least(16'(frame_length), 16'd42);
+      frame_ok        <= &dst_station && is_ipv4 && version_ok && fragment_ok && protocol_ok && dst_ip_ok && port_ok;
+      arp_ok          <= (&dst_station || &dst_broadcast) && is_arp && arp_fixed_ok && arp_fixed_high_ok &&
+                         arp_target_ok && at_least(16'(frame_length), 16'd42);
+    end
+
+    if (state == P_CHECK) begin
+      datagram_ok     <= frame_ok && length_ok && ip_fold_ok && (checksum_zero || udp_fold_ok) && !req_opcode[7];
       is_open         <= req_opcode == PKT_OPEN;
       spans_chunks    <= at_least(16'(span_end), 16'd257);
     end
   end
 
-  // A reply that comes back in to us is dropped rather than answered, so two stations never answer each other.
-  assign datagram_ok = frame_ok && length_ok && ip_checksum_ok && udp_checksum_ok && !req_opcode[7];
-
   // format, range and channel checks of a datagram
+  logic [10:0] fetch_len;
+
   always_ff @(posedge clk) begin
     if (state == P_DECIDE) begin
       case (req_opcode)
@@ -587,6 +611,7 @@ module ovf_udp_rx
   always_ff @(posedge clk) begin
     load_start  <= 1'b0;
     fetch_start <= 1'b0;
+    flushing    <= 1'b0;
     if (rst) begin
       state          <= P_RECEIVE;
       rejected       <= '0;
@@ -604,14 +629,10 @@ module ovf_udp_rx
             deferred_ready <= 1'b0;
             read_bank      <= !parse_bank;
             reply_arp      <= 1'b0;
-            reply_status   <= PST_OK;
-            reply_expected <= 16'd1;
-            detail_ones    <= 1'b0;
-            detail_low     <= '0;
-            reply_bytes    <= '0;
             state          <= P_REPLY;
           end else if (in_valid && in_last) begin
-            state <= P_FLUSH;
+            flushing <= 1'b1;
+            state    <= P_FLUSH;
           end
 
         P_FLUSH: begin
@@ -625,11 +646,8 @@ module ovf_udp_rx
           if (settle == 3'd7) state <= P_CHECK;
         end
 
-        // clear the payload size here, so that only a cached reply or a fetch sets it later
-        P_CHECK: begin
-          reply_bytes <= '0;
-          state       <= P_DECIDE;
-        end
+        P_CHECK:
+          state <= P_DECIDE;
 
         P_DECIDE: begin
           reply_arp <= arp_ok;
@@ -645,12 +663,6 @@ module ovf_udp_rx
 
         P_REQUEST, P_WAIT:
           if (out_valid) begin
-            reply_status   <= out_status;
-            reply_expected <= out_expected;
-            detail_ones    <= out_detail[31];
-            detail_low     <= out_detail[10:0];
-            reply_base     <= CACHE_BASE;
-            if (out_cache) reply_bytes <= {2'd0, out_words, 2'd0};
             if (state == P_WAIT) begin
               state <= P_REPLY;
             end else if (out_action == ACT_WAIT && is_open) begin
@@ -669,20 +681,12 @@ module ovf_udp_rx
           end
 
         P_LOAD:
-          if (load_done) begin
-            reply_status <= load_lost ? PST_MEM_LOST : PST_OK;
-            state        <= P_REPLY;
-          end
+          if (load_done)
+            state <= P_REPLY;
 
         P_FETCH:
-          if (fetch_done) begin
-            reply_status <= fetch_lost ? PST_MEM_LOST : PST_OK;
-            detail_ones  <= 1'b0;
-            detail_low   <= fetch_lost ? 11'd0 : fetch_len;
-            reply_base   <= {7'd0, mem_addr[4:3]};
-            if (!fetch_lost) reply_bytes <= fetch_len;
-            state        <= P_REPLY;
-          end
+          if (fetch_done)
+            state <= P_REPLY;
 
         default:
           if (reply_done) begin
@@ -691,6 +695,50 @@ module ovf_udp_rx
           end
       endcase
     end
+  end
+
+  // Set the reply fields apart from the state, with every clear ahead of the loads, so that the clears map to
+  // the flip-flops' own reset. A held OPEN is answered OK with expected 1 and no payload, and the payload size
+  // is cleared in P_CHECK, so that only a cached reply or a fetch sets it later.
+  logic defer_start, outcome, load_end, fetch_end;
+
+  assign defer_start = !rst && state == P_RECEIVE && go_deferred;
+  assign outcome     = !rst && (state == P_REQUEST || state == P_WAIT) && out_valid;
+  assign load_end    = !rst && state == P_LOAD && load_done;
+  assign fetch_end   = !rst && state == P_FETCH && fetch_done;
+
+  always_ff @(posedge clk) begin
+    if (defer_start || (load_end && !load_lost) || (fetch_end && !fetch_lost))
+      reply_status <= PST_OK;
+    else if (outcome)
+      reply_status <= out_status;
+    else if (load_end || fetch_end)
+      reply_status <= PST_MEM_LOST;
+
+    if (defer_start)
+      reply_expected <= 16'd1;
+    else if (outcome)
+      reply_expected <= out_expected;
+
+    if (defer_start || fetch_end)
+      detail_ones <= 1'b0;
+    else if (outcome)
+      detail_ones <= out_detail[31];
+
+    if (defer_start || (fetch_end && fetch_lost))
+      detail_low <= '0;
+    else if (outcome || fetch_end)
+      detail_low <= fetch_end ? fetch_len : out_detail[10:0];
+
+    if (defer_start || (!rst && state == P_CHECK))
+      reply_bytes <= '0;
+    else if ((outcome && out_cache) || (fetch_end && !fetch_lost))
+      reply_bytes <= fetch_end ? fetch_len : {2'd0, out_words, 2'd0};
+
+    if (outcome)
+      reply_base <= CACHE_BASE;
+    else if (fetch_end)
+      reply_base <= {1'b0, mem_addr[10:3]};
   end
 
   assign req_valid      = state == P_REQUEST;

@@ -107,8 +107,18 @@ module ovf_udp_tx
   assign consume      = sending && load && need_payload && stage2_valid;
   assign advance      = !stage2_valid || consume;
   assign issue        = active && advance && issued != payload_words;
-  assign rd_en        = active && advance;
-  assign rd_addr      = reply_base + 9'(issued);
+
+  // Form the read enable from two terms of flip-flops only, kept as nets, so that tx_ready passes a single
+  // LUT on its way to the port buffer's enable, which fans out to the read data flip-flops. The enable is
+  // active && advance.
+  (* keep *) logic read_free, read_wait;
+
+  assign read_free = active && !stage2_valid;
+  assign read_wait = active && stage2_valid && sending && need_payload;
+  assign rd_en     = read_free || (read_wait && load);
+
+  // a fetch reply wraps within the lower 256 words, where the fetch port writes each word at A[10:3]
+  assign rd_addr = {reply_base[8], reply_base[7:0] + issued};
 
   always_ff @(posedge clk) begin
     if (rst || !active) begin
@@ -231,15 +241,16 @@ module ovf_udp_tx
   // its first cycle in T_IDLE, so every value is right from T_SUM on.
   always_ff @(posedge clk) begin
     if (!sending) begin
-      ip_length     <= 16'(12'd44 + 12'(reply_bytes));
-      udp_length    <= 16'(12'd24 + 12'(reply_bytes));
-      payload_words <= 8'((reply_bytes + 11'd7) >> 3);
+      // The constants end in zero bits, so the adders start above them
+      ip_length     <= 16'({reply_bytes[10:2] + 10'd11, reply_bytes[1:0]});
+      udp_length    <= 16'({reply_bytes[10:3] + 9'd3, reply_bytes[2:0]});
+      payload_words <= reply_bytes[10:3] + 8'(reply_bytes[2:0] != 3'd0);
       last_bytes    <= reply_arp ? 4'd2 : {1'b0, 3'(reply_bytes + 11'd57)} + 4'd1;
-      payload_left  <= 8'((reply_bytes + 11'd7) >> 3);
+      payload_left  <= reply_bytes[10:3] + 8'(reply_bytes[2:0] != 3'd0);
       need_payload  <= 1'b0;
       at_last       <= 1'b0;
       in_body       <= 1'b0;
-      words_left    <= reply_arp ? 8'd5 : 8'((reply_bytes + 11'd57) >> 3);
+      words_left    <= reply_arp ? 8'd5 : reply_bytes[10:3] + 8'd7 + 8'(reply_bytes[2:0] == 3'd7);
       step          <= 8'd1;
     end else if (send) begin
       words_left <= words_left - 8'd1;
