@@ -57,6 +57,24 @@ module ovf_pred
     return r;
   endfunction
 
+  // apply a comparison opcode
+  function automatic logic compare(input logic [3:0] code, input order_t a, input order_t b, input logic nan);
+    logic r;
+    case (code)
+      OP_TRUE:    r = 1'b1;
+      OP_EQ:      r = a.eq;
+      OP_NE:      r = !a.eq;
+      OP_LT:      r = a.lt;
+      OP_LE:      r = a.lt || a.eq;
+      OP_GT:      r = !a.lt && !a.eq;
+      OP_GE:      r = !a.lt;
+      OP_BETWEEN: r = !a.lt && (b.lt || b.eq);
+      default:    r = 1'b0;
+    endcase
+    if (nan && code != OP_TRUE) r = code == OP_NE;
+    return r;
+  endfunction
+
   // Fix a sign-magnitude order for floats. A magnitude equal to a zero constant means that both
   // sides are zero, which makes -0 equal to +0.
   function automatic order_t float_order(input order_t magnitude, input logic x_sign, input logic c_sign,
@@ -93,12 +111,16 @@ module ovf_pred
     endcase
   endfunction
 
-  // tell whether lane j holds the top byte of a signed or float element
+  // tell whether lane j holds the top byte of an element
   function automatic logic top_byte(input int lane, input logic [3:0] w);
     case (w)
       4'd1:    return 1'b1;
       4'd2:    return lane % 2 == 1;
+      4'd3:    return lane % 3 == 2;
       4'd4:    return lane % 4 == 3;
+      4'd5:    return lane == 4;
+      4'd6:    return lane == 5;
+      4'd7:    return lane == 6;
       default: return lane == 7;
     endcase
   endfunction
@@ -108,7 +130,6 @@ module ovf_pred
   // those of the other lane units.
   logic [63:0] b_lanes;
   logic [3:0]  element_width;
-  logic [7:0]  width_lanes, sign_lanes;
   logic [1:0]  copy_shift;
   logic        is_signed, is_float, big_endian, float64;
   logic [3:0]  elem_code;
@@ -123,35 +144,8 @@ module ovf_pred
   logic       walking, stepping, finish;
   logic [2:0] walk_byte, step_byte;
   logic [7:0] step_lanes;
-  logic [7:0] pick_a, pick_b, pick_string;
   logic [7:0] byte_a, byte_b;
   logic       step_low, step_top;
-
-  // Select the bytes by one-hot picks. Each byte register is cleared unless its byte is picked, so
-  // the walked byte is an OR, which maps to fewer LUTs than a mux by byte number. A string scan
-  // walks the first word of the string constant in place of A, and B takes its first four bytes
-  // for a row at byte 4.
-  logic [7:0] part_a [8];
-  logic [7:0] part_b [8];
-  logic [7:0] part_string [8];
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      part_a[k] <= pick_a[k] ? const_a[8*k +: 8] : 8'd0;
-      part_b[k] <= pick_b[k] ? const_b[8*k +: 8] : 8'd0;
-      part_string[k] <= pick_string[k] ? string_const[8*k +: 8] : 8'd0;
-    end
-  end
-
-  always_comb begin
-    byte_a = '0;
-    byte_b = '0;
-    for (int k = 0; k < 8; k++) begin
-      byte_a = byte_a | part_a[k] | part_string[k];
-      byte_b = byte_b | part_b[k];
-    end
-    for (int k = 0; k < 4; k++) byte_b = byte_b | part_string[k];
-  end
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -164,26 +158,24 @@ module ovf_pred
       finish   <= stepping && step_byte == 3'd7;
     end
     if (start) begin
-      walk_byte   <= 3'd0;
-      pick_a      <= string_mode ? 8'h00 : 8'h01;
-      pick_b      <= string_mode ? 8'h00 : 8'h01;
-      pick_string <= string_mode ? 8'h01 : 8'h00;
+      walk_byte <= 3'd0;
       case (width)
         4'd1:    step_lanes <= 8'hFF;
         4'd2:    step_lanes <= 8'h55;
-        4'd3,
+        4'd3:    step_lanes <= 8'h49;
         4'd4:    step_lanes <= 8'h11;
+        4'd5:    step_lanes <= 8'h21;
+        4'd6:    step_lanes <= 8'h41;
+        4'd7:    step_lanes <= 8'h81;
         default: step_lanes <= 8'h01;
       endcase
     end else begin
-      if (walking) begin
-        walk_byte   <= walk_byte + 3'd1;
-        pick_a      <= {pick_a[6:0], pick_a[7]};
-        pick_b      <= {pick_b[6:0], pick_b[7]};
-        pick_string <= {pick_string[6:0], pick_string[7]};
-      end
+      if (walking) walk_byte <= walk_byte + 3'd1;
       if (stepping) step_lanes <= step_lanes << 1;
     end
+    // B of a string scan carries the first four constant bytes for a row at byte 4
+    byte_a     <= const_a[8*walk_byte +: 8];
+    byte_b     <= string_mode ? string_const[8*walk_byte[1:0] +: 8] : const_b[8*walk_byte +: 8];
     step_byte  <= walk_byte;
     step_low   <= {1'b0, walk_byte} < element_width;
     step_top   <= {1'b0, walk_byte} == element_width - 4'd1;
@@ -203,8 +195,8 @@ module ovf_pred
       insert_b[7] = is_signed && !byte_b[7];
     end
     for (int j = 0; j < 8; j++) begin
-      write_a[j] = stepping && (string_mode ? step_byte == 3'(j) : step_low && step_lanes[j]);
-      write_b[j] = stepping && (string_mode ? step_byte == 3'(j % 4) : step_low && step_lanes[j]);
+      write_a[j] = stepping && step_low && step_lanes[j];
+      write_b[j] = stepping && (string_mode ? step_byte == 3'(j) : step_low && step_lanes[j]);
     end
   end
 
@@ -215,18 +207,6 @@ module ovf_pred
       big_endian    <= num == NUM_BYTES || string_mode;
       float64       <= width == 4'd8;
       element_width <= width;
-      // mask the lanes past a short element
-      case (width)
-        4'd3:    width_lanes <= 8'h77;
-        4'd5:    width_lanes <= 8'h1F;
-        4'd6:    width_lanes <= 8'h3F;
-        4'd7:    width_lanes <= 8'h7F;
-        default: width_lanes <= 8'hFF;
-      endcase
-      // mark the top bytes of signed and float elements
-      for (int j = 0; j < 8; j++)
-        sign_lanes[j] <= (num == NUM_SIGNED || num == NUM_FLOAT) && !string_mode && !bool_mode
-                      && top_byte(j, width);
       copy_shift    <= cap_shift;
       elem_code     <= list_mode ? elem_op : op;
       is_integer    <= (num == NUM_SIGNED || num == NUM_UNSIGNED) && !string_mode && !bool_mode;
@@ -342,12 +322,10 @@ module ovf_pred
 
   // carry row bookkeeping along
   // The pipeline never stalls, so each beat's bookkeeping moves down a line of registers every
-  // cycle and reaches the element stage together with its compare results. The counts also travel
-  // as element slots, which the string masks decode anyway.
+  // cycle and reaches the element stage together with its compare results.
   typedef struct packed {
     logic [3:0] count_a;
-    logic [7:0] slots_a;
-    logic [3:0] slots_b;
+    logic [2:0] count_b;
     logic       first;
     logic       r0_a;
     logic       r1_a;
@@ -369,40 +347,39 @@ module ovf_pred
     logic [7:0] valid;
   } beat_tag_t;
 
-  beat_tag_t  tag_line [4];
-  logic [7:0] row_lanes;
-  logic [3:0] rows_b;
-
-  assign row_lanes = thermometer(beat_count_a);
-  assign rows_b    = beat_count_b[2] ? 4'hF : 4'(thermometer({2'b00, beat_count_b[1:0]}));
+  beat_tag_t tag_line [4];
 
   always_ff @(posedge clk) begin
-    tag_line[0] <= {beat_count_a, row_lanes, rows_b, beat_first, beat_r0_a, beat_r1_a, beat_r1_b,
+    tag_line[0] <= {beat_count_a, beat_count_b, beat_first, beat_r0_a, beat_r1_a, beat_r1_b,
                     beat_r0, beat_r1, beat_flags0, beat_flags1, beat_present, beat_final, beat_mask};
     for (int k = 1; k < 4; k++) tag_line[k] <= tag_line[k-1];
   end
 
   // select the compared bytes in stage 0
-  // A 3-byte element at byte 3 is moved to bytes 4 to 6, so that both elements of a beat of that
-  // width sit in the quad groups of 4-byte elements. Lanes 3 and 7 are then masked equal.
+  // A 3-byte element at byte 4 is moved to bytes 3 to 5, where the second element of a beat lies
+  // and the constant lanes hold bytes 0 to 2, so a shared beat of that width needs no second
+  // constant layout.
   logic        shift_three;
-  logic [63:0] lane_data;
+  logic [63:0] lane_data, string_word;
   logic [3:0]  word_pick;
 
-  assign shift_three = element_width == 4'd3 && beat_count_b == 3'd0;
+  assign shift_three = element_width == 4'd3 && beat_count_b != 3'd0;
 
   always_comb begin
     lane_data = beat_data;
-    if (shift_three) lane_data[55:32] = beat_data[47:24];
+    if (shift_three) lane_data[47:24] = beat_data[55:32];
     for (int j = 0; j < 8; j++) begin
-      if (sign_lanes[j]) lane_data[8*j+7] = is_signed && !lane_data[8*j+7];
+      if ((is_float || is_signed) && top_byte(j, element_width)) lane_data[8*j+7] = is_signed && !lane_data[8*j+7];
     end
-    for (int i = 0; i < 4; i++) word_pick[i] = string_mode && index_now[1:0] == 2'(i);
+    for (int i = 0; i < 4; i++) word_pick[i] = index_now[1:0] == 2'(i);
+    string_word = ({64{word_pick[0]}} & string_const[63:0]) | ({64{word_pick[1]}} & string_const[127:64])
+                | ({64{word_pick[2]}} & string_const[191:128]) | ({64{word_pick[3]}} & string_const[255:192]);
   end
 
   // Mark the string bytes that meet a constant byte. Byte j of beat i holds string byte 8 i + j, which
   // the constant covers when i is below its length in words, or equal to it and j below the rest.
-  logic [7:0] const_tail, mask_a;
+  logic [7:0] row_lanes, const_tail, mask_a;
+  logic [3:0] rows_b;
   logic [7:4] mask_b;
   logic [2:0] length_words;
   logic       word_below, word_equal;
@@ -413,9 +390,11 @@ module ovf_pred
                 || (index_now[2] == length_words[2] && ((!index_now[1] && length_words[1])
                     || (index_now[1] == length_words[1] && !index_now[0] && length_words[0])));
     word_equal   = index_now == length_words;
+    row_lanes    = thermometer(beat_count_a);
     const_tail   = thermometer({1'b0, string_length[2:0]});
-    mask_a       = width_lanes;
-    mask_b       = width_lanes[7:4];
+    rows_b       = beat_count_b[2] ? 4'hF : 4'(thermometer({2'b00, beat_count_b[1:0]}));
+    mask_a       = 8'hFF;
+    mask_b       = 4'hF;
     if (string_mode) begin
       mask_a = row_lanes & ({8{word_below}} | ({8{word_equal}} & const_tail));
       mask_b = rows_b & (string_length[5:2] != 4'd0 ? 4'hF : const_tail[3:0]);
@@ -424,8 +403,6 @@ module ovf_pred
 
   logic        s0_valid;
   logic [63:0] s0_data, s0_const;
-  logic [63:0] s0_words [4];
-  logic [63:0] a_lanes;
   logic [7:0]  s0_mask_a;
   logic [7:4]  s0_mask_b;
   logic [1:0]  s0_sign;
@@ -442,25 +419,21 @@ module ovf_pred
       s0_mask_b <= mask_b;
       s0_sign   <= {beat_data[63], beat_data[31]};
     end
-    // Load every string word each cycle and clear the ones not picked, so that the constant lanes
-    // are the OR of four registers. A word mux would take three LUTs a bit. The first word comes
-    // from the walked lanes of A, which hold it in a string scan, and the others stay clear outside
-    // a string scan.
+    // A string scan replaces the constant lanes with the constant word of each beat.
     for (int j = 0; j < 8; j++) begin
-      if (write_a[j]) a_lanes[8*j +: 8] <= insert_a;
+      if (write_a[j]) begin
+        s0_const[8*j +: 8] <= insert_a;
+      end else if (beat_valid && string_mode) begin
+        s0_const[8*j +: 8] <= string_word[8*j +: 8];
+      end
     end
-    s0_words[0] <= string_mode && !word_pick[0] ? '0 : a_lanes;
-    for (int i = 1; i < 4; i++) s0_words[i] <= word_pick[i] ? string_const[64*i +: 64] : '0;
   end
-
-  assign s0_const = s0_words[0] | s0_words[1] | s0_words[2] | s0_words[3];
 
   // compare bytes in stage 1 from their bit pairs
   // Keep the pair terms and the low half of each byte order as nets, so that a byte maps onto eleven
   // LUTs. A subtraction takes five CCU2C and three LUTs per byte, and a free mapping of the same
-  // terms takes more LUTs. Bytes outside a string row or its constant, and lanes past a short
-  // element, compare equal. A boolean compares bit j of the beat with A[0] in lane j for equality
-  // only, as EQ and NE are its compares.
+  // terms takes more LUTs. Bytes outside a string row or its constant compare equal. A boolean
+  // compares bit j of the beat with A[0] in lane j for equality only, as EQ and NE are its compares.
   (* keep *) logic [31:0] pair_less_a, pair_same_a, pair_less_b, pair_same_b;
   (* keep *) logic [7:0]  low_less_a, low_less_b;
   logic [7:0] less_a, equal_a, less_b, equal_b;
@@ -496,19 +469,11 @@ module ovf_pred
     end else begin
       s1_valid <= s0_valid;
     end
-    // Mask the lanes on every cycle, without the valid as enable, so that each mask maps to the
-    // set or reset of the flip-flops.
-    for (int j = 0; j < 8; j++) begin
-      s1_lt_a[j] <= s0_mask_a[j] ? less_a[j] : 1'b0;
-      s1_eq_a[j] <= s0_mask_a[j] ? equal_a[j] : 1'b1;
-    end
-    for (int j = 0; j < 4; j++) begin
-      s1_lt_b[j]   <= width_lanes[j] ? less_b[j] : 1'b0;
-      s1_eq_b[j]   <= width_lanes[j] ? equal_b[j] : 1'b1;
-      s1_lt_b[j+4] <= s0_mask_b[j+4] ? less_b[j+4] : 1'b0;
-      s1_eq_b[j+4] <= s0_mask_b[j+4] ? equal_b[j+4] : 1'b1;
-    end
     if (s0_valid) begin
+      s1_lt_a <= less_a & s0_mask_a;
+      s1_eq_a <= equal_a | ~s0_mask_a;
+      s1_lt_b <= less_b & {s0_mask_b, 4'hF};
+      s1_eq_b <= equal_b | ~{s0_mask_b, 4'hF};
       s1_sign <= !is_float ? 2'b00 : float64 ? {2{s0_sign[1]}} : s0_sign;
       s1_nan  <= !is_float ? 2'b00 : float64 ? {2{nan_of(s0_data[62:0], 1'b1)}}
                          : {nan_of({32'd0, s0_data[62:32]}, 1'b0), nan_of(s0_data[62:0], 1'b0)};
@@ -527,7 +492,7 @@ module ovf_pred
     order_t [7:0] lanes;
     order_t [3:0] pair;
     order_t [1:0] quad;
-    order_t       full;
+    order_t       t456;
   } tree_t;
 
   function automatic tree_t byte_tree(input logic [7:0] lt, input logic [7:0] eq, input logic big);
@@ -541,7 +506,7 @@ module ovf_pred
     t.pair  = pair;
     t.quad[0] = combine(t.pair[0], t.pair[1], big);
     t.quad[1] = combine(t.pair[2], t.pair[3], big);
-    t.full    = combine(t.quad[0], t.quad[1], big);
+    t.t456    = combine(t.pair[2], t.lanes[6], 1'b1);
     return t;
   endfunction
 
@@ -561,36 +526,38 @@ module ovf_pred
   end
 
   // order elements by width in stage 3
-  // The width classes are 1, 2, 3 or 4, and 5 to 8 bytes. A string row is one element of 8 bytes
-  // against A, and a row at byte 4 the second element of 4 bytes against B.
-  typedef struct packed {
-    logic one;
-    logic two;
-    logic quad;
-  } width_class_t;
-
-  function automatic order_t [7:0] element_orders(input tree_t t, input width_class_t w);
+  // Each of the first two elements is one combine of a lower and a higher group picked by width, the
+  // higher one an equal pair when the element has no more bytes. A string row is one big-endian
+  // element of 8 bytes against A, and a row at byte 4 the second element of 4 bytes against B.
+  // Widths 3, 5, 6 and 7 are allowed for fixed-size binary only, so their combines are big-endian.
+  function automatic order_t [7:0] element_orders(input tree_t t, input logic [8:1] w, input logic big);
     order_t [7:0] elements;
+    order_t       low0, high0, low1, high1;
+    low0  = w[1] ? t.lanes[0] : w[2] || w[3] ? t.pair[0] : t.quad[0];
+    high0 = ({2{w[3]}} & t.lanes[2]) | ({2{w[5]}} & t.lanes[4]) | ({2{w[6]}} & t.pair[2])
+          | ({2{w[7]}} & t.t456) | {1'b0, w[1] || w[2] || w[4]};
+    low1  = w[1] ? t.lanes[1] : w[2] ? t.pair[1] : w[3] ? t.lanes[3] : t.quad[1];
+    high1 = w[3] ? t.pair[2] : 2'b01;
     elements    = t.lanes;
-    elements[0] = w.one ? t.lanes[0] : w.two ? t.pair[0] : w.quad ? t.quad[0] : t.full;
-    elements[1] = w.one ? t.lanes[1] : w.two ? t.pair[1] : t.quad[1];
-    if (!w.one) elements[3:2] = t.pair[3:2];
+    elements[0] = w[8] ? combine(t.quad[0], t.quad[1], big) : combine(low0, high0, 1'b1);
+    elements[1] = combine(low1, high1, 1'b1);
+    if (!w[1]) elements[3:2] = t.pair[3:2];
     return elements;
   endfunction
 
-  width_class_t width_a, width_b;
+  logic [8:1]   width_a, width_b;
   order_t [7:0] elem_a, elem_b;
 
   // decode the width once
   always_ff @(posedge clk) begin
-    width_a <= string_mode ? 3'b000 : {element_width == 4'd1, element_width == 4'd2,
-                                       element_width == 4'd3 || element_width == 4'd4};
-    width_b <= string_mode ? 3'b001 : {element_width == 4'd1, element_width == 4'd2,
-                                       element_width == 4'd3 || element_width == 4'd4};
+    for (int w = 1; w <= 8; w++) begin
+      width_a[w] <= string_mode ? w == 8 : element_width == 4'(w);
+      width_b[w] <= string_mode ? w == 4 : element_width == 4'(w);
+    end
   end
 
-  assign elem_a  = element_orders(t_a, width_a);
-  assign elem_b  = element_orders(t_b, width_b);
+  assign elem_a  = element_orders(t_a, width_a, big_endian);
+  assign elem_b  = element_orders(t_b, width_b, big_endian);
 
   logic         s2_valid;
   order_t [7:0] s2_elem_a, s2_elem_b;
@@ -707,13 +674,33 @@ module ovf_pred
 
   localparam row_t EMPTY_ROW = 4'b0100;
 
+  function automatic logic [1:0] row_outcome(input logic [3:0] code, input logic length_only,
+                                             input row_t row, input logic [2:0] flags, input logic present);
+    order_t a, b;
+    logic pass;
+    b = {1'b0, !flags[2]};
+    if (length_only || !row.diff) a = {flags[0], flags[1]};
+    else a = {row.less, 1'b0};
+    case (code)
+      OP_IS_NULL:     return {1'b0, !present};
+      OP_IS_NOT_NULL: return {1'b0, present};
+      OP_STARTS_WITH: pass = !row.diff && !flags[0];
+      OP_ANY:         pass = row.any;
+      OP_ALL:         pass = row.all;
+      default:        pass = compare(code, a, b, 1'b0);
+    endcase
+    return present ? {1'b0, pass} : 2'b10;
+  endfunction
+
+  logic [7:0] element_slots;
+  logic [3:0] slots_b;
   row_t       segment_a, segment_b, accumulated, joined;
 
   always_comb begin
-    segment_a = {|(s3_pass & s3_tag.count.slots_a), &(s3_pass | ~s3_tag.count.slots_a),
-                 s3_diff_a, s3_less_a};
-    segment_b = {|(s3_pass_b & s3_tag.count.slots_b), &(s3_pass_b | ~s3_tag.count.slots_b),
-                 s3_diff_b, s3_less_b};
+    for (int e = 0; e < 8; e++) element_slots[e] = 4'(e) < s3_tag.count.count_a;
+    for (int e = 0; e < 4; e++) slots_b[e] = 3'(e) < s3_tag.count.count_b;
+    segment_a = {|(s3_pass & element_slots), &(s3_pass | ~element_slots), s3_diff_a, s3_less_a};
+    segment_b = {|(s3_pass_b & slots_b), &(s3_pass_b | ~slots_b), s3_diff_b, s3_less_b};
     if (s3_tag.count.first) begin
       joined = segment_a;
     end else begin
@@ -725,7 +712,7 @@ module ovf_pred
   end
 
   always_ff @(posedge clk) begin
-    if (s3_valid && s3_tag.count.slots_a[0] && !s3_tag.count.r0_a && !s3_tag.count.r1_a)
+    if (s3_valid && s3_tag.count.count_a != 4'd0 && !s3_tag.count.r0_a && !s3_tag.count.r1_a)
       accumulated <= joined;
   end
 
@@ -738,74 +725,40 @@ module ovf_pred
     return copies;
   endfunction
 
-  // decode the row opcode once, away from the lane's control register
-  // A row order is taken like an element order. Lengths in the flags order a row by length, and
-  // bytes order it when they differ and the scan does not compare lengths.
-  take_t row_take;
-  logic  row_null_op, row_is_null, row_any, row_all, row_starts, row_between, row_length;
+  // hold the row opcode locally, away from the lane's control register
+  logic [3:0] row_code;
+  logic       length_only;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      case (op)
-        OP_TRUE:    row_take <= 3'b111;
-        OP_EQ:      row_take <= 3'b010;
-        OP_NE:      row_take <= 3'b101;
-        OP_LT:      row_take <= 3'b100;
-        OP_LE:      row_take <= 3'b110;
-        OP_GT:      row_take <= 3'b001;
-        OP_GE,
-        OP_BETWEEN: row_take <= 3'b011;
-        default:    row_take <= 3'b000;
-      endcase
-      row_null_op <= op == OP_IS_NULL || op == OP_IS_NOT_NULL;
-      row_is_null <= op == OP_IS_NULL;
-      row_any     <= op == OP_ANY;
-      row_all     <= op == OP_ALL;
-      row_starts  <= op == OP_STARTS_WITH;
-      row_between <= op == OP_BETWEEN;
-      row_length  <= by_length;
+      row_code    <= op;
+      length_only <= by_length;
     end
   end
 
   // decide primitive rows on their way into stage 5
+  row_tag_t   row_entry;
   logic [7:0] entry_valid, entry_pass, entry_result, entry_null;
 
+  assign row_entry   = s3_tag.row;
   assign entry_valid = spread(s3_tag.valid);
   assign entry_pass  = spread(s3_pass);
 
   always_comb begin
     for (int e = 0; e < 8; e++) begin
-      entry_result[e] = row_null_op ? row_is_null ^ entry_valid[e] : entry_valid[e] && entry_pass[e];
-      entry_null[e]   = !row_null_op && !entry_valid[e];
-    end
-  end
-
-  // Settle what the flags decide about each row of a list or string beat before stage 5. A null
-  // row and the null opcodes fix the result, and the length order and the bound by B are taken
-  // here.
-  logic [1:0] entry_fixed, entry_fixed_value, entry_row_null, entry_length_pass, entry_bound, entry_starts;
-
-  always_comb begin
-    for (int r = 0; r < 2; r++) begin
-      logic [2:0] flags;
-      logic       present;
-      flags   = r == 0 ? s3_tag.row.flags0 : s3_tag.row.flags1;
-      present = s3_tag.row.present[r];
-      entry_fixed[r]       = row_null_op || !present;
-      entry_fixed_value[r] = row_null_op && (row_is_null ^ present);
-      entry_row_null[r]    = !row_null_op && !present;
-      entry_length_pass[r] = take(row_take, {flags[0], flags[1]});
-      entry_bound[r]       = !(row_between && flags[2]);
-      entry_starts[r]      = row_starts && !flags[0];
+      case (row_code)
+        OP_IS_NULL:     {entry_result[e], entry_null[e]} = {!entry_valid[e], 1'b0};
+        OP_IS_NOT_NULL: {entry_result[e], entry_null[e]} = {entry_valid[e], 1'b0};
+        default:        {entry_result[e], entry_null[e]} = {entry_valid[e] && entry_pass[e], !entry_valid[e]};
+      endcase
     end
   end
 
   logic       r_valid;
-  logic       r_row_end0, r_row_end1, r_final;
+  row_tag_t   r_tag;
   logic [3:0] r_rows;
   logic [7:0] r_result, r_null;
   row_t       r_row0, r_row1;
-  logic [1:0] r_fixed, r_fixed_value, r_row_null, r_length_pass, r_bound, r_starts;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -814,45 +767,27 @@ module ovf_pred
       r_valid <= s3_valid;
     end
     if (s3_valid) begin
-      r_row_end0 <= s3_tag.row.r0;
-      r_row_end1 <= s3_tag.row.r1;
-      r_final    <= s3_tag.row.final_row;
+      r_tag    <= row_entry;
       r_rows   <= s3_tag.count.count_a;
       r_result <= entry_result;
       r_null   <= entry_null;
       r_row0 <= s3_tag.count.r0_a ? joined : EMPTY_ROW;
       r_row1 <= s3_tag.count.r1_a ? joined : (s3_tag.count.r1_b ? segment_b : EMPTY_ROW);
-      r_fixed       <= entry_fixed;
-      r_fixed_value <= entry_fixed_value;
-      r_row_null    <= entry_row_null;
-      r_length_pass <= entry_length_pass;
-      r_bound       <= entry_bound;
-      r_starts      <= entry_starts;
     end
   end
 
   logic [7:0] row_result, row_null;
   logic [3:0] row_count;
-  logic [1:0] outcome;
+  logic [1:0] outcome0, outcome1;
 
-  // finish the rows of a list or string beat
-  always_comb begin
-    for (int r = 0; r < 2; r++) begin
-      row_t row;
-      logic order_pass;
-      row = r == 0 ? r_row0 : r_row1;
-      order_pass = r_bound[r] && (row_length || !row.diff ? r_length_pass[r]
-                                                          : row.less ? row_take.below : row_take.above);
-      outcome[r] = r_fixed[r] ? r_fixed_value[r]
-                 : order_pass || (row_any && row.any) || (row_all && row.all) || (r_starts[r] && !row.diff);
-    end
-  end
+  assign outcome0 = row_outcome(row_code, length_only, r_row0, r_tag.flags0, r_tag.present[0]);
+  assign outcome1 = row_outcome(row_code, length_only, r_row1, r_tag.flags1, r_tag.present[1]);
 
   always_comb begin
     if (list_mode) begin
-      row_result = {6'd0, outcome};
-      row_null   = {6'd0, r_row_null};
-      row_count  = {2'b00, r_row_end1, r_row_end0 && !r_row_end1};
+      row_result = {6'd0, outcome1[0], outcome0[0]};
+      row_null   = {6'd0, outcome1[1], outcome0[1]};
+      row_count  = {2'b00, r_tag.r1, r_tag.r0 && !r_tag.r1};
     end else begin
       row_result = r_result;
       row_null   = r_null;
@@ -895,7 +830,7 @@ module ovf_pred
     s5_result <= r_valid ? spread_result & place_mask : 8'd0;
     s5_null   <= r_valid ? spread_null & place_mask : 8'd0;
     if (r_valid) begin
-      s5_final        <= r_final;
+      s5_final        <= r_tag.final_row;
       s5_full         <= filled[4:3] != 2'b00;
       s5_rows         <= filled[4:3] != 2'b00 ? 4'd8 : filled[3:0];
       s5_carry        <= list_mode && position == 3'd7 && row_count == 4'd2;

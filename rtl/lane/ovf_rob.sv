@@ -232,34 +232,39 @@ module ovf_rob
   end
 
   // output queue
-  // Two words in flip-flops let a word leave the half registers before
-  // word_ready is known. The port reads the head register directly. The
-  // second register takes every word pushed, but it is read only when the
-  // queue holds two, and then its word moves up as the head leaves.
-  logic [71:0] out, second;
-  logic        second_last, head_loads;
-
-  assign head_loads = count[1] ? pop : stage_moves && (count == 2'd0 || pop);
+  // Two words in LUT RAM let a word leave the half registers before
+  // word_ready is known. The port reads the queue directly. The last flags
+  // sit in registers beside it, which saves a LUT RAM and keeps word_last
+  // defined after reset. The unused address inputs of the LUT RAM take
+  // copies of the slot bit, because tied off they would join the
+  // device-wide ground net at three inputs per RAM LUT.
+  (* ram_style = "distributed" *) logic [71:0] queue [16];
+  logic [1:0]  queue_last;
+  logic        write_slot, read_slot;
+  logic [71:0] out;
 
   always_ff @(posedge clk) begin
     if (rst || start || !running) begin
-      count <= 2'd0;
+      count      <= 2'd0;
+      write_slot <= 1'b0;
+      read_slot  <= 1'b0;
     end else begin
-      count <= count + 2'(stage_moves) - 2'(pop);
+      count      <= count + 2'(stage_moves) - 2'(pop);
+      write_slot <= write_slot ^ stage_moves;
+      read_slot  <= read_slot ^ pop;
     end
 
-    if (head_loads) out <= count[1] ? second : stage_word;
     if (rst) begin
-      word_last <= 1'b0;
-    end else if (head_loads) begin
-      word_last <= count[1] ? second_last : stage_last;
+      queue_last <= 2'b00;
+    end else if (stage_moves) begin
+      queue_last[write_slot] <= stage_last;
     end
 
-    if (stage_moves) begin
-      second      <= stage_word;
-      second_last <= stage_last;
-    end
+    if (stage_moves) queue[{4{write_slot}}] <= stage_word;
   end
+
+  assign out       = queue[{4{read_slot}}];
+  assign word_last = queue_last[read_slot];
 
   assign word_valid = count != 2'd0;
   assign word_data  = out[63:0];
