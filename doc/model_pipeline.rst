@@ -328,7 +328,11 @@ and the RTL must follow them too.
 3. Each requester counts outstanding entries per channel from the cycle a
    request is granted. Every return carrying its number decrements the count,
    whatever the epoch. A request withdrawn by an abort before its grant is
-   never counted.
+   never counted. The buffer reader keeps the count in simulation only. In
+   the netlist a pending flag per channel stands for a nonzero count: a grant
+   sets it and the return of the last word granted clears it, because returns
+   arrive in grant order and every word in flight has its own address in the
+   8 KB window. The simulation checks the flag against the count every cycle.
 4. While ``chan_rst`` of a channel is high, its arbiter grants nothing and
    every count on that channel is held at zero. The clear takes priority over
    an increment or decrement in the same cycle.

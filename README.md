@@ -30,30 +30,30 @@ Figures below come from the runs recorded in `runs/`, on the commits named there
 - Unit testbenches, each written from the specification by someone other than the unit's author, pass at commit e99fbda (the lane testbench again at ed1055b, 669 runs): crossbar (84 streams, 2,230 beats), core block (among them the performance counters against the lag bound, SCANS_DONE, slot result word 3, the CONTROL[3] flush, and at commit 31d8bc7 74,369 checks with a short channel reset swept over the lane starts), MAC, write packet FIFO (the Gray step of the packet count asserted on every step), memory channel with the SDRAM model (98.4% sequential read efficiency, worst write wait 1.944 us behind 16 KB of queued reads, refresh at its interval through a 20 us core reset), lane compute, buffer reader (386 scans), register slice and register stage, and the result writer and load port behind their stages with a cancel or channel reset at every cycle.
 - Rates measured at the lane (`tb/lane/ovf_lane_tb.sv`): int8 8 rows per cycle, int64 1 row per cycle (8 bytes), strings of up to 4 bytes 2 rows per cycle, strings alternating 9 bytes and empty 1 row per cycle, so two rows take two beats.
 - Rates of the whole design in Verilator (`make rate`, `runs/rate_3.md`, commit e99fbda): a one-column int64 scan of 131,072 rows runs at 1,022 MB/s over 135 refresh intervals, strings of nine bytes at 807 MB/s, one port loads 1,500-byte frames at 118.986 MB/s of payload (line rate), and both ports keep line rate while an eight-lane scan takes 780 MB/s with the SDRAM data bus busy 97.6% of the time. Eleven of twelve figures meet their bars; the miss is listed below.
-- Units timed alone with `flow/ooc.sh` at a third above their clock (166 MHz core, 177 MHz SDRAM controller): crossbar 190 to 211 MHz and buffer reader 190 to 195 MHz on three seeds each, result writer 179 to 186 MHz, SDRAM controller 192 to 203 MHz and MAC layer 172 to 190 MHz (`runs/area_cuts.md`); lane compute 168.5 to 175.7 MHz, splitter 184.7 to 193.1 MHz, offset calculator 181.5 to 184.5 MHz, scheduler 170.8 to 174.5 MHz and channel arbiter 188.5 to 203.7 MHz on three seeds each after the register stages (`runs/ooc_stages.md`).
+- Units timed alone with `flow/ooc.sh` at a third above their clock (166 MHz core, 177 MHz SDRAM controller): crossbar 190 to 211 MHz and buffer reader 190 to 195 MHz on three seeds each, result writer 179 to 186 MHz, SDRAM controller 192 to 203 MHz and MAC layer 172 to 190 MHz (`runs/area_cuts.md`); lane compute 168.5 to 175.7 MHz, splitter 184.7 to 193.1 MHz, offset calculator 181.5 to 184.5 MHz, scheduler 170.8 to 174.5 MHz and channel arbiter 188.5 to 203.7 MHz on three seeds each after the register stages (`runs/ooc_stages.md`). After the area cuts of `runs/area_cuts_2.md`, the lane reaches 174.7, 177.7 and 170.6 MHz and the buffer reader 177.7, 182.8 and 177.8 MHz on seeds 1 to 3 at commit e4aaefe.
 - The self-checking top-level testbench loads memory over UDP through both ports with PHY clocks drifting by +150 and -150 ppm, runs scans of every column type built over all eight lanes, fetches bitmap and count over UDP and compares them with the reference model, and checks every loaded byte through the SDRAM models. Its ci form passes 35 of 38 cases at commit e99fbda (`runs/top_tb_ci.md`), among them bad FCS, duplicate command, retry on the other port, duplicate and stale OPEN, host restart in mid-load, top of memory, back-to-back scans ending mid-burst, abort then scan, fetch across an epoch change, the pipeline model's four cases, RX clock loss, an SDRAM channel reset in mid-scan, a core reset in mid-scan, a reg-domain reset in mid-command and the return-order assertion. In simulation the top level also flags any transfer into or out of a register stage while either side is in reset.
 - The synthesized netlist of commit ac5b1a5 passes the smoke test, 8 of 8 cases, in 729 s of build and 675 s of simulation (`tests/netlist_smoke.sh`, `runs/netlist_smoke_2.md`).
 - The four-state Icarus run of the whole top level shows no unknown value on any control output after reset (`tests/four_state.sh`, commit e99fbda).
 - Line coverage of the RTL by the unit testbenches and the ci form of the top-level testbench is 98.7% of 3,833 lines against the release bar of 90% (`tests/coverage.sh` at commit ed1055b).
 - CI plants faults drawn into `tests/faults/faults.csv` and catches each live row; one row was shown equivalent and stays listed.
 - `make ci` passes in a fresh clone with an empty HOME in 19 min 14 s at commit 1e6588a, on this machine while two place-and-route runs and other jobs shared it; whole-design synthesis and the planted-fault runs are the longest steps.
-- The whole design packs into 67,143 of 83,640 LUT sites (80.3%), 53,142 flip-flops (63.5%), 136 of 208 block RAMs, 2 PLLs and 149 pins at commit 1febc9d, and the static placer legalises the netlist of commit 657e2d3 on the committed seed (`runs/pnr_full_4.md`).
+- The whole design packs into 60,923 of 83,640 LUT sites (72.8%), 51,556 flip-flops (61.6%), 136 of 208 block RAMs, 2 PLLs and 149 pins at commit e4aaefe (`runs/area_cuts_2.md`). The netlist of commit 1febc9d places and routes completely on the committed seed with the committed flow, in 558 s of placement refinement and 9,414 s of router1 (`runs/pnr_full_5.md`), and `runs/placement_routed_1febc9d.png` shows its placement. rgmii0_rxc (145.01 MHz), rgmii1_rxc (161.97 MHz) and clk50 (183.28 MHz) meet their targets there; the two missed clocks are listed below.
 
 ### Known issues
 
-1. **The full design does not route or meet its clocks, and fills more than planned.** It packs into 67,143 of 83,640 LUT sites (80.3%) at commit 1febc9d against the requirements' 65%. On seed 1 the static placer legalises it, but no router has finished: router2's overused wires level off near 33,000 to 37,000 and then rise again, with or without timing weights, and router1 was still routing when this was written, with 95,655 of 311,278 arcs left after two hours (`runs/pnr_full_4.md`). So no routed Fmax, worst path, hold figure, crossing delay or bitstream exists, and `make release` has not been run. After the register stages between units, nextpnr's estimates before routing (commit 657e2d3) are 69.6 MHz for core_clk against 125 MHz, 92.7 MHz for sdram_clk against 133.33 MHz, and above target for both receive clocks and clk50, while every unit alone meets a third above its clock. The congestion is spread over the whole die, so the next step is area. The floorplan of `flow/floorplan.py` is not applied: its logic regions keep the static placer from finishing legalisation, and binding the reorder-buffer halves to opposite sides of each row gave a worse estimate than free placement (44.5 against 52.5 MHz for core_clk).
+1. **core_clk and sdram_clk miss their targets, and the design fills more than planned.** The only finished full-size route, on the netlist of commit 1febc9d at 80.3% of the LUT sites, reaches 97.96 MHz for core_clk against 125 MHz and 120.39 MHz for sdram_clk against 133.33 MHz; it ran with `--timing-allow-fail` only to obtain the report (`runs/pnr_full_5.md`). Both worst paths are 78% to 84% routing: the scheduler's lane check was placed in the middle of the die, about 40 tiles from the scheduler, and the read side of channel 0's write packet FIFO sits in the middle of the die, far from its SDRAM controller. The log reports no hold violation. At commit e4aaefe the design packs into 60,923 LUT sites (72.8%) against the requirements' 65% (about 54,800 LUTs). No run with seeds 2 to 4, no bitstream and no `make release` exists yet. Netlists needing 14,928 or more half-tiles for their flip-flops (grouped by clock, set/reset and enable) did not finish the static placer's strict legalisation, while those needing 14,136 or fewer did, so cuts that trade LUTs for flip-flops with set/reset nets of their own are not kept (`runs/area_cuts_2.md`). The floorplan of `flow/floorplan.py` is not applied: its logic regions keep the static placer from finishing legalisation, and binding the reorder-buffer halves to opposite sides of each row gave a worse estimate than free placement (44.5 against 52.5 MHz for core_clk).
 2. **Lists with nullable elements are not built.** The lane refuses a list with `elem_nullable` (and its `KIND_ELEMVALID` partner) with `ERR_TYPE`. The lane testbench reports these 45 runs as known misses and fails if they start to pass, and the top-level testbench expects `ERR_TYPE` for them. The case feature `wide_scan` is met only by scans that include such a list, so no combined result of six or more lanes is checked end to end.
 3. **Not built yet:** the MDIO master, ICMP echo, the flash controller with the parameter block and the golden-image guard, and the PROGRAMN drive. Their pins are held at idle levels (MDC low, MDIO and PROGRAMN released, flash chip select high).
 4. **Top-level testbench misses.** Three of its 38 cases are listed known misses in `tests/run_top.sh` (`runs/top_tb_ci.md`): the protocol model's cases PM-3 and PM-4 cannot be staged without a point that holds one channel's writes, and `sdram_reset_mid_load` never meets a load in flight. The ci form replays 14 of the 39 case files; the struct, string-sharing and refusal case files run only at the unit level.
-5. **Unit timing margins.** Alone, the network block misses 166 MHz on two of three seeds (162.7, 170.6 and 161.2 MHz after its area cut), with its worst paths in the UDP receiver's control logic; every version measured this session passed one to three seeds (`runs/ooc_stages.md`). The lane passes its three seeds at 168.5 to 175.7 MHz, but equivalent versions of its last change failed one seed each, so its margin is within the seed-to-seed spread of about 5 MHz (`runs/ooc_stages.md`). Timing a unit alone leaves out the paths that start at its input ports. The SDRAM controller's capture delay (`READ_CAPTURE` = 8) is not yet confirmed by the I/O timing budget.
+5. **Unit timing margins.** Alone, the network block meets 166 MHz on two of three seeds (168.9, 163.5 and 180.2 MHz at commit 3c916e5, against 162.7, 170.6 and 161.2 MHz before its last cut), with its worst path on seed 2 in the receiver's format check (`runs/area_cuts_2.md`). The lane passes its three seeds at 170.6 to 177.7 MHz at commit e4aaefe, but seed-to-seed spread of about 5 MHz has made equivalent versions fail one seed before, so its margin is small. Timing a unit alone leaves out the paths that start at its input ports. The SDRAM controller's capture delay (`READ_CAPTURE` = 8) is not yet confirmed by the I/O timing budget.
 6. **External timing budget.** The RGMII receive budget is not closed, because the clock-tree delay from the RXC pin to the I/O registers is not in the Trellis database. ECP5 I/O figures come from the Trellis timing database, not yet from the ECP5 data sheet, and the SDRAM figures come from a stand-in -75 data sheet because the board's part is not named (`doc/timing_budget.rst`).
-7. **Release checks not run.** The crossing-delay check on routed results (`flow/check_crossings.py`, which needs a routed design) and the four-seed release run have not been run, because nothing routes yet.
-8. **Model limits.** The pipeline model with two generators and the fetch port finished its search without error but its liveness proof was stopped at 1,150 s, so only smaller configurations are counted as passes. Neither model covers string end-address updates, writes or timing (`doc/model_pipeline.rst`, `doc/model_protocol.rst`). The pipeline model has not been brought up to the register stages: it still takes issue and grant as one step, and its rule that a request withdrawn by an abort is never counted no longer describes the RTL, where a raised request stays up across an abort and a request is counted when its stage takes it. It has not been run again since the stages.
-9. **Area against the estimates** (`runs/area_cuts.md`, `runs/ooc_stages.md`). Per lane, the predicate unit takes 1,210 LUT sites against 600 estimated, the offset-to-range calculator 814 against 650 and the splitter 729 against 600, and the lane's own start and address logic about 526 more; the network block takes 6,314 against 4,800 for both ports. The register stages between units add about 500 LUT sites and 5,300 flip-flops. The crossbar (971 against 1,600), buffer reader (656 against 700) and core block are within their estimates.
+7. **Release checks not run.** The crossing-delay check (`flow/check_crossings.py`) needs the detailed net timings that only the release flow asks nextpnr for, so it has not been run on the routed result of commit 1febc9d, and the four-seed release run has not been made. nextpnr warns that DRIVE is ignored on pins that are not at 3.3 V, so the 2.5 V RGMII and PHY outputs keep the default drive rather than the pin plan's.
+8. **Model limits.** The pipeline model with two generators and the fetch port finished its search without error but its liveness proof was stopped at 1,150 s, so only smaller configurations are counted as passes. Neither model covers string end-address updates, writes or timing (`doc/model_pipeline.rst`, `doc/model_protocol.rst`). The pipeline model has not been brought up to the register stages: it still takes issue and grant as one step, and its rule that a request withdrawn by an abort is never counted no longer describes the RTL, where a raised request stays up across an abort and a request is counted when its stage takes it. It has not been run again since the stages. The buffer reader now keeps one pending flag per channel in place of the outstanding count of rules 1 and 3 of the pipeline model; the count is kept in simulation and checked against the flag every cycle, but the model itself still counts.
+9. **Area against the estimates** (`runs/area_cuts.md`, `runs/area_cuts_2.md`). Per lane, the predicate unit takes 1,214 LUT sites against 600 estimated and the lane's own start and address logic about 471 more; a cut of the predicate unit to 1,025 sites was reverted because its flip-flops kept the placer from legalising. The offset-to-range calculator (602 against 650), splitter (536 against 600), crossbar (971 against 1,600), buffer reader (594 against 700) and core block are within their estimates. The network block takes 5,766 against 4,800 for both ports, mostly in the reply builders and the ten 32-bit counters. The register stages between units add about 500 LUT sites and 5,300 flip-flops.
 10. **Rate miss.** `ci_strings_9_empty`, the ci-size case of six 3 us scans, measures 380.3 MB/s against 746.7 MB/s, because the fixed cost of starting a scan and writing its result outweighs its transfer; it is a listed miss in `tests/run_rate.sh`. The 32,768-row case of the same pattern reaches 987.1 MB/s.
 11. **Scheduler margin.** Alone, the scheduler reaches 178.7, 166.3 and 178.5 MHz on seeds 1 to 3 after the fix of review row R-4 (a short channel reset while lanes start now ends the scan with `ERR_CHANNEL_RESET`), and 163.0 MHz on an extra seed 5; its worst paths run through the extent check (`runs/ooc_stages.md`).
 12. **Test gaps.** The core testbench does not check that SCANS_DONE is exact at the moment a slot reads done, or the counter lag after a CONTROL[3] flush, and no test places an abort inside the two-cycle settle window after a lane start. The lane testbench evaluates IS NULL and IS NOT NULL outside its operator function, so only its TRUE runs would catch a wrong NaN rule there. The register slice testbench checks the release from reset loosely and skips the output comparison in the cycle `rst` changes. The primitive self-test has no case of the 36-bit pseudo dual-port DP16KD shape that the netlist uses, and under Verilator it prints a `%Fatal` line after its PASS line although it exits 0. The register stage testbench runs two-state only, so it cannot see an unknown output after reset.
-13. **Behaviour that relies on the scheduler's checks.** The predicate unit gives no order result for booleans and treats widths 3, 5, 6 and 7 as big-endian only, which is right for every scan the scheduler accepts but not for a lane driven directly. A lane driven directly and restarted after an offset error ends the new scan at once with the old error, because the calculator clears its error only on reset or abort, and two lane starts one cycle apart add the values base twice. Write-packet headers and receive status entries carry unused bits above their defined fields, which nothing reads.
+13. **Behaviour that relies on the scheduler's checks.** The predicate unit gives no order result for booleans and treats widths 3, 5, 6 and 7 as big-endian only, which is right for every scan the scheduler accepts but not for a lane driven directly. A lane driven directly and restarted after an offset error ends the new scan at once with the old error, because the calculator clears its error only on reset or abort, and two lane starts one cycle apart add the values base twice. Write-packet headers and receive status entries carry unused bits above their defined fields, which nothing reads. The buffer reader's generator takes an end behind the read position inside one burst as not behind, which is argued unreachable but not asserted. The fetch port writes returned words at their address modulo 256 words, which is right for every span up to the specification's 1,456 bytes and is checked in simulation.
 14. **Arbiter latency.** The round-robin token of the channel arbiter moves up to four places a cycle and stops at the first request; by hand count a lone requester is served about every 10 cycles, which has not been measured. Generators issue whole chunks, so the int64 rate run kept the bus busy 95.8% of the time at commit 46861b3 (`runs/rate_2.md`) and scans at the same 1,022 MB/s at e99fbda.
 15. **Refresh margin in a core reset.** The largest refresh gap around a core reset is 8.21 us against the SDRAM model's 8.31 us limit, because refresh waits for a started request of up to eight bursts.
 16. **Channel activity counters.** The top level counts a write-packet header as an 8-byte word, counts at most one event per cycle when a return and a write word meet, and since the stages counts writes at the stage input, one cycle early, so channel busy can differ slightly from the data cycles on the bus.

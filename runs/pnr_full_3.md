@@ -34,7 +34,7 @@ The static placer legalised all 71,223 cells at 81.7% in about 35 minutes (SA re
 | rgmii1_rxc | 125.00 MHz | 117.12 MHz | 197.39 MHz |
 | clk50 (reg_clk) | 50.00 MHz | 119.57 MHz | 116.86 MHz |
 
-Every unit meets a third above its clock alone, so the loss is in the paths between units once they spread over the die. A picture of the HeAP run's placed netlist (drawn by `flow/placement_png.py`, no longer kept, since `placement_static_seed1.png` of attempt 4 replaces it; one colour per lane, red and blue for the memory channels, orange for the network block) shows why: without regions the placer interleaves the eight lanes over the whole die, puts both memory channels in the bottom corners, far from their pins on the left and right sides, and stretches the request and return buses of the 24 readers across it. nextpnr prints no critical path before routing, and none of these runs finished routing, so the worst paths themselves are not yet known.
+Every unit meets a third above its clock alone, so the loss is in the paths between units once they spread over the die. A picture of the HeAP run's placed netlist (drawn by `flow/placement_png.py`, no longer kept, since a picture of attempt 4 replaced it; one colour per lane, red and blue for the memory channels, orange for the network block) shows why: without regions the placer interleaves the eight lanes over the whole die, puts both memory channels in the bottom corners, far from their pins on the left and right sides, and stretches the request and return buses of the 24 readers across it. nextpnr prints no critical path before routing, and none of these runs finished routing, so the worst paths themselves are not yet known.
 
 ## Routing
 
