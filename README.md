@@ -36,7 +36,7 @@ Figures below come from the runs recorded in `runs/`, on the commits named there
 - The four-state Icarus run of the whole top level shows no unknown value on any control output after reset (`tests/four_state.sh`, commit e99fbda).
 - Line coverage of the RTL by the unit testbenches and the ci form of the top-level testbench is 98.7% of 3,833 lines against the release bar of 90% (`tests/coverage.sh` at commit ed1055b).
 - CI plants faults drawn into `tests/faults/faults.csv` and catches each live row; one row was shown equivalent and stays listed.
-- `make ci` passes in a fresh clone with an empty HOME in 19 min 14 s at commit 1e6588a, on this machine while two place-and-route runs and other jobs shared it; whole-design synthesis and the planted-fault runs are the longest steps.
+- `make ci` passes in a fresh clone with an empty HOME in 18 min 44 s at commit e4aaefe, on this machine while three place-and-route runs and other jobs shared it: all eleven unit testbenches, the top-level ci form (35 of 38 with its three listed misses), packing and the planted faults.
 - The whole design packs into 60,923 of 83,640 LUT sites (72.8%), 51,556 flip-flops (61.6%), 136 of 208 block RAMs, 2 PLLs and 149 pins at commit e4aaefe (`runs/area_cuts_2.md`). The netlist of commit 1febc9d places and routes completely on the committed seed with the committed flow, in 558 s of placement refinement and 9,414 s of router1 (`runs/pnr_full_5.md`), and `runs/placement_routed_1febc9d.png` shows its placement. rgmii0_rxc (145.01 MHz), rgmii1_rxc (161.97 MHz) and clk50 (183.28 MHz) meet their targets there; the two missed clocks are listed below.
 
 ### Known issues
