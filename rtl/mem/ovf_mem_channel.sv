@@ -264,6 +264,24 @@ module ovf_mem_channel
   );
 
 `ifndef SYNTHESIS
+  // Check that the controller takes every write entry once and in order.
+  // Its pops reach the FIFO a cycle late, so the read pointer must have
+  // caught up with every earlier take.
+  logic [9:0] entries_taken;
+
+  always @(posedge sdram_clk or posedge write_packets.rd_side_rst) begin
+    if (write_packets.rd_side_rst) begin
+      entries_taken <= '0;
+    end else if (controller.header_pop || controller.word_load) begin
+      if (write_packets.rd_ptr != entries_taken)
+        $error("ovf_mem_channel: write entry %0d taken with the FIFO read pointer at %0d",
+               entries_taken, write_packets.rd_ptr);
+      else if (ctrl_wq_data != write_packets.mem[entries_taken[8:0]])
+        $error("ovf_mem_channel: write entry %0d taken with stale data", entries_taken);
+      entries_taken <= entries_taken + 10'd1;
+    end
+  end
+
   // a return or completion may only be lost while either side is in reset
   always @(posedge sdram_clk) begin
     if (ready && !flush && !sdram_rst && ctrl_ret_valid && !cross_ready)

@@ -346,13 +346,26 @@ module ovf_sdram_ctrl
                 | ({13{cand_is_nxt_act}} & nxt_row) | (cand_is_preall ? 13'h0400 : 13'h0000);
 
   // queue pops
-  logic header_pop, word_load;
+  logic header_wanted, header_pop, word_load, head_stale;
 
-  assign rq_ready       = ready & ~flush & ~head_r_valid;
-  assign header_pop     = ready & ~flush & ~head_w_valid & wq_packet_valid & words_left_zero;
-  assign word_load      = ~flush & ~words_left_zero & (~wbuf_valid | wbuf_consume);
-  assign wq_packet_take = header_pop;
-  assign wq_pop         = header_pop | word_load;
+  assign rq_ready      = ready & ~flush & ~head_r_valid;
+  assign header_wanted = ready & ~flush & ~head_w_valid & wq_packet_valid & words_left_zero;
+  assign header_pop    = header_wanted & ~head_stale;
+  assign word_load     = ~flush & ~words_left_zero & (~wbuf_valid | wbuf_consume) & ~head_stale;
+
+  // Pop the write FIFO from flip-flops a cycle after taking its head,
+  // because its read pointer is placed beside its block RAM, far from the
+  // pins. The head is stale in that cycle, so a local copy of the pop holds
+  // back the next take. Keep stops synthesis from merging the two copies.
+  // Neither has a reset, and both are clear from the second edge of rst.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    wq_packet_take <= header_pop;
+    wq_pop         <= header_pop | word_load;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) head_stale <= header_pop | word_load;
 
   // command registers
   logic [3:0]  cmd_q;
@@ -460,8 +473,10 @@ module ovf_sdram_ctrl
       end
 
       // Compare the row of the head that goes next with every bank. The
-      // result holds in the next cycle only if that head stays the same.
-      pick_settled <= ~nxt_load & (head_w_valid | (~header_pop & head_r_valid & ~(rq_valid & rq_ready)));
+      // result holds in the next cycle only if that head stays the same. A
+      // header held back by a stale head counts as arriving, so that a read
+      // is never loaded ahead of it.
+      pick_settled <= ~nxt_load & (head_w_valid | (~header_wanted & head_r_valid & ~(rq_valid & rq_ready)));
       for (int b = 0; b < 4; b++) pick_row_eq[b] <= bank_row[b] == pick_row;
 
       // next operation from a settled head, writes first
@@ -780,6 +795,15 @@ module ovf_sdram_ctrl
   end
 
 `ifndef SYNTHESIS
+  // check that a held write header still goes ahead of the read head
+  logic header_held;
+
+  always @(posedge clk) begin
+    header_held <= header_wanted & ~header_pop;
+    if (!rst && nxt_load && !take_write && header_held)
+      $error("ovf_sdram_ctrl: read loaded ahead of a write header held back by a stale head");
+  end
+
   // check the scheduling flags against the bank table
   always @(posedge clk) begin
     if (!rst && col_issue != (issue && cand_kind == K_COL))
