@@ -89,6 +89,11 @@ module ovf_scheduler
   logic        abort_request;
   logic        reset_after_start;
 
+  // Keep the lane walk's own copy of the lane enables, rotated with lane so that bit 0 belongs to
+  // the lane under way. The broadcast copy is placed beside the combiner and result slices, and a
+  // select from it by lane crossed the die there and back in one cycle.
+  logic [7:0]  walk_enable;
+
   // slots that refuse descriptor writes
   for (genvar index = 0; index < SLOTS; index++) begin : g_slot_busy
     assign slot_busy[index] = slot_state[index] == RES_QUEUED || slot_state[index] == RES_RUNNING;
@@ -429,6 +434,7 @@ module ovf_scheduler
       state              <= S_IDLE;
       slot               <= '0;
       lane               <= '0;
+      walk_enable        <= '0;
       word               <= '0;
       word_valid         <= 1'b0;
       word_index         <= '0;
@@ -553,6 +559,7 @@ module ovf_scheduler
         S_HEADER_CHECK: begin
           row_end     <= {1'b0, row_count};
           lane        <= '0;
+          walk_enable <= scan_control[7:0];
           word        <= '0;
           starting    <= 1'b0;
           range_check <= 2'd0;
@@ -568,16 +575,20 @@ module ovf_scheduler
         S_LANE_NEXT: begin
           word         <= '0;
           partner_kind <= KIND_OFF;
-          if (lane_enable[lane]) state <= S_LANE_READ;
+          if (walk_enable[0]) state <= S_LANE_READ;
           else if (lane == 3'd7) begin
             if (!starting) begin
-              starting <= 1'b1;
-              lane     <= '0;
+              starting    <= 1'b1;
+              lane        <= '0;
+              walk_enable <= {walk_enable[0], walk_enable[7:1]};
             end else begin
               results_start <= 1'b1;
               state         <= S_RUN;
             end
-          end else lane <= lane + 3'd1;
+          end else begin
+            lane        <= lane + 3'd1;
+            walk_enable <= {walk_enable[0], walk_enable[7:1]};
+          end
         end
 
         S_LANE_READ: begin
@@ -593,7 +604,10 @@ module ovf_scheduler
               if (lane == 3'd7) begin
                 results_start <= 1'b1;
                 state         <= S_RUN;
-              end else lane <= lane + 3'd1;
+              end else begin
+                lane        <= lane + 3'd1;
+                walk_enable <= {walk_enable[0], walk_enable[7:1]};
+              end
             end else if (lane == 3'd7) state <= S_LANE_CHECK;
             else state <= S_PARTNER;
           end
@@ -635,13 +649,14 @@ module ovf_scheduler
             if (row_count == 0) begin
               results_start <= 1'b1;
               state         <= S_RUN;
-            end else if (scan_control[7:0] == 8'd0) begin
+            end else if (walk_enable == 8'd0) begin
               scan_error <= ERR_TYPE;
               state      <= S_FINISH;
             end else state <= S_LANE_NEXT;
             row_end <= {1'b0, first_row} + {1'b0, row_count};
           end else begin
-            state <= S_LANE_NEXT;
+            state       <= S_LANE_NEXT;
+            walk_enable <= {walk_enable[0], walk_enable[7:1]};
             if (lane == 3'd7) begin
               starting <= 1'b1;
               lane     <= '0;
@@ -765,5 +780,18 @@ module ovf_scheduler
       if (reg_valid) reg_rsp <= {read_error, read_data};
     end
   end
+
+`ifndef SYNTHESIS
+  // check the walk's copy against the enables, which a new header changes before the copy follows
+  wire [15:0] enable_pair = {2{scan_control[7:0]}};
+
+  /* verilator lint_off SYNCASYNCNET */
+  always @(posedge clk) begin
+    if (!rst && state != S_HEADER && state != S_HEADER_CHECK && walk_enable != enable_pair[{1'b0, lane} +: 8])
+      $error("ovf_scheduler: walk enables %02h at lane %0d, %02h expected", walk_enable, lane,
+             enable_pair[{1'b0, lane} +: 8]);
+  end
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule
