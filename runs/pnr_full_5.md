@@ -35,7 +35,7 @@ The slack histogram (one `*` per 452 endpoints) has two bins below -0.06 ns, eac
 
 ## Worst paths
 
-core_clk, 10.21 ns (1.65 ns logic, 8.55 ns routing, 17 steps). The path runs from the scheduler's abort register at (103,28) to logic of the scheduler's lane check at (64,50) and back to an enable at (104,28). The placer pulled the lane-check terms toward the lanes in the middle of the die, and the two long legs take 3.21 and 2.67 ns.
+core_clk, 10.21 ns (1.65 ns logic, 8.55 ns routing, 17 steps). The path runs from the scheduler at (103,28) to logic at (64,50) and back to a state enable at (104,28); the two long legs take 3.21 and 2.67 ns. A first reading put the lane check at (64,50); a reading of the netlist afterwards found it to be the select of a lane's enable bit, by the lane counter, out of the scan-control register, which the placer had put beside the combiner in the middle of the die, feeding the enable of the S_LANE_NEXT state. Commit 4da04cb gives the scheduler its own rotated copy of the enables.
 
 sdram_clk, 8.31 ns (1.82 ns logic, 6.49 ns routing). The path starts at the SDRAM controller of channel 0 at (15,3), beside its pins, and runs through the packet take and pop into the read pointer and its Gray code in the write packet FIFO at (73,23). The read side of the FIFO sits in the middle of the die, not beside the controller, so the combinational pop crosses half the die twice.
 
@@ -47,4 +47,4 @@ The worst crossing paths are the reset synchronizer inputs and the register-brid
 
 ## Causes and next steps
 
-Both missed clocks fail on placement, not on logic depth: 84% and 78% of the worst delays are routing. The scheduler's lane check and the write packet FIFO's read side each need a register stage, or a region that keeps them beside the logic they serve. The fill is still 80.3% against the requirements' 65%, which is why router1 took 2.6 hours.
+Both missed clocks fail on placement, not on logic depth: 84% and 78% of the worst delays are routing. The scheduler's lane-enable select and the write packet FIFO's pop each needed a register stage (commits 4da04cb and eb83490; no routed figure for them yet), or a region that keeps them beside the logic they serve. The fill is still 80.3% against the requirements' 65%, which is why router1 took 2.6 hours.
