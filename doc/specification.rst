@@ -1642,6 +1642,55 @@ takes a beat of its own only after a row whose last beat holds more than 4
 bytes. The worst such pair, 5-byte and empty rows alternating, moves
 125/2 x 13.5 = 844 MB/s.
 
+Fixed cost of a scan
+~~~~~~~~~~~~~~~~~~~~
+
+The rates above hold for long scans. Every scan also pays a fixed cost that
+its transfer does not hide. Before the first read, the scheduler reads the
+header and each enabled lane's 16 descriptor words, checks every extent
+through one shared adder, and then reads each enabled lane's words again to
+start it. After the last read returns, the lanes retire their last rows and
+the result writer writes the last bitmap bytes and the count and waits for
+their completions. A scan is timed from the core_clk edge at which its
+doorbell reaches the scheduler to the result writer's done, and the rate runs
+measured these costs (``runs/rate_4.md``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Interval, core_clk cycles
+     - 1 lane
+     - 2 lanes
+     - 8 lanes
+   * - doorbell to the first read request
+     - 135 to 140
+     - 193
+     - 503
+   * - first read request to the first return
+     - 29 to 35
+     - 30
+     - 30
+   * - last return to done, scans of up to 160 rows
+     - 63 to 115
+     - 146
+     - not measured
+
+Each further enabled lane adds about 52 cycles to the start. The eight-lane
+figures come from the scan that runs during the loads. A one-lane scan of up to
+160 rows therefore spends about 270 cycles (2.2 us) on fixed cost against 166
+to 172 cycles from its first to its last return. In longer scans the lanes
+still hold up to a reorder window of data when the last read returns, so that
+interval grows with the scan, but it overlaps the transfer. A string scan also
+starts slowly: over strings alternating 9 bytes and empty, the first 2,000 rows
+take about 1.42 cycles a row and the rows after the first 3,000 about 1.03.
+
+For strings alternating 9 bytes and empty with 15% null rows, one-lane scans
+reach 746.7 MB/s from about 3,100 rows, which is about 26 KB of channel
+traffic. Scans of 3,000 rows measure 740.4 MB/s and scans of 4,000 rows 797.9
+MB/s. The scans of 108 to 157 rows of the ci case ``ci_strings_9_empty``
+measure 380 MB/s, and the case stays in the rate runs as a listed miss.
+
 Model checking
 --------------
 

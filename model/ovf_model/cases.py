@@ -690,6 +690,63 @@ def rate_cases(set_name, params, rng):
     return cases
 
 
+# Long one-column scans for the rate runs. Each must move enough bytes to last
+# the given number of refresh intervals even at the SDRAM peak, so that no
+# measured rate rests on a scan that missed the refresh cost.
+def long_scan_cases(set_name, params, rng):
+    cases = []
+    least_seconds = params["refresh_intervals"] * params["refresh_interval_us"] * 1e-6
+    peak = params["sdram_peak_bytes_per_second"]
+    for name, spec in params["cases"].items():
+        rows, first = spec["rows"], spec.get("first_row", 0)
+        lengths = tuple(spec["lengths"]) if "lengths" in spec else None
+        builder = CaseBuilder(set_name, name, rng)
+        column = builder.add_column(make_column(spec["type"], rows, rng, spec.get("null_fraction", 0.0),
+                                                lengths=lengths,
+                                                elem_null_fraction=spec.get("elem_null_fraction", 0.2)),
+                                    {"values": "any"})
+
+        # pick a predicate that reads every byte of the column
+        layout = builder.columns[column].ctype.layout
+        if layout in ("string", "binary"):
+            predicate = Predicate(OP_LT, b"c")
+        elif layout == "list":
+            predicate = Predicate(OP_ANY, 0, elem_op=OP_GT)
+        else:
+            predicate = Predicate(OP_GT, 0)
+        builder.add_scan(first, rows - first, {0: LaneSpec(column, predicate)})
+
+        # check the scan's length at the SDRAM peak
+        buffers = builder.placed[column]
+        moved = (rows - first + 7) // 8 + sum(len(data) for data in (
+            buffers.validity, buffers.offsets, buffers.values, buffers.elem_validity) if data is not None)
+        if moved / peak < least_seconds:
+            raise ModelError(f"{builder.name}: {moved} bytes last {moved / peak * 1e6:.0f} us at the SDRAM peak, "
+                             f"under {params['refresh_intervals']} refresh intervals; add rows")
+        builder.tags.add(f"long.{name}")
+        cases.append(builder)
+    return cases
+
+
+# Back-to-back one-lane scans of a set length over one column, to show the
+# scan length from which the fixed cost of a scan no longer holds the rate
+# under its bar. Each scan starts mid-byte where the last one ended.
+def short_scan_cases(set_name, params, rng):
+    cases = []
+    for name, spec in params["cases"].items():
+        length, scans = spec["scan_rows"], spec["scans"]
+        rows = 5 + length * scans
+        builder = CaseBuilder(set_name, name, rng)
+        lengths = tuple(spec["lengths"]) if "lengths" in spec else None
+        column = builder.add_column(make_column(spec["type"], rows, rng, spec.get("null_fraction", 0.0),
+                                                lengths=lengths), {"values": "any"})
+        for number in range(scans):
+            builder.add_scan(5 + number * length, length, {0: LaneSpec(column, Predicate(OP_LT, b"c"))})
+        builder.tags.add(f"short.{name}")
+        cases.append(builder)
+    return cases
+
+
 def generate_cases(set_name, config, out_dir, progress):
     """Build, check and write every scan case of a set."""
     seed = config["seed"]
@@ -721,6 +778,10 @@ def generate_cases(set_name, config, out_dir, progress):
         builders.append(lambda: reject_case(set_name, groups["reject"], rng_for("reject")))
     if "rate" in groups:
         builders.append(lambda: rate_cases(set_name, groups["rate"], rng_for("rate")))
+    if "long_scans" in groups:
+        builders.append(lambda: long_scan_cases(set_name, groups["long_scans"], rng_for("long_scans")))
+    if "short_scans" in groups:
+        builders.append(lambda: short_scan_cases(set_name, groups["short_scans"], rng_for("short_scans")))
 
     for make in builders:
         made = make()

@@ -305,6 +305,21 @@ module ovf_top_tb;
   traffic_t at_doorbell [SLOTS];
   traffic_t at_done [SLOTS];
 
+  // Times of the core_clk edges that bound the fixed cost of the last scan
+  // whose doorbell rang: its lane start, first generator request, first and
+  // last read return and the result writer's done. The rate cases run one
+  // scan at a time, so one set of marks is enough.
+  typedef struct {
+    real doorbell_ns;
+    real lanes_started_ns;
+    real first_request_ns;
+    real first_return_ns;
+    real last_return_ns;
+    real done_ns;
+  } scan_marks_t;
+
+  scan_marks_t scan_marks;
+
 `ifndef OVF_NETLIST
   always @(posedge dut.core_clk) begin
     if (rate_report) begin
@@ -316,6 +331,17 @@ module ovf_top_tb;
       end
       if (dut.u_scheduler.doorbell_ok) at_doorbell[dut.u_scheduler.doorbell_slot] = traffic_now();
       if (dut.results_done) at_done[dut.u_scheduler.slot] = traffic_now();
+
+      // mark the fixed cost of the scan
+      if (dut.u_scheduler.doorbell_ok) scan_marks = '{$realtime, -1.0, -1.0, -1.0, -1.0, -1.0};
+      if (|dut.lane_start && scan_marks.lanes_started_ns < 0.0) scan_marks.lanes_started_ns = $realtime;
+      if (|{dut.rd_req_valid[0][NUM_GEN-1:0], dut.rd_req_valid[1][NUM_GEN-1:0]} && scan_marks.first_request_ns < 0.0)
+        scan_marks.first_request_ns = $realtime;
+      if (|dut.ret_valid && scan_marks.done_ns < 0.0) begin
+        if (scan_marks.first_return_ns < 0.0) scan_marks.first_return_ns = $realtime;
+        scan_marks.last_return_ns = $realtime;
+      end
+      if (dut.results_done && scan_marks.done_ns < 0.0) scan_marks.done_ns = $realtime;
     end
   end
 `endif
@@ -1407,6 +1433,10 @@ module ovf_top_tb;
       return cycles > 0.0 ? 100.0 * 8.0 * real'(last.bursts - first.bursts) / cycles : 0.0;
     endfunction
 
+    static function automatic int cycles_between(input real from_ns, input real to_ns);
+      return int'((to_ns - from_ns) / CORE_PERIOD_NS);
+    endfunction
+
     static function automatic real megabytes(input longint bytes, input real elapsed_ns);
       return elapsed_ns > 0.0 ? 1000.0 * real'(bytes) / elapsed_ns : 0.0;
     endfunction
@@ -1441,6 +1471,23 @@ module ovf_top_tb;
                      elapsed / 1000.0, megabytes(bytes, elapsed)));
       note($sformatf("%s: SDRAM data cycles %0.1f%% of both channels, %0d refreshes in %0.1f refresh intervals", label,
                      sdram_efficiency(first, last), last.refreshes - first.refreshes, elapsed / REFRESH_NS));
+
+      // fixed cost, from the doorbell to the first request and from the last return to done
+      if (scan_marks.first_request_ns >= 0.0 && scan_marks.last_return_ns >= 0.0 && scan_marks.done_ns >= 0.0 &&
+          scan_marks.doorbell_ns == first.time_ns) begin
+        $display("ovf_top_tb: cost %s lanes %0d request %0d return %0d last_return %0d done %0d", label,
+                 $countones(words[D_SCAN_CTRL][7:0]), cycles_between(first.time_ns, scan_marks.first_request_ns),
+                 cycles_between(first.time_ns, scan_marks.first_return_ns),
+                 cycles_between(first.time_ns, scan_marks.last_return_ns),
+                 cycles_between(first.time_ns, scan_marks.done_ns));
+        note($sformatf("%s: lanes started %0d, first request %0d, first return %0d core_clk cycles after the doorbell",
+                       label, cycles_between(first.time_ns, scan_marks.lanes_started_ns),
+                       cycles_between(first.time_ns, scan_marks.first_request_ns),
+                       cycles_between(first.time_ns, scan_marks.first_return_ns)));
+        note($sformatf("%s: done %0d core_clk cycles after the last return", label,
+                       cycles_between(scan_marks.last_return_ns, scan_marks.done_ns)));
+      end else if (words[D_ROW_COUNT] != 0)
+        fail($sformatf("%s: the scan left no request, return or done mark to take its fixed cost from", label));
 
       // the device's own counters cover the scan's run state only
       read_counters(counters);
@@ -3065,7 +3112,7 @@ module ovf_top_tb;
       start_case("rate_loads_during_scan", run);
       if (!run) return;
       shadow.delete();
-      replay_load("full_rate_int64", 0, rotation, ok);
+      replay_load("rate_int64", 0, rotation, ok);
       if (!ok) begin
         end_case();
         return;
@@ -3086,7 +3133,7 @@ module ovf_top_tb;
           words[D_LANE_BASE + D_LANE_WORDS * lane + w] = case_descriptor[D_LANE_BASE + D_LANE_WORDS * source + w];
       words[D_SCAN_CTRL][7:0] = 8'hFF;
       slot = case_scan_slot[0];
-      note($sformatf("eight lanes scan the %0d rows of lane %0d of full_rate_int64 while both ports load %0d frames",
+      note($sformatf("eight lanes scan the %0d rows of lane %0d of rate_int64 while both ports load %0d frames",
                      words[D_ROW_COUNT], source, RATE_FRAMES));
 
       // ring, then load on both ports with interleaved sequence numbers
