@@ -24,15 +24,18 @@ if [ ! -s "$netlist" ]; then
 fi
 echo "release: netlist $netlist, seeds $SEED (committed) and $EXTRA_SEEDS, results in $out"
 
-# place and route every seed side by side
+# Place and route every seed side by side. A seed still running RELEASE_PNR_LIMIT seconds after the
+# start (4.5 hours unless set) is stopped and fails, so that the release ends within a working day.
 seeds=("$SEED" $EXTRA_SEEDS)
+limit=${RELEASE_PNR_LIMIT:-16200}
+started=$(date +%s)
 declare -A pid
 for seed in "${seeds[@]}"; do
   folder=$out/pnr/seed$seed
   rm -rf "$folder"
   mkdir -p "$folder"
   PNR_EXTRA="--detailed-timing-report --sdf $folder/routed.sdf" \
-    flow/pnr.sh "$netlist" "$folder" "$seed" > "$folder/pnr.out" 2>&1 &
+    setsid flow/pnr.sh "$netlist" "$folder" "$seed" > "$folder/pnr.out" 2>&1 &
   pid[$seed]=$!
   echo "release: seed $seed placing and routing, log in $folder/pnr.log"
 done
@@ -57,9 +60,17 @@ done
 
 # wait for the seeds
 for seed in "${seeds[@]}"; do
-  wait "${pid[$seed]}"
-  echo $? > "$out/pnr/seed$seed/status"
-  echo "release: seed $seed finished with status $(cat "$out/pnr/seed$seed/status")"
+  while kill -0 "${pid[$seed]}" 2> /dev/null && [ $(($(date +%s) - started)) -lt "$limit" ]; do sleep 20; done
+  if kill -0 "${pid[$seed]}" 2> /dev/null; then
+    kill -- "-${pid[$seed]}" 2> /dev/null
+    wait "${pid[$seed]}"
+    echo "stopped at the limit of $limit s" > "$out/pnr/seed$seed/status"
+    grep -E "^Info: +[0-9]+ \| " "$out/pnr/seed$seed/pnr.log" | tail -n 1 > "$out/pnr/seed$seed/last_progress.txt"
+  else
+    wait "${pid[$seed]}"
+    echo $? > "$out/pnr/seed$seed/status"
+  fi
+  echo "release: seed $seed ended: $(cat "$out/pnr/seed$seed/status") after $(($(date +%s) - started)) s"
   tail -n 15 "$out/pnr/seed$seed/pnr.out"
 done
 
@@ -173,12 +184,38 @@ for seed in "${seeds[@]}"; do
   fi
 done
 
-# bitstream of the committed seed
-config=$out/pnr/seed$SEED/overfall.config
-if [ -s "$config" ] && ecppack "$config" build/overfall.bit > "$out/ecppack.log" 2>&1; then
-  record bitstream PASS "build/overfall.bit, $(stat -c %s build/overfall.bit) bytes"
+# Bitstream of the committed seed, or, when it misses a clock, of the seed whose worst clock comes
+# closest to its target. nextpnr writes the routed result of a seed that misses timing and exits
+# with status 1, so such a bitstream is packed from a failed route, and the summary says so.
+bit_seed=$(python3 - "$out/pnr" "$SEED" "${seeds[@]}" <<'EOF'
+import json, sys
+from pathlib import Path
+folder, committed, seeds = Path(sys.argv[1]), sys.argv[2], sys.argv[3:]
+scores = {}
+for seed in seeds:
+    try:
+        fmax = json.loads((folder / f"seed{seed}" / "report.json").read_text())["fmax"]
+    except (OSError, ValueError, KeyError):
+        continue
+    if (folder / f"seed{seed}" / "overfall.config").is_file() and fmax:
+        scores[seed] = min(entry["achieved"] / entry["constraint"] for entry in fmax.values())
+if committed in scores and scores[committed] >= 1.0:
+    print(committed)
+elif scores:
+    print(max(scores, key=scores.get))
+EOF
+)
+config=$out/pnr/seed$bit_seed/overfall.config
+bit_status=$(cat "$out/pnr/seed$bit_seed/status" 2>/dev/null || echo none)
+if [ -n "$bit_seed" ] && [ -s "$config" ] && ecppack "$config" build/overfall.bit > "$out/ecppack.log" 2>&1; then
+  note="build/overfall.bit from seed $bit_seed, $(stat -c %s build/overfall.bit) bytes"
+  if [ "$bit_status" != 0 ]; then
+    record bitstream FAIL "$note, packed from a route that misses timing (nextpnr status $bit_status)"
+  else
+    record bitstream PASS "$note"
+  fi
 else
-  record bitstream FAIL "no bitstream from $config"
+  record bitstream FAIL "no bitstream from seed ${bit_seed:-none}"
 fi
 
 # summary

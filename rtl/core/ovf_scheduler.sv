@@ -245,10 +245,14 @@ module ovf_scheduler
   wire [33:0] range_addend_b  = range_base_step ? {2'd0, range_acc[31:0]}
                                                 : (range_digits[6] ? {1'b0, row_end} : 34'd0);
   wire [33:0] range_sum       = range_addend_a + range_addend_b;
-  // Build the limit from the held flag, so that one compare serves both limits and no multiplexer
-  // follows it.
-  wire [33:0] range_limit     = {2'd0, !range_tight_held, {26{range_tight_held}}, 5'd0};
-  wire        range_over      = range_acc > range_limit;
+  // The limit is 2^31, or 2^31 - 32 for offsets. Both compares against a constant are written as
+  // reductions of the held sum, which map to short LUT trees instead of a carry chain fed by the
+  // held flag (checked against the plain compare in simulation below).
+  wire        range_high      = range_acc[33:32] != 2'd0;
+  wire        range_low_any   = range_acc[30:0] != 31'd0;
+  wire        range_over_wide = range_high || (range_acc[31] && range_low_any);
+  wire        range_over_tight = range_high || range_acc[31] || (&range_acc[30:5] && range_acc[4:0] != 5'd0);
+  wire        range_over      = range_tight_held ? range_over_tight : range_over_wide;
   wire        range_bad       = range_wanted_held && (range_base_outside || range_big || range_over);
 
   // the descriptor word stays addressed for the whole check, so the base is read every cycle
@@ -801,69 +805,86 @@ module ovf_scheduler
     end
   end
 
+  // Register reads answer two cycles after reg_valid. The handshake holds reg_req from two cycles
+  // before it raises reg_valid, so a copy of the address taken every cycle equals reg_req.addr
+  // whenever reg_valid is high (checked in simulation below), and the crossing ends at that copy.
+  // The first cycle registers one word per address group from the copy, the second selects the
+  // group, so no path runs through the whole read multiplexer.
+  logic [15:0] read_addr;
+  always_ff @(posedge clk) read_addr <= reg_req.addr;
+
   // Slot results read 0 until the scan ends. A slot that ends without running was
   // flushed from the queue, so it reads ERR_ABORTED.
-  wire [2:0]  read_slot   = reg_req.addr[6:4];
+  wire [2:0]  read_slot   = read_addr[6:4];
   wire        read_result = slot_result[read_slot];
   wire [5:0]  read_status = read_result ? result_status[read_slot]
                           : {2'd0, slot_state[read_slot] == RES_DONE ? ERR_ABORTED : ERR_NONE};
   wire        read_counted = read_result && result_status[read_slot][3:0] == ERR_NONE;
 
-  wire        busy_read  = reg_req.addr[5:3] == 3'b010;
-  wire [3:0]  perf_index = busy_read ? {3'b001, reg_req.addr[2]} : reg_req.addr[5:2];
+  wire        busy_read  = read_addr[5:3] == 3'b010;
+  wire [3:0]  perf_index = busy_read ? {3'b001, read_addr[2]} : read_addr[5:2];
   wire [31:0] perf_word  = perf_ram[perf_index];
-  wire [31:0] perf_read  = busy_read ? {perf_word[30:0], 1'b0} : perf_word;
 
-  // A word not yet folded since a clear reads 0. Apply this last, to keep the lookup of its stale
-  // bit out of the read multiplexer.
-  wire        perf_hidden = reg_req.addr[15:6] == R_PERF_BASE[15:6] && perf_stale[perf_index];
-
-  // register reads
-  logic [31:0] read_data;
-  logic        read_error;
-  always_comb begin
-    read_data  = '0;
-    read_error = 1'b0;
-    if (reg_req.addr[15:7] == R_SLOT_BASE[15:7]) begin
-      case (reg_req.addr[3:2])
-        2'd0: read_data = {read_result ? result_tag[read_slot] : 16'd0, 6'd0, read_status[5:4],
-                           read_status[3:0], 2'd0, slot_state[read_slot]};
-        2'd1: read_data = read_counted ? result_count[read_slot] : 32'd0;
-        2'd2: read_data = '0;
-        default: read_data = read_result ? result_cycles[read_slot] : 32'd0;
-      endcase
-    end else if (reg_req.addr[15:7] == R_NET_BASE[15:7]) begin
-      read_data = reg_req.addr[5] ? 32'd0 : net_status[{reg_req.addr[6], reg_req.addr[4:2]}];
-    end else if (reg_req.addr[15:6] == R_PERF_BASE[15:6]) begin
-      if (reg_req.addr[5:3] != 3'b011) read_data = perf_read;
-    end else begin
-      case (reg_req.addr)
-        R_ID:         read_data = DEVICE_ID;
-        R_VERSION:    read_data = VERSION;
-        R_CONTROL:    read_data = {26'd0, chan_reset_request, 4'd0};
-        R_STATUS:     read_data = {20'd0, queue_count, 1'b0, abort_request, link_up, chan_reset, memory_lost,
-                                   state != S_IDLE};
-        R_DOORBELL:   read_data = '0;
-        R_QUEUE:      read_data = {24'd0, state != S_IDLE, slot, queue_count};
-        R_EPOCH:      read_data = {30'd0, epoch};
-        R_SCANS_DONE: read_data = scans_done;
-        default:      read_error = 1'b1;
-      endcase
-    end
-    if (perf_hidden) read_data = '0;
-    if (reg_req.write) begin
-      read_data  = '0;
-      read_error = !(reg_req.addr == R_CONTROL || doorbell_ok);
-    end
+  // first read cycle: one word per group
+  logic [31:0] slot_word, net_word, perf_word_held, misc_word;
+  logic        in_slots, in_net, in_perf, perf_zero, misc_error;
+  always_ff @(posedge clk) begin
+    case (read_addr[3:2])
+      2'd0: slot_word <= {read_result ? result_tag[read_slot] : 16'd0, 6'd0, read_status[5:4],
+                          read_status[3:0], 2'd0, slot_state[read_slot]};
+      2'd1: slot_word <= read_counted ? result_count[read_slot] : 32'd0;
+      2'd2: slot_word <= '0;
+      default: slot_word <= read_result ? result_cycles[read_slot] : 32'd0;
+    endcase
+    net_word       <= read_addr[5] ? 32'd0 : net_status[{read_addr[6], read_addr[4:2]}];
+    perf_word_held <= busy_read ? {perf_word[30:0], 1'b0} : perf_word;
+    // a word not yet folded since a clear reads 0, as does the gap at 0x58
+    perf_zero      <= perf_stale[perf_index] || read_addr[5:3] == 3'b011;
+    in_slots       <= read_addr[15:7] == R_SLOT_BASE[15:7];
+    in_net         <= read_addr[15:7] == R_NET_BASE[15:7];
+    in_perf        <= read_addr[15:6] == R_PERF_BASE[15:6];
+    misc_error     <= 1'b0;
+    case (read_addr)
+      R_ID:         misc_word <= DEVICE_ID;
+      R_VERSION:    misc_word <= VERSION;
+      R_CONTROL:    misc_word <= {26'd0, chan_reset_request, 4'd0};
+      R_STATUS:     misc_word <= {20'd0, queue_count, 1'b0, abort_request, link_up, chan_reset, memory_lost,
+                                  state != S_IDLE};
+      R_DOORBELL:   misc_word <= '0;
+      R_QUEUE:      misc_word <= {24'd0, state != S_IDLE, slot, queue_count};
+      R_EPOCH:      misc_word <= {30'd0, epoch};
+      R_SCANS_DONE: misc_word <= scans_done;
+      default: begin
+        misc_word  <= '0;
+        misc_error <= 1'b1;
+      end
+    endcase
   end
 
+  // a write is answered from the cycle in which it acts
+  logic read_pending, write_held, write_error;
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      read_pending  <= 1'b0;
+      write_held    <= 1'b0;
+      write_error   <= 1'b0;
       reg_rsp_valid <= 1'b0;
       reg_rsp       <= '0;
     end else begin
-      reg_rsp_valid <= reg_valid;
-      if (reg_valid) reg_rsp <= {read_error, read_data};
+      read_pending  <= reg_valid;
+      reg_rsp_valid <= read_pending;
+      if (reg_valid) begin
+        write_held  <= reg_req.write;
+        write_error <= !(reg_req.addr == R_CONTROL || doorbell_ok);
+      end
+      // second read cycle: select the group
+      if (read_pending) begin
+        if (write_held)    reg_rsp <= {write_error, 32'd0};
+        else if (in_slots) reg_rsp <= {1'b0, slot_word};
+        else if (in_net)   reg_rsp <= {1'b0, net_word};
+        else if (in_perf)  reg_rsp <= {1'b0, perf_zero ? 32'd0 : perf_word_held};
+        else               reg_rsp <= {misc_error, misc_word};
+      end
     end
   end
 
@@ -876,6 +897,19 @@ module ovf_scheduler
     if (!rst && state != S_HEADER && state != S_HEADER_CHECK && walk_enable != enable_pair[{1'b0, lane} +: 8])
       $error("ovf_scheduler: walk enables %02h at lane %0d, %02h expected", walk_enable, lane,
              enable_pair[{1'b0, lane} +: 8]);
+  end
+
+  // the reduced extent compares against the plain compare with the limit
+  wire [33:0] range_limit = {2'd0, !range_tight_held, {26{range_tight_held}}, 5'd0};
+  always @(posedge clk) begin
+    if (!rst && state == S_RANGE && range_over != (range_acc > range_limit))
+      $error("ovf_scheduler: extent compare %b for %0d against %0d", range_over, range_acc, range_limit);
+  end
+
+  // the read address copy equals the held request whenever the handshake presents it
+  always @(posedge clk) begin
+    if (!rst && reg_valid && read_addr != reg_req.addr)
+      $error("ovf_scheduler: read address copy %04h, request %04h", read_addr, reg_req.addr);
   end
 
   // check every copy for far sinks against the register that the scheduler reads
