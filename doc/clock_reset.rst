@@ -20,7 +20,7 @@ Clocks
    * - reg_clk
      - 50 MHz
      - board oscillator on pin A6 (bank 0, LVCMOS25), the dedicated input of the upper-left PLL
-     - register bus, register file, MDIO master, flash controller, PLL reference
+     - register bus decoder, descriptor RAM write port, MDIO masters, flash controller, PLL reference
    * - core_clk
      - 125 MHz
      - PLL A, 50 x 5 / 2
@@ -89,8 +89,10 @@ clock), and each is held while its clock source is absent.
      - Asserted by
      - Released
    * - reg_rst
-     - configuration (global set and reset)
-     - two reg_clk cycles after configuration ends
+     - configuration, through a 16-cycle power-on count in reg_clk that only
+       configuration initialises
+     - 18 reg_clk cycles after configuration ends (the power-on count, then
+       the two synchroniser stages)
    * - core_rst
      - PLL A not locked
      - two core_clk cycles after lock
@@ -264,14 +266,21 @@ design has no multicycle or false path inside one clock.
 Each dual-clock FIFO crosses in both directions and has a row for each. The
 write side sends its Gray write pointer (the write packet FIFO its count of
 complete packets) and its alive level to the read side, and the read side
-returns its Gray read pointer and alive level to the write side.
+returns its Gray read pointer and alive level to the write side. Every Gray
+pointer leaves from a register of its own side. ``ovf_async_fifo`` also keeps
+each side's next pointer, its Gray code and the full or empty test in
+registers, so a push or a pop only selects between held values. Because the
+empty test is registered behind the two synchroniser stages, an entry can be
+read from the third read clock after the write clock that pushed it, and a
+freed entry can be written from the third write clock after the pop.
 
 The Synchroniser column gives the RTL names by which the release check finds
 each crossing in the routed netlist: a synchroniser instance, or the first-stage
 register of a FIFO pointer, with ``*`` for a port, channel or slot index. Data
 held by the register handshake is found instead by its launching registers in
 ``ovf_handshake``, wherever it is sampled (a CONTROL write loads
-``chan_reset_request`` from it, for example). The station addresses are found by
+``chan_reset_request`` from it, for example, and the scheduler copies the
+request address from it into ``read_addr`` every cycle). The station addresses are found by
 their sampling registers in ``ovf_station``. A reset synchroniser that no row
 names falls under the last row. The check fails on a crossing that no row
 lists, on logic before a first stage, on a delay at or above its bound, and on a
@@ -372,7 +381,11 @@ listed crossing, direction or index that it does not find.
    * - core to reg and back, register transactions and status reads
      - four-phase handshake. Request and answer data are loaded a cycle before
        the request or acknowledge bit toggles and held until the handshake
-       completes.
+       completes. The scheduler takes a copy of the held request address
+       (``read_addr``) every core_clk cycle and answers a read two cycles after
+       ``reg_valid`` through a registered first level, so a register read
+       crosses into ``read_addr`` and its read multiplexer runs in core_clk
+       alone.
      - 2
      - 8.0 ns
      - ``u_core_bridge``, ``u_reg_bridge``
