@@ -1,33 +1,50 @@
 Floorplan
 =========
 
-``flow/floorplan.py`` holds two arrangements, chosen by ``FLOORPLAN_LAYOUT``.
-nextpnr-ecp5 runs the script after packing (``--pre-place``) when ``FLOORPLAN``
-in ``flow/settings.mk`` names it. The script binds block RAMs to fixed sites
-and creates regions with ``ctx.createRectangularRegion`` and
+The committed flow places every cell freely. ``FLOORPLAN`` is empty in
+``flow/settings.mk``, so ``flow/pnr.sh`` gives nextpnr-ecp5 no ``--pre-place``
+script, and apart from the pins of the LPF the static placer chooses the site
+of every cell. The release flow (``flow/release.sh``) places and routes every
+seed through ``flow/pnr.sh`` in the same way.
+
+``flow/floorplan.py`` offers two arrangements, chosen by ``FLOORPLAN_LAYOUT``.
+You apply one by setting ``FLOORPLAN`` to ``flow/floorplan.py``, and
+nextpnr-ecp5 then runs the script after packing. The script binds block RAMs to
+fixed sites and creates regions with ``ctx.createRectangularRegion`` and
 ``ctx.constrainCellToRegion``.
 
-``tiles``, the default, binds only block RAMs. The 14 block RAMs of lanes 2r
-and 2r + 1 go to the left and right halves of block-RAM row r, placed outward
-from the middle of the half, so that each lane's logic gathers in a tile of its
-own around them. Every logic cell, the memory channels, the network block and
-the core block are left to the placer, and the static placer accepts this.
+``tiles``, the script's default, binds only block RAMs. The block RAMs of lane
+2r go to the left half of block-RAM row r (x 4 to 61) and those of lane 2r + 1
+to the right half (x 63 to 120), placed outward from the middle of the half, so
+that each lane's logic gathers in a tile of its own around them. Every logic
+cell, the memory channels, the network block and the core block are left to
+the placer, and the static placer accepts this.
 
-``bands`` is the earlier arrangement described under Regions below: logic
+``bands`` is the earlier arrangement described under Regions of the bands arrangement below: logic
 regions for the memory channels and the network block, and each lane pair's
 reorder-buffer halves spread along one block-RAM row. With its logic regions
 the static placer did not finish legalising, and with only its block RAMs
 bound each lane stretched across its row.
 
-``FLOORPLAN`` is empty at present, so the release flow places every cell
-freely. The tiles arrangement was placed and routed beside the free placement
-on the same netlists and seed (``runs/pnr_full_7.md``). Its placement estimate
-of core_clk was higher (76.9 against 57.4 to 68.4 MHz on round 1), but its
-route was the slowest of the round and had not finished when the run was
-recorded, so no routed figure decides for it yet. Until one does, the free
-placement stays in the flow. No release run has been made, so there is no
-release placement picture yet; ``runs/pnr_full_7.md`` names the pictures of the
-routes that did finish.
+The tiles arrangement was placed and routed beside the free placement on the
+same netlists and seed (``runs/pnr_full_7.md``). Its placement estimate of
+core_clk was higher (76.9 against 57.4 to 68.4 MHz on round 1), but its route
+was the slowest of the round and had not finished when the run was recorded, so
+no routed figure decides for it yet. Until one does, the free placement stays in
+the flow. The placement of the one route of that attempt that finished is in
+``runs/placement_routed_5b3cc40_seed3.png``.
+
+Release placement
+-----------------
+
+.. note::
+
+   Not yet filled in. No release run has been made. When it has, this section
+   names its run record in ``runs/``, the placement picture that
+   ``flow/pnr.sh`` writes for the committed seed (``placement.png`` in that
+   seed's folder of the release output, drawn by ``flow/placement_png.py``) and
+   the figures of that run. Until then no placement picture or figure here
+   describes a release.
 
 The die
 -------
@@ -43,8 +60,8 @@ script. The SDRAM pins of channel 0 lie in the left I/O column between rows 11
 and 89, those of channel 1 in the right column, and the RGMII pins of ports 0
 and 1 in the top row at x 18 to 65 and x 69 to 85.
 
-Regions
--------
+Regions of the bands arrangement
+--------------------------------
 
 A cell takes the first rule whose pattern matches its name and whose cell types
 include its own. Cells of a carry chain follow the rule of the chain's first
@@ -108,7 +125,8 @@ the fill of every region before it applies them.
 Utilisation
 -----------
 
-The script printed these fills for the netlist of commit 00cbabb. They count
+The script printed these fills of the bands arrangement for the netlist of
+commit 00cbabb. They count
 the cells bound to each region against the sites of that type inside it.
 
 .. list-table::
