@@ -104,10 +104,12 @@ are:
 * SDRAM clock: 0.739 + 1.819 to 0.743 + 2.193 = 2.558 to 2.936 ns.
 
 The command launched at sdram_clk edge *n* is captured at the SDRAM clock edge
-*n*, which is φ later. A READ launched at edge *n* puts its first word on DQ at
-the SDRAM clock edge *n* + 3, and the FPGA captures it at sdram_clk edge
-*n* + 5. The controller therefore takes the first word of a read from the input
-registers five cycles after it loads the READ into the output registers.
+*n*, which is φ later. With CAS latency 3, the first word of a READ launched at
+edge *n* is valid at the SDRAM clock edge *n* + 3. The part drives it tAC after
+edge *n* + 2 and holds it until tOH after edge *n* + 3, and the FPGA captures it
+at sdram_clk edge *n* + 4. The controller therefore takes the first word of a
+read from the input registers four cycles after it loads the READ into the
+output registers.
 
 .. list-table:: Slack as a function of φ, traces matched and equal
    :header-rows: 1
@@ -125,10 +127,10 @@ registers five cycles after it loads the READ into the output registers.
    * - first write word after the DQ enable, setup
      - φ + 2.558 - 3.305 - 1.5 = φ - 2.247
      - φ >= 2.247
-   * - read setup at edge *n* + 5
+   * - read setup at edge *n* + 4
      - 2 tCK 15 - φ - 2.936 - 1.0 - tAC 5.4 - 1.0 - 0.970 - 0.317 = 3.377 - φ
      - φ <= 3.377
-   * - read hold at edge *n* + 5
+   * - read hold at edge *n* + 4
      - φ + 2.558 + 1.0 + tOH 2.5 + 1.0 + 0.921 - tCK 7.5 - 0.258 = φ + 0.221
      - φ >= -0.221
 
@@ -172,7 +174,12 @@ trace longer than its clock trace takes its difference from the write setup
 slack and adds it to the write hold slack.
 
 The controller takes the first word of a read into its capture register
-``READ_CAPTURE`` = 8 cycles after the column command is issued. The SDRAM
+``READ_CAPTURE`` = 8 cycles after the column command is issued. Counting the
+sdram_clk edge that loads the READ into the controller's command register as
+the first, the READ reaches the controller's I/O register at the second edge
+and the I/O cell's output register at the third (edge *n*). The input register
+takes the first word four edges later (*n* + 4), and the capture register at
+the eighth edge. The SDRAM
 channel testbench models the pin-clock phase and the read path as delays, so
 ``tests/sdram_window.sh`` runs it at the four corners of the window, φ = 2.344
 and 3.281 ns, each with the shortest (5.48 ns) and the longest (5.91 ns) read
