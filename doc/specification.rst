@@ -101,13 +101,13 @@ Common cells
      - Parameters ``WIDTH``, ``DEPTH_LOG2``, ``BLOCK_BITS`` (0, the low bits of
        an entry held in block RAM). Write side ``wr_clk``, ``wr_rst``,
        ``wr_valid``, ``wr_ready``, ``wr_data``. Read side ``rd_clk``, ``rd_rst``,
-       ``rd_valid``, ``rd_ready``, ``rd_data``. Gray pointers. A reset of either
+       ``rd_valid``, ``rd_ready``, ``rd_data``. Gray pointers. Each side holds
+       its next pointer, that pointer's Gray code and its full or empty test in
+       registers, so a push or pop only selects. An entry can be read from the
+       third read clock after its write. A reset of either
        side resets the whole FIFO, because each reset is synchronised into the
        other side, and ``wr_ready`` and ``rd_valid`` stay low while any part is
        in reset.
-   * - ``ovf_fifo``
-     - Parameters ``WIDTH``, ``DEPTH_LOG2``. ``clk``, ``rst``, ``in_valid``,
-       ``in_ready``, ``in_data``, ``out_valid``, ``out_ready``, ``out_data``.
    * - ``ovf_reg_stage``
      - Parameter ``W`` (1). Ports as ``ovf_reg_slice``. One entry, so a
        transfer takes two cycles at best. ``in_ready``, ``out_valid`` and
@@ -122,6 +122,11 @@ Common cells
        The slice is empty after reset. ``in_ready`` and ``out_valid`` drop in
        the cycle in which ``rst`` asserts, and ``in_ready`` rises one cycle
        after ``rst`` releases.
+
+No unit of the design instantiates the single-clock FIFO in
+``rtl/common/ovf_fifo.sv``. Lint, synthesis and ``flow/ooc_all.sh`` read the
+file with the other common cells, and no behaviour in this document depends
+on it.
 
 MAC, one per port (``rtl/net/ovf_mac.sv``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -211,15 +216,16 @@ buffer (``ovf_rob``). Parameter ``REQ_ID`` is its requester number.
    * - ``chan_rst``
      - in
      - 2
-     - level per channel in core_clk. Forget that channel's outstanding reads.
-   * - ``req0``, ``req1``
-     - out
-     - ``rd_req_t``
-     - read requests to the channel 0 and channel 1 arbiters, valid and ready
-   * - ``ret0``, ``ret1``
+     - level per channel in core_clk. Forget that channel's outstanding reads
+       and stop, as an abort does.
+   * - ``req_valid``, ``req_ready``, ``req``
+     - out, in, out
+     - 2, 2, 2 x ``rd_req_t``
+     - read requests, index *c* to the channel *c* arbiter
+   * - ``ret_valid``, ``ret``
      - in
-     - ``rd_ret_t``
-     - returns of channel 0 and 1, valid only, broadcast to every reader of the channel
+     - 2, 2 x ``rd_ret_t``
+     - returns, index *c* from channel *c*, valid only, broadcast to every reader of the channel
    * - ``word_valid``, ``word_ready``, ``word_data``, ``word_last``
      - out, in, out, out
      - 1, 1, 64, 1
@@ -320,9 +326,11 @@ output (``out_valid``, ``out_ready``, ``out_bits[7:0]``, bit *i* being the
 Scheduler and results (``rtl/core``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The register file runs in reg_clk. The descriptor RAM is written in reg_clk and
-read in core_clk. The scheduler, combiner, result writer (writer number 2) and
-status run in core_clk.
+The register bus decoder (``ovf_reg_bus``) runs in reg_clk, and so do the
+flash controller and the MDIO masters with their registers. The descriptor RAM
+is written in reg_clk and read in core_clk. The scheduler holds the registers
+from 0x0000 to 0x027F and runs in core_clk with the combiner and the result
+writer (writer number 2).
 
 Top level (``rtl/top/ovf_top.sv``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -350,8 +358,8 @@ Top level (``rtl/top/ovf_top.sv``)
      - inout
      - MDIO data
    * - ``programn_o``
-     - out
-     - open drain to PROGRAMN, reboots the device
+     - inout
+     - PROGRAMN, driven low or released (open drain), reboots the device
    * - ``sdram{c}_clk``
      - out
      - SDRAM clock of channel *c* (0, 1), from sdram_pin_clk
@@ -1117,7 +1125,15 @@ Registers
 The register bus runs in reg_clk with a 16-bit byte address and 32-bit data,
 one transaction at a time. A slave that does not answer within 64 cycles
 produces a bus error. An unmapped address and a write to a read-only register also give a bus
-error.
+error, with these exceptions: reads of DOORBELL, of the gap at 0x0058 and
+0x005C, and of offsets 0x20 to 0x3C of each port's network block return 0, and
+addresses 0x6000 to 0x7FFC reach the descriptor words of 0x4000 to 0x5FFC,
+because the register bus does not decode address bit 13.
+
+The scheduler answers a read of its registers (0x0000 to 0x027F) two core_clk
+cycles after the request reaches it. It copies the request address every
+cycle, registers one word per address group in the first cycle and selects the
+group in the second.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -1146,7 +1162,7 @@ error.
    * - 0x0010
      - DOORBELL
      - W
-     - [2:0] slot to queue
+     - [2:0] slot to queue, [31:3] zero. Reads 0.
    * - 0x0014
      - QUEUE
      - R
@@ -1182,11 +1198,12 @@ error.
    * - 0x0104 + 16 *s*
      - slot result 1
      - R
-     - match count, low word
+     - match count, 0 unless the scan ended with ``ERR_NONE``
    * - 0x0108 + 16 *s*
      - slot result 2
      - R
-     - match count, high word
+     - 0. The match count has 32 bits, so the high word of the count written
+       to memory is 0 as well.
    * - 0x010C + 16 *s*
      - slot result 3
      - R
