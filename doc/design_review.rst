@@ -65,8 +65,9 @@ from a review of lane pairing, both made before their RTL was written.
      - Each channel returns in the order it accepted, each generator issues each
        channel's chunks in address order, and one fill pointer per half replaces
        the scoreboard.
-     - ``return_order`` assertion in ``tb/top/ovf_top_tb.sv``, synthesis report
-       of the reorder unit
+     - ``return_order`` assertion (``tb/top/ovf_return_order.sv``, one per
+       channel in ``tb/top/ovf_top_tb.sv``), synthesis report of the reorder
+       unit
    * - DR-06
      - A one-row list scan reads only offset[first], so the row never gets a
        length and the scan hangs. An empty range gives no last beat and hangs
@@ -95,7 +96,7 @@ from a review of lane pairing, both made before their RTL was written.
        realigns it and ANDs it into the field validity before the predicate.
        Lanes pass a null bit per row, and the invert applies to non-null rows
        only.
-     - features ``struct_null_field_valid`` and ``invert_null`` of
+     - features ``struct_null_field_valid`` and ``invert_null_rows`` of
        ``model/gen_cases.py`` (first row not a multiple of 8, checked against
        pyarrow), replayed by ``tb/lane/ovf_lane_tb.sv``
    * - DR-09
@@ -105,9 +106,8 @@ from a review of lane pairing, both made before their RTL was written.
      - medium
      - A lane retires two rows per cycle when each has at most 4 bytes. The
        worst case becomes uniform 9-byte rows at 828 MB/s.
-     - ``full_rate_string_empty``, ``full_rate_string_one``,
-       ``full_rate_string_nine``, ``full_rate_string_mixed``,
-       ``full_rate_list_mostly_empty`` (``make rate``)
+     - ``rate_string_empty``, ``rate_string_one``, ``rate_string_nine``,
+       ``rate_string_mixed``, ``rate_list_mostly_empty`` (``make rate``)
    * - DR-10
      - A host restarts at sequence 0. Its loads are refused as stale, and a
        command that reuses a sequence number is answered from the cache and
@@ -147,7 +147,7 @@ from a review of lane pairing, both made before their RTL was written.
        from 8-byte-aligned loads.
      - low
      - Figures corrected.
-     - specification, section Rates and sizes, ``full_rate_int64``
+     - specification, section Rates and sizes, ``rate_int64``
        (``make rate``)
    * - S-1
      - The write packet FIFO publishes its write pointer once a packet is
@@ -185,7 +185,7 @@ from a review of lane pairing, both made before their RTL was written.
        when that beat holds at most 4 bytes, so two beats carry the two rows.
      - case ``ci_strings_9_empty`` of ``model/gen_cases.py``, the rate
        check of ``tb/lane/ovf_lane_tb.sv`` (one row per cycle) and
-       ``full_rate_string_nine_empty`` (``make rate``)
+       ``rate_string_nine_empty`` (``make rate``)
    * - S-5
      - A delayed duplicate of the session-open datagram arrives after the
        first command has executed. It resets the reply cache and the expected
@@ -301,8 +301,9 @@ from a review of lane pairing, both made before their RTL was written.
      - ``ovf_mdio_tb`` (``phy_rst_n`` and link across the reset), top-level
        ``reg_reset_mid_command`` with the MDIO PHY models.
        ``flow/check_crossings.py`` finds the crossing by its synchroniser
-       ``u_net.g_port[*].u_phy_link``, but has not yet run on a routed netlist
-       that contains the MDIO master.
+       ``u_net.g_port[*].u_phy_link``. On the routed result of 5b3cc40 seed 3
+       it found both ports' link crossings within their bound, at 1.214 ns of
+       8.0 ns (``runs/pnr_full_7.md``).
    * - FL-5
      - The flash is still busy when a reg reset ends, and a command arrives
        in the first cycle. ``busy`` reads 0, so the command collides with the
@@ -356,9 +357,12 @@ from a review of lane pairing, both made before their RTL was written.
        synchronised qualifier, listed in the clock and reset plan.
      - ``ovf_flash_tb`` (addresses unchanged by a reg reset); no run with a
        core reset after an applied block. ``flow/check_crossings.py`` finds
-       the crossing by ``u_net.u_station.u_valid`` and the sampling registers
-       of ``ovf_station``, but has not yet run on a routed netlist that
-       contains them.
+       the crossing by ``u_net.g_port[*].u_station.u_valid`` and the sampling
+       registers of ``ovf_station``. On the routed result of 5b3cc40 seed 3 the
+       samples took 2.567 ns of 8.0 ns, and the check failed on that netlist's
+       single synchroniser ``u_net.u_station.u_valid``, which each port has
+       had of its own since (``runs/pnr_full_7.md``). No routed result with the
+       per-port synchronisers has been checked.
    * - FL-12
      - The reboot write is the last op of a command. PROGRAMN falls before
        the reply leaves, so the host cannot tell a reboot from a loss.
@@ -503,8 +507,8 @@ the result of its last run.
      - pass in ``make model`` (``runs/make_model.md``). The planted-bug runs
        are in ``runs/model_protocol.md`` and ``runs/model_pipeline.md``.
    * - ``model/gen_cases.py``
-     - pass, 189 of 189 required features of the ci set. The review cases are the model's
-       features ``struct_null_field_valid``, ``invert_null`` and
+     - pass, with every required feature of the ci set covered. The review cases are the model's
+       features ``struct_null_field_valid``, ``invert_null_rows`` and
        ``invert_is_null`` and the case ``ci_strings_9_empty``.
    * - ``flow/check_constraints.py``
      - pass, and catches each of the eight faults of
@@ -515,8 +519,12 @@ the result of its last run.
        with 10 problems (``runs/pnr_full_7.md``): the slot locks (8) and the
        single station sampler of that netlist, both changed since, and the
        register answers into the scheduler's response register at 8.142 ns
-       against 8.0 ns, which is not fixed. No routed result of the current
-       netlist has been checked.
+       against 8.0 ns. Since db1724c a register read crosses only into the
+       scheduler's copy of the request address and is answered through a
+       registered first level (clock and reset plan, section Clock
+       crossings), so that path is gone from the RTL. No routed result of the
+       current netlist has been checked, so the new crossing has no routed
+       figure yet.
    * - ``tb/mem/ovf_wr_pkt_fifo_tb.sv``
      - pass, with the review's case of a 23-word packet drained while a
        32-word packet completes, and the one-bit Gray step asserted
@@ -552,12 +560,13 @@ the result of its last run.
        cycle of a scan's result writes and of a load across both channels,
        each followed by a clean scan or load through the same arbiters
    * - rate runs (``make rate``)
-     - 11 of 12 figures meet their bars (``runs/rate_2.md``, after the
-       area cuts), among them full_rate_int64 at 1,023 MB/s over 135
-       refresh intervals, full_rate_string_nine_empty at 988 MB/s and both
-       ports loading at line rate during an eight-lane scan. The ci-size
-       case ``ci_strings_9_empty`` is a listed miss, because its 3 us scans
-       measure the fixed cost of a scan.
+     - every figure but one meets its bar at db27602 (``runs/rate_4.md``),
+       among them rate_int64 at 1,022.0 MB/s over 135.6 refresh intervals,
+       rate_string_nine_empty at 1,007.0 MB/s, rate_list_mostly_empty at
+       1,007.5 MB/s and both ports loading at line rate during an eight-lane
+       scan of 779.1 MB/s. The ci-size case ``ci_strings_9_empty`` is a
+       listed miss at 380.2 MB/s, because its 3 us scans measure the fixed
+       cost of a scan.
    * - synthesis report of the reorder unit
      - ``runs/area_cuts.md``: 4 block RAMs, 656 LUT sites and 377 flip-flops
        per reader, no scoreboard
