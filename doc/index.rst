@@ -16,8 +16,9 @@ ports and registers.
   and the SDRAM clock phase
 * `Pin and bank plan <pin_plan.html>`_: package pins, banks and I/O
   standards
-* `Floorplan <floorplan.html>`_: placement regions of the lanes, memory
-  channels, network ports and scheduler
+* `Floorplan <floorplan.html>`_: what the committed flow places (every cell
+  freely), the arrangements that ``flow/floorplan.py`` offers, and the place
+  for the release run's placement
 * `Protocol model <model_protocol.html>`_: Murphi model of the UDP command
   protocol
 * `Pipeline model <model_pipeline.html>`_: Murphi model of the generator,
