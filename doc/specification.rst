@@ -1128,7 +1128,9 @@ produces a bus error. An unmapped address and a write to a read-only register al
 error, with these exceptions: reads of DOORBELL, of the gap at 0x0058 and
 0x005C, and of offsets 0x20 to 0x3C of each port's network block return 0, and
 addresses 0x6000 to 0x7FFC reach the descriptor words of 0x4000 to 0x5FFC,
-because the register bus does not decode address bit 13.
+because the register bus does not decode address bit 13. In the same way
+0x03C0 to 0x03FC reach the MDIO registers of 0x0380 to 0x03BC, because
+address bit 6 selects nothing there.
 
 The scheduler answers a read of its registers (0x0000 to 0x027F) two core_clk
 cycles after the request reaches it. It copies the request address every
