@@ -123,11 +123,6 @@ Common cells
        the cycle in which ``rst`` asserts, and ``in_ready`` rises one cycle
        after ``rst`` releases.
 
-No unit of the design instantiates the single-clock FIFO in
-``rtl/common/ovf_fifo.sv``. Lint, synthesis and ``flow/ooc_all.sh`` read the
-file with the other common cells, and no behaviour in this document depends
-on it.
-
 MAC, one per port (``rtl/net/ovf_mac.sv``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

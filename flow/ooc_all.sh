@@ -9,7 +9,7 @@ mkdir -p "$out"
 
 # units: name, top module, target MHz, files after the package
 PACKAGE=rtl/pkg/ovf_pkg.sv
-COMMON="rtl/common/ovf_reset_sync.sv rtl/common/ovf_sync_bit.sv rtl/common/ovf_async_fifo.sv rtl/common/ovf_fifo.sv"
+COMMON="rtl/common/ovf_reset_sync.sv rtl/common/ovf_sync_bit.sv rtl/common/ovf_async_fifo.sv"
 LANE="rtl/lane/ovf_xbar_bits.sv rtl/lane/ovf_xbar_queue.sv rtl/lane/ovf_xbar.sv rtl/lane/ovf_bit_realign.sv
       rtl/lane/ovf_offsets.sv rtl/lane/ovf_splitter_fifo.sv rtl/lane/ovf_splitter.sv
       rtl/lane/ovf_pred.sv rtl/lane/ovf_lane.sv"

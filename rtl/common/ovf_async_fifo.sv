@@ -144,7 +144,7 @@ module ovf_async_fifo #(
   /* verilator lint_on SYNCASYNCNET */
 `endif
 
-  // Read the head every cycle, not only on a pop. An entry becomes visible two
+  // Read the head every cycle, not only on a pop. An entry becomes visible three
   // read clocks after its write, so the registered copy is always refreshed in time.
   // The block RAM's output register is the read register of its bits.
   if (BLOCK_BITS > 0) begin : g_block

@@ -5,7 +5,7 @@ module ovf_clocks #(
   parameter int SDRAM_PHASE_EIGHTHS = 4  // and in eighths of a VCO cycle
 ) (
   input  logic       clk50_i,
-  input  logic [1:0] chan_reset_request,  // reg_clk level, held until seen in reset
+  input  logic [1:0] chan_reset_request,  // core_clk register, held until seen in reset
 
   output logic       reg_clk,
   output logic       reg_rst,
