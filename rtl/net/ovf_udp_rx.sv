@@ -668,7 +668,6 @@ module ovf_udp_rx
     flushing    <= 1'b0;
     if (rst) begin
       state          <= P_RECEIVE;
-      rejected       <= '0;
       settle         <= '0;
       deferred_ready <= 1'b0;
       echo_waiting   <= 1'b0;
@@ -720,8 +719,7 @@ module ovf_udp_rx
           end else if (datagram_ok) begin
             state <= P_REQUEST;
           end else begin
-            rejected <= rejected + 32'd1;
-            state    <= P_RECEIVE;
+            state <= P_RECEIVE;
           end
         end
 
@@ -763,6 +761,19 @@ module ovf_udp_rx
             end
           end
       endcase
+    end
+  end
+
+  // Count a rejected frame a cycle after its verdict, so that the counter's enable stays off the state logic
+  logic reject_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reject_seen <= 1'b0;
+      rejected    <= '0;
+    end else begin
+      reject_seen <= state == P_DECIDE && !arp_ok && !echo_ok && !datagram_ok;
+      if (reject_seen) rejected <= rejected + 32'd1;
     end
   end
 

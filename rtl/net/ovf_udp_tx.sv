@@ -116,16 +116,17 @@ module ovf_udp_tx
   logic sending;
   logic send;
 
-  assign load         = !tx_valid || tx_ready;
+  // Send only into an empty output register, so that tx_ready reaches nothing but the clear of tx_valid. The
+  // MAC is never ready in the cycle after it takes a word, so a word sent a cycle after the take is taken in
+  // the same cycle as before.
+  assign load         = !tx_valid;
   assign send         = sending && load && (!need_payload || stage2_valid);
   assign consume      = sending && load && need_payload && stage2_valid;
   assign advance      = !stage2_valid || consume;
   assign issue        = active && advance && issued != payload_words;
 
-  // Form the read enable from two terms of flip-flops only, kept as nets, so that tx_ready passes a single
-  // LUT on its way to the port buffer's enable, which fans out to the read data flip-flops. The enable is
-  // active && advance.
-  (* keep *) logic read_free, read_wait;
+  // form the read enable from flip-flops only
+  logic read_free, read_wait;
 
   assign read_free = active && !stage2_valid;
   assign read_wait = active && stage2_valid && sending && need_payload;
@@ -315,5 +316,16 @@ module ovf_udp_tx
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // check that the MAC is never ready right after a take, which the send rule relies on for its rate
+  logic taken;
+
+  always @(posedge clk) begin
+    taken <= !rst && tx_valid && tx_ready;
+    if (!rst && taken && tx_ready)
+      $error("ovf_udp_tx: MAC ready in the cycle after it took a word");
+  end
+`endif
 
 endmodule
