@@ -128,17 +128,26 @@ module ovf_mac (
     .rgmii_tx_ctl (rgmii_tx_ctl)
   );
 
-  // count frames and clock losses
+  // Count frames and clock losses. The ring's frame events are registered once more beside the counters,
+  // because the ring clears them with its reset and flush logic and the counters are placed near their readers.
+  logic good_seen, bad_seen, dropped_seen;
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
+      good_seen    <= 1'b0;
+      bad_seen     <= 1'b0;
+      dropped_seen <= 1'b0;
       frames_good  <= '0;
       fcs_errors   <= '0;
       ring_drops   <= '0;
       clock_losses <= '0;
     end else begin
-      frames_good  <= frames_good + 32'(frame_good);
-      fcs_errors   <= fcs_errors + 32'(frame_bad);
-      ring_drops   <= ring_drops + 32'(frame_dropped);
+      good_seen    <= frame_good;
+      bad_seen     <= frame_bad;
+      dropped_seen <= frame_dropped;
+      frames_good  <= frames_good + 32'(good_seen);
+      fcs_errors   <= fcs_errors + 32'(bad_seen);
+      ring_drops   <= ring_drops + 32'(dropped_seen);
       clock_losses <= clock_losses + 32'(clock_lost);
     end
   end

@@ -183,11 +183,19 @@ module ovf_rx_ring #(
   logic [3:0]  stage_bytes;
   logic        stage_last;
 
+  // Keep read_pointer != commit in a flip-flop (words_ahead), exact in every cycle, so that the body read
+  // does not wait on the pointer compare. A commit always leaves commit ahead of read_pointer, because the
+  // reader never passes the commit pointer and write_pointer is ahead of commit.
+  logic words_ahead;
+  logic commit_moves;
+
+  assign commit_moves = !rst && !flush && status_valid && status_commit;
+
   assign advance      = !(stage_valid && !stage_header) || rx_ready;
   assign issue_header = advance && !in_body && !header_busy && frame_waiting;
   // A body read never passes the commit pointer, so a header whose length is wrong can stall the reader
   // but never hand out words of a frame that is not yet whole.
-  assign issue_body   = advance && in_body && read_pointer != commit;
+  assign issue_body   = advance && in_body && words_ahead;
 
   always_ff @(posedge clk) begin
     if (advance)
@@ -198,6 +206,7 @@ module ovf_rx_ring #(
     if (rst) begin
       read_pointer  <= '0;
       frame_waiting <= 1'b0;
+      words_ahead   <= 1'b0;
       header_busy   <= 1'b0;
       length_ready  <= 1'b0;
       in_body       <= 1'b0;
@@ -209,6 +218,13 @@ module ovf_rx_ring #(
       // Compare the pointers a cycle late, and not in a cycle after a read, so that the test never sees a
       // read_pointer that has since moved
       frame_waiting <= read_pointer != commit && !(issue_header || issue_body);
+
+      if (commit_moves)
+        words_ahead <= 1'b1;
+      else if (issue_header || issue_body)
+        words_ahead <= read_pointer + 1'b1 != commit;
+      else
+        words_ahead <= read_pointer != commit;
 
       // move the pipeline
       if (advance) begin
@@ -239,6 +255,12 @@ module ovf_rx_ring #(
       end
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && words_ahead != (read_pointer != commit))
+      $error("ovf_rx_ring: words_ahead %0d with read pointer %0d and commit %0d", words_ahead, read_pointer, commit);
+`endif
 
   assign rx_valid = !rst && stage_valid && !stage_header;
   assign rx_data  = read_data;
