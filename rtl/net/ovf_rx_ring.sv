@@ -36,6 +36,10 @@ module ovf_rx_ring #(
   pointer_t write_pointer;
   pointer_t read_pointer;
 
+  // keep read_pointer + 1 in a register of its own (read_next), so that the tests of the next cycle compare
+  // flip-flops only
+  pointer_t read_next;
+
   // Take 4-byte halves from the FIFO into a register stage, so that the ring's write enable starts at a
   // flip-flop, and pair them into words. Every word starts with a low half, so the low halves count the words.
   // A status writes a low half still waiting as a word of its own. It is registered with the test of its word
@@ -205,6 +209,7 @@ module ovf_rx_ring #(
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pointer  <= '0;
+      read_next     <= pointer_t'(1);
       frame_waiting <= 1'b0;
       words_ahead   <= 1'b0;
       header_busy   <= 1'b0;
@@ -212,8 +217,10 @@ module ovf_rx_ring #(
       in_body       <= 1'b0;
       stage_valid   <= 1'b0;
     end else begin
-      if (issue_header || issue_body)
-        read_pointer <= read_pointer + 1'b1;
+      if (issue_header || issue_body) begin
+        read_pointer <= read_next;
+        read_next    <= read_next + 1'b1;
+      end
 
       // Compare the pointers a cycle late, and not in a cycle after a read, so that the test never sees a
       // read_pointer that has since moved
@@ -222,7 +229,7 @@ module ovf_rx_ring #(
       if (commit_moves)
         words_ahead <= 1'b1;
       else if (issue_header || issue_body)
-        words_ahead <= read_pointer + 1'b1 != commit;
+        words_ahead <= read_next != commit;
       else
         words_ahead <= read_pointer != commit;
 
@@ -257,9 +264,12 @@ module ovf_rx_ring #(
   end
 
 `ifndef SYNTHESIS
-  always @(posedge clk)
+  always @(posedge clk) begin
     if (!rst && words_ahead != (read_pointer != commit))
       $error("ovf_rx_ring: words_ahead %0d with read pointer %0d and commit %0d", words_ahead, read_pointer, commit);
+    if (!rst && read_next != read_pointer + 1'b1)
+      $error("ovf_rx_ring: read_next %0d with read pointer %0d", read_next, read_pointer);
+  end
 `endif
 
   assign rx_valid = !rst && stage_valid && !stage_header;

@@ -89,6 +89,12 @@ module ovf_udp_tx
                                       4'd7 + 4'(reply_bytes[2:0] == 3'd7);
   assign payload_count = reply_bytes[10:3] + 8'(reply_bytes[2:0] != 3'd0);
 
+  // Count the frame words a cycle ahead of words_left, which is first read in T_SEND
+  logic [7:0] frame_words;
+
+  always_ff @(posedge clk)
+    frame_words <= (reply_arp ? 8'd0 : reply_bytes[10:3]) + 8'(header_words);
+
   // Add the header checksum terms one per cycle with the carry brought round a cycle later. Two last steps
   // add only the carry, which leaves none. Each term is selected a cycle ahead into a register: the length
   // while the builder is idle, and the addresses by a one-hot step (term_next) that starts with the sum, so
@@ -269,7 +275,7 @@ module ovf_udp_tx
       payload_left  <= payload_count;
       need_payload  <= 1'b0;
       at_last       <= 1'b0;
-      words_left    <= (reply_arp ? 8'd0 : reply_bytes[10:3]) + 8'(header_words);
+      words_left    <= frame_words;
       // the carry word is clear until the first payload word, so that the header words need no gate on it
       previous      <= '0;
       step          <= 7'd1;
