@@ -121,12 +121,10 @@ module ovf_load_port
         // cut the next packet at the chunk boundary
         L_PLAN: begin
           channel         <= cursor[8];
-          issued          <= '0;
           final_packet    <= words_left <= 9'(room_words);
           packet_words    <= words_left <= 9'(room_words) ? words_left[5:0] : room_words;
           send_left       <= words_left <= 9'(room_words) ? words_left[5:0] : room_words;
           send_last       <= words_left <= 9'(room_words) ? words_left == 9'd1 : room_words == 6'd1;
-          issue_open      <= 1'b1;
           room_words      <= 6'd32;
           if (reset_seen || chan_reset_now) state <= L_DRAIN;
           else                              state <= L_HEADER;
@@ -160,18 +158,24 @@ module ovf_load_port
             state <= L_IDLE;
           end
       endcase
+    end
+  end
 
-      // Every word of a packet is read before its last word is sent, so the read address runs on across
-      // packets without a base
-      if (state == L_IDLE)
-        read_address <= '0;
-      else if (issue)
-        read_address <= read_address + 9'd1;
+  // Count the reads apart from the reset, because the counters are loaded in L_IDLE and L_PLAN before any
+  // read. Every word of a packet is read before its last word is sent, so the read address runs on across
+  // packets without a base.
+  always_ff @(posedge clk) begin
+    if (state[0])
+      read_address <= '0;
+    else if (issue)
+      read_address <= read_address + 9'd1;
 
-      if (issue) begin
-        issued     <= issued + 6'd1;
-        issue_open <= issued + 6'd1 != packet_words;
-      end
+    if (state[1]) begin
+      issued     <= '0;
+      issue_open <= 1'b1;
+    end else if (issue) begin
+      issued     <= issued + 6'd1;
+      issue_open <= issued + 6'd1 != packet_words;
     end
   end
 
