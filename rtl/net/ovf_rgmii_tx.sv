@@ -86,8 +86,8 @@ module ovf_rgmii_tx #(
   assign too_long = open && near_end && (!tx_last || tx_bytes > room_low);
   assign reject   = too_long || (!open && tx_last && tx_bytes == 4'd0);
 
-  // Register tx_ready from the state and room of the next cycle, because the reply builder's buffer read
-  // enable waits on it
+  // Register tx_ready from the state and room of the next cycle, so that only the reset gate stands between
+  // its flip-flop and the reply builder
   logic ready_next;
   logic discard_next;
 
