@@ -27,6 +27,11 @@ module ovf_core_tb;
   logic [1:0] chan_rst;
   wire        sched_rst = core_rst || core_hold;
 
+  // channel resets as the units see them: driven here, or asked for by the scheduler
+  logic [1:0] chan_reset_request;
+  logic [1:0] requested_reset;
+  wire  [1:0] chan_reset_level = chan_rst | requested_reset;
+
   // results
   int    errors = 0;
   int    checks = 0;
@@ -104,7 +109,6 @@ module ovf_core_tb;
 
   // outputs that this testbench leaves unchecked
   logic         core_req_ready;
-  logic [1:0]   chan_reset_request;
   logic [15:0][31:0] net_status;
   assign net_status = '0;
 
@@ -215,7 +219,7 @@ module ovf_core_tb;
     .results_idle       (results_idle),
     .match_count        (match_count),
     .results_error      (results_error),
-    .chan_rst           (chan_rst),
+    .chan_rst           (chan_reset_level),
     .chan_word          (chan_word_drive),
     .lane_stall         (lane_stall_drive),
     .link_up            (2'b11),
@@ -257,7 +261,7 @@ module ovf_core_tb;
     .wr_ready    (wr_ready),
     .wr_data     (wr_data),
     .wr_done     (wr_done),
-    .chan_rst    (chan_rst),
+    .chan_rst    (chan_reset_level),
     .done        (results_done),
     .idle        (results_idle),
     .match_count (match_count),
@@ -503,7 +507,7 @@ module ovf_core_tb;
             busy     <= 1'b0;
             draining <= 1'b0;
           end else drain <= drain - 1;
-        end else if (busy && (abort_seen || chan_rst != 2'b00)) begin
+        end else if (busy && (abort_seen || chan_reset_level != 2'b00)) begin
           lane_valid[lane] <= 1'b0;
           draining         <= 1'b1;
           drain            <= $urandom_range(lane_drain_cycles);
@@ -567,7 +571,7 @@ module ovf_core_tb;
       end else begin
         cycle++;
         wr_done[channel] <= 1'b0;
-        if (chan_rst[channel]) begin
+        if (chan_reset_level[channel]) begin
           // a channel reset forgets packets and their completions
           in_packet         <= 1'b0;
           wr_ready[channel] <= 1'b0;
@@ -710,6 +714,8 @@ module ovf_core_tb;
   // the scheduler's state when it took the last CONTROL write
   logic [3:0]  control_state;
   logic [1:0]  control_range_check;
+  logic [1:0]  control_request;
+  logic [1:0]  control_in_reset;
 
   // slots that turned done since the scheduler's reset, against SCANS_DONE in the same cycle
   int          slots_ended = 0;
@@ -741,6 +747,8 @@ module ovf_core_tb;
         control_edge = core_cycle;
         control_state = 4'(u_sched.state);
         control_range_check = u_sched.range_check;
+        control_request = chan_reset_request;
+        control_in_reset = chan_reset_level;
       end
     end
 
@@ -780,6 +788,56 @@ module ovf_core_tb;
     for (int slot = 0; slot < SLOTS; slot++)
       if (busy_before[slot] && !slot_busy[slot]) busy_fall_edge[slot] = core_cycle;
     busy_before = sched_rst ? 8'h00 : slot_busy;
+  end
+
+  // ---------------------------------------------------------------------------
+  // memory channels that answer the scheduler's reset requests
+
+  // A channel shows its reset once the request has been raised for request_delay cycles, and holds
+  // it for reset_hold cycles after the request falls. The defaults are about the top level's path.
+  // Unlike that path, which takes the request asynchronously, a channel here resets only on a request
+  // still raised when the delay runs out, so a request that falls early is counted as withdrawn and
+  // shows as a missing reset.
+  int     request_delay [2] = '{2, 2};
+  int     reset_hold [2] = '{6, 6};
+  int     request_rises [2] = '{0, 0};
+  int     requested_resets [2] = '{0, 0};
+  int     requests_withdrawn [2] = '{0, 0};
+  longint reset_shown_edge [2] = '{-1, -1};
+
+  for (genvar channel = 0; channel < 2; channel++) begin : g_channel_reset
+    int   raised, held;
+    logic request_before;
+
+    always @(posedge core_clk or posedge sched_rst) begin
+      if (sched_rst) begin
+        requested_reset[channel] <= 1'b0;
+        request_before <= 1'b0;
+        raised = 0;
+        held = 0;
+      end else begin
+        request_before <= chan_reset_request[channel];
+        if (chan_reset_request[channel] && !request_before) request_rises[channel]++;
+        if (chan_reset_request[channel]) begin
+          held = 0;
+          if (!requested_reset[channel]) begin
+            raised++;
+            if (raised >= request_delay[channel]) begin
+              requested_reset[channel] <= 1'b1;
+              requested_resets[channel]++;
+              reset_shown_edge[channel] = core_cycle;
+            end
+          end
+        end else begin
+          if (raised != 0 && !requested_reset[channel]) requests_withdrawn[channel]++;
+          raised = 0;
+          if (requested_reset[channel]) begin
+            held++;
+            if (held >= reset_hold[channel]) requested_reset[channel] <= 1'b0;
+          end
+        end
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -2457,6 +2515,197 @@ module ovf_core_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // channel resets asked for through CONTROL[4] and CONTROL[5]
+
+  // reset everything, clear memory-lost and check that no channel reset is asked for or under way
+  task automatic request_start(input string what);
+    logic [31:0] value;
+    reset_all();
+    request_delay = '{2, 2};
+    reset_hold = '{6, 6};
+    write_register(R_CONTROL, 32'h2, 1'b0, {what, ": clear memory-lost"});
+    read_register(R_STATUS, value, {what, ": STATUS"});
+    expect_equal({what, ": STATUS[1] memory-lost after clearing"}, 64'(value[1]), 64'h0);
+    expect_equal({what, ": STATUS[3:2] before the request"}, 64'(value[3:2]), 64'h0);
+    read_register(R_CONTROL, value, {what, ": CONTROL"});
+    expect_equal({what, ": CONTROL[5:4] before the request"}, 64'(value[5:4]), 64'h0);
+  endtask
+
+  // Poll CONTROL and then STATUS until the channel has shown its reset and left it. A CONTROL read
+  // followed by a STATUS read without the reset must still hold the request bit, and a CONTROL read
+  // after a STATUS read that showed the reset must not. With check_other the other channel's bits
+  // stay 0 throughout.
+  task automatic follow_request(input int channel, input int withdrawn_before, input bit check_other,
+                                input string what, output int polls_held);
+    logic [31:0] control, status;
+    int          other;
+    bit          shown, left, control_wrong;
+    other = 1 - channel;
+    shown = 0;
+    left = 0;
+    control_wrong = 0;
+    polls_held = 0;
+    for (int poll = 0; poll < 60 && !left; poll++) begin
+      read_register(R_CONTROL, control, {what, ": CONTROL"});
+      read_register(R_STATUS, status, {what, ": STATUS"});
+      if (check_other)
+        expect_equal($sformatf("%s: CONTROL[%0d] and STATUS[%0d] of the other channel", what, 4 + other, 2 + other),
+                     64'({control[4 + other], status[2 + other]}), 64'h0);
+      if (!shown && status[2 + channel]) shown = 1;
+      else if (!shown) begin
+        polls_held += int'(control[4 + channel]);
+        if (!control_wrong) begin
+          expect_equal($sformatf("%s: CONTROL[%0d] before STATUS shows channel %0d in reset (CONTROL %08h)", what,
+                                 4 + channel, channel, control), 64'(control[4 + channel]), 64'h1);
+          control_wrong = !control[4 + channel];
+        end
+
+        // a channel without its request and out of reset will never reset
+        if (!chan_reset_request[channel] && !chan_reset_level[channel]) begin
+          if (requests_withdrawn[channel] != withdrawn_before)
+            fail($sformatf("%s: the request for channel %0d was withdrawn before the channel showed its reset", what,
+                           channel));
+          else fail($sformatf("%s: the request for channel %0d was never raised", what, channel));
+          break;
+        end
+      end else begin
+        expect_equal($sformatf("%s: CONTROL[%0d] after STATUS showed channel %0d in reset (CONTROL %08h)", what,
+                               4 + channel, channel, control), 64'(control[4 + channel]), 64'h0);
+        left = !status[2 + channel];
+      end
+    end
+    checks++;
+    if (!shown) fail($sformatf("%s: STATUS never showed channel %0d in reset", what, channel));
+    else if (!left) fail($sformatf("%s: channel %0d still in reset after 60 polls", what, channel));
+  endtask
+
+  // report how long the request bit held and when the channel showed its reset
+  function automatic void show_request(input int channel, input int resets_before, input int polls,
+                                       input longint first_edge, input string what);
+    if (requested_resets[channel] != resets_before)
+      $display("core: %s: CONTROL[%0d] read 1 in %0d polls, reset shown %0d cycles after the request was taken",
+               what, 4 + channel, polls, reset_shown_edge[channel] - first_edge);
+    else
+      $display("core: %s: CONTROL[%0d] read 1 in %0d polls, and the channel never showed its reset", what,
+               4 + channel, polls);
+  endfunction
+
+  // one reset and memory-lost afterwards, the request bit cleared, the other channel untouched
+  task automatic request_outcome(input int channel, input int resets_before, input int withdrawn_before,
+                                 input int other_rises_before, input int other_resets_before, input string what);
+    logic [31:0] value;
+    int          other;
+    other = 1 - channel;
+    expect_equal({what, ": resets of the channel"}, 64'(requested_resets[channel] - resets_before), 64'h1);
+    expect_equal({what, ": requests withdrawn before the channel showed its reset"},
+                 64'(requests_withdrawn[channel] - withdrawn_before), 64'h0);
+    expect_equal({what, ": requests raised for the other channel"},
+                 64'(request_rises[other] - other_rises_before), 64'h0);
+    expect_equal({what, ": resets of the other channel"}, 64'(requested_resets[other] - other_resets_before), 64'h0);
+    read_register(R_STATUS, value, {what, ": STATUS"});
+    expect_equal({what, ": STATUS[1] memory-lost after the reset"}, 64'(value[1]), 64'h1);
+    expect_equal({what, ": STATUS[3:2] after the reset"}, 64'(value[3:2]), 64'h0);
+    read_register(R_CONTROL, value, {what, ": CONTROL"});
+    expect_equal({what, ": CONTROL[5:4] after the reset"}, 64'(value[5:4]), 64'h0);
+  endtask
+
+  // A request bit reads 1 until STATUS shows the channel in reset, then 0, and memory-lost is set.
+  // A later CONTROL write without the bit, taken while the request waits, neither withdraws nor
+  // cancels it. Each channel is slowed down here, so that register reads fit before its reset.
+  task automatic check_control_reset();
+    logic [31:0] value;
+    int          resets_before, withdrawn_before, other_rises_before, other_resets_before, polls;
+    longint      first_edge, second_edge;
+    string       what;
+    $display("core: check channel reset requests through CONTROL[4] and CONTROL[5]");
+    for (int channel = 0; channel < 2; channel++)
+      for (int variant = 0; variant < 3; variant++) begin
+        what = variant == 0 ? $sformatf("channel %0d reset request", channel) :
+               variant == 1 ? $sformatf("channel %0d reset request, memory-lost cleared right after", channel) :
+                              $sformatf("channel %0d reset request, memory-lost cleared after a CONTROL read",
+                                        channel);
+        request_start(what);
+        request_delay[channel] = 400 + $urandom_range(200);
+        reset_hold[channel] = 400 + $urandom_range(200);
+        resets_before = requested_resets[channel];
+        withdrawn_before = requests_withdrawn[channel];
+        other_rises_before = request_rises[1 - channel];
+        other_resets_before = requested_resets[1 - channel];
+
+        // ask for the reset
+        control_edge = -1;
+        write_register(R_CONTROL, 32'h10 << channel, 1'b0, {what, ": request"});
+        first_edge = control_edge;
+
+        // clear memory-lost while the request waits
+        if (variant == 2) begin
+          read_register(R_CONTROL, value, {what, ": CONTROL before the second write"});
+          expect_equal($sformatf("%s: CONTROL[%0d] before the second write", what, 4 + channel),
+                       64'(value[4 + channel]), 64'h1);
+          $display("core: %s: CONTROL read %08h just before the second write", what, value);
+        end
+        if (variant != 0) begin
+          control_edge = -1;
+          write_register(R_CONTROL, 32'h2, 1'b0, {what, ": second write"});
+          second_edge = control_edge;
+          checks++;
+          if (control_request[channel] !== 1'b1 || control_in_reset[channel] !== 1'b0)
+            fail($sformatf("%s: the second write was taken outside the window (request %b, channel in reset %b)",
+                           what, control_request[channel], control_in_reset[channel]));
+          else
+            $display("core: %s: second write taken %0d cycles after the first, request raised, channel not in reset",
+                     what, second_edge - first_edge);
+        end
+
+        // follow the request through the reset
+        follow_request(channel, withdrawn_before, 1'b1, what, polls);
+        show_request(channel, resets_before, polls, first_edge, what);
+        request_outcome(channel, resets_before, withdrawn_before, other_rises_before, other_resets_before, what);
+      end
+
+    // each bit alone, through the top level's short path
+    $display("core: check that each request bit resets its own channel alone");
+    for (int channel = 0; channel < 2; channel++) begin
+      what = $sformatf("CONTROL[%0d] alone", 4 + channel);
+      request_start(what);
+      resets_before = requested_resets[channel];
+      withdrawn_before = requests_withdrawn[channel];
+      other_rises_before = request_rises[1 - channel];
+      other_resets_before = requested_resets[1 - channel];
+      write_register(R_CONTROL, 32'h10 << channel, 1'b0, {what, ": request"});
+      repeat (200) @(posedge core_clk);
+      request_outcome(channel, resets_before, withdrawn_before, other_rises_before, other_resets_before, what);
+    end
+
+    // a request taken while the other channel is in reset waits for its own channel
+    $display("core: check a reset request taken while the other channel is in reset");
+    for (int channel = 0; channel < 2; channel++) begin
+      what = $sformatf("channel %0d reset request while channel %0d is in reset", channel, 1 - channel);
+      request_start(what);
+      request_delay[channel] = 400 + $urandom_range(200);
+      reset_hold[channel] = 400 + $urandom_range(200);
+      resets_before = requested_resets[channel];
+      withdrawn_before = requests_withdrawn[channel];
+      other_rises_before = request_rises[1 - channel];
+      other_resets_before = requested_resets[1 - channel];
+      @(negedge core_clk);
+      chan_rst[1 - channel] = 1'b1;
+      repeat (10) @(posedge core_clk);
+      control_edge = -1;
+      write_register(R_CONTROL, 32'h10 << channel, 1'b0, {what, ": request"});
+      first_edge = control_edge;
+      follow_request(channel, withdrawn_before, 1'b0, what, polls);
+      show_request(channel, resets_before, polls, first_edge, what);
+      @(negedge core_clk);
+      chan_rst[1 - channel] = 1'b0;
+      repeat (10) @(posedge core_clk);
+      request_outcome(channel, resets_before, withdrawn_before, other_rises_before, other_resets_before, what);
+    end
+    request_delay = '{2, 2};
+    reset_hold = '{6, 6};
+  endtask
+
+  // ---------------------------------------------------------------------------
   // main sequence
 
   string folder;
@@ -2504,7 +2753,7 @@ module ovf_core_tb;
     end
     if (!(only inside {"", "registers", "cases", "combine", "write_stall", "start", "slots", "abort", "lane_error",
                        "channel", "short_channel_reset_in_start", "timeout", "reg_reset", "core_reset", "counters",
-                       "flush", "header_abort", "reset_abort", "abort_settle"}))
+                       "flush", "header_abort", "reset_abort", "abort_settle", "control_reset"}))
       $fatal(1, "FAIL ovf_core_tb: no check group named %s", only);
     void'($urandom(seed));
     $display("core: cases %s, seed %0d, write port ready %0d%% of cycles%s", folder, seed, ready_percent,
@@ -2560,6 +2809,7 @@ module ovf_core_tb;
       reset_all();
       check_reset_effects(1'b1);
     end
+    if (only == "" || only == "control_reset") check_control_reset();
 
     // verdict
     $display("core: %0d checks, %0d scans ended, %0d write packets completed", checks, scans_ended, packets_done);
