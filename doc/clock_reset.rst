@@ -98,7 +98,9 @@ clock), and each is held while its clock source is absent.
      - two core_clk cycles after lock
    * - sdram0_rst, sdram1_rst
      - PLL B not locked, or CONTROL[4] (channel 0) or CONTROL[5] (channel 1)
-     - two sdram_clk cycles after lock and the request
+     - two sdram_clk cycles after lock and the request. The channel's core_clk
+       view, ``chan_rst``, releases two core_clk stages later and is held 8
+       core_clk cycles more (``RESET_STRETCH`` of ``ovf_mem_channel``)
    * - rx0_rst, rx1_rst
      - the port's clock-loss watchdog: no RXC activity for 0.5 us, and core_rst
      - two rx_clk cycles after the watchdog sees activity again
@@ -278,7 +280,7 @@ The Synchroniser column gives the RTL names by which the release check finds
 each crossing in the routed netlist: a synchroniser instance, or the first-stage
 register of a FIFO pointer, with ``*`` for a port, channel or slot index. Data
 held by the register handshake is found instead by its launching registers in
-``ovf_handshake``, wherever it is sampled (a CONTROL write loads
+``ovf_handshake``, wherever it is sampled (a CONTROL write sets bits of
 ``chan_reset_request`` from it, for example, and the scheduler copies the
 request address from it into ``read_addr`` every cycle). The station addresses are found by
 their sampling registers in ``ovf_station``. A reset synchroniser that no row

@@ -1127,6 +1127,11 @@ because the register bus does not decode address bit 13. In the same way
 0x03C0 to 0x03FC reach the MDIO registers of 0x0380 to 0x03BC, because
 address bit 6 selects nothing there.
 
+In the Access column, R is read-only, W is write-only, R/W is read and write, and W1 means that writing
+1 to a bit acts and writing 0 leaves it as it is. A channel reset request set
+through CONTROL stays set until that channel is seen in reset, whatever later
+CONTROL writes carry.
+
 The scheduler answers a read of its registers (0x0000 to 0x027F) two core_clk
 cycles after the request reaches it. It copies the request address every
 cycle, registers one word per address group in the first cycle and selects the
