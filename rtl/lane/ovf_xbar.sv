@@ -265,26 +265,27 @@ module ovf_xbar
 
   // fire a beat when data, validity and queue space are there
   logic       stage_valid, next_stage_valid;
-  logic       push;
-  logic [1:0] queued, next_queued;
+  logic       push, pop;
+  logic [1:0] queued;
   logic       space_ok;
 
   assign fire = entry_valid && words_ok && valid_ok && space_ok;
 
   // move the staged beat into the two-entry queue
-  // A staged beat waits while the queue is full, so the stage and the queue hold three beats, which
-  // covers the two cycles from a fire to the queue at one beat per cycle.
-  assign push             = stage_valid && !(queued == 2'd2 && !(out_valid && out_ready));
+  // A staged beat waits while the queue is full, even in a cycle that takes a beat out, so that the
+  // take only steps the queue's read slot. The stage and the queue still hold three beats, which
+  // covers the two cycles from a fire to the queue at one beat per cycle, and the queue never
+  // empties while the stage is full.
+  assign pop              = out_valid && out_ready;
+  assign push             = stage_valid && queued != 2'd2;
   assign next_stage_valid = fire || (stage_valid && !push);
 
-  // count queue space one cycle ahead
-  assign next_queued = queued + {1'b0, push} - {1'b0, out_valid && out_ready};
-
+  // count the beats held one cycle ahead, which a move from the stage to the queue leaves alone
   always_ff @(posedge clk) begin
     if (rst || start)
       space_ok <= 1'b1;
     else
-      space_ok <= ({1'b0, next_queued} + {2'b00, next_stage_valid}) <= 3'd2;
+      space_ok <= ({1'b0, queued} + {2'b00, stage_valid} + {2'b00, fire} - {2'b00, pop}) <= 3'd2;
   end
 
   // select eight bytes from the window

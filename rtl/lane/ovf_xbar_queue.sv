@@ -14,41 +14,50 @@ module ovf_xbar_queue #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic [WIDTH-1:0] entry1, entry2;
+  localparam int            SW        = $clog2(DEPTH);
+  localparam logic [SW-1:0] LAST_SLOT = SW'(DEPTH - 1);
+
+  logic [WIDTH-1:0] entry [DEPTH];
+  logic [SW-1:0]    write_slot, read_slot;
   logic             pop;
 
   assign pop       = out_valid && out_ready;
   assign out_valid = (count != 2'd0);
 
-  // Select what each entry loads from the level alone, so out_ready only reaches the enables.
-  // out_ready comes from the splitter's pairing decision at the end of a path through three units.
-  // An entry that is empty after the step may take either candidate, because nothing reads it
-  // until it is loaded again.
-  // Clear the head on reset so that the payload is never unknown after reset.
+  // Write each entry in place and read the head through the read slot, so a pop only steps the
+  // slot and the level. out_ready comes from the splitter's pairing decision at the end of a path
+  // through three units, and before this it enabled every payload register of the queue.
+  // Clear the first entry on reset so that the payload is never unknown after reset.
   always_ff @(posedge clk) begin
-    if (rst)
-      out_data <= '0;
-    else if (out_valid ? out_ready : push)
-      out_data <= count[1] ? entry1 : push_data;
-
-    if (push && (pop ? count == 2'd2 : count == 2'd1) || pop && DEPTH > 2)
-      entry1 <= DEPTH > 2 && count == 2'd3 ? entry2 : push_data;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (rst && slot == 0)
+        entry[slot] <= '0;
+      else if (push && write_slot == SW'(slot))
+        entry[slot] <= push_data;
+    end
   end
 
-  if (DEPTH > 2) begin : g_third
-    always_ff @(posedge clk)
-      if (push && (pop ? count == 2'd3 : count == 2'd2))
-        entry2 <= push_data;
-  end else begin : g_two
-    assign entry2 = '0;
-  end
+  assign out_data = entry[read_slot];
 
-  // step the level
+  // step the slots and the level
   always_ff @(posedge clk) begin
-    if (rst)
-      count <= 2'd0;
-    else
+    if (rst) begin
+      count      <= 2'd0;
+      write_slot <= '0;
+      read_slot  <= '0;
+    end else begin
       count <= count - {1'b0, pop} + {1'b0, push};
+      if (push) write_slot <= write_slot == LAST_SLOT ? '0 : write_slot + 1'b1;
+      if (pop) read_slot <= read_slot == LAST_SLOT ? '0 : read_slot + 1'b1;
+    end
   end
+
+  // flag a push into a full queue, which the user's room check must prevent
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && push && count == 2'(DEPTH))
+      $error("ovf_xbar_queue: push into a full queue of %0d entries", DEPTH);
+  end
+`endif
 
 endmodule
