@@ -157,23 +157,43 @@ module ovf_rob
   // for a growing one. The final flag is registered with them, so it is
   // never seen against an older end.
   logic [26:0] distance;
-  logic        partial_here, behind, beyond_near;
+  logic        partial_here, ready, behind;
+  logic [3:1]  near;
   logic        left_final, at_first;
   logic        left_1, left_2, left_3, in_range, before_last;
 
   assign distance     = {1'b0, end_word} - {1'b0, position};
   assign partial_here = end_partial && (end_beyond || !at_first);
 
-  assign behind      = !end_known || start || distance[26];
-  assign beyond_near = |distance[25:2];
+  assign ready  = end_known && !start;
+  assign behind = !ready || distance[26];
+
+  // OR the distance in fixed groups, two levels deep behind the subtraction.
+  // The last groups of the carry chain join the early low-bit terms, so no
+  // flag waits on a third OR level. The keep attributes hold this shape,
+  // because without them the mapper stacked four LUTs behind the chain.
+  (* keep *) logic [5:0] far_group;
+  (* keep *) logic       far_early;
+  (* keep *) logic [3:1] far_late;
+
+  for (genvar group = 0; group < 6; group++) begin : g_far
+    assign far_group[group] = |distance[4 * group + 2 +: 4];
+  end
+
+  assign near[1] = distance[1:0] != 2'd0 || partial_here;
+  assign near[2] = distance[1] || (distance[0] && end_partial);
+  assign near[3] = distance[1:0] == 2'd3 || (distance[1] && end_partial);
+
+  assign far_early = |far_group[3:0];
+  assign far_late  = {3{far_group[4] || far_group[5]}} | near;
 
   always_ff @(posedge clk) begin
     end_behind  <= behind;
     end_distant <= {|distance[25:19], |distance[18:11]};
     left_final  <= end_final && !start;
-    left_1      <= !behind && (beyond_near || distance[1:0] != 2'd0 || partial_here);
-    left_2      <= !behind && (beyond_near || distance[1] || (distance[0] && end_partial));
-    left_3      <= !behind && (beyond_near || distance[1:0] == 2'd3 || (distance[1] && end_partial));
+    left_1      <= ready && !distance[26] && (far_early || far_late[1]);
+    left_2      <= ready && !distance[26] && (far_early || far_late[2]);
+    left_3      <= ready && !distance[26] && (far_early || far_late[3]);
   end
 
   assign in_range    = took ? left_2 : left_1;
