@@ -37,14 +37,13 @@ the flow. The placement of the one route of that attempt that finished is in
 Release placement
 -----------------
 
-.. note::
-
-   Not yet filled in. No release run has been made. When it has, this section
-   names its run record in ``runs/``, the placement picture that
-   ``flow/pnr.sh`` writes for the committed seed (``placement.png`` in that
-   seed's folder of the release output, drawn by ``flow/placement_png.py``) and
-   the figures of that run. Until then no placement picture or figure here
-   describes a release.
+The release run of commit db1724c (``runs/release_1.md``) used the committed
+flow, so it applied only the LPF's pin locations and clock constraints and left
+every logic cell, block RAM and global buffer to the placer. Of its four seeds
+only seed 4 finished routing, and its placement picture is
+``runs/placement_release_db1724c_seed4.png``. Its longest core_clk path runs from
+the descriptor RAM to the scheduler, 6.2 ns of it routing. The tiles arrangement of ``flow/floorplan.py`` ran beside
+the release on seeds 1 and 2 and did not finish router1 within the same time.
 
 The die
 -------
