@@ -10,6 +10,9 @@ module ovf_sync_bit #(
 
   logic [STAGES-1:0] stages;
 
+  // Keep each synchroniser's flip-flops its own. Synthesis otherwise merges the stages of two
+  // synchronisers that sample the same signal, as it did for the two ports' station samplers.
+  (* keep *)
   always_ff @(posedge clk) begin
     stages <= {stages[STAGES-2:0], d};
   end

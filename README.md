@@ -29,7 +29,7 @@ Figures below come from the runs recorded in `runs/`, on the commits named there
 |---|---|
 | Seeds 1 (committed), 2 and 3 | stopped by the release's limit of 16,200 s with 26,770, 5,068 and 111,822 arcs left, so no figures |
 | Seed 4 | routed in 8,699 s of router1: core_clk 95.35 MHz and sdram_clk 108.64 MHz (missed), rgmii0_rxc 204.08 MHz, rgmii1_rxc 176.55 MHz and clk50 123.24 MHz (met), worst hold slack +0.327 ns |
-| Crossing check, seed 4 | failed: every found crossing within its bound, but the port 0 row of the station addresses not found in the netlist |
+| Crossing check, seed 4 | failed: every found crossing within its bound, but synthesis had merged the first stages of the two ports' station synchronisers (fixed after the release) |
 | RGMII receive budget, seed 4 | passed: 0.745 ns setup and 0.253 ns hold slack |
 | Bitstream | packs from seed 4 (2,249,927 bytes, not committed), from a route that misses timing, so it is not a release image |
 | Rates | 14 of 15 figures met, `ci_strings_9_empty` a listed miss |
@@ -39,7 +39,7 @@ Figures below come from the runs recorded in `runs/`, on the commits named there
 | SDRAM capture window | `READ_CAPTURE` holds at the four corners and fails past them |
 | Units timed alone | 14 of 15 met on seed 1; the network block reached 152.3 MHz |
 
-The commits after db1724c change RTL: the network block, lane and buffer reader margins (`runs/ooc_net_margin.md`, `runs/ooc_lane_margin.md`) and the CONTROL channel-reset bits. They pass the unit testbenches, the top-level ci form and `make ci`, but have not been placed and routed. `make ci` passed in a fresh clone with an empty HOME in 10 min 55 s at commit 5028ade.
+The commits after db1724c change RTL: the network block, lane and buffer reader margins (`runs/ooc_net_margin.md`, `runs/ooc_lane_margin.md`) the CONTROL channel-reset bits and a `keep` on each synchroniser's flip-flops. They pass the unit testbenches, the top-level ci form and `make ci`, but have not been placed and routed. `make ci` passed in a fresh clone with an empty HOME in 10 min 55 s at commit 5028ade.
 
 ### Met
 
@@ -68,7 +68,7 @@ The commits after db1724c change RTL: the network block, lane and buffer reader 
 3. **Top-level testbench limits.** The full form ran 77 of 77 cases inside the release's coverage run at db1724c. `icmp_echo_during_load` sends only short echo requests, so the 12.3 us that a 1,500-byte echo may hold the next frame is not exercised, and its reply bound is loose by about 6 us. Only port 1's PHY is silenced, and the rule that the absent flag keeps its value while polling is disabled is tested only in the MDIO unit testbench. `partner_parity` would still pass if the design ignored the borrowed reader's idle. The hold of PM-3 and PM-4 forces the ready flop of an arbiter stage, because Verilator 5.046 does not re-evaluate a forced expression that reads more than one variable. Coverage runs the top level as one run, not in the ci form's partitions.
 4. **Unit timing margins.** At db1724c the release's unit timing met 14 of 15 units on seed 1, the network block reaching 152.3 MHz. After it, the network block (176.4, 176.0 and 177.7 MHz), the lane (173.0, 175.9 and 179.7 MHz) and the buffer reader (189.6, 177.2 and 171.3 MHz) meet on seeds 1 to 3 (`runs/ooc_net_margin.md`, `runs/ooc_lane_margin.md`), each with only about 0.3 ns of slack on some seeds. The buffer reader's fix relies on `keep` attributes to hold the shape of its OR groups, and its seed 3 is led by the untouched `chan_rst` port path. The scheduler reaches 172.1, 163.4 and 169.7 MHz, missing on seed 2 in the slot-word level of its read path (`runs/read_path_fifo.md`). The reply builder's rate now relies on the MAC never being ready in the cycle after a take, which only a simulation check enforces, and the MAC's frame counters lag their frames by one more cycle.
 5. **External timing budget.** The RGMII receive budget is closed against nextpnr's routed nets only: the Trellis database gives the DCCA and the spine no delay, so the hold slack of 0.253 ns is also the largest tree delay the window tolerates, and the data sheet's figures for a centred DDRX1 input on a PCLK pin are still to be read. The bitstream tools set drive strength only on 3.3 V pins, so the RGMII outputs keep the device's default LVCMOS25 drive, which needs a signal-integrity check against the board. The SDRAM figures come from a stand-in -75 data sheet and the flash figures from the W25Q128JV data sheet, because the board's parts are not named; the SDRAM model's tOH (3.0 ns) differs from the budget's part (2.5 ns), which `tests/sdram_window.sh` uses. The USRMCLK delay to the CCLK pin is assumed below 17 ns, and the device figures have not been compared with the ECP5 data sheet.
-6. **Release checks.** The release run gave a routed result on one seed only, so hold, the crossing check and the RGMII budget were checked on seed 4 alone. There the crossing check failed on one row: the port 0 instance of the station-address sampler was not found in the netlist, while port 1's was; this has not been traced. The register read path that over-ran the crossing bound in attempt 7 now answers from a local address copy and did not appear. The check recognises held handshake data by the file of its launching registers and station samples by theirs, so a handshake strobe that fed logic directly in the other clock would be taken for held data.
+6. **Release checks.** The release run gave a routed result on one seed only, so hold, the crossing check and the RGMII budget were checked on seed 4 alone. There the crossing check failed on one row, and rightly: Yosys had merged the first stage of port 0's station-address synchroniser with port 1's, because both sample the same signal in the same clock, so port 0's second stage took its input from a flip-flop placed beside port 1. `ovf_sync_bit` now keeps its flip-flops with a `keep` attribute on its process, which holds four flip-flops for two synchronisers of one signal in a small Yosys test where there were two before; no routed netlist with this change has been checked. The register read path that over-ran the crossing bound in attempt 7 now answers from a local address copy and did not appear. The check recognises held handshake data by the file of its launching registers and station samples by theirs, so a handshake strobe that fed logic directly in the other clock would be taken for held data.
 7. **Assumed boot arrangement.** The dual-boot header at address 0 of the golden region, which points the device at the primary image, is taken from the ECP5 sysCONFIG usage guide without having been read against it, and no board has booted either image.
 8. **Model limits.** The pipeline model with two generators and the fetch port found no error in about 12.7 million states, but its liveness proof was stopped at 548 s, so only smaller configurations are counted as passes. Neither model covers string end-address updates, writes or timing (`doc/model_pipeline.rst`, `doc/model_protocol.rst`).
 9. **Area against the estimates.** Per lane, the predicate unit takes 1,096 LUT sites against 600 estimated (`runs/area_pred.md`), and each lane spends about 290 sites on its buffer address ranges once per scan, which the scheduler could produce with the adder it already uses for its range checks, a change of the architecture that has not been reviewed or made (`runs/area_lane_core.md`). The network block takes 6,791 LUT sites packed alone against 4,800; keeping its counters in RAM would change its ports and was not done (`runs/area_net.md`). The 608 carry chains still take a carry-in cell of two LUT sites each.

@@ -48,7 +48,7 @@ The paths fixed at db1724c (the register read multiplexer, the extent compare an
 
 ## Checks on seed 4
 
-* `flow/check_crossings.py` found every listed crossing within its bound except one row it could not match: `listed crossing 'reg to core, station addresses' not found for index 0`. Port 1's station sampler was found, so the port 0 instance was probably renamed or merged by synthesis. It was not traced before landing.
+* `flow/check_crossings.py` found every listed crossing within its bound except one row it could not match: `listed crossing 'reg to core, station addresses' not found for index 0`. In the routed netlist port 0's `u_valid` holds only its second stage, `q`, whose input is port 1's first stage, `u_net.g_port[1].u_station.u_valid.stages`: Yosys merged the two first stages, because they sample the same `station_valid` in the same clock. The check was right to fail. `ovf_sync_bit` now carries a `keep` attribute on its process; in a small Yosys test two synchronisers of one signal kept four flip-flops with it and two without. No routed netlist with the change was checked.
 * RGMII receive budget: 0.745 ns of setup and 0.253 ns of hold slack, the same as attempt 7.
 * The bitstream packs (2,249,927 bytes, not committed). It comes from a route that misses core_clk and sdram_clk, so it is not a release image.
 
