@@ -15,7 +15,7 @@ You need Yosys with `read_slang`, nextpnr-ecp5 with ecppack and the Trellis data
 | `make rate` | the full-length Verilator rate runs of the whole design |
 | `make release` | four seeds, crossing delays, rate runs, coverage, the netlist smoke test, the four-state run and the bitstream |
 
-`build/` holds every generated file. Stages that take long rerun only when the content of their inputs changes.
+`make release` stops any seed still routing 16,200 s after the seeds start and counts it as failed; set `RELEASE_PNR_LIMIT` (seconds) to change that. `build/` holds every generated file. Stages that take long rerun only when the content of their inputs changes.
 
 ## Status
 
@@ -39,7 +39,7 @@ Figures below come from the runs recorded in `runs/`, on the commits named there
 | SDRAM capture window | `READ_CAPTURE` holds at the four corners and fails past them |
 | Units timed alone | 14 of 15 met on seed 1; the network block reached 152.3 MHz |
 
-The commits after db1724c change RTL: the network block, lane and buffer reader margins (`runs/ooc_net_margin.md`, `runs/ooc_lane_margin.md`) the CONTROL channel-reset bits and a `keep` on each synchroniser's flip-flops. They pass the unit testbenches, the top-level ci form and `make ci`, but have not been placed and routed. `make ci` passed in a fresh clone with an empty HOME in 10 min 55 s at commit 5028ade.
+The commits after db1724c change RTL: the network block, lane and buffer reader margins (`runs/ooc_net_margin.md`, `runs/ooc_lane_margin.md`) the CONTROL channel-reset bits and a `keep` on each synchroniser's flip-flops. They pass the unit testbenches, the top-level ci form and `make ci`, but have not been placed and routed. `make ci` passed in a fresh clone with an empty HOME in 13 min 18 s at commit 2089b39 (9 of 9 steps), while the release's seeds were no longer running.
 
 ### Met
 
