@@ -2531,6 +2531,15 @@ module ovf_core_tb;
     expect_equal({what, ": CONTROL[5:4] before the request"}, 64'(value[5:4]), 64'h0);
   endtask
 
+  // take the request and reset counts that a case compares against at its end
+  task automatic take_counts(input int channel, output int resets, output int withdrawn, output int other_rises,
+                             output int other_resets);
+    resets = requested_resets[channel];
+    withdrawn = requests_withdrawn[channel];
+    other_rises = request_rises[1 - channel];
+    other_resets = requested_resets[1 - channel];
+  endtask
+
   // Poll CONTROL and then STATUS until the channel has shown its reset and left it. A CONTROL read
   // followed by a STATUS read without the reset must still hold the request bit, and a CONTROL read
   // after a STATUS read that showed the reset must not. With check_other the other channel's bits
@@ -2627,10 +2636,7 @@ module ovf_core_tb;
         request_start(what);
         request_delay[channel] = 400 + $urandom_range(200);
         reset_hold[channel] = 400 + $urandom_range(200);
-        resets_before = requested_resets[channel];
-        withdrawn_before = requests_withdrawn[channel];
-        other_rises_before = request_rises[1 - channel];
-        other_resets_before = requested_resets[1 - channel];
+        take_counts(channel, resets_before, withdrawn_before, other_rises_before, other_resets_before);
 
         // ask for the reset
         control_edge = -1;
@@ -2668,10 +2674,7 @@ module ovf_core_tb;
     for (int channel = 0; channel < 2; channel++) begin
       what = $sformatf("CONTROL[%0d] alone", 4 + channel);
       request_start(what);
-      resets_before = requested_resets[channel];
-      withdrawn_before = requests_withdrawn[channel];
-      other_rises_before = request_rises[1 - channel];
-      other_resets_before = requested_resets[1 - channel];
+      take_counts(channel, resets_before, withdrawn_before, other_rises_before, other_resets_before);
       write_register(R_CONTROL, 32'h10 << channel, 1'b0, {what, ": request"});
       repeat (200) @(posedge core_clk);
       request_outcome(channel, resets_before, withdrawn_before, other_rises_before, other_resets_before, what);
@@ -2684,10 +2687,7 @@ module ovf_core_tb;
       request_start(what);
       request_delay[channel] = 400 + $urandom_range(200);
       reset_hold[channel] = 400 + $urandom_range(200);
-      resets_before = requested_resets[channel];
-      withdrawn_before = requests_withdrawn[channel];
-      other_rises_before = request_rises[1 - channel];
-      other_resets_before = requested_resets[1 - channel];
+      take_counts(channel, resets_before, withdrawn_before, other_rises_before, other_resets_before);
       @(negedge core_clk);
       chan_rst[1 - channel] = 1'b1;
       repeat (10) @(posedge core_clk);
