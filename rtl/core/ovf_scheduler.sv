@@ -569,14 +569,11 @@ module ovf_scheduler
       if (control_write) begin
         if (reg_req.wdata[0] && scan_running) abort_request <= 1'b1;
         if (reg_req.wdata[1]) memory_lost <= 1'b0;
-        chan_reset_request <= chan_reset_request | reg_req.wdata[5:4];
       end
 
       // each request stays until its own channel is seen in reset
       if (chan_reset != 2'b00) memory_lost <= 1'b1;
-      for (int c = 0; c < 2; c++) begin
-        if (chan_reset[c]) chan_reset_request[c] <= 1'b0;
-      end
+      chan_reset_request <= (chan_reset_request | (control_write ? reg_req.wdata[5:4] : 2'b00)) & ~chan_reset;
 
       // Hold a channel reset once any lane of the scan has started, until the next scan starts. A
       // short reset can begin and end while later lanes are still being started, and the lanes
